@@ -1,0 +1,36 @@
+SIGNOFF ?= signoff
+CONFIG := signoff/archerfish.toml
+BUILD := build
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: all test ci lint lock bench mutants coverage xcheck xcheck-bad early signoff model
+
+all: test
+
+# the README's test command
+test: lock bench xcheck xcheck-bad
+
+lint:
+	verilator --lint-only -Wno-fatal --top-module archerfish_chip $(RTL) 2>&1 | tee $(BUILD)/lint.log | tail -5
+
+lock:
+	$(SIGNOFF) run $(CONFIG) --only lock,design --out $(BUILD)/signoff/lock
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
+xcheck:
+	scripts/xcheck.sh $(BUILD)/xcheck
+
+# the same check on a bad input (no reset) must fail
+xcheck-bad:
+	! scripts/xcheck.sh $(BUILD)/xcheck-bad +noreset
+
+-include model/model.mk
+-include flow/flow.mk

@@ -1,0 +1,200 @@
+=====================================
+Archerfish-NFC design review findings
+=====================================
+
+The architecture was reviewed against the requirements by working concrete
+cases through it and recomputing its budgets from the kit's views. A second
+review of the revised plan followed. Each finding below is a case that failed,
+with the fix now in the specification and the test or run that covers it.
+Severity is high where data is lost or a fixed target cannot be met, and medium
+where a check or a margin is missing.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - ``nclk`` as a gate open one ``clk`` cycle in three gave 4.24 ns strobe
+       phases, below tWP and tRP of every ONFI mode, and the dies start in
+       mode 0.
+     - high
+     - ``nclk`` is a 50% divide-by-3 from a rising-edge counter and a
+       falling-edge register (12.71 ns phases), run at ``clk``/12 until SET
+       FEATURES selects mode 4. The strobes are the forwarded clocks
+       ``nclk_we`` and ``nclk_re``.
+     - NAND model assertions on tWP, tWH, tRP, tREH, tDS and tDH in both
+       modes, a bench run through the mode change, sign-off timing of the
+       strobe clocks.
+   * - 2
+     - A host write to a page whose line had already gone to NAND during its
+       write-back landed in the frame, the frame was then released to a
+       waiting fill, and the write was lost.
+     - high
+     - A write to a pinned frame sets its dirty line. At program pass a frame
+       with a dirty line stays resident and dirty, and the fill takes another
+       victim.
+     - Protocol model data property, its counterexample as a bench case, and a
+       bench case writing the page in each phase of its write-back and reading
+       it after a forced refill.
+   * - 3
+     - A two-byte write held in a write-combining entry with no flush, then a
+       read hit of the same word, returned the old bank bytes.
+     - high
+     - The lookup compares the line with both entries and the word select
+       lays their masked bytes over the bank data.
+     - Bench case of write then read of one word for every byte-enable
+       pattern.
+   * - 4
+     - Two write misses held both entries, a third write waited at the FIFO
+       head for the array time, and a read hit behind it took over 1,000
+       ``hclk`` cycles against 8.
+     - high
+     - Writes are accepted only against a credit from the core, reads have
+       first claim on the bank ports, and the latency budget carries one
+       bank-port conflict (156 ns of 160).
+     - Bench run with both entries held by misses and then a read hit,
+       reported in ``FIGURE hit_hclk``.
+   * - 5
+     - ``jtag_tdo`` launched on the falling edge with a 40% budget against
+       the next rising edge left 2.8 ns after uncertainty, less than any
+       output pad at the slow corner.
+     - high
+     - The tester samples on the falling edge one period after launch and the
+       budget counts from there. ``jtag_tdo`` uses a 30 mA pad with its
+       register beside it.
+     - Sign-off port budgets and slack on ``jtag_tdo`` in every mode. The
+       integration notes state the strobe edge.
+   * - 6
+     - Map entries were random after power-up and 0 after MBIST, which reads
+       as die 0 page 0, so a miss filled from a live page and a later
+       write-back marked it stale.
+     - high
+     - The map is swept to all ones after every ``clk`` reset release, host
+       port and ring wait for the sweep, the ring writes map entries, and the
+       MBIST instruction holds the functional domains in reset.
+     - Bench case reading an unmapped page after reset and after MBIST (all
+       ``FFh``, no NAND read), and an access in the first cycle after the
+       sweep.
+   * - 7
+     - Two strips of two-by-two banks needed 2,072 um along a 2,050 um edge,
+       and the outer row pushed about 440 nets into a 40 um channel facing a
+       macro's back.
+     - high
+     - Banks in face-to-face pairs across channels of about 120 um that open
+       toward the merge unit, north block turned and east block unturned,
+       1,869 um along each edge.
+     - Global route without overflow with its congestion map in the run
+       records, and the floorplan check (pin sides, keep-outs, orientation).
+   * - 8
+     - The two-port Liberty times ``A_DOUT`` only from ``A_CLK`` (``rclk``),
+       so BIST reads through port A at 118 MHz were untimed and looked like
+       an unsynchronized crossing.
+     - medium
+     - BIST writes through port A and reads through port B, with ``B_CLK``
+       and ``B_BIST_CLK`` on one ``clk`` net.
+     - ``mbist`` timing showing the ``B_DOUT`` paths from ``clk``, and the
+       MBIST run on the final netlist.
+   * - 9
+     - On the turned banks the Metal4 supply stripes run parallel to Metal5,
+       so no Metal5 strap could reach them.
+     - medium
+     - TopMetal1 straps reach the turned banks with stacked vias.
+     - Sign-off grid and macro checks (every supply pin connected) and static
+       IR drop at each bank.
+   * - 10
+     - The driver could push page ``16'hFFFF`` (its complement passes the
+       check), a write-back programmed it, and the next miss read the entry
+       as unmapped.
+     - medium
+     - The page is reserved. The push refuses it and the pop check rejects
+       it.
+     - Bench case pushing ``16'hFFFF`` through the ring and seeing the error
+       and the reject count.
+   * - 11
+     - With the ONFI waits counted a page transfer took 6,190 to 6,210
+       cycles against about 6,200.
+     - medium
+     - The goal is read as 6,250 cycles (1%), measured with the mode 4 waits
+       in the bench's NAND model and the array time left out.
+     - ``FIGURE page_cycles`` over fills and write-backs in the workload run.
+   * - 12
+     - A cell ceiling of 58,000 lets synthesis hold 87,000 cells, three times
+       the planned 29,000.
+     - medium
+     - Not changed, because synthesis settings alone move the count by half.
+       The size is held by the count at the first synthesis, reported against
+       29,000 with ``MERGE_BYTES`` set to come nearest it, and by the
+       placed-cell count in every run record.
+     - Cell count in the run records at each synthesis.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 13
+     - A read met a write-combining entry while its flush was on the way to
+       the banks. The entry was already released and the bank not yet
+       written, so the read returned old bytes.
+     - high
+     - The entry stays valid until its bank write. The matched bytes and mask
+       travel with the read to the word select. A flush held in the line
+       register counts as a dirty line of its frame.
+     - Bench case of a read of the flushed word in each cycle of the flush,
+       with the flush held by a competing read, and the protocol model's data
+       property.
+   * - 14
+     - A reset lost the location of every page programmed since the driver
+       last saved its map, so those pages read as their older copies.
+     - high
+     - Every program writes six spare bytes, bytes 0 and 1 =
+       ``{4'hA, lpn[11:0]}`` and bytes 2 to 5 a 32-bit sequence number. A
+       ring command reads a page's spare bytes so the driver can rebuild the
+       map. The write-back grows by 18 cycles, still under 6,250.
+     - Bench case that writes back pages, resets mid-traffic, rebuilds the map
+       from spare reads and reads the data back, and ``FIGURE page_cycles``.
+   * - 15
+     - The host port opened as soon as the sweep ended, before the driver had
+       restored the map, so a miss could read the erased state of a mapped
+       page.
+     - high
+     - A map-restored bit, set by the driver through the ring and cleared by
+       every ``clk`` reset, gates ``core_ready`` with sweep done.
+     - Bench case of host bursts before and after map restored, and an
+       access in the first cycle after ``core_ready`` rises.
+   * - 16
+     - The 12 ns NAND input budget from the falling strobe hides the real
+       arrival. With tREA of 20 ns in mode 4 the data reach the pad 20 ns
+       plus board delay after the falling ``nand_re_n`` there, and are
+       captured 25.42 ns after the ``nclk`` edge that made it fall.
+     - high
+     - The specification states the real budget (3.66 ns left for the strobe
+       output path, input path and setup with 1 ns of board delay) and adds
+       an input delay check on ``nand_dq`` against ``nclk_re`` at both
+       corners.
+     - Timing check to be added at sign-off, not yet built. The bench's NAND
+       model drives data at tREA.
+   * - 17
+     - The strobe low pulse of 12.71 ns is 0.71 ns above tWP and tRP of 12 ns
+       at a perfect 50% ``clk``, and no duty range or pulse check existed.
+     - medium
+     - ``clk`` duty is specified as 47% to 53% (12.46 ns at the source) with
+       a pulse-width check at ``nand_we_n`` and ``nand_re_n`` at the slow and
+       fast corners, which fails below 12.0 ns low or 10.0 ns high.
+     - Pulse-width check to be added at sign-off, not yet built. The NAND
+       model asserts tWP and tRP in simulation.

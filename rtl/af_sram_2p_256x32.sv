@@ -1,0 +1,58 @@
+module af_sram_2p_256x32 (
+  input  logic        clk_a,
+  input  logic        a_wen,
+  input  logic [7:0]  a_addr,
+  input  logic [31:0] a_din,
+  input  logic        clk_b,
+  input  logic        b_ren,
+  input  logic [7:0]  b_addr,
+  output logic [31:0] b_dout,
+  input  logic        bist_en,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_data
+);
+
+  // port A only writes and port B only reads, in test as in use, because
+  // A_DOUT is timed from A_CLK alone and that clock is rclk
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk_a),
+    .A_MEN       (a_wen),
+    .A_WEN       (a_wen),
+    .A_REN       (1'b0),
+    .A_ADDR      (a_addr),
+    .A_DIN       (a_din),
+    .A_DLY       (1'b1),
+    // verilator lint_off PINCONNECTEMPTY
+    .A_DOUT      (),
+    // verilator lint_on PINCONNECTEMPTY
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (clk_b),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_wen),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  ({32{bist_data}}),
+    .A_BIST_BM   ({32{1'b1}}),
+    .B_CLK       (clk_b),
+    .B_MEN       (b_ren),
+    .B_WEN       (1'b0),
+    .B_REN       (b_ren),
+    .B_ADDR      (b_addr),
+    .B_DIN       ({32{1'b0}}),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_dout),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (clk_b),
+    .B_BIST_EN   (bist_en),
+    .B_BIST_MEN  (bist_ren),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (bist_ren),
+    .B_BIST_ADDR (bist_addr),
+    .B_BIST_DIN  ({32{1'b0}}),
+    .B_BIST_BM   ({32{1'b1}})
+  );
+
+endmodule
