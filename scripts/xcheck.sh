@@ -21,5 +21,5 @@ iverilog -g2012 -DFUNCTIONAL -o "$out/xcheck.vvp" -s xcheck_tb \
   $rtl scripts/xcheck_tb.sv > "$out/compile.log" 2>&1 || { grep -v "sorry" "$out/compile.log" | head -20; echo "XCHECK FAIL: compile"; exit 1; }
 
 vvp -n "$out/xcheck.vvp" "$@" > "$out/run.log" 2>&1 || true
-grep -E '^XCHECK' "$out/run.log" | head -40
+grep -E '^XCHECK' "$out/run.log" | head -40 || true
 grep -q '^XCHECK PASS' "$out/run.log"
