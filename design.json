@@ -28,27 +28,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.474, "target_ns": 8.474},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "rclk", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "tck", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 8.474,
+      "target_ns": 8.474
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "rclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "jtag_trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_archerfish",
-    "files": ["model/af_model.sv", "tb/tb_archerfish.sv"],
+    "files": [
+      "model/af_model.sv",
+      "tb/af_host_bfm.sv",
+      "tb/af_ring_bfm.sv",
+      "tb/af_jtag_bfm.sv",
+      "tb/af_nand_die.sv",
+      "tb/tb_archerfish.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=mbist", "+test=resets", "+test=ring"]
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=ring",
+      "+test=review",
+      "+test=restore",
+      "+test=resets",
+      "+test=crossing"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/af_model.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_max_hit_hclk", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_hit_hclk",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -9,6 +9,12 @@ with the fix now in the specification and the test or run that covers it.
 Severity is high where data is lost or a fixed target cannot be met, and medium
 where a check or a margin is missing.
 
+Bench runs are named by the testbench plusarg that selects them
+(``+test=review`` is the run ``review``). None of the runs has yet been run on
+the whole chip, so none has been seen to pass, and the last column names the
+run that must cover each finding, not a result. The same holds for the
+protocol model (``make model``) and for the sign-off checks named there.
+
 First review
 ============
 
@@ -30,38 +36,40 @@ First review
        falling-edge register (12.71 ns phases), run at ``clk``/12 until SET
        FEATURES selects mode 4. The strobes are the forwarded clocks
        ``nclk_we`` and ``nclk_re``.
-     - NAND model assertions on tWP, tWH, tRP, tREH, tDS and tDH in both
-       modes, a bench run through the mode change, sign-off timing of the
-       strobe clocks.
+     - Run ``review``, whose NAND model checks tWP, tWH, tRP, tREH, tDS and
+       tDH and fails unless strobes were checked in both modes. Sign-off
+       timing of the strobe clocks.
    * - 2
      - A host write to a page whose line had already gone to NAND during its
        write-back landed in the frame, the frame was then released to a
        waiting fill, and the write was lost.
      - high
-     - A write to a pinned frame sets its dirty line. At program pass a frame
-       with a dirty line stays resident and dirty, and the fill takes another
-       victim.
-     - Protocol model data property, its counterexample as a bench case, and a
-       bench case writing the page in each phase of its write-back and reading
-       it after a forced refill.
+     - A write to a pinned frame sets its dirty line. At program pass the
+       frame stays resident, and dirty if a line was written, so the fill
+       takes another victim.
+     - Protocol model data property and its counterexample. Run ``review``,
+       which writes the page in each phase of its write-back and reads it
+       after a forced refill.
    * - 3
      - A two-byte write held in a write-combining entry with no flush, then a
        read hit of the same word, returned the old bank bytes.
      - high
      - The lookup compares the line with both entries and the word select
        lays their masked bytes over the bank data.
-     - Bench case of write then read of one word for every byte-enable
+     - Run ``review``, write then read of one word for every byte-enable
        pattern.
    * - 4
      - Two write misses held both entries, a third write waited at the FIFO
        head for the array time, and a read hit behind it took over 1,000
        ``hclk`` cycles against 8.
      - high
-     - Writes are accepted only against a credit from the core, reads have
-       first claim on the bank ports, and the latency budget carries one
-       bank-port conflict (156 ns of 160).
-     - Bench run with both entries held by misses and then a read hit,
-       reported in ``FIGURE hit_hclk``.
+     - Writes are accepted only against a credit from the core, so a write at
+       the head waits at most 3 ``clk`` (line writer, victim commit). Reads
+       have first claim on the bank ports. A hit is answered 4 ``clk`` after
+       it is visible, 7 behind a waiting write, and 9 still keep its first
+       beat at edge 8.
+     - Run ``review``, both entries held by misses and then a read hit, and
+       ``FIGURE hit_hclk`` in runs ``workload`` and ``review``.
    * - 5
      - ``jtag_tdo`` launched on the falling edge with a 40% budget against
        the next rising edge left 2.8 ns after uncertainty, less than any
@@ -70,7 +78,8 @@ First review
      - The tester samples on the falling edge one period after launch and the
        budget counts from there. ``jtag_tdo`` uses a 30 mA pad with its
        register beside it.
-     - Sign-off port budgets and slack on ``jtag_tdo`` in every mode. The
+     - Sign-off port budgets and slack on ``jtag_tdo`` in every mode. Run
+       ``mbist``, whose JTAG driver samples on the falling edge. The
        integration notes state the strobe edge.
    * - 6
      - Map entries were random after power-up and 0 after MBIST, which reads
@@ -79,10 +88,11 @@ First review
      - high
      - The map is swept to all ones after every ``clk`` reset release, host
        port and ring wait for the sweep, the ring writes map entries, and the
-       MBIST instruction holds the functional domains in reset.
-     - Bench case reading an unmapped page after reset and after MBIST (all
-       ``FFh``, no NAND read), and an access in the first cycle after the
-       sweep.
+       MBIST hold keeps the functional domains in reset until a started run
+       has ended.
+     - Run ``restore``, unmapped reads after reset with no NAND read and a
+       read in the first cycle after reset. Run ``mbist``, unmapped reads
+       after MBIST with no NAND read. Run ``resets``.
    * - 7
      - Two strips of two-by-two banks needed 2,072 um along a 2,050 um edge,
        and the outer row pushed about 440 nets into a 40 um channel facing a
@@ -100,8 +110,8 @@ First review
      - medium
      - BIST writes through port A and reads through port B, with ``B_CLK``
        and ``B_BIST_CLK`` on one ``clk`` net.
-     - ``mbist`` timing showing the ``B_DOUT`` paths from ``clk``, and the
-       MBIST run on the final netlist.
+     - ``mbist`` timing showing the ``B_DOUT`` paths from ``clk``, and run
+       ``mbist`` on the final netlist.
    * - 9
      - On the turned banks the Metal4 supply stripes run parallel to Metal5,
        so no Metal5 strap could reach them.
@@ -114,17 +124,18 @@ First review
        check), a write-back programmed it, and the next miss read the entry
        as unmapped.
      - medium
-     - The page is reserved. The push refuses it and the pop check rejects
-       it.
-     - Bench case pushing ``16'hFFFF`` through the ring and seeing the error
-       and the reject count.
+     - The page is reserved. The ring refuses it at the push with the error
+       bit, and the pop check rejects it.
+     - Runs ``ring`` and ``restore``, a push of ``16'hFFFF`` refused with the
+       error bit and the free count and reject count unchanged.
    * - 11
      - With the ONFI waits counted a page transfer took 6,190 to 6,210
        cycles against about 6,200.
      - medium
-     - The goal is read as 6,250 cycles (1%), measured with the mode 4 waits
-       in the bench's NAND model and the array time left out.
-     - ``FIGURE page_cycles`` over fills and write-backs in the workload run.
+     - The goal is read as 6,250 cycles (1%), with the mode 4 waits in the
+       bench's NAND model and the array time left out. As built a fill takes
+       6,197 cycles at worst and a write-back 6,230.
+     - ``FIGURE page_cycles`` over fills and write-backs in run ``workload``.
    * - 12
      - A cell ceiling of 58,000 lets synthesis hold 87,000 cells, three times
        the planned 29,000.
@@ -152,12 +163,11 @@ Second review
        the banks. The entry was already released and the bank not yet
        written, so the read returned old bytes.
      - high
-     - The entry stays valid until its bank write. The matched bytes and mask
-       travel with the read to the word select. A flush held in the line
-       register counts as a dirty line of its frame.
-     - Bench case of a read of the flushed word in each cycle of the flush,
-       with the flush held by a competing read, and the protocol model's data
-       property.
+     - The entry is itself the flush line register and stays valid until its
+       last bank write. The matched bytes and mask travel with the read to the
+       word select. A frame with a flush pending is kept out of victim choice.
+     - Run ``review``, a read of the flushed word at each delay after the
+       write, and the protocol model's data property.
    * - 14
      - A reset lost the location of every page programmed since the driver
        last saved its map, so those pages read as their older copies.
@@ -166,8 +176,9 @@ Second review
        ``{4'hA, lpn[11:0]}`` and bytes 2 to 5 a 32-bit sequence number. A
        ring command reads a page's spare bytes so the driver can rebuild the
        map. The write-back grows by 18 cycles, still under 6,250.
-     - Bench case that writes back pages, resets mid-traffic, rebuilds the map
-       from spare reads and reads the data back, and ``FIGURE page_cycles``.
+     - Run ``restore``, which writes back pages, resets, also during a
+       write-back, rebuilds the map from spare reads and reads the data back.
+       Run ``ring`` (read spare, set sequence) and ``FIGURE page_cycles``.
    * - 15
      - The host port opened as soon as the sweep ended, before the driver had
        restored the map, so a miss could read the erased state of a mapped
@@ -175,20 +186,26 @@ Second review
      - high
      - A map-restored bit, set by the driver through the ring and cleared by
        every ``clk`` reset, gates ``core_ready`` with sweep done.
-     - Bench case of host bursts before and after map restored, and an
-       access in the first cycle after ``core_ready`` rises.
+     - Run ``restore``, host bursts before map restored and a read in the
+       first cycle after reset. Runs ``resets`` and ``crossing``.
    * - 16
      - The 12 ns NAND input budget from the falling strobe hides the real
        arrival. With tREA of 20 ns in mode 4 the data reach the pad 20 ns
-       plus board delay after the falling ``nand_re_n`` there, and are
+       plus board delay after the falling ``nand_re_n`` there, and were
        captured 25.42 ns after the ``nclk`` edge that made it fall.
      - high
-     - The specification states the real budget (3.66 ns left for the strobe
-       output path, input path and setup with 1 ns of board delay) and adds
-       an input delay check on ``nand_dq`` against ``nclk_re`` at both
-       corners.
-     - Timing check to be added at sign-off, not yet built. The bench's NAND
-       model drives data at tREA.
+     - The read capture moves to the falling edge of ``clk`` 3.5 periods
+       (29.66 ns) after the strobe falls, inside the data window from tREA
+       (20 ns) to tRLOH (5 ns) after the next falling strobe (30.42 ns). That
+       leaves 8.41 ns for the output and input paths with 1 ns of board. The
+       window closes at 27.71 ns (tRHOH after the rising strobe) when no read
+       follows, so hold there needs 1.95 ns of loop delay. The timing
+       exception is a multicycle from ``nclk_re`` to the capture register,
+       held by a bench assertion that the register loads at no other edge.
+     - Sign-off timing of ``nand_dq`` with the multicycle and the 21.0 ns
+       and 2.29 ns input delays in ``func`` at both corners. The bench
+       assertion and the NAND model, which drives a wrong byte outside the
+       window, in every run that reads the dies.
    * - 17
      - The strobe low pulse of 12.71 ns is 0.71 ns above tWP and tRP of 12 ns
        at a perfect 50% ``clk``, and no duty range or pulse check existed.
@@ -196,5 +213,6 @@ Second review
      - ``clk`` duty is specified as 47% to 53% (12.46 ns at the source) with
        a pulse-width check at ``nand_we_n`` and ``nand_re_n`` at the slow and
        fast corners, which fails below 12.0 ns low or 10.0 ns high.
-     - Pulse-width check to be added at sign-off, not yet built. The NAND
-       model asserts tWP and tRP in simulation.
+     - The duty check is a sign-off script of the project that has not been
+       written yet, so nothing checks it now. The NAND model checks tWP and
+       tRP in simulation at 50%.

@@ -71,19 +71,27 @@ Its 40% output budget counts from that falling edge. Hold ``jtag_tms`` = 1
 while ``jtag_trst_n`` rises.
 
 The scan inputs are ``host_ad[7:0]``, the scan outputs ``host_ad[15:8]`` and
-the scan enable ``host_we_n`` once SCAN has been loaded. The MBIST sequence and
-the register bits are given in the interface specification. The tester must
-read done = 1 before it leaves the MBIST instruction.
+the scan enable ``host_we_n`` once SCAN has been loaded. The NAND chip enables
+stay high and ``nand_wp_n`` low while SCAN is loaded, so the dies may stay
+connected during scan. The MBIST sequence, its wait and the register bits are
+given in the interface specification. The tester may load another instruction
+before done is read,
+because the functional domains stay held until a started run has ended. A
+TAP reset during a run releases the hold until the running flag is seen again,
+three ``tck`` edges after ``jtag_trst_n`` rises, and should be kept shorter
+than 4 us so that the functional side opens no port in that time.
 
 Board
 =====
 
-The ONFI bus runs at 25.42 ns per byte with the read data captured 25.42 ns
-after ``nand_re_n`` falls, so the board delay of the ``nand_re_n`` trace to the
-die plus the ``nand_dq`` trace back must be at most 1.0 ns, about 75 mm of
-trace each way. The dies must support ONFI timing mode 4 with tREA of at most
-20 ns, tADL of at most 70 ns and tWHR of at most 60 ns in that mode. A die whose
-datasheet needs longer waits needs a change in the sequencer.
+The ONFI bus runs at 25.42 ns per byte. Read data are captured 29.66 ns after
+the ``nclk`` edge that makes ``nand_re_n`` fall, so the board delay of the
+``nand_re_n`` trace to the die plus the ``nand_dq`` trace back must be at most
+1.0 ns, about 75 mm of trace each way. Sign-off times the read data with that
+figure. The dies must support ONFI timing mode 4 with tREA of at most 20 ns,
+tRHOH of at least 15 ns, tRLOH of at least 5 ns, tADL of at most 70 ns and
+tWHR of at most 60 ns in that mode. A die whose datasheet needs longer waits
+needs a change in the sequencer.
 
 Power-up
 ========
@@ -95,38 +103,45 @@ Power-up
    ``rst_n`` is low, which protects the dies while their supply settles.
 3. Release ``jtag_trst_n`` with ``jtag_tms`` = 1, or give five ``tck`` edges
    with ``jtag_tms`` = 1.
-4. Release ``rst_n``. The map sweep takes 512 ``clk`` cycles and NAND init
-   about 5 us plus the dies' reset and feature times.
+4. Release ``rst_n``. The map sweep takes 513 ``clk`` cycles and NAND init
+   about 3.6 us (35 periods of ``clk``/12) plus the dies' reset and feature
+   times.
 5. The driver restores the map and sends map restored. The host port opens
    when that reaches it.
 
 Driver obligations
 ==================
 
-The driver talks to the chip only through the ring. After every ``rst_n`` and
-every exit from the MBIST instruction it must
+The driver talks to the chip only through the ring. A command's response is
+shifted out two frames after the command, so the driver sends nop frames until
+done is 1 and resends any command answered with busy. After every ``rst_n``
+and every end of the MBIST hold it must
 
-1. poll status until sweep done and NAND init done are both 1,
+1. poll status until sweep done and NAND init done are both 1 (core requests
+   are held until the sweep ends, and erase and read spare until init is
+   done),
 2. restore the page map with map write commands, from its own copy and from
    the spare bytes of every page it has pushed since that copy was last
    brought up to date. For each logical page the copy whose byte 1 has the
    upper nibble ``Ah`` and the highest sequence number in bytes 2 to 5 is the
    current one,
-3. set the sequence number above the highest one it has read,
+3. set the sequence number above the highest one it has read, because a
+   reset of the ``clk`` domain clears it,
 4. push free pages, which must be erased and neither mapped nor already in
    the list, and
 5. send map restored.
 
 In operation it must keep the free list from running empty (a write-back
 waits for a free page, and a fill that needs its frame waits with it), pop
-retired pages (a write-back waits while the retired list of eight is full),
+retired pages (a write-back cannot end while the retired list of eight is
+full, and once every frame is dirty the misses wait for it),
 erase a block only when every page in it is retired or was never used, and
 push the erased pages back. An erase that fails marks a bad block, and its
-pages must not be pushed again. Only one command is outstanding at a time, so
-after each command the driver sends nop frames until done is 1, and resends any
-command answered with busy.
+pages must not be pushed again. A push answered with error was refused
+because the list was full, the page was ``16'hFFFF`` or the list was still
+starting after a reset, and it may be sent again in the last case.
 
-Map writes after map restored are applied in order with the chip's own map
-updates and should be avoided. The chip has no flush command, and a reset
-discards every cached page, so host data written since its page was last
-programmed is lost at a reset.
+Map writes after map restored must be avoided. A map write to a resident page
+is not seen by the cache, whose next write-back of that page replaces it. The
+chip has no flush command, and a reset discards every cached page, so host
+data written since its page was last programmed is lost at a reset.

@@ -179,8 +179,8 @@ that it cannot take, which is the case when
 
 * the port is not ready (reset, or ``core_ready`` = 0), or
 * the beat goes to a chunk other than the pending one and the pending chunk
-  cannot be pushed at that edge, because no credit is available or a read is
-  still outstanding.
+  cannot be pushed at that edge, because no credit is available, the request
+  FIFO is full or a read is still outstanding.
 
 Example, a write of three beats from word address *A* with *A*\ ``[1:0]`` = 2,
 with a credit available:
@@ -218,7 +218,8 @@ with a credit available:
      - 1
      - x
      - 0
-     - end, the last chunk is pushed when a credit is available
+     - end, the last chunk is pushed once a credit is available, the FIFO
+       has room and no read is outstanding
 
 Without a credit at edge 3, ``host_wait`` is 1 from edge 3 until the edge
 after the credit arrives, and the host holds the beat.
@@ -232,14 +233,17 @@ each edge of the data phase that saw ``host_ce_n`` = 0 and ``host_oe_n`` = 0,
 and released after an edge that saw either at 1. ``host_wait`` is 1 until the
 word is in the output register, and at the beat ``host_ad`` holds the word of
 the current address. The remaining words of the same chunk follow at
-consecutive edges with ``host_wait`` = 0. The beat of the last word of a chunk
-(address ``[1:0]`` = 3) requests the next chunk, and ``host_wait`` is 1 again
-until it has returned. Byte enables are ignored on reads.
+consecutive edges with ``host_wait`` = 0. After the beat of the last word of a
+chunk (address ``[1:0]`` = 3) ``host_wait`` is 1 again, and the next chunk is
+requested at the following edge if ``host_ce_n`` is still 0 there. Byte
+enables are ignored on reads.
 
-A read hit gives its first beat at edge 8 at the latest, and so does the first
-beat after a chunk change (counted from the last beat of the previous chunk).
-Example, a read of a resident word at *A* with *A*\ ``[1:0]`` = 3, first beat
-at edge *k* with *k* at most 8:
+A read hit gives its first beat at edge 8 at the latest, and at edge 6 when the
+device holds no other request. The first beat of each further chunk follows
+the same rule, counted from the edge that requests the chunk, so a burst over
+resident data pauses for six edges after every fourth word. Example, a read of
+a resident word at *A* with *A*\ ``[1:0]`` = 3, first beat at edge *k* with *k*
+at most 8:
 
 .. list-table::
    :header-rows: 1
@@ -264,20 +268,26 @@ at edge *k* with *k* at most 8:
      - 0
      - 0
      - 0
-     - beat, word *A*, next chunk requested
-   * - *k* + 1 on
+     - beat, word *A*
+   * - *k* + 1
      - 0
      - 0
      - 1
-     - waiting for chunk *A*\ ``[21:2]`` + 1
+     - chunk *A*\ ``[21:2]`` + 1 requested, edge 0 of its count
+   * - *k* + 2 on
+     - 0
+     - 0
+     - 1
+     - waiting for that chunk
 
 A read of the chunk that is pending in the write path is answered with the
 pending bytes laid over the core data and does not wait for a credit. A read of
-another chunk goes ahead of the pending chunk. Responses return in request
-order. A read burst may end before its data (``host_ce_n`` = 1 while
+another chunk goes ahead of the pending chunk, which is pushed only when no
+read is outstanding and no read burst is in progress. Responses return in
+request order. A read burst may end before its data (``host_ce_n`` = 1 while
 ``host_wait`` = 1). Its request still completes inside the device and its data
-are dropped, so the next read burst gets its data after that response, and a
-write chunk is not pushed until it has returned.
+are dropped, so the next read burst gets its data after that response, and no
+write chunk is pushed until it has returned.
 
 Not ready
 ---------
@@ -297,8 +307,8 @@ edge with ``ring_ld`` = 0 it shifts left, taking ``ring_in`` into bit 0, and
 ``ring_out`` is bit 63 of the register. Frames are therefore sent and received
 MSB first. At a rising edge with ``ring_ld`` = 1 the register does not shift. It
 decodes the command in bits ``[63:60]`` of the frame that was shifted in and
-loads the response of the previous command. Between two load edges the driver
-shifts exactly 64 bits per device in the chain.
+loads a response frame. Between two load edges the driver shifts exactly 64
+bits per device in the chain.
 
 Command frame
 -------------
@@ -314,7 +324,7 @@ Command frame
    * - ``[59:48]``
      - logical page (map read, map write)
    * - ``[47:0]``
-     - data, as listed per command
+     - data, as listed per command, other bits ignored
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +352,7 @@ Command frame
      - 0
    * - 4
      - erase block
-     - ``[15]`` die, ``[14:6]`` block (``[5:0]`` ignored)
+     - ``[15]`` die, ``[14:6]`` block (``[5:0]`` sent, ignored by the die)
      - ``[0]`` erase failed
    * - 5
      - read spare
@@ -381,23 +391,41 @@ Response frame
    * - ``[63]``
      - done: the last accepted command has completed
    * - ``[62]``
-     - busy: the command of the previous frame was refused and dropped
+     - busy: the command decoded at the previous load edge was refused and
+       dropped
    * - ``[61]``
-     - error: the last accepted push was refused (list full or page
-       ``16'hFFFF``)
+     - error: the last accepted command was a push and it was refused
    * - ``[60:48]``
      - 0
    * - ``[47:0]``
      - data of the last accepted command once done
 
-Codes 2 to 9 are core requests and cross to ``clk``. At the load edge that
-accepts one, done, error and data are cleared, and done is set with the data
-when the core has answered. A push completes one ``rclk`` cycle after its load
-edge. While a push or a core request is not done, every command other than a
-nop or reserved code is refused. A nop leaves done, error and data as they
-are, so the driver polls with nop frames. busy is rewritten at every load edge.
-Core requests are served only after the map sweep, so a request sent in the
-first 512 ``clk`` cycles after a reset completes when the sweep has ended.
+The frame loaded at load edge *n* is shifted out before load edge *n* + 1. Its
+busy bit tells whether the command decoded at edge *n* - 1 was refused, and
+done, error and data give the state of the last accepted command just before
+edge *n*. A push is done one ``rclk`` cycle after the load edge that accepts
+it, so the response to a push sent in exchange *n* is shifted out during
+exchange *n* + 2. A core request (codes 2 to 9) crosses to ``clk`` and is done
+once the core's acknowledge has passed the ring's synchronizer. That takes a
+few ``rclk`` cycles, and for erase and read spare the NAND operation as well.
+Its result is in the first frame loaded after that, so the driver polls with
+nop frames, which leave done, error and data as they are.
+
+At the load edge that accepts a push or a core request, done and error are
+cleared, and so are the data of a core request. While a push or core request
+is not done, or its acknowledge has not yet reached the response, every
+command other than a nop or a reserved code is refused, and busy is set in the
+next frame. busy is rewritten at every load edge. The data of a push are the
+free count at each load edge, and the free count in a status word is likewise
+taken at the load edge. A push is refused (error = 1) when the list is full,
+when the page is ``16'hFFFF``, or while the free list is not live, which is the
+case while its ``clk`` side is in reset and for about eight ``rclk`` cycles
+after both sides have left reset. A refused push changes nothing.
+
+The core serves requests only after the map sweep, so a request sent in the
+first 513 ``clk`` cycles after a reset completes when the sweep has ended.
+Erase and read spare also wait for NAND init done, and for a fill or write-back
+that wants the NAND at the same time.
 
 .. list-table::
    :header-rows: 1
@@ -418,19 +446,20 @@ first 512 ``clk`` cycles after a reset completes when the sweep has ended.
    * - ``[15:8]``
      - free-list entries rejected at the pop, saturating at 255
    * - ``[24:16]``
-     - free count, 0 to 256, as seen on ``rclk`` at the load edge
+     - free count, 0 to 256, the prefetched head entry included
    * - ``[31:28]``
      - write-back slots in use, one bit per slot
    * - others
      - 0
 
-The free list holds 256 entries. A push of ``16'hFFFF`` or into a full list
-sets error and changes nothing. An entry whose complement check fails is
-dropped at the pop and counted. The retired list holds eight pages, and a
-retired pop of an empty list returns valid = 0. Set sequence applies to
-programs issued after it completes. Map restored sets a bit that stays set
-until the next reset of the ``clk`` domain, and ``core_ready`` rises when that
-bit and sweep done are both 1.
+The free list holds 256 entries. An entry whose complement check fails, or
+that reads ``16'hFFFF``, is dropped at the pop and counted. The retired list
+holds eight pages, and a retired pop of an empty list returns valid = 0 with
+a meaningless page. A set sequence applies to the programs that the sequencer
+accepts after it has been served, and a program accepted in the same cycle
+keeps the old number. Map restored sets a bit that stays set until the next
+reset of the ``clk`` domain, and ``core_ready`` rises when that bit and sweep
+done are both 1.
 
 While ``rclk`` is in reset the register does not shift, no command is taken and
 ``ring_out`` = 0.
@@ -480,13 +509,15 @@ kinds. Outputs change at the rising edge of ``nclk`` that starts the period.
      - 0
      - 1
      - low first half
-     - driven by the die, captured at the end of the period
+     - driven by the die, captured 3.5 ``clk`` periods after ``nand_re_n``
+       falls
 
-``nand_ce_n`` of the addressed die falls at the start of an idle period before
-the first command of an operation and rises after its last period. At most one
-chip enable is low. ``nand_wp_n`` is 0 in reset and 1 from the first ``nclk``
-period after it. Ready/busy is synchronized by two ``nclk`` flops and is not
-looked at until the tWB wait has passed.
+Every operation starts with a select period, an idle period in which the chip
+enable of the addressed die falls. The chip enable rises at the start of the
+first period after the operation has ended. At most one chip enable is low.
+``nand_wp_n`` is 0 in reset and 1 from the first ``nclk`` period after it.
+Ready/busy is synchronized by two ``nclk`` flops and is not looked at until
+the tWB count has passed. No data are read from a die in mode 0.
 
 Waits, in idle ``nclk`` periods:
 
@@ -513,9 +544,10 @@ Waits, in idle ``nclk`` periods:
 Sequences
 ---------
 
-In this table C is a command period, A an address period, W a data-out period,
-R a data-in period, and "ready" waits for the die's ready. Column address
-bytes come first (low, high), then three row bytes ``page[7:0]``,
+In this table S is the select period, C a command period, A an address
+period, W a data-out period and R a data-in period. "Busy" is the tWB count
+of idle periods followed by idle periods until the die is ready. Column
+address bytes come first (low, high), then three row bytes ``page[7:0]``,
 ``{1'b0, page[14:8]}`` and ``00h``.
 
 .. list-table::
@@ -525,30 +557,32 @@ bytes come first (low, high), then three row bytes ``page[7:0]``,
    * - Operation
      - Periods
    * - init, each die in turn, mode 0
-     - ready, C FFh, ready, C EFh, A 01h, tADL, W 04h, W 00h, W 00h, W 00h,
-       ready. After die 1 the divider switches to ``clk``/3.
+     - idle until the die is ready, S, C FFh, busy, C EFh, A 01h, tADL, W 04h,
+       W 00h, W 00h, W 00h, busy. After die 1 the divider switches to
+       ``clk``/3 at the end of its current period.
    * - read page
-     - C 00h, A 00h, A 00h, A row x 3, C 30h, ready, R x 2,048
+     - S, C 00h, A 00h, A 00h, A row x 3, C 30h, busy, R x 2,048
    * - program page
-     - C 80h, A 00h, A 00h, A row x 3, tADL, W x 2,054 (data bytes 0 to
-       2,047, spare bytes 0 to 5), C 10h, ready, C 70h, tWHR, R (status)
+     - S, C 80h, A 00h, A 00h, A row x 3, tADL, W x 2,054 (data bytes 0 to
+       2,047, spare bytes 0 to 5), C 10h, busy, C 70h, tWHR, R (status)
    * - erase block
-     - C 60h, A row x 3, C D0h, ready, C 70h, tWHR, R (status)
+     - S, C 60h, A row x 3, C D0h, busy, C 70h, tWHR, R (status)
    * - read spare
-     - C 00h, A 00h, A 08h, A row x 3, C 30h, ready, R x 6
+     - S, C 00h, A 00h, A 08h, A row x 3, C 30h, busy, R x 6
 
 Status bit 0 set means the program or erase failed. Only one operation is on
 the bus at a time. If the core cannot take or give a byte, idle periods are
 inserted between data periods. Init waits for ready before RESET, so a program
 that was under way when the chip was reset finishes before the die is reset.
+With SCAN loaded both chip enables are held at 1 and ``nand_wp_n`` at 0.
 
 JTAG TAP
 ========
 
 The TAP follows IEEE 1149.1. ``jtag_tms`` and ``jtag_tdi`` are sampled on the
 rising edge of ``tck``. ``jtag_tdo`` changes on the falling edge, is always
-driven, and is 1 outside Shift-IR and Shift-DR. The instruction register and
-the update stages change on the falling edge of ``tck`` in Update-IR and
+driven, and is 1 outside Shift-IR and Shift-DR. The instruction decode and the
+update stages change on the falling edge of ``tck`` in Update-IR and
 Update-DR. Registers shift LSB first.
 
 .. list-table::
@@ -570,7 +604,8 @@ Update-DR. Registers shift LSB first.
    * - 1000
      - MBIST
      - 14 bits
-     - holds the functional domains in reset while loaded
+     - holds the functional domains in reset while loaded, and until a
+       started run has ended
    * - 1001
      - SCAN
      - BYPASS
@@ -605,16 +640,26 @@ manufacturer code of 0 in ``[11:1]`` and 1 in ``[0]``.
      -
 
 Macros 0 to 7 are banks 0 to 7, 8 and 9 the page map (``lpn[11]`` = 0 and 1),
-10 the free list. A run starts when the start bit changes from 0 to 1, takes
-about 5,130 ``clk`` cycles, and always runs to its end. Done and fail then hold
-until the next run starts or ``rst_n`` resets the engine. Test-Logic-Reset
-clears start.
+10 the free list. Every instruction load and Test-Logic-Reset clear the start
+bit. A run starts when the start bit changes from 0 to 1, takes 5,128 ``clk``
+cycles from the first ``clk`` edge that samples it to done (43.46 us at
+118 MHz), and always runs to its end. Done and fail then hold until the next
+run starts or ``rst_n`` resets the engine. Done, running and fail reach the
+register through a two-flop synchronizer on ``tck``.
 
-MBIST sequence: reset the TAP, load MBIST, write the MBIST register with start
-= 0 and then with start = 1, wait at least 50 us with ``clk`` at 118 MHz (1,250
-``tck`` cycles at 25 MHz), and read the register while writing start = 1 again.
-A pass reads done = 1, running = 0 and all fail bits 0. Then load another
-instruction, which releases the functional domains.
+The MBIST hold rises at the rising ``tck`` edge that ends Update-IR of MBIST.
+It falls at the first rising ``tck`` edge at which MBIST is no longer loaded
+and the running flag, as synchronized into ``tck``, is 0. A tester may
+therefore leave the instruction while a run is going, and the functional
+domains stay held until the run has ended.
+
+MBIST sequence: reset the TAP, load MBIST (which clears start), write the
+MBIST register with start = 1, wait at least 5,128 ``clk`` periods and three
+``tck`` periods (1,100 ``tck`` cycles at 25 MHz with ``clk`` at 118 MHz), and
+read the register while writing start = 1 again, which starts no new run. A
+pass reads done = 1, running = 0 and all fail bits 0. Then load another
+instruction. A further run needs start written with 0 and then 1, or MBIST
+loaded again.
 
 Scan
 ----
@@ -636,15 +681,16 @@ Resets
      - Rule
    * - ``rst_n``
      - Low for at least 80 ns with ``clk``, ``hclk`` and ``rclk`` running.
-       Asynchronous assertion, release on the second or third rising edge
-       of each domain's own clock.
+       Asynchronous assertion, release on the second rising edge of each
+       domain's own clock. ``nclk`` is stopped while ``rst_n`` is low, and its
+       domain is released about 15 ``clk`` cycles after ``rst_n`` rises.
    * - ``jtag_trst_n``
      - Low for at least 40 ns. Resets the TAP alone. Hold ``jtag_tms`` = 1
        while it rises.
-   * - MBIST instruction
-     - Holds ``clk``, ``hclk``, ``rclk`` and ``nclk`` domains as ``rst_n``
-       does, from two or three cycles after Update-IR to two or three cycles
-       after the instruction changes.
+   * - MBIST hold
+     - Holds the ``clk``, ``hclk``, ``rclk`` and ``nclk`` domains as ``rst_n``
+       does, from the second edge of each domain's clock after the hold
+       rises to the second edge after it falls.
 
 .. list-table::
    :header-rows: 1
@@ -659,7 +705,8 @@ Resets
        ``core_ready``
    * - ring
      - no shift, ``ring_out`` = 0, no command taken
-     - frames shift at once, core requests complete after the sweep
+     - frames shift at once, pushes are refused until the free list is live,
+       core requests complete after the sweep
    * - NAND
      - chip enables 1, strobes 1, CLE and ALE 0, ``nand_wp_n`` 0,
        ``nand_dq`` not driven
@@ -672,6 +719,65 @@ A reset in the middle of a NAND strobe can cut the pulse short. The die is
 then reset by init before any other command. A reset of the ``clk`` domain
 discards every cached page, so the host sees the NAND copy, or ``FFh`` for an
 unmapped page, after the driver has restored the map.
+
+One domain alone
+----------------
+
+From the pins, ``rst_n`` and the MBIST hold reset the four functional domains
+together, but the domains enter and leave a reset at different times, so each
+can be in reset while the others run. ``jtag_trst_n`` resets the TAP alone.
+Each case is given here as the design behaves. No port accepts a transfer
+while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Domain
+     - Behaviour while it is in reset alone and after it
+   * - ``clk``
+     - Every frame, write-combining entry and write-back slot, the retired
+       list, the sequence number and map restored are lost, and the divider
+       goes back to ``clk``/12. The NAND operation under way is cut, and the
+       sequencer restarts with init, which waits for ready before RESET.
+       ``core_ready`` falls at once at the host port, so ``host_wait`` = 1 in
+       every data phase, and the request FIFO and the free list are emptied.
+       Pushes are refused with error until the free list is live again, and
+       core requests wait in the ring until the sweep has ended. The host port
+       keeps its pending write chunk and pushes it once ``core_ready`` and a
+       credit are back. A read burst that is still open when ``core_ready``
+       returns has its chunk requested again and then completes. The ring
+       still holds the fields of its last core request while the acknowledge
+       toggle is cleared, so a request that had already been answered is
+       executed once more after the sweep and its result is not reported. A
+       repeated map restored raises ``core_ready`` without a new restore.
+   * - ``hclk``
+     - ``host_wait`` = 1 and ``host_ad`` is not driven. The pending write
+       chunk is lost. The request FIFO is emptied, and the credits of writes
+       dropped from it come back. A request that the core had already popped
+       completes there, and its response is dropped.
+   * - ``rclk``
+     - The ring register is cleared, ``ring_out`` = 0 and nothing is shifted.
+       The free list is emptied. A core request under way completes in the
+       core and its result is lost. The request toggle returns to 0, and where
+       that is a change the core reads it as a status request and answers it,
+       so commands are refused with busy until that answer has arrived.
+   * - ``nclk``
+     - The NAND pins go to their reset state and ready/busy reads busy. The
+       sequencer is not told, so an operation under way is cut. This happens
+       only while ``rst_n`` or the hold is being applied or released, when the
+       sequencer is in reset too or is waiting in init for ready.
+   * - ``tck``
+     - The TAP goes to Test-Logic-Reset with IDCODE, ``test_mode`` = 0 and
+       start = 0. The MBIST hold falls at once. If a run is under way, the
+       hold returns three ``tck`` edges after ``jtag_trst_n`` rises and lasts
+       until the run ends. The functional domains run in between. When
+       ``jtag_trst_n`` is low for less than the map sweep (513 ``clk``
+       cycles) they serve no core request and open no port in that time, and
+       they restart with the sweep after the run. A longer TAP reset during a
+       run lets the sweep end against macros that the engine still drives, and
+       whatever the functional side does then is lost when the hold
+       returns.
 
 Where requests meet
 ===================
@@ -689,13 +795,24 @@ held. The cases below give the outcome, or state that the order is free.
    * - Read of a chunk pending in the host port
      - pending bytes laid over the response, no credit wait
    * - Read behind a write in the request FIFO
-     - served in FIFO order, sees the write
+     - served in FIFO order, sees the write. The write may wait at the head
+       for up to 3 ``clk`` cycles, and the read still gives its first beat by
+       edge 8.
+   * - Two reads of the host in the device, after a read burst ended before
+       its data
+     - served in request order, each response delivered once. The first is
+       dropped and the second read gets its data after it.
    * - Read of a line held in a write-combining entry, also during its flush
-     - the entry's bytes are laid over the bank data until its line write has
-       reached the banks
+     - the entry's bytes are laid over the bank data until its last bank
+       write
+   * - Write to a line that the line writer is writing
+     - waits at the FIFO head until that line write is done (1 cycle, 2 at
+       ``MERGE_BYTES`` = 32), then goes into a write-combining entry
    * - Read or write of a page being filled
      - a read is answered only once its line has landed, and host bytes are
        merged over the NAND bytes whatever the order of landing and writing
+   * - Read in the victim commit cycle of a fill
+     - hits the victim's old page, which is clean and still in the banks
    * - Read of a page under write-back
      - hits the pinned frame, never the NAND copy
    * - Write to a page under write-back
@@ -707,14 +824,16 @@ held. The cases below give the outcome, or state that the order is free.
    * - Two misses to one page
      - one fill, both requests served from it
    * - Ring map write and a write-back of the same logical page
-     - applied in ``clk`` order, the later one holds. The driver writes map
-       entries only before map restored, when no page is resident, so the
-       case does not arise in normal use.
+     - applied in ``clk`` order, the later one holds. A ring map write never
+       falls between the write-back's map read and map write. A map write to
+       a resident page is not seen by the cache, so the driver writes map
+       entries only before map restored.
    * - Ring map read during a write-back of that page
      - returns the old page until the program has passed, the new one after
    * - Ring erase or read spare and a fill or write-back
-     - one NAND operation at a time, order free. The device does not check
-       that an erased block holds no mapped or listed page.
+     - one NAND operation at a time. A fill or write-back waiting at the same
+       time goes first. The device does not check that an erased block holds
+       no mapped or listed page.
    * - Push (``rclk``) and pop (``clk``) of the free list
      - different entries always. An entry is popped only after its write is
        seen through the Gray pointer, a full list refuses the push.

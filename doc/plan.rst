@@ -105,11 +105,12 @@ Clocks
    * - ``clk``
      - pad ``clk``
      - 8.474 ns
-     - directory, controller, store, map, free-list read port, MBIST
+     - directory, controller, store, map, NAND sequencer, free-list read
+       port, MBIST
    * - ``nclk``
      - divider on ``clk``
      - 25.422 ns
-     - NAND pin sequencer
+     - NAND pin registers
    * - ``nclk_we``, ``nclk_re``
      - ``nclk`` through a clock gate and an inverter to ``nand_we_n`` and
        ``nand_re_n``
@@ -133,20 +134,30 @@ a two-flop ``af_sync``, a Gray-coded pointer or a toggle handshake. Every SDC
 uses exactly these clock names and no virtual clock.
 
 ``nclk`` is made from a rising-edge counter and a falling-edge register on
-``clk`` combined in one gate (``u_nclk_gate``). At ``clk``/3 it rises at
-``clk`` edge 1 and falls at edge 4, so with a ``clk`` period *T* and high
-fraction *D* it is high for *T* (1 + *D*) and low for *T* (2 - *D*), which is
-12.71 ns each at 50%. Its rising edges coincide with every third rising edge of
-``clk``, so paths between the two domains are timed as synchronous. Only rising
-edges of ``nclk`` clock registers. After reset the divider runs at ``clk``/12
-(50.8 ns high and low) because the dies power up in timing mode 0. It switches
-to ``clk``/3 only at a period boundary, once both dies have accepted timing
-mode 4, and never shortens a phase. Only ``clk``/3 is timed because ``clk``/12
-has the same edge alignment and a longer period.
+``clk`` joined by an OR gate (``u_nclk_gate``, ``sg13g2_or2_1`` inside
+``af_clk_or``). At ``clk``/3 it rises at ``clk`` edge 1 and falls at edge 4,
+so with a ``clk`` period *T* and high fraction *D* it is high for *T* (1 + *D*)
+and low for *T* (2 - *D*), which is 12.71 ns each at 50%. Its rising edges
+coincide with every third rising edge of ``clk``, so paths between the two
+domains are timed as synchronous. Only rising edges of ``nclk`` clock
+registers. ``nclk_tick`` is high in the ``clk`` cycle that ends with a rising
+edge of ``nclk``.
+
+After reset the divider runs at ``clk``/12 (50.84 ns high and low) because
+the dies power up in timing mode 0. It changes ratio only where a period ends,
+so no phase is ever shortened. It goes to ``clk``/3 once both dies have
+accepted timing mode 4 and back to ``clk``/12 whenever the NAND sequencer is
+reset. Only ``clk``/3 is timed because ``clk``/12 has the same edge alignment
+and a longer period. The divider is reset by ``rst_n`` alone, through the
+same synchronizer as the MBIST engine. ``nclk`` is therefore held low while
+``rst_n`` is low and starts with a full high phase at the first ``clk`` edge
+after the release, and it keeps running through the MBIST hold, so that the
+``nclk`` domain sees the hold through its own synchronizer.
 
 In ``shift`` and ``capture`` every clock pad runs at 25 MHz from the tester and
 ``u_nclk_mux`` takes ``nclk`` from ``clk``, the only clock mux in the design.
-In ``mbist`` ``clk`` runs at 118 MHz and clocks every macro's BIST port.
+``nclk_tick`` is then held at 1. In ``mbist`` ``clk`` runs at 118 MHz and
+clocks every macro's BIST port.
 
 The ``clk`` tree starts at the southwest corner pad, runs on TopMetal1 and
 TopMetal2 over the macro strips (which block Metal1 to Metal4) to a tap point
@@ -183,9 +194,9 @@ At 47% the low pulse keeps 0.46 ns for the difference between the rising and
 falling delays from the ``clk`` pad to each strobe pad (input pad, ``clk``
 tree, ``u_nclk_gate``, strobe gate, inverter and output pad). The kit's input
 pad has a slower falling than rising delay, which lengthens the low pulse, but
-the margin does not rely on it. The pulse-width check runs on the routed
-database at the slow and fast corners, at both ``nand_we_n`` and ``nand_re_n``,
-and fails when
+the margin does not rely on it. The pulse-width check is to run on the routed
+database at the slow and fast corners, at both ``nand_we_n`` and
+``nand_re_n``, and to fail when
 
 * *T* (1 + 0.47) + d(``clk`` fall to strobe rise) - d(``clk`` rise to strobe
   fall) is below 12.0 ns, or
@@ -193,9 +204,12 @@ and fails when
   rise) is below 10.0 ns,
 
 with each delay taken at its late or early value, whichever shortens the pulse.
-The ``clk`` input transition used is the one given to integration (1 ns). The
-period must also keep tWC and tRC of 25 ns, so three ``clk`` periods must
-never add up to less than 25.0 ns, which leaves 0.42 ns for period jitter.
+The ``clk`` input transition used is the one given to integration (1 ns). This
+check is a sign-off script of the project that has not been written yet, so
+the duty range is not checked on any database today. The period must also keep
+tWC and tRC of 25 ns, so three ``clk`` periods must never add up to less than
+25.0 ns, which leaves 0.42 ns for period jitter. The duty also moves the NAND
+read capture edge (see Read capture).
 
 Modes
 =====
@@ -215,22 +229,27 @@ Modes
    * - ``capture``
      - As ``shift`` with scan enable low, stuck-at capture at 25 MHz.
    * - ``mbist``
-     - MBIST instruction loaded, functional domains held in reset, ``clk`` at
-       118 MHz on every macro's BIST port.
+     - MBIST hold on, functional domains held in reset, ``clk`` at 118 MHz on
+       every macro's BIST port.
 
 Resets
 ======
 
-There are two reset pins. ``rst_n`` resets every functional domain together
-(``clk``, ``hclk``, ``rclk`` and ``nclk``) and the MBIST engine. ``jtag_trst_n``
-resets the TAP alone, and ``rst_n`` never resets the TAP. The MBIST instruction
-holds the four functional domains in reset while it is loaded, but not the
-MBIST engine, the ``nclk`` divider or the TAP.
+There are two reset pins. ``rst_n`` resets every functional domain (``clk``,
+``hclk``, ``rclk`` and ``nclk``), the MBIST engine and the ``nclk`` divider.
+``jtag_trst_n`` resets the TAP alone, and ``rst_n`` never resets the TAP. The
+MBIST hold puts the four functional domains in reset, but not the MBIST
+engine, the divider or the TAP.
 
-Assertion is asynchronous and release is synchronous. ``af_clkrst`` has one
-two-flop synchronizer per domain, cleared by ``rst_n``. The MBIST hold enters
-through the synchronizer data input, so a domain enters and leaves the hold on
-its own clock. In test mode every reset output is ``rst_n`` directly.
+``rst_n`` asserts every reset at once and is released synchronously.
+``af_clkrst`` has one two-flop synchronizer per functional domain and one for
+the MBIST engine and the divider, each cleared by ``rst_n``. A domain leaves
+reset at the second rising edge of its own clock after ``rst_n`` rises. The
+``nclk`` domain counts ``nclk`` edges, which start only when the divider
+leaves reset, so it is released about 15 ``clk`` cycles after ``rst_n``. The
+MBIST hold enters through the synchronizer data inputs, so each domain enters
+and leaves the hold at the second edge of its own clock after the hold
+changes. In test mode every reset output is ``rst_n`` directly.
 
 ``rst_n`` must stay low for at least 80 ns (two periods of ``rclk``, the
 slowest functional clock), with ``clk``, ``hclk`` and ``rclk`` running. The
@@ -238,42 +257,19 @@ assertion clears every control flop within the delay of the reset tree. The
 pulse is held for two periods of the slowest clock so that every synchronizer,
 toggle and Gray pointer is held in reset across at least one whole period of
 its own clock, and a pulse that only part of the reset tree has seen cannot
-occur. A shorter pulse is not allowed. ``jtag_trst_n`` must stay low
-for at least 40 ns (one ``tck`` period), and the TAP can also be reset by five
+occur. A shorter pulse is not allowed. ``jtag_trst_n`` must stay low for at
+least 40 ns (one ``tck`` period), and the TAP can also be reset by five
 ``tck`` edges with ``jtag_tms`` = 1.
 
-A domain is never reset alone from the pins. The cases in which one domain is
-in reset while another is running are these, and each is safe by rule.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 32 68
-
-   * - Case
-     - Behaviour
-   * - Release skew after ``rst_n`` or the hold
-     - Each domain leaves reset at the second or third rising edge of its own
-       clock, and ``nclk`` only after the divider has restarted. Every crossing
-       resets both ends to the same state (pointers equal, toggles equal), so
-       the first domain out of reset sees nothing to take. The host port holds
-       ``host_wait`` = 1 in data phases, and the ring accepts commands but
-       serves no core request until the ``clk`` domain has finished the map
-       sweep.
-   * - MBIST instruction loaded
-     - ``clk``, ``hclk``, ``rclk`` and ``nclk`` domains enter reset two or
-       three cycles of their own clock after Update-IR. All cached data is
-       discarded, NAND pins go idle, the host port and the ring behave as in
-       reset. On leaving the instruction the domains restart as after
-       ``rst_n``, with the map sweep, so the map is never read with BIST
-       patterns in it.
-   * - ``jtag_trst_n`` alone
-     - The TAP returns to Test-Logic-Reset with IDCODE selected, so a loaded
-       MBIST or SCAN instruction ends and its hold or test mode is released.
-       Functional traffic continues.
-   * - ``rst_n`` alone
-     - Functional domains and the MBIST engine reset, the TAP keeps its
-       instruction. With MBIST loaded the domains stay held after ``rst_n``
-       rises.
+Every crossing is built so that either end can be reset while the other runs.
+The peer's state reaches each side through a synchronizer that a reset of
+either domain clears, so a reset on one side closes the other side's port at
+once. After both sides are out of reset, each waits until it has seen the
+other side up, and two more cycles, before it takes part. Until then the read
+pointer of the request FIFO and of the free list follows the write pointer,
+which empties them. What each domain does when it is reset alone, as happens
+while the domains enter and leave a reset at different times, is given in the
+interface document for every port.
 
 Any reset of the ``clk`` domain discards every frame, clean or dirty. Host data
 written since its page was last programmed is lost, because the cache has no
@@ -314,14 +310,22 @@ address ``[22:1]``.
 
 A physical page has 16 bits: ``[15]`` die, ``[14:6]`` block (512 per die) and
 ``[5:0]`` page in block. ``16'hFFFF`` is the unmapped code and never a real
-page, so the free list refuses it at the push and rejects it at the pop like a
-bad complement. Every macro ties ``A_DLY`` and ``B_DLY`` to 1. Frame banks and
-page map are written with their bit masks, so a flush to a resident line is one
-masked line write.
+page, so the ring refuses it at the push and the free list rejects it at the
+pop like a bad complement. Every macro ties ``A_DLY`` and ``B_DLY`` to 1. Frame
+banks and page map are written with their bit masks, so a flush to a resident
+line is one masked line write.
 
 The page map is volatile. After every release of the ``clk`` reset ``af_map``
-writes all ones to its 1,024 words (512 cycles, both macros at once), and no
-map read is served before the sweep ends.
+writes all ones to its 1,024 words (512 cycles, both macros at once), and
+sweep done rises one cycle later, 513 cycles after the release. No map
+operation is accepted before that. After the sweep the map serves one
+operation at a time: a read returns its entry 3 cycles after it is accepted,
+and a write takes one cycle.
+
+The free list holds 256 entries. The ``clk`` side prefetches the head into a
+register, checks it and counts rejected entries (saturating at 255). The head
+entry still counts in the list and its macro word is not reused until it has
+been popped or rejected.
 
 Persistent page identity
 ------------------------
@@ -342,11 +346,13 @@ Every program writes six spare bytes after the 2,048 data bytes, at columns
    * - 2 to 5
      - 32-bit sequence number, byte 2 least significant
 
-The sequence number is a counter in ``af_ctrl`` that is cleared by reset, is
-loaded by the ring's set-sequence request and increments with every program
-command issued for a write-back, passed or failed. An erased page reads
-``FFh`` in byte 1, so its tag nibble is never ``Ah``. For each logical page the
-copy with a valid tag and the highest sequence number is the current one.
+The sequence number is a counter in ``af_ctrl``. Every reset of the ``clk``
+domain clears it, and the ring's set-sequence request loads it. It increments
+at every program command that the NAND sequencer accepts, retries included,
+and a program carries the value from before its own increment. An erased page
+reads ``FFh`` in byte 1, so its tag nibble is never ``Ah``. For each logical
+page the copy with a valid tag and the highest sequence number is the current
+one.
 
 Pipeline and fixed figures
 ==========================
@@ -354,89 +360,154 @@ Pipeline and fixed figures
 Lookup and frames
 -----------------
 
-A request at the head of the request FIFO is looked up in one ``clk`` cycle
-against the 16 directory entries, the four write-back slots and both
-write-combining entries. A frame is free, filling, valid (clean or dirty by its
-line bitmap) or pinned. A pinned frame belongs to a write-back slot and stays
-pinned until the program has passed and the page map holds the new physical
-page, so a re-read of that logical page hits the frame and never reads the
+The head of the request FIFO is looked up in the ``clk`` cycle in which it
+becomes visible, against the 16 directory entries, the four write-back slots
+and both write-combining entries, and it is popped in that cycle when it can
+go. A frame is free, filling, valid (clean or dirty by its line bitmap) or
+pinned. A pinned frame belongs to a write-back slot and stays pinned until the
+program has passed and the page map holds the new physical page, so a re-read
+of that logical page hits the frame through the slot and never reads the
 stale NAND copy. A write to a pinned frame is allowed and sets its line in the
-dirty bitmap, which was cleared when the write-back began. When the program
-passes, a frame with any dirty line stays resident and dirty, and a fill that
-waited for it takes another victim. The victim is the least recently used frame
-that is neither filling nor pinned.
+dirty bitmap, which was cleared when the slot was allocated. When the program
+passes, the frame stays resident, and dirty if any line was written meanwhile.
 
-A write-back takes a physical page from the free list, reads the frame line by
-line into a line register and serializes the 2,048 bytes and six spare bytes to
-the die. On pass the map entry is read, the new page written, and the old page
-(unless unmapped) is pushed to the retired list of eight entries, which the
-driver pops through the ring. A write-back waits while the retired list is
-full. On fail the new page goes to the retired list and the program is
-repeated on another free page.
+A fill takes a free frame when there is one, the lowest index first.
+Otherwise it takes the least recently used clean frame among the movable
+ones, which are those that are valid and neither filling, pinned, nor the
+target of a write-combining entry that is waiting for its bank write. The
+fill's commit cycle also starts a write-back when no frame is free, the least
+recently used movable frame is dirty and a slot is free. The candidates are
+registered one cycle ahead and checked again in the commit cycle, and one
+commit can both start a write-back and take a clean victim. When there is no
+clean victim the fill waits and tries again. Recency is kept in a 16 x 16 age
+matrix, updated one cycle after every read or write hit and at every fill
+start.
 
-A fill reads the map entry. An unmapped entry fills the frame with ``FFh``
-without a NAND read. Otherwise the page is read and each line, merged with the
-write-combining bytes for it, is written to all eight banks in one cycle (two
-at ``MERGE_BYTES`` = 32).
+Fills run one at a time. A read miss at the FIFO head is served first, then a
+write-combining entry that waits for a fill (entry 0 before entry 1). A fill
+commits its victim, reads the map entry and, for a mapped page, issues the
+NAND read. The NAND bytes are collected into a 64-byte line register, and
+``fill_ready`` is high only while the fill owns the NAND and that register has
+room. Each full line, merged with the write-combining bytes for it, is written
+to all eight banks in one cycle (two at ``MERGE_BYTES`` = 32). An unmapped page
+gets 32 line writes of all ones and no NAND read. Lines land in order 0 to 31,
+and a read of a filling page waits at the FIFO head until its line has landed.
+
+Up to four write-backs are held in slots, allocated at the lowest free index.
+The write-back engine serves one slot at a time, the lowest index first. When
+a slot becomes active it pops a physical page from the free list and loads
+line 0 of the frame into one of two line registers, and only then asks for
+the NAND. Further lines are read into the other register while the sequencer
+takes bytes, and the 2,048 data bytes are followed by the six spare bytes. On
+pass the map entry of the logical page is read, the new page is written to it,
+the old page (unless unmapped) is pushed to the retired list of eight entries,
+and the slot ends, which unpins the frame. The slot waits at that point while
+the retired list is full. On fail the new page is pushed to the retired list,
+another page is popped and the program starts again from line 0. The driver
+pops retired pages through the ring.
+
+The NAND, once free and after init done, is given to the fill first, then to
+the write-back engine, then to a ring request, one operation at a time. The
+page map takes requests in the same order. A write-back's map read and map
+write are never separated by another map operation.
 
 Write combining and ordering
 ----------------------------
 
-The host port accepts a write beat only against a write-combining credit
-returned by the core, and otherwise holds ``host_wait``. The core returns a
-credit only while a write-combining entry is free for the next chunk, so a
-write chunk at the FIFO head is always taken at once and a read never waits
-behind one. Host reads have first claim on the bank ports, and a fill or flush
-that loses a cycle to a read is held in its line register.
+The host port pushes a write chunk only against a write-combining credit
+returned by the core, and otherwise holds ``host_wait``. The core returns one
+credit per ``clk`` cycle while the free entries outnumber the credits
+outstanding, and only while ``core_ready`` is 1, so two credits are out once
+``core_ready`` has risen. ``core_ready`` is 1 when the map sweep is done and
+the driver has set map restored, and a reset of the ``clk`` domain clears it.
 
-A write-combining entry that is being flushed to a resident frame stays valid,
-and is matched by every lookup, until its masked line write has reached the
-banks. A read that matches it carries the entry's bytes and mask for its chunk
-down the pipeline to the word select, which lays them over the bank data. A
-flush held in the line register counts as a dirty line of its frame, so a
-write-back cannot start reading that frame before the flush has been written.
+A write chunk at the FIFO head goes into the entry that holds its line, or
+else into a free entry. The entry waits (WAIT) if its page is missing, in which
+case it asks for a fill, or if its line of a filling frame has not landed. It
+is ready (READY, with its frame) otherwise. A WAIT entry is merged into its
+fill line as that line lands and is freed then. It never becomes READY. A
+READY entry is flushed by the line writer, which reads the entry's bytes when
+the bank write is granted, so the entry itself is the flush line register. It
+stays valid, is matched by every lookup and keeps its frame out of victim
+choice until its last bank write, where its line is marked dirty and the
+entry is freed. A read that matches an entry carries the entry's bytes and
+mask for its chunk down the pipeline to the word select, which lays them over
+the bank data.
+
+A write waits at the FIFO head in three cases:
+
+* the line writer is writing the write's line (1 cycle at ``MERGE_BYTES`` = 64,
+  2 at 32),
+* a fill is in its victim commit cycle (1 cycle), because the frame states
+  change in that cycle,
+* no entry matches and none is free, which the credits prevent.
+
+Reads never wait for these. A read in the commit cycle may still hit the
+victim's old page, which is clean and still intact in the banks. A read
+queued behind a waiting write is popped at most 3 cycles later than it would
+otherwise be, which the read-hit budget below covers.
+
+The bank ports serve a host read first, then a line write (a fill line before
+a flush), then a write-back line read. A line write or line read that loses
+its cycle is held.
 
 Read-hit latency
 ----------------
 
-A read hit must return its first beat within 8 ``hclk`` cycles of the address
-phase at the worst phase of the two clocks.
+A read hit must give its first beat within 8 ``hclk`` cycles of the address
+phase at the worst phase of the two clocks. The path is as follows, with
+cycle L the ``clk`` cycle in which the request is visible at the FIFO head.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 64 36
 
    * - Step
-     - Budget
-   * - address phase captured into the request FIFO
-     - edge 0
-   * - Gray write pointer through two ``clk`` flops
-     - 3 ``clk``, 25.4 ns
-   * - directory lookup on the FIFO head
-     - 1 ``clk``, 8.5 ns
-   * - bank address register, SRAM access, capture at the bank
-     - 2 ``clk``, 16.9 ns
-   * - word select into the response register
-     - 1 ``clk``, 8.5 ns
-   * - one bank-port conflict with a line write
-     - 2 ``clk``, 16.9 ns
-   * - response toggle through two ``hclk`` flops
-     - 3 ``hclk``, 60 ns
-   * - output register to the pads
-     - 1 ``hclk``, 20 ns
-   * - total
-     - 156.3 ns of 160 ns
+     - Time
+   * - address phase, chunk request written into the FIFO
+     - ``hclk`` edge 0
+   * - Gray write pointer through two ``clk`` flops, head visible
+     - at most 2 ``clk`` (16.9 ns) after edge 0
+   * - lookup and pop
+     - cycle L
+   * - bank address register loaded
+     - end of L
+   * - SRAM clocked
+     - end of L + 1
+   * - capture register at the bank loaded
+     - end of L + 2
+   * - word select and overlay, ``rsp_send``, response register and toggle
+       loaded
+     - end of L + 3
+   * - toggle into the first and second ``hclk`` synchronizer flops
+     - first ``hclk`` edge after, h1, and h2
+   * - host output register loaded, ``host_wait`` low
+     - h3
+   * - first beat
+     - h3 + 1
 
-No cycle may be added on this path. The testbench reports the worst case as
-``FIGURE hit_hclk`` (limit 8).
+The ``af_host_cdc`` holding register is the response register, loaded *N*
+``clk`` edges after the head became visible, with *N* = 4 for a hit popped as
+soon as it is visible. The beat is at edge 8 at the latest when h1 is edge 5
+at the latest, that is when the response register is loaded less than 100 ns
+after edge 0 (less the synchronizer setup):
+
+    (*N* + 2) x 8.474 ns < 100 ns, so *N* must not exceed 9.
+
+A hit with nothing ahead of it is loaded 42.4 to 50.8 ns after edge 0 and
+gives its first beat at edge 6. A hit behind a write that waits at the head
+has *N* of at most 7 (76.3 ns) and beats at edge 7 at the latest. Reads have
+first claim on the bank ports, so a read never loses a cycle to a line write.
+Two cycles of *N* are margin, and no other cycle may be added on this path.
+The testbench reports the worst case as ``FIGURE hit_hclk`` (limit 8).
 
 Page transfer
 -------------
 
 A page transfer is counted in ``clk`` cycles from the accepted command to the
 done pulse, leaving out the time in which the die holds ready/busy low. Each
-NAND byte takes one ``nclk`` period (3 ``clk``). The waits are those of the
-NAND timing section.
+NAND byte takes one ``nclk`` period (3 ``clk``). The sequences and waits are
+those of the NAND section of the interface document.
 
 .. list-table::
    :header-rows: 1
@@ -446,13 +517,13 @@ NAND timing section.
      - Fill
      - Write-back
      - Read spare
-   * - tRHW gap after an earlier read, chip-enable setup included
-     - 4
-     - 4
-     - 4
+   * - select period, chip enable low
+     - 1
+     - 1
+     - 1
    * - command and address periods
      - 7
-     - 7
+     - 6
      - 7
    * - tADL
      -
@@ -462,30 +533,53 @@ NAND timing section.
      - 2,048
      - 2,054
      - 6
-   * - tWB and ready synchronizer, outside the busy time
-     - about 7
-     - about 7
-     - about 7
+   * - confirm command (10h)
+     -
+     - 1
+     -
    * - status (70h, tWHR, one read)
      -
      - 4
      -
+   * - last byte through the read pipeline
+     - 2
+     - 2
+     - 2
    * - total periods
-     - about 2,066
-     - about 2,078
-     - about 24
-   * - ``clk`` cycles, with up to 6 for the ``clk`` handshake
-     - about 6,204
-     - about 6,240
-     - about 78
+     - 2,058
+     - 2,070
+     - 16
+   * - ``clk`` cycles of these periods
+     - 6,174
+     - 6,210
+     - 48
 
-The goal is 6,250 cycles, measured by the testbench as ``FIGURE page_cycles``
-with the mode 4 waits in its NAND model and the array time left out. The six
-spare bytes cost 18 cycles, and the write-back keeps about 10 cycles of margin,
-so no period may be added to the write-back sequence.
+The rest is the die's tWB before ready/busy falls, the ready synchronizer
+after it rises, the wait for the first ``nclk`` edge after the command is
+accepted and the done pulse. With them the sequencer as built takes 6,195 to
+6,197 cycles for a fill and 6,229 to 6,230 for a write-back. The goal is
+6,250 cycles. The testbench measures ``FIGURE page_cycles`` at the die, from
+the falling chip enable to the end of the last read period with the busy time
+taken out, which counts a few cycles fewer than the command-to-done figure.
+The write-back keeps about 20 cycles of margin, so no period may be added to
+its sequence.
 
 NAND timing
 ===========
+
+Sequencer and pin registers
+---------------------------
+
+``af_nand`` runs on ``clk`` and issues one period per ``nclk`` period. It
+changes ``phy_kind``, ``phy_byte``, ``phy_ce_n`` and ``phy_wp_n`` one ``clk``
+cycle after each rising ``nclk`` edge (in the cycle after ``nclk_tick``), and
+the pin registers in ``af_nand_phy`` launch them at the next rising ``nclk``
+edge. Every value is therefore stable for two ``clk`` cycles before and one
+after the ``nclk`` edge that takes it at ``clk``/3, and more at ``clk``/12,
+and the paths are timed as ordinary ``clk`` to ``nclk`` paths. The strobe gate
+enables come from the same registers, so each gate latches the kind of the
+period that the pin registers launch next. A period issued in ``nclk`` period
+*P* is at the pins in period *P* + 1.
 
 The figures are those of the Open NAND Flash Interface Specification, section
 "Timing Parameters", table of asynchronous (SDR) timing modes. Mode 0 is used
@@ -530,11 +624,11 @@ from reset until SET FEATURES has selected mode 4 in both dies.
    * - tCS (min)
      - 70
      - 20
-     - chip enable low one idle period before the first command
+     - chip enable low for one select period before the first command
    * - tCH (min)
      - 20
      - 5
-     - chip enable held low to the end of the operation
+     - chip enable held low until the period after the operation ends
    * - tREA (max)
      - 40
      - 20
@@ -550,11 +644,11 @@ from reset until SET FEATURES has selected mode 4 in both dies.
    * - tRR (min)
      - 40
      - 20
-     - met by the ready synchronizer, which takes two periods
+     - met by the ready synchronizer, which takes at least one period
    * - tWB (max)
      - 200
      - 100
-     - ready/busy ignored for 4 and 6 periods after the command period
+     - ready/busy ignored for 4 and 6 idle periods after the command period
    * - tRHW (min)
      - 200
      - 100
@@ -563,51 +657,90 @@ from reset until SET FEATURES has selected mode 4 in both dies.
    * - tRHOH (min)
      - 0
      - 15
-     - read capture hold, see below
+     - read capture hold when no read follows, see below
+   * - tRLOH (min)
+     - 0
+     - 5
+     - read capture hold when another read follows, see below
 
 Each idle count is the smallest that meets the parameter at the pins with the
 strobe edges at the start and middle of a period. The sequencer may use more
 idle periods only where the page transfer budget allows. No data is read from
-a die in mode 0, because tRHOH is 0 there and the capture edge comes after the
-strobe has risen. Init uses only ready/busy.
+a die in mode 0, because the capture edge comes before tREA of mode 0. Init
+uses only ready/busy.
 
 Read capture
 ------------
 
-The die drives ``nand_dq`` within tREA of the falling ``nand_re_n`` and holds it
-for tRHOH after the rising ``nand_re_n``. Data are captured on the ``nclk``
-rising edge that ends the data-in period, 25.42 ns after the edge that made
-``nand_re_n`` fall. The locked input budget of 12 ns from the falling strobe is
-met, but it does not describe the die. The real budget is that ``nand_dq``
-arrives at its pad no later than tREA (20 ns) plus the board delay (at most
-1.0 ns for the ``nand_re_n`` trace out and the ``nand_dq`` trace back) after
-the falling ``nand_re_n`` at its pad.
+The die drives ``nand_dq`` within tREA (20 ns) of the falling ``nand_re_n``.
+It holds the byte until tRHOH (15 ns) after ``nand_re_n`` rises, or, when
+another read strobe follows, until tRLOH (5 ns) after that strobe falls. The
+byte is captured by a register on the falling edge of ``clk`` 3.5 ``clk``
+periods after the ``nclk`` edge that makes ``nand_re_n`` fall. That edge is at
+3 *T* + *D* *T*, 29.66 ns at 50% duty and 29.40 to 29.91 ns over the duty
+range. ``af_nand`` takes the byte from that register half a ``clk`` cycle
+later, in the cycle that follows the next ``nclk`` edge.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - Setup side, from the ``nclk`` edge that starts the period
+   * - At the die pins, from the falling ``nand_re_n``
      - Time
-   * - capture edge
-     - 25.42 ns
-   * - less tREA and board delay
-     - 21.0 ns
-   * - less setup uncertainty
-     - 0.76 ns
-   * - left for the ``nand_re_n`` output path less the capture clock latency,
-       the ``nand_dq`` input path and the flop setup
-     - 3.66 ns
+   * - data valid (tREA)
+     - 20.0 ns
+   * - capture edge, at 50% duty
+     - 29.66 ns
+   * - data held when another read follows (25.42 ns + tRLOH)
+     - 30.42 ns
+   * - data held when no read follows (12.71 ns + tRHOH)
+     - 27.71 ns
 
-The hold side has the data valid to 12.71 + 15 = 27.71 ns after the same edge
-(plus the output path), 2.29 ns after the capture edge. The extra check is an
-input delay on ``nand_dq`` of 21.0 ns (max) and 12.71 + 15 = 27.71 ns less one
-period (min) against ``nclk_re`` at the ``nand_re_n`` port, referenced to the
-edge at which ``nand_re_n`` falls and with the port's propagated latency, in ``func`` at both corners. It must show positive setup
-and hold slack. The output pad alone takes about 4 ns at the slow corner with
-10 pF, so this is the tightest interface on the chip, and it is decided at
-sign-off. A capture edge one ``clk`` cycle later is not possible, because the
-hold side closes first.
+The capture register sees the die through the loop delay *d*: the output
+path of ``nand_re_n`` (clock gate, inverter and output pad), the board trace
+out and back (at most 1.0 ns), and the ``nand_dq`` input path, less the lead
+of the capture register's clock over the strobe's source clock. The checks are
+these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Condition
+   * - setup
+     - 20.0 ns + 1.0 ns of board + the rest of *d* + setup must be below the
+       capture edge less 0.25 ns of uncertainty, which leaves 8.41 ns at 50%
+       and 8.15 ns at 47% duty for the output path, the input path and setup
+   * - hold, another read follows
+     - 0.76 ns + *d* must exceed hold and 0.05 ns, which any path meets
+   * - hold, no read follows
+     - *d* must exceed 1.95 ns + hold + 0.05 ns, because the capture edge is
+       2 *T* (16.95 ns) after the rising strobe whatever the duty, against
+       tRHOH of 15 ns
+
+The last case applies to every status read, to the last byte of a page or
+spare read and to any byte before an idle period inserted for the core. The
+kit's output pad alone takes about 4.1 ns for a falling output at the slow
+corner and 1.8 ns for a rising one at the fast corner into 10 pF, so the setup
+side has some margin and the no-read-follows hold side is thin. This is the
+tightest interface on the chip and it is decided at sign-off.
+
+The capture needs one timing exception. Without it the tools would check the
+data at the first falling ``clk`` edge after the strobe falls. A multicycle
+path from ``nclk_re`` to the capture register moves the setup check to the
+fourth falling ``clk`` edge (3.5 periods) and the hold check to the first
+(0.5 period), with a maximum input delay on ``nand_dq`` of 21.0 ns (tREA and
+board) and a minimum of 2.29 ns against the falling strobe. The minimum is
+the time from one falling strobe to the change of the previous byte when no
+read follows, 12.71 + 15 - 25.42 ns, so the one hold check covers both hold
+cases above. The exception is correct only because the capture register is
+loaded at that edge and no other: a testbench assertion checks that it loads
+only at the falling ``clk`` edge 3.5 periods after a falling ``nand_re_n``,
+and the bench's NAND model drives a wrong byte outside the data window, so a
+capture outside it fails the run. The checks run in ``func`` at both corners.
+The locked input budget of 12 ns is met with this, because the real
+arrival of 21.0 ns is the stricter figure.
 
 Output paths
 ------------
@@ -623,11 +756,11 @@ Ring
 
 The ring is one 64-bit shift register per device on ``rclk``, shifted MSB first.
 A frame carries a 4-bit command, a 12-bit logical page and 48 data bits. At
-each load edge the register takes the result of the previous command, so a
-command's result is read with the next frame. Core requests cross to ``clk``
-through a toggle pair, with the request fields held stable until the
-acknowledge returns. Only one core request is outstanding at a time. The ring
-serves core requests only after the map sweep, and the ``map restored`` request
+each load edge the register takes the response to the previous command, so a
+command's result is shifted out two exchanges after the command itself. Core
+requests cross to ``clk`` through a toggle pair, with the request fields held
+stable until the acknowledge returns, and only one is outstanding at a time.
+The core serves them only after the map sweep, and the map-restored request
 sets the bit that, with the sweep done, raises ``core_ready``. The bit is
 cleared by every reset of the ``clk`` domain.
 
@@ -641,17 +774,27 @@ Every flop but the TAP's is scanned, in eight chains balanced to within one
 flop and stitched in placement order after global placement. A lockup latch
 (``sg13g2_dllrq_1`` in ``af_lockup``) is placed wherever a chain changes clock.
 In test mode ``host_ad[7:0]`` carry scan in, ``host_ad[15:8]`` scan out and
-``host_we_n`` the scan enable. Resets come straight from ``rst_n`` and the
-strobe gates are opened by their test enable.
+``host_we_n`` the scan enable, and resets come straight from ``rst_n``. The
+NAND chip enables are forced high and ``nand_wp_n`` low after their output
+registers, so shifted data can never reach a die as a command. The strobe
+clock gates have their test enable tied low, because no register is clocked by
+a strobe.
 
 TAP
 ---
 
 The TAP has its own ``tck`` domain, is not scanned, and is reset only by
-``jtag_trst_n`` or Test-Logic-Reset. Its instruction and update registers
-change on the falling edge of ``tck``, and ``jtag_tdo`` comes from a
-falling-edge register placed beside its 30 mA pad. MBIST done, running and fail
-cross into ``tck`` through ``af_sync``, and the start bit and the MBIST hold
+``jtag_trst_n`` or Test-Logic-Reset. The instruction decode, ``test_mode`` and
+the MBIST start bit change on the falling edge of ``tck`` in Update-IR and
+Update-DR, and ``jtag_tdo`` comes from a falling-edge register placed beside
+its 30 mA pad. Every instruction load and Test-Logic-Reset clear the start
+bit, so a start left from an earlier session cannot launch a run after a later
+reset of the engine. ``mbist_hold`` is a rising-edge register that is 1 while
+MBIST is loaded or while the engine's running flag, synchronized into
+``tck``, is 1. The functional domains therefore stay held until a started run
+has ended, even if another instruction is loaded earlier, and the macros never
+see functional traffic while the engine drives them. MBIST done, running and
+fail cross into ``tck`` through ``af_sync``, and the start bit and the hold
 cross into ``clk`` the same way.
 
 MBIST
@@ -659,9 +802,10 @@ MBIST
 
 One March C- sweep of 512 addresses drives all eleven macros at once through
 their BIST ports, through a collar per macro with registered inputs and a
-sticky comparator. The free-list macro takes part only at addresses below 256.
-It is written through port A's BIST port and read through port B's, because its
-Liberty times ``A_DOUT`` only from ``A_CLK`` (``rclk``). ``B_CLK`` and
+sticky comparator. The comparator checks one byte per flop and sets the flag
+one cycle later. The free-list macro takes part only at addresses below 256.
+It is written through port A's BIST port and read through port B's, because
+its Liberty times ``A_DOUT`` only from ``A_CLK`` (``rclk``). ``B_CLK`` and
 ``B_BIST_CLK`` share one ``clk`` net, as do ``A_CLK`` and ``A_BIST_CLK`` on every
 512x64 macro, while ``A_CLK`` of the two-port macro is ``rclk`` and its
 ``A_BIST_CLK`` is ``clk``.
@@ -670,9 +814,15 @@ Liberty times ``A_DOUT`` only from ``A_CLK`` (``rclk``). ``B_CLK`` and
    :header-rows: 1
    :widths: 60 20 20
 
-   * - March C- element
+   * - Step
      - Operations
      - Cycles
+   * - start synchronizer and edge detection
+     -
+     - 2
+   * - lead cycle, ``bist_en`` raised
+     -
+     - 1
    * - up (w0)
      - 1
      - 512
@@ -682,21 +832,21 @@ Liberty times ``A_DOUT`` only from ``A_CLK`` (``rclk``). ``B_CLK`` and
    * - up (r0)
      - 1
      - 512
-   * - start synchronizer, idle cycles around the run, collar drain
-     - 
-     - about 10
+   * - trail cycle, ``bist_en`` dropped after it
+     -
+     - 1
+   * - collar pipeline (input register, read, byte compare, flag)
+     -
+     - 4
    * - total
-     - 
-     - about 5,130
+     -
+     - 5,128
 
-That is about 43.5 us at 118 MHz, under the 6,000 cycles allowed. ``bist_en`` is
-raised one cycle before the first operation and dropped one cycle after the
-last, as the macro datasheet requires. A run starts at each rising edge of the
-start bit as seen in ``clk`` and always runs to its end. The tester must not
-leave the MBIST instruction before done is read as 1, because the functional
-domains would come out of the hold while the engine still owns the macros and
-the map sweep would be lost. If that happens, a ``rst_n`` pulse restores a
-correct state.
+The count runs from the first ``clk`` edge that samples the start bit to the
+edge that sets done, 43.46 us at 118 MHz, under the 6,000 cycles allowed. A
+run starts at each change of the start bit from 0 to 1 as seen in ``clk``,
+clears the fail flags and always runs to its end. Done and fail then hold
+until the next run starts or ``rst_n`` resets the engine.
 
 Floorplan
 =========

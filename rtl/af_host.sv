@@ -79,7 +79,9 @@ module af_host (
   // stops there, and a stale request ahead in the queue delays the next read hit.
   assign chunk_end = read_beat & (word_addr[1:0] == 2'b11);
   assign read_want = (addr_phase & host_we_n) | (burst & reading & ~host_ce_n & need_read);
-  assign read_push = read_want & core_ready & push_ready & (in_flight != 3'd7);
+  // one read at a time: responses of back-to-back pops would come closer than the toggle
+  // crossing into hclk can follow, so a read after an abandoned one waits for its answer
+  assign read_push = read_want & core_ready & push_ready & (in_flight == 3'd0);
 
   // responses come back in request order. only the newest request of the running burst is
   // wanted, and a response is that one when it is the last still in flight.
