@@ -32,5 +32,12 @@ xcheck:
 xcheck-bad:
 	! scripts/xcheck.sh $(BUILD)/xcheck-bad +noreset
 
+# the protocol models run outside CI; rumur comes from Debian
+.PHONY: model-tools
+model-tools:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+
+model model-plan: model-tools
+
 -include model/model.mk
 -include flow/flow.mk
