@@ -5,6 +5,7 @@ module af_clkrst (
   input  logic rst_n,
   input  logic test_mode,
   input  logic mbist_hold,
+  input  logic mbist_running,
   input  logic nand_fast,
   output logic nclk,
   output logic nclk_tick,
@@ -16,6 +17,7 @@ module af_clkrst (
 );
 
   logic       base_sync_n;
+  logic       hold_rst_n;
   logic       clk_sync_n;
   logic       hclk_sync_n;
   logic       rclk_sync_n;
@@ -30,8 +32,8 @@ module af_clkrst (
   logic       divided_clk;
 
   // reset synchronizers
-  // The hold level enters through the data input, so each domain sees it
-  // through its own two flops and leaves reset synchronously as well.
+  // the instruction hold enters through the data input, so each domain sees it
+  // through its own two flops and leaves reset synchronously as well
   af_sync u_base_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -39,30 +41,36 @@ module af_clkrst (
     .q     (base_sync_n)
   );
 
+  // a running MBIST engine resets the functional synchronizers at once and
+  // holds them until it ends, whatever the TAP or tck do meanwhile. running is
+  // a flop output, so the gated reset cannot glitch. it is blocked in test mode
+  // so that shifted scan data never reaches a reset pin.
+  assign hold_rst_n = rst_n & ~(mbist_running & ~test_mode);
+
   af_sync u_clk_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (hold_rst_n),
     .d     (~mbist_hold),
     .q     (clk_sync_n)
   );
 
   af_sync u_hclk_sync (
     .clk   (hclk),
-    .rst_n (rst_n),
+    .rst_n (hold_rst_n),
     .d     (~mbist_hold),
     .q     (hclk_sync_n)
   );
 
   af_sync u_rclk_sync (
     .clk   (rclk),
-    .rst_n (rst_n),
+    .rst_n (hold_rst_n),
     .d     (~mbist_hold),
     .q     (rclk_sync_n)
   );
 
   af_sync u_nclk_sync (
     .clk   (nclk),
-    .rst_n (rst_n),
+    .rst_n (hold_rst_n),
     .d     (~mbist_hold),
     .q     (nclk_sync_n)
   );
@@ -74,15 +82,15 @@ module af_clkrst (
   assign rclk_rst_n  = test_mode ? rst_n : rclk_sync_n;
   assign nclk_rst_n  = test_mode ? rst_n : nclk_sync_n;
 
-  // The divider stays out of the MBIST hold so that nclk keeps running and
-  // the nclk domain can see the hold through its synchronizer.
+  // the divider stays out of the MBIST hold so that nclk keeps running and
+  // the nclk domain can see the hold through its synchronizer
   assign divider_rst_n = mbist_rst_n;
 
   // nclk divider
   assign wrap = count == (fast ? 4'd2 : 4'd11);
 
-  // A new period starts at every wrap, and only there does the ratio change,
-  // so the switch from clk/12 to clk/3 never shortens a phase. The reset
+  // a new period starts at every wrap, and only there does the ratio change,
+  // so the switch from clk/12 to clk/3 never shortens a phase. the reset
   // state is the last cycle of a period, so the first edge after release
   // starts a full high phase.
   always_ff @(posedge clk or negedge divider_rst_n) begin

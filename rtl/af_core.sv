@@ -166,20 +166,21 @@ module af_core #(
   (* keep *) wire       scan_en;
 
   af_clkrst u_clkrst (
-    .clk         (clk),
-    .hclk        (hclk),
-    .rclk        (rclk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .mbist_hold  (mbist_hold),
-    .nand_fast   (nand_fast),
-    .nclk        (nclk),
-    .nclk_tick   (nclk_tick),
-    .clk_rst_n   (clk_rst_n),
-    .mbist_rst_n (mbist_rst_n),
-    .hclk_rst_n  (hclk_rst_n),
-    .rclk_rst_n  (rclk_rst_n),
-    .nclk_rst_n  (nclk_rst_n)
+    .clk           (clk),
+    .hclk          (hclk),
+    .rclk          (rclk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .mbist_hold    (mbist_hold),
+    .mbist_running (mbist_running),
+    .nand_fast     (nand_fast),
+    .nclk          (nclk),
+    .nclk_tick     (nclk_tick),
+    .clk_rst_n     (clk_rst_n),
+    .mbist_rst_n   (mbist_rst_n),
+    .hclk_rst_n    (hclk_rst_n),
+    .rclk_rst_n    (rclk_rst_n),
+    .nclk_rst_n    (nclk_rst_n)
   );
 
   af_tap u_tap (

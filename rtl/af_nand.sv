@@ -38,9 +38,9 @@ module af_nand (
   localparam logic [2:0] JOB_SPARE   = 3'd3;
   localparam logic [2:0] JOB_INIT    = 3'd4;
 
-  // idle nclk periods between two issues, mode 0 (101.7 ns) and mode 4 (25.4 ns)
-  // tADL 200 and 70 ns, tWHR 120 and 60 ns, tRHW 200 and 100 ns; the busy wait
-  // covers tWB (200 and 100 ns) and the ready/busy synchronizer. tRR (40 and
+  // idle nclk periods in mode 0 (101.7 ns) and mode 4 (25.4 ns) for tADL (200
+  // and 70 ns), tWHR (120 and 60 ns) and tRHW (200 and 100 ns). the busy wait
+  // covers tWB (200 and 100 ns) and the ready/busy synchronizer, and tRR (40 and
   // 20 ns) needs no count because that synchronizer alone takes two periods.
   localparam logic [3:0] ADL_SLOW  = 4'd1;
   localparam logic [3:0] ADL_FAST  = 4'd2;
@@ -51,7 +51,7 @@ module af_nand (
   localparam logic [3:0] BUSY_SLOW = 4'd4;
   localparam logic [3:0] BUSY_FAST = 4'd6;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     SELECT_DIE,
     SEND_COMMAND,
     SEND_ADDRESS,
@@ -59,6 +59,7 @@ module af_nand (
     WRITE_BYTES,
     READ_PAGE,
     READ_BYTES,
+    READ_DISCARD,
     FINISH
   } action_t;
 
@@ -77,6 +78,9 @@ module af_nand (
   } entry_t;
 
   // command sequences
+  // every read ends with one more read period whose byte is dropped. the die
+  // holds a byte until tRLOH after the next fall of nand_re_n, but with no fall
+  // to follow only until tRHOH after the rise, which is before the capture edge.
   function automatic entry_t job_entry(input logic [2:0] current_job, input logic [3:0] current_step);
     entry_t entry;
     case (current_job)
@@ -87,6 +91,7 @@ module af_nand (
           4'd2:    entry = '{SEND_ADDRESS, GUARD_NONE,  8'h00};
           4'd3:    entry = '{SEND_COMMAND, GUARD_NONE,  8'h30};
           4'd4:    entry = '{READ_BYTES,   GUARD_BUSY,  8'h00};
+          4'd5:    entry = '{READ_DISCARD, GUARD_NONE,  8'h00};
           default: entry = '{FINISH,       GUARD_NONE,  8'h00};
         endcase
         if (current_job == JOB_READ && current_step == 4'd4)
@@ -102,6 +107,7 @@ module af_nand (
           4'd5:    entry = '{SEND_COMMAND, GUARD_NONE,  8'h10};
           4'd6:    entry = '{SEND_COMMAND, GUARD_BUSY,  8'h70};
           4'd7:    entry = '{READ_BYTES,   GUARD_WHR,   8'h00};
+          4'd8:    entry = '{READ_DISCARD, GUARD_NONE,  8'h00};
           default: entry = '{FINISH,       GUARD_NONE,  8'h00};
         endcase
       end
@@ -113,6 +119,7 @@ module af_nand (
           4'd3:    entry = '{SEND_COMMAND, GUARD_NONE,  8'hD0};
           4'd4:    entry = '{SEND_COMMAND, GUARD_BUSY,  8'h70};
           4'd5:    entry = '{READ_BYTES,   GUARD_WHR,   8'h00};
+          4'd6:    entry = '{READ_DISCARD, GUARD_NONE,  8'h00};
           default: entry = '{FINISH,       GUARD_NONE,  8'h00};
         endcase
       end
@@ -135,7 +142,7 @@ module af_nand (
       SEND_ADDRESS: entry_last = (current_job == JOB_ERASE) ? 11'd2 : (current_job == JOB_INIT) ? 11'd0 : 11'd4;
       WRITE_PAGE:   entry_last = 11'd2047;
       READ_PAGE:    entry_last = 11'd2047;
-      WRITE_BYTES:  entry_last = (current_job == JOB_INIT) ? 11'd3 : 11'd5;
+      WRITE_BYTES:  entry_last = (current_job == JOB_INIT) ? 11'd3 : 11'd7;
       READ_BYTES:   entry_last = (current_job == JOB_SPARE) ? 11'd5 : 11'd0;
       default:      entry_last = 11'd0;
     endcase
@@ -153,6 +160,8 @@ module af_nand (
   logic [1:0]  read_pipe;
   logic        period_start;
   logic        read_arrive;
+  logic        marker;
+  logic [7:0]  read_byte;
 
   logic [7:0]  fill_data [4];
   logic [1:0]  fill_write_ptr;
@@ -171,13 +180,13 @@ module af_nand (
   logic        guard_ok;
   logic        strobe_write;
   logic        strobe_read;
+  logic        keep_read;
   logic        room_ok;
   logic        quiet_ok;
   logic        issue;
   logic        last;
   logic        drained;
   logic        finish;
-  logic [2:0]  pending;
   logic        fill_push;
   logic        fill_pop;
   logic        wb_pop;
@@ -202,18 +211,16 @@ module af_nand (
 
   assign strobe_write = entry.action == SEND_COMMAND || entry.action == SEND_ADDRESS
                      || entry.action == WRITE_PAGE || entry.action == WRITE_BYTES;
-  assign strobe_read  = entry.action == READ_PAGE || entry.action == READ_BYTES;
+  assign keep_read    = entry.action == READ_PAGE || entry.action == READ_BYTES;
+  assign strobe_read  = keep_read || entry.action == READ_DISCARD;
   assign quiet_ok     = !strobe_write || since_read >= (nand_fast ? RHW_FAST : RHW_SLOW);
-  assign pending      = {2'b00, read_pipe[0]} + {2'b00, read_pipe[1]};
   assign read_arrive  = period_start && read_pipe[1];
 
-  always_comb begin
-    case (entry.action)
-      WRITE_PAGE: room_ok = wb_count != 2'd0;
-      READ_PAGE:  room_ok = fill_count + pending < 3'd4;
-      default:    room_ok = 1'b1;
-    endcase
-  end
+  // a page read never pauses, because an idle period after a read period
+  // loses that byte before its capture edge. the four-byte fill queue covers
+  // fill_ready low for up to nine clk in a row, and the core drops it only
+  // while a fill line waits for the bank port.
+  assign room_ok = entry.action != WRITE_PAGE || wb_count != 2'd0;
 
   assign issue   = period_start && active && entry.action != FINISH && (guard_ok || !first) && room_ok && quiet_ok;
   assign drained = read_pipe == 2'b00 && fill_count == 3'd0;
@@ -222,12 +229,16 @@ module af_nand (
   // command intake
   assign cmd_ready = !active && init_done;
   assign accept    = cmd_valid && cmd_ready;
-  assign column    = (cmd_op == JOB_SPARE[1:0]) ? 16'd2048 : 16'd0;
+  assign column    = (cmd_op == JOB_SPARE[1:0]) ? 16'd2050 : 16'd0;
+
+  // columns 2048 and 2049 keep the factory bad-block marker, so a program
+  // sends FFh there and the spare bytes follow at 2050
+  assign marker = job == JOB_PROGRAM && byte_count < 11'd2;
 
   // sequencer
-  // Every change toward the phy is made one clk cycle after a rising nclk
+  // every change toward the phy is made one clk cycle after a rising nclk
   // edge, never at the edge itself, so the phy registers and the strobe
-  // gate latches see a value that has been stable since the previous edge.
+  // gate latches see a value that has been stable since the previous edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active       <= 1'b1;
@@ -264,7 +275,7 @@ module af_nand (
         phy_wp_n     <= 1'b1;
         since_write  <= (issue && strobe_write) ? 4'd0 : since_write + {3'd0, since_write != 4'hF};
         since_read   <= (issue && strobe_read) ? 4'd0 : since_read + {3'd0, since_read != 4'hF};
-        read_pipe    <= {read_pipe[0], issue && strobe_read};
+        read_pipe    <= {read_pipe[0], issue && keep_read};
         phy_kind     <= KIND_IDLE;
         if (!active)
           phy_ce_n <= 2'b11;
@@ -287,9 +298,9 @@ module af_nand (
           end
           WRITE_BYTES: begin
             phy_kind <= KIND_WRITE;
-            phy_byte <= bytes[7:0];
+            phy_byte <= marker ? 8'hFF : bytes[7:0];
           end
-          READ_PAGE, READ_BYTES: begin
+          READ_PAGE, READ_BYTES, READ_DISCARD: begin
             phy_kind <= KIND_READ;
           end
           default: begin
@@ -321,9 +332,20 @@ module af_nand (
     end
   end
 
+  // read capture
+  // a read byte is taken on the falling clk edge of the period_start cycle,
+  // 3.5 clk periods (29.66 ns) after nand_re_n fell, because tREA and the pads
+  // leave it invalid at the rising nclk edge before. nand_dq is timed to this
+  // edge as a multicycle path. the edge is right only at clk/3, and no read is
+  // issued at clk/12.
+  always_ff @(negedge clk) begin
+    if (read_arrive)
+      read_byte <= phy_rd_byte;
+  end
+
   // address and byte registers
   // bytes carries the spare or feature bytes out and the spare or status
-  // bytes in, so a status byte lands in [47:40].
+  // bytes in, so a status byte lands in [47:40]
   always_ff @(posedge clk) begin
     if (accept) begin
       if (cmd_op == JOB_ERASE[1:0])
@@ -336,10 +358,10 @@ module af_nand (
       bytes   <= 48'h0000_0000_0004;
     end else if (issue && entry.action == SEND_ADDRESS) begin
       address <= {8'h00, address[39:8]};
-    end else if (issue && entry.action == WRITE_BYTES) begin
+    end else if (issue && entry.action == WRITE_BYTES && !marker) begin
       bytes <= {8'h00, bytes[47:8]};
     end else if (read_arrive && job != JOB_READ) begin
-      bytes <= {phy_rd_byte, bytes[47:8]};
+      bytes <= {read_byte, bytes[47:8]};
     end
   end
 
@@ -367,7 +389,7 @@ module af_nand (
 
   always_ff @(posedge clk) begin
     if (fill_push)
-      fill_data[fill_write_ptr] <= phy_rd_byte;
+      fill_data[fill_write_ptr] <= read_byte;
   end
 
   // write-back queue

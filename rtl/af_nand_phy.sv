@@ -29,7 +29,6 @@ module af_nand_phy (
   logic       running;
   logic       cle;
   logic       ale;
-  logic       reading;
   logic [1:0] ce_n;
   logic       wp_n;
   logic       write_strobe;
@@ -45,7 +44,6 @@ module af_nand_phy (
       running     <= 1'b0;
       cle         <= 1'b0;
       ale         <= 1'b0;
-      reading     <= 1'b0;
       ce_n        <= 2'b11;
       wp_n        <= 1'b0;
       nand_dq_out <= 8'h00;
@@ -54,7 +52,6 @@ module af_nand_phy (
       running     <= 1'b1;
       cle         <= phy_kind == KIND_COMMAND;
       ale         <= phy_kind == KIND_ADDRESS;
-      reading     <= phy_kind == KIND_READ;
       ce_n        <= phy_ce_n;
       wp_n        <= phy_wp_n;
       nand_dq_out <= phy_byte;
@@ -65,16 +62,14 @@ module af_nand_phy (
   assign nand_cle = cle;
   assign nand_ale = ale;
 
-  // Test mode deselects both dies and asserts write protect, so shifting
-  // scan data through these registers never reaches a die as a command.
+  // test mode deselects both dies and asserts write protect, so shifted scan
+  // data never reaches a die as a command
   assign nand_ce_n = ce_n | {2{test_mode}};
   assign nand_wp_n = wp_n & !test_mode;
 
-  // read capture at the edge that ends the read period
-  always_ff @(posedge nclk) begin
-    if (reading)
-      phy_rd_byte <= nand_dq_in;
-  end
+  // read data go straight to af_nand, which takes them on a falling clk edge
+  // half a clk period after the read period ends, when tREA has passed
+  assign phy_rd_byte = nand_dq_in;
 
   // ready/busy
   af_sync #(
@@ -88,9 +83,9 @@ module af_nand_phy (
   );
 
   // strobes
-  // The enables come straight from the sequencer registers, which change one
+  // the enables come straight from the sequencer registers, which change one
   // clk cycle after a rising nclk edge, so each gate latches the kind of the
-  // period that the pin registers launch at the next edge. No register is
+  // period that the pin registers launch at the next edge. no register is
   // clocked by the gated strobes, so the scan enable input is tied off.
   assign write_strobe = running && write_kind;
   assign read_strobe  = running && phy_kind == KIND_READ;

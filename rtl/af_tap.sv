@@ -122,10 +122,10 @@ module af_tap (
     end
   end
 
-  // Instruction and update registers change on the falling edge of tck, as
+  // instruction and update registers change on the falling edge of tck, as
   // IEEE 1149.1 asks, so the decoded controls never glitch while the shift
-  // register moves. Opcodes other than IDCODE, MBIST and SCAN select BYPASS.
-  // Every instruction load clears the start bit, so a start left over from an
+  // register moves. opcodes other than IDCODE, MBIST and SCAN select BYPASS.
+  // every instruction load clears the start bit, so a start left over from an
   // earlier MBIST session cannot launch a run after a later rst_n.
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -148,13 +148,13 @@ module af_tap (
     end
   end
 
-  // the hold lasts until a started run has ended, so leaving the instruction early never
-  // releases the functional side while the macros still have BIST_EN high
+  // hold while the MBIST instruction is loaded. a run that outlives it is
+  // held by af_clkrst from the engine's own running flag, which needs no tck.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_hold <= 1'b0;
     end else begin
-      mbist_hold <= select_mbist | status[1];
+      mbist_hold <= select_mbist;
     end
   end
 
