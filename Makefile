@@ -17,13 +17,13 @@ lock:
 	$(SIGNOFF) run $(CONFIG) --only lock,design --out $(BUILD)/signoff/lock
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -j 4 --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) run $(CONFIG) -j 8 --only mutants --out $(BUILD)/signoff/mutants
 
 coverage:
-	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+	$(SIGNOFF) run $(CONFIG) -j 8 --only coverage --out $(BUILD)/signoff/coverage
 
 xcheck:
 	scripts/xcheck.sh $(BUILD)/xcheck
@@ -41,3 +41,8 @@ model model-plan: model-tools
 
 -include model/model.mk
 -include flow/flow.mk
+
+# constraints and taps of every mode on the placed database
+FLOW_PLACED := build/flow/results/ihp-sg13g2/archerfish/base/3_place.odb
+early: place
+	$(SIGNOFF) run $(CONFIG) -j 8 --early $(FLOW_PLACED) --out $(BUILD)/signoff/early

@@ -1,0 +1,67 @@
+set tester_clocks 1
+source constraints/clocks.tcl
+
+# The tester drives clk, hclk, rclk and tck from one 25 MHz source, so every
+# domain is timed against every other here, and the lockup latches carry the
+# chains across the skew between their trees.
+
+# mode
+# scan test: the TAP holds the SCAN instruction, so test_mode is high
+set_case_analysis 1 [get_pins {u_core.u_tap.test_mode$*/Q}]
+# scan test: the SCAN instruction is not MBIST, so mbist_hold is low
+set_case_analysis 0 [get_pins {u_core.u_tap.mbist_hold$*/Q}]
+# shifting: host_we_n high raises scan_en (test_mode and host_we_n)
+set_case_analysis 1 [get_ports host_we_n]
+# the resets stay released while the chains shift
+set_case_analysis 1 [get_ports rst_n]
+# jtag_trst_n stays high so that the TAP keeps its SCAN instruction
+set_case_analysis 1 [get_ports jtag_trst_n]
+
+# board
+# The 10 pF board load belongs to the driving direction. Driven from the
+# board, a bidirectional pad sees a sg13g2_buf_4 into its own 0.27 pF, a
+# 0.38 ns edge at the slow corner; set_driving_cell would charge the 10 pF
+# as well, so those pins get that edge instead.
+set_driving_cell -lib_cell sg13g2_buf_4 [get_ports -filter "direction == input"]
+set_input_transition 0.38 [get_ports -filter "direction == bidirect"]
+set_load 10.0 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# host bus, with scan in on host_ad[7:0] and scan out on host_ad[15:8]
+set host_inputs [get_ports {host_ad[*] host_a[*] host_be_n[*] host_ce_n host_adv_n host_we_n host_oe_n}]
+set host_outputs [get_ports {host_ad[*] host_wait}]
+set_input_delay -clock hclk -max 18.0 $host_inputs
+set_input_delay -clock hclk -min 0.0 $host_inputs
+set_output_delay -clock hclk -max 16.0 $host_outputs
+set_output_delay -clock hclk -min 0.0 $host_outputs
+
+# NAND bus, strobed by the tester like the other outputs
+set nand_outputs [get_ports {nand_dq[*] nand_cle nand_ale nand_wp_n nand_ce_n[*]}]
+set_output_delay -clock nclk_we -max 16.0 $nand_outputs
+set_output_delay -clock nclk_we -min 0.0 $nand_outputs
+set_input_delay -clock nclk_re -clock_fall -max 18.0 [get_ports {nand_dq[*]}]
+set_input_delay -clock nclk_re -clock_fall -min 0.0 [get_ports {nand_dq[*]}]
+
+# register ring
+set_input_delay -clock rclk -max 18.0 [get_ports {ring_in ring_ld}]
+set_input_delay -clock rclk -min 0.0 [get_ports {ring_in ring_ld}]
+set_output_delay -clock rclk -max 16.0 [get_ports ring_out]
+set_output_delay -clock rclk -min 0.0 [get_ports ring_out]
+
+# JTAG
+set_input_delay -clock tck -max 18.0 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay -clock tck -min 0.0 [get_ports {jtag_tms jtag_tdi}]
+
+# jtag_tdo changes on the falling edge of tck, and the tester samples it on
+# the next falling edge, so its budget counts from that edge.
+set_output_delay -clock tck -clock_fall -max 16.0 [get_ports jtag_tdo]
+set_output_delay -clock tck -clock_fall -min 0.0 [get_ports jtag_tdo]
+
+# asynchronous inputs
+# The ready/busy lines of the dies are levels, taken through a two-flop
+# synchronizer, so they are bounded by one tester period without hold.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {nand_rb_n[*]}]
+set_false_path -hold -from [get_ports {nand_rb_n[*]}]

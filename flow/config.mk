@@ -1,0 +1,59 @@
+# design
+export DESIGN_NAME     = archerfish_chip
+export DESIGN_NICKNAME = archerfish
+export PLATFORM        = ihp-sg13g2
+export NUM_CORES       = 8
+
+SRAM_1P  = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_2P  = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Both macros come from the kit: the platform's copy of the single-port
+# Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, which stops repair.
+export ADDITIONAL_LEFS      = $(foreach sram,$(SRAM_1P) $(SRAM_2P),$(SRAM_KIT)/lef/$(sram).lef)
+export ADDITIONAL_GDS       = $(foreach sram,$(SRAM_1P) $(SRAM_2P),$(SRAM_KIT)/gds/$(sram).gds)
+export ADDITIONAL_TYP_LIBS  = $(foreach sram,$(SRAM_1P) $(SRAM_2P),$(SRAM_KIT)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAM_1P) $(SRAM_2P),$(SRAM_KIT)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAM_1P) $(SRAM_2P),$(SRAM_KIT)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# Both corners are loaded in every stage, so that repair sees setup at slow and hold at fast.
+export CORNERS = slow fast
+
+# synthesis
+export VERILOG_FILES          = $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND     = slang
+export SDC_FILE               = flow/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8474
+export ABC_AREA               = 1
+
+# ABC would take the input pads for buffers; the platform adds its own list after this one.
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# floorplan
+export FOOTPRINT_TCL       = flow/pad_ring.tcl
+export MAKE_TRACKS         = flow/make_tracks.tcl
+export FASTROUTE_TCL       = flow/fastroute.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = TopMetal2
+export REMOVE_ABC_BUFFERS  = 1
+export DONT_BUFFER_PORTS   = 1
+export PRE_FLOORPLAN_TCL   = flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+export TAPCELL_TCL         = flow/keepout.tcl
+export PDN_TCL             = flow/pdn.tcl
+
+# DIE_AREA and CORE_AREA, fixed at the first synthesis by flow/core_size.tcl
+-include flow/core_side.mk
+
+# placement
+export PLACE_DENSITY            = 0.5
+export GPL_TIMING_DRIVEN        = 0
+export GPL_ROUTABILITY_DRIVEN   = 1
+export POST_GLOBAL_PLACE_TCL    = flow/scan_stitch.tcl
+
+# clock tree and routing
+# The kit's fanout limit of 8 binds the clock tree too.
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+export HOLD_SLACK_MARGIN = 0.03
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,8 @@
+# Signals use Metal2 to TopMetal2; Metal1 serves only for pin access.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Metal2 and Metal3 lose most capacity to pin access and the vias of the
+# rails, so the global router keeps them emptier than the upper layers.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15

@@ -1,0 +1,73 @@
+# ORFS stages of archerfish_chip, run from the project root:
+#   make -f flow/flow.mk synth | floorplan | place | groute
+# A stage runs again only when the content of its inputs (its files, its
+# section of flow/config.mk and the stage before it) differs from the last
+# successful run; the key of that run is kept in build/flow/stamps.
+
+FLOW_WORK    = build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/archerfish/base
+FLOW_STAMPS  = $(FLOW_WORK)/stamps
+FLOW_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+               WORK_HOME=$(FLOW_WORK)
+
+# A section of flow/config.mk runs from its lower-case heading to the next.
+flow_section = awk '/^\# [a-z ]+$$/ {on = ($$0 == "\# $(1)")} on' flow/config.mk
+
+# $(call flow_stage,NAME,PREVIOUS,SECTIONS,FILES,ORFS TARGETS,RESULT)
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@key=$$( (cat $(if $(2),$(FLOW_STAMPS)/$(2).key,/dev/null); \
+	  $(foreach section,$(3),$(call flow_section,$(section));) cat $(4)) | sha256sum | cut -c1-16); \
+	if [ -f $(6) ] && [ "$$(cat $(FLOW_STAMPS)/$(1).key 2>/dev/null)" = "$$key" ]; then \
+	  echo "$(1): inputs unchanged, keeping $(6)"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1).key; \
+	  start=$$(date +%s); \
+	  $(FLOW_ORFS) $(5) && echo $$key > $(FLOW_STAMPS)/$(1).key && \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+SYNTH_FILES     = $(sort $(wildcard rtl/*.sv)) flow/flow.sdc constraints/func.sdc constraints/clocks.tcl
+FLOORPLAN_FILES = flow/core_side.mk flow/scan_replace.tcl flow/pad_ring.tcl flow/make_tracks.tcl \
+                  flow/fastroute.tcl flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl
+PLACE_FILES     = flow/scan_stitch.tcl
+GROUTE_FILES    = flow/groute.tcl flow/fastroute.tcl
+
+.PHONY: synth floorplan place groute core-size check-floorplan check-floorplan-fails
+
+synth:
+	$(call flow_stage,synth,,design synthesis,$(SYNTH_FILES), \
+	  do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
+
+floorplan: synth
+	$(call flow_stage,floorplan,synth,design floorplan,$(FLOORPLAN_FILES), \
+	  do-floorplan,$(FLOW_RESULTS)/2_floorplan.odb)
+
+place: floorplan
+	$(call flow_stage,place,floorplan,design placement,$(PLACE_FILES), \
+	  do-place,$(FLOW_RESULTS)/3_place.odb)
+
+# global route of the placed design, to judge the floorplan
+groute: place
+	$(call flow_stage,groute,place,design,$(GROUTE_FILES), \
+	  run RUN_SCRIPT=flow/groute.tcl RUN_LOG_NAME_STEM=3_7_groute,$(FLOW_RESULTS)/3_7_groute.odb)
+
+# The core side is fixed at the first synthesis and kept in flow/core_side.mk.
+core-size: synth
+	$(FLOW_ORFS) run RUN_SCRIPT=flow/core_size.tcl RUN_LOG_NAME_STEM=1_3_core_size
+
+# floorplan and scan targets on the placed design
+check-floorplan: place
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(FLOW_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=3_8_check_floorplan
+
+# The check must fail on a floorplan spoiled on purpose (flow/bad_floorplan.tcl).
+check-floorplan-fails: place
+	$(FLOW_ORFS) run RUN_SCRIPT=flow/bad_floorplan.tcl RUN_LOG_NAME_STEM=3_9_bad_floorplan
+	@if CHECK_ODB=$(FLOW_WORK)/check/bad_floorplan.odb $(FLOW_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=3_9_check_bad_floorplan > $(FLOW_WORK)/check/bad_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed a spoiled floorplan"; exit 1; \
+	else \
+	  grep "^FAIL" $(FLOW_WORK)/check/bad_floorplan.log; echo "check_floorplan failed the spoiled floorplan, as it must"; \
+	fi
