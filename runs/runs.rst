@@ -1,0 +1,54 @@
+====
+Runs
+====
+
+Every run of the flow that decided something, newest last. Slack is at the slow
+corner with placement parasitics and ideal clocks unless the stage says
+otherwise. Cells count every placed instance without pads, fill and tap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS clk (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - GR overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - r1
+     - working tree of 23:18 (before ad04d40)
+     - global route
+     - not read
+     - not read
+     - not run
+     - 26
+     - not run
+     - not read
+     - 46,561 synthesized
+   * - r2
+     - working tree of 01:20 (between 212ab1a and 55cad38)
+     - global route
+     - -12.73
+     - -23,698
+     - not run
+     - 3
+     - not run
+     - 2,382,690 (56%)
+     - 42,862 synthesized, 33,092 without buffers
+   * - r2b
+     - r2's placed database
+     - placement, setup repair stopped after 310 moves
+     - -6.21
+     - -1,556
+     - not run
+     - not run
+     - not run
+     - not read
+     - r2 plus 17 resized, 246 buffered
+
+Runs r1 and r2 are recorded under "Floorplan at global route", and r2b under
+"Setup repair at placement".
