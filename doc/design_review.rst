@@ -4,16 +4,18 @@ Archerfish-NFC design review findings
 
 The architecture was reviewed against the requirements by working concrete
 cases through it and recomputing its budgets from the kit's views. A second
-review of the revised plan followed. Each finding below is a case that failed,
-with the fix now in the specification and the test or run that covers it.
-Severity is high where data is lost or a fixed target cannot be met, and medium
-where a check or a margin is missing.
+review of the revised plan followed, and a third review covered the changes
+made during implementation. Each finding below is a case that failed, with
+the fix now in the specification or the reason for none, and the test or run
+that covers it. Severity is high where data is lost or a fixed target cannot
+be met, medium where a check or a margin is missing, and low where only an
+unusual procedure or a very long run is affected.
 
 Bench runs are named by the testbench plusarg that selects them
-(``+test=review`` is the run ``review``). None of the runs has yet been run on
-the whole chip, so none has been seen to pass, and the last column names the
-run that must cover each finding, not a result. The same holds for the
-protocol model (``make model``) and for the sign-off checks named there.
+(``+test=review`` is the run ``review``). The last column names the bench
+run, the protocol model (``make model``) or the sign-off check that must cover
+each finding, and states no result. No final netlist exists yet, so none of
+them has been run on one.
 
 First review
 ============
@@ -65,9 +67,10 @@ First review
      - high
      - Writes are accepted only against a credit from the core, so a write at
        the head waits at most 3 ``clk`` (line writer, victim commit). Reads
-       have first claim on the bank ports. A hit is answered 4 ``clk`` after
-       it is visible, 7 behind a waiting write, and 9 still keep its first
-       beat at edge 8.
+       have first claim on the bank ports. A hit keeps its first beat at
+       edge 8 when it is answered within 9 ``clk`` of becoming visible at
+       the head, waits behind a write included. A read after an abandoned
+       read is the one exception (finding 19).
      - Run ``review``, both entries held by misses and then a read hit, and
        ``FIGURE hit_hclk`` in runs ``workload`` and ``review``.
    * - 5
@@ -79,17 +82,17 @@ First review
        budget counts from there. ``jtag_tdo`` uses a 30 mA pad with its
        register beside it.
      - Sign-off port budgets and slack on ``jtag_tdo`` in every mode. Run
-       ``mbist``, whose JTAG driver samples on the falling edge. The
-       integration notes state the strobe edge.
+       ``mbist``, whose JTAG driver samples on the falling edge. The test
+       note states the strobe edge.
    * - 6
      - Map entries were random after power-up and 0 after MBIST, which reads
        as die 0 page 0, so a miss filled from a live page and a later
        write-back marked it stale.
      - high
      - The map is swept to all ones after every ``clk`` reset release, host
-       port and ring wait for the sweep, the ring writes map entries, and the
-       MBIST hold keeps the functional domains in reset until a started run
-       has ended.
+       port and ring wait for the sweep, and the ring writes map entries. The
+       MBIST instruction and a running engine hold the functional domains in
+       reset, so leaving MBIST always passes through the sweep.
      - Run ``restore``, unmapped reads after reset with no NAND read and a
        read in the first cycle after reset. Run ``mbist``, unmapped reads
        after MBIST with no NAND read. Run ``resets``.
@@ -134,7 +137,9 @@ First review
      - medium
      - The goal is read as 6,250 cycles (1%), with the mode 4 waits in the
        bench's NAND model and the array time left out. As built a fill takes
-       6,197 cycles at worst and a write-back 6,230.
+       6,200 cycles at worst and a write-back 6,240 in unit simulation, with
+       the marker bytes of finding 22 and the discarded read periods of
+       finding 21.
      - ``FIGURE page_cycles`` over fills and write-backs in run ``workload``.
    * - 12
      - A cell ceiling of 58,000 lets synthesis hold 87,000 cells, three times
@@ -172,10 +177,12 @@ Second review
      - A reset lost the location of every page programmed since the driver
        last saved its map, so those pages read as their older copies.
      - high
-     - Every program writes six spare bytes, bytes 0 and 1 =
+     - Every program writes six spare bytes at columns 2050 to 2055 after
+       ``FFh`` at 2048 and 2049 (finding 22), bytes 0 and 1 =
        ``{4'hA, lpn[11:0]}`` and bytes 2 to 5 a 32-bit sequence number. A
        ring command reads a page's spare bytes so the driver can rebuild the
-       map. The write-back grows by 18 cycles, still under 6,250.
+       map. The write-back grows by eight periods (24 cycles), still under
+       6,250.
      - Run ``restore``, which writes back pages, resets, also during a
        write-back, rebuilds the map from spare reads and reads the data back.
        Run ``ring`` (read spare, set sequence) and ``FIGURE page_cycles``.
@@ -196,16 +203,15 @@ Second review
      - high
      - The read capture moves to the falling edge of ``clk`` 3.5 periods
        (29.66 ns) after the strobe falls, inside the data window from tREA
-       (20 ns) to tRLOH (5 ns) after the next falling strobe (30.42 ns). That
-       leaves 8.41 ns for the output and input paths with 1 ns of board. The
-       window closes at 27.71 ns (tRHOH after the rising strobe) when no read
-       follows, so hold there needs 1.95 ns of loop delay. The timing
-       exception is a multicycle from ``nclk_re`` to the capture register,
-       held by a bench assertion that the register loads at no other edge.
-     - Sign-off timing of ``nand_dq`` with the multicycle and the 21.0 ns
-       and 2.29 ns input delays in ``func`` at both corners. The bench
-       assertion and the NAND model, which drives a wrong byte outside the
-       window, in every run that reads the dies.
+       (20 ns) to tRLOH (5 ns) after the next falling strobe (30.42 ns). Every
+       kept byte has a following strobe (finding 21). That leaves 7.41 ns for
+       the output and input paths with 2 ns of board. The timing exception
+       is a multicycle from ``nand_dq`` to ``clk`` with input delays of
+       22.0 ns and 5.0 ns against the falling ``nclk_re``.
+     - Sign-off timing of ``nand_dq`` with the multicycle in ``func`` and
+       ``mbist`` at both corners. The 5.0 ns minimum fails the locked 0 ns
+       and is an open item. The NAND model, which drives a wrong byte
+       outside the window, in every run that reads the dies.
    * - 17
      - The strobe low pulse of 12.71 ns is 0.71 ns above tWP and tRP of 12 ns
        at a perfect 50% ``clk``, and no duty range or pulse check existed.
@@ -216,3 +222,112 @@ Second review
      - The duty check is a sign-off script of the project that has not been
        written yet, so nothing checks it now. The NAND model checks tWP and
        tRP in simulation at 50%.
+
+Review of the implementation changes
+====================================
+
+The changes made to the plan while the RTL was written were reviewed on the
+requirements, the plan and the list of changes, by a reviewer who had no part
+in them. The reviewer worked concrete cases through each change as in the
+reviews above. A change that was found sound is listed with the case that
+was tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 18
+     - Sound. Writes wait 1 to 3 ``clk`` at the FIFO head and a read behind
+       them waits too. Tried at ``MERGE_BYTES`` = 32 with a flush of 2
+       ``clk`` and then a failed fill commit of 1 ``clk`` ahead of the
+       write, a read hit pushed one ``hclk`` after it, and again with two
+       writes ahead. The first beat came at edge 7 in the RTL reviewed.
+     - none
+     - None needed. The read loses at most 3 ``clk``, which the read-hit
+       budget (*N* at most 9) carries.
+     - Run ``review``, read hits behind writes held by misses with the
+       8-edge check, and ``FIGURE hit_hclk``.
+   * - 19
+     - With one host read in flight, a read abandoned before its data (its
+       burst ended at edge 1) followed by a read hit with its address phase
+       at edge 3 gave the hit's first beat at edge 9. When the abandoned read
+       was a miss, the hit waited for the whole fill.
+     - high
+     - Not changed. The specification states that a read which follows an
+       abandoned read waits for it and is not held to 8 ``hclk``, and that
+       every other read hit is. Parking a miss and spacing the responses
+       4 ``clk`` apart in the core would remove the case, and was not built.
+     - The bench's 8-edge check on every other read hit. No bench case yet
+       abandons a miss and then reads a hit.
+   * - 20
+     - The TAP kept its hold until the run ended, from the running flag
+       synchronized into ``tck``. Loading SCAN during a run released the
+       functional domains through the test-mode reset bypass while the
+       engine still drove the macros, and a ``tck`` stopped after leaving
+       MBIST kept the domains held.
+     - low
+     - Fixed. ``af_clkrst`` holds the ``clk``, ``hclk``, ``rclk`` and
+       ``nclk`` resets while the engine's running flag (``clk`` domain) is 1
+       outside test mode, and the TAP's hold follows the MBIST instruction
+       alone. SCAN during a run is outside the test procedure.
+     - Run ``mbist`` (MBIST through the TAP, unmapped reads after it) and run
+       ``resets`` (the hold in traffic). No run yet resets the TAP or stops
+       ``tck`` during a run.
+   * - 21
+     - With the capture at 29.66 ns, the last byte of a read sequence had no
+       following ``nand_re_n``, so the die held it only until tRHOH after
+       the rising strobe (27.71 ns). Hold failed by about 0.1 ns at the fast
+       corner, and setup failed by up to 1 ns with 1 ns of board each way.
+     - high
+     - Fixed. Every read sequence (page, spare and status) ends with a
+       discarded read period, so every kept byte has a following strobe and
+       the tRLOH window to 30.42 ns. No idle period may follow a kept read
+       period, so a page read never pauses and the fill queue covers
+       ``fill_ready`` low for up to 9 ``clk``. The board round trip is
+       limited to 2 ns inside the 22 ns input delay, and setup is decided at
+       sign-off.
+     - Sign-off timing of ``nand_dq`` in ``func`` and ``mbist`` at both
+       corners. The NAND model's wrong byte outside the data window in every
+       run that reads the dies. ``FIGURE page_cycles`` for the added
+       periods.
+   * - 22
+     - Spare byte 0 was written at column 2048, the ONFI factory bad-block
+       marker, so a program of a logical page with ``lpn[7:0]`` = 0 (pages
+       ``0x000``, ``0x100`` and so on) wrote 00h there and a good block could
+       read as bad. Separately, the 32-bit sequence number wraps, after which
+       the highest number no longer marks the newest copy.
+     - medium, low
+     - Fixed. Columns 2048 and 2049 get ``FFh``, the six spare bytes go to
+       columns 2050 to 2055 and read spare starts at 2050, which makes a
+       write-back 6,240 ``clk`` at worst. The driver compares sequence
+       numbers in serial-number arithmetic (*a* is newer than *b* when
+       (*a* - *b*) mod 2\ :sup:`32` is below 2\ :sup:`31`).
+     - Runs ``ring`` and ``restore`` (read spare, map rebuilt from the spare
+       bytes) and the NAND model's check of ``FFh`` at columns 2048 and 2049
+       in every program. The wrap is a driver rule, and no run wraps the
+       counter.
+   * - 23
+     - The timing of the NAND pin registers was found sound. Leaving SCAN
+       with ``rst_n`` high ended the forcing of the chip enables and
+       ``nand_wp_n`` while the NAND sequencer held a scanned-in state, which
+       could issue an erase.
+     - medium
+     - Test procedure. ``rst_n`` is held low while the instruction after
+       SCAN is loaded, as the test note states.
+     - The test note's procedure. Run ``mbist`` checks that both chip
+       enables stay high and ``nand_wp_n`` low while SCAN is loaded. No
+       scan shift simulation has been run yet.
+   * - 24
+     - Sound. The map sweep takes 513 cycles and ring requests are served
+       after it. The sweep-done bit of the status word can only read 1,
+       because status is itself served only after the sweep.
+     - low
+     - The specification states that a status answer itself shows that the
+       sweep has ended.
+     - The driver start of every bench run, which polls status after each
+       reset.

@@ -58,40 +58,36 @@ Clocks
      - From the tester or the board's JTAG master.
 
 The ``clk`` duty and period limits keep the NAND strobes within ONFI timing
-mode 4 (12 ns low, 10 ns high, 25 ns cycle). A clock outside them can corrupt
-every NAND transfer even though the logic still works. In test modes every
-clock pad runs at 25 MHz.
+mode 4 (12 ns low, 10 ns high, 25 ns cycle) and the read capture inside the
+dies' data window. A clock outside them can corrupt every NAND transfer even
+though the logic still works. Clocking in the test modes is given in the test
+note.
 
 Tester
 ======
 
-``jtag_tdo`` changes on the falling edge of ``tck``. The tester must strobe it
-on the next falling edge, one period after launch, and not on the rising edge.
-Its 40% output budget counts from that falling edge. Hold ``jtag_tms`` = 1
-while ``jtag_trst_n`` rises.
-
-The scan inputs are ``host_ad[7:0]``, the scan outputs ``host_ad[15:8]`` and
-the scan enable ``host_we_n`` once SCAN has been loaded. The NAND chip enables
-stay high and ``nand_wp_n`` low while SCAN is loaded, so the dies may stay
-connected during scan. The MBIST sequence, its wait and the register bits are
-given in the interface specification. The tester may load another instruction
-before done is read,
-because the functional domains stay held until a started run has ended. A
-TAP reset during a run releases the hold until the running flag is seen again,
-three ``tck`` edges after ``jtag_trst_n`` rises, and should be kept shorter
-than 4 us so that the functional side opens no port in that time.
+The test note gives everything the tester needs: the TAP codes and registers,
+the strobe edge of ``jtag_tdo``, the MBIST sequence, and the scan pins,
+chains and procedure. The NAND chip enables stay high and ``nand_wp_n`` low
+while SCAN is loaded, so the dies may stay connected during scan. During
+MBIST the NAND pins are in their reset state.
 
 Board
 =====
 
 The ONFI bus runs at 25.42 ns per byte. Read data are captured 29.66 ns after
-the ``nclk`` edge that makes ``nand_re_n`` fall, so the board delay of the
+the ``nclk`` edge that makes ``nand_re_n`` fall, before the die lets go of the
+byte at tRLOH after the next falling ``nand_re_n``. The board delay of the
 ``nand_re_n`` trace to the die plus the ``nand_dq`` trace back must be at most
-1.0 ns, about 75 mm of trace each way. Sign-off times the read data with that
-figure. The dies must support ONFI timing mode 4 with tREA of at most 20 ns,
-tRHOH of at least 15 ns, tRLOH of at least 5 ns, tADL of at most 70 ns and
-tWHR of at most 60 ns in that mode. A die whose datasheet needs longer waits
-needs a change in the sequencer.
+2.0 ns together, about 150 mm of trace each way. Sign-off times the read data
+with that figure. The dies must support ONFI timing mode 4 with tREA of at
+most 20 ns, tRLOH of at least 5 ns, tADL of at most 70 ns and tWHR of at
+most 60 ns in that mode. A die whose datasheet needs longer waits needs a
+change in the sequencer.
+
+Every program writes ``FFh`` to columns 2048 and 2049, so the ONFI factory
+bad-block marker of a good block still reads as good after the chip has used
+it.
 
 Power-up
 ========
@@ -117,15 +113,15 @@ shifted out two frames after the command, so the driver sends nop frames until
 done is 1 and resends any command answered with busy. After every ``rst_n``
 and every end of the MBIST hold it must
 
-1. poll status until sweep done and NAND init done are both 1 (core requests
-   are held until the sweep ends, and erase and read spare until init is
-   done),
+1. poll status until NAND init done is 1 (core requests, status included, are
+   answered only after the map sweep, and erase and read spare only after
+   init),
 2. restore the page map with map write commands, from its own copy and from
    the spare bytes of every page it has pushed since that copy was last
    brought up to date. For each logical page the copy whose byte 1 has the
-   upper nibble ``Ah`` and the highest sequence number in bytes 2 to 5 is the
-   current one,
-3. set the sequence number above the highest one it has read, because a
+   upper nibble ``Ah`` and the newest sequence number in bytes 2 to 5, in
+   the serial-number arithmetic of the specification, is the current one,
+3. set the sequence number to one past the newest it has read, because a
    reset of the ``clk`` domain clears it,
 4. push free pages, which must be erased and neither mapped nor already in
    the list, and

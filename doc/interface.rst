@@ -238,12 +238,11 @@ chunk (address ``[1:0]`` = 3) ``host_wait`` is 1 again, and the next chunk is
 requested at the following edge if ``host_ce_n`` is still 0 there. Byte
 enables are ignored on reads.
 
-A read hit gives its first beat at edge 8 at the latest, and at edge 6 when the
-device holds no other request. The first beat of each further chunk follows
-the same rule, counted from the edge that requests the chunk, so a burst over
-resident data pauses for six edges after every fourth word. Example, a read of
-a resident word at *A* with *A*\ ``[1:0]`` = 3, first beat at edge *k* with *k*
-at most 8:
+A read hit gives its first beat at edge 8 at the latest, unless it follows an
+abandoned read (below). The first beat of each further chunk follows the same
+rule, counted from the edge that requests the chunk, so a burst over resident
+data pauses after every fourth word. Example, a read of a resident word at *A*
+with *A*\ ``[1:0]`` = 3, first beat at edge *k* with *k* at most 8:
 
 .. list-table::
    :header-rows: 1
@@ -284,10 +283,15 @@ A read of the chunk that is pending in the write path is answered with the
 pending bytes laid over the core data and does not wait for a credit. A read of
 another chunk goes ahead of the pending chunk, which is pushed only when no
 read is outstanding and no read burst is in progress. Responses return in
-request order. A read burst may end before its data (``host_ce_n`` = 1 while
-``host_wait`` = 1). Its request still completes inside the device and its data
-are dropped, so the next read burst gets its data after that response, and no
-write chunk is pushed until it has returned.
+request order.
+
+A read burst may end before its data (``host_ce_n`` = 1 while ``host_wait`` =
+1), and such a read is abandoned. Its request still completes inside the
+device and its data are dropped. The device holds one read at a time, so the
+chunk request of the next read burst is pushed only once that response has
+returned, which for a miss is after its whole fill, and no write chunk is
+pushed before then. The first beat of a read that waits in this way is not
+held to edge 8.
 
 Not ready
 ---------
@@ -357,7 +361,8 @@ Command frame
    * - 5
      - read spare
      - ``[15:0]`` physical page
-     - ``[47:0]`` spare bytes 0 to 5, byte 0 in ``[7:0]``
+     - ``[47:0]`` spare bytes 0 to 5 (columns 2050 to 2055), byte 0 in
+       ``[7:0]``
    * - 6
      - set sequence
      - ``[31:0]`` next sequence number
@@ -434,7 +439,8 @@ that wants the NAND at the same time.
    * - Status bits
      - Meaning
    * - ``[0]``
-     - map sweep done
+     - map sweep done, always 1 in an answer because status is served only
+       after the sweep
    * - ``[1]``
      - map restored
    * - ``[2]``
@@ -510,7 +516,7 @@ kinds. Outputs change at the rising edge of ``nclk`` that starts the period.
      - 1
      - low first half
      - driven by the die, captured 3.5 ``clk`` periods after ``nand_re_n``
-       falls
+       falls, while the next data-in period has begun
 
 Every operation starts with a select period, an idle period in which the chip
 enable of the addressed die falls. The chip enable rises at the start of the
@@ -545,10 +551,11 @@ Sequences
 ---------
 
 In this table S is the select period, C a command period, A an address
-period, W a data-out period and R a data-in period. "Busy" is the tWB count
-of idle periods followed by idle periods until the die is ready. Column
-address bytes come first (low, high), then three row bytes ``page[7:0]``,
-``{1'b0, page[14:8]}`` and ``00h``.
+period, W a data-out period, R a data-in period whose byte is kept and D a
+data-in period whose byte is dropped. "Busy" is the tWB count of idle periods
+followed by idle periods until the die is ready. Column address bytes come
+first (low, high), then three row bytes ``page[7:0]``, ``{1'b0, page[14:8]}``
+and ``00h``.
 
 .. list-table::
    :header-rows: 1
@@ -561,19 +568,24 @@ address bytes come first (low, high), then three row bytes ``page[7:0]``,
        W 00h, W 00h, W 00h, busy. After die 1 the divider switches to
        ``clk``/3 at the end of its current period.
    * - read page
-     - S, C 00h, A 00h, A 00h, A row x 3, C 30h, busy, R x 2,048
+     - S, C 00h, A 00h, A 00h, A row x 3, C 30h, busy, R x 2,048, D
    * - program page
-     - S, C 80h, A 00h, A 00h, A row x 3, tADL, W x 2,054 (data bytes 0 to
-       2,047, spare bytes 0 to 5), C 10h, busy, C 70h, tWHR, R (status)
+     - S, C 80h, A 00h, A 00h, A row x 3, tADL, W x 2,056 (data bytes 0 to
+       2,047, ``FFh``, ``FFh``, spare bytes 0 to 5), C 10h, busy, C 70h,
+       tWHR, R (status), D
    * - erase block
-     - S, C 60h, A row x 3, C D0h, busy, C 70h, tWHR, R (status)
+     - S, C 60h, A row x 3, C D0h, busy, C 70h, tWHR, R (status), D
    * - read spare
-     - S, C 00h, A 00h, A 08h, A row x 3, C 30h, busy, R x 6
+     - S, C 00h, A 02h, A 08h, A row x 3, C 30h, busy, R x 6, D
 
 Status bit 0 set means the program or erase failed. Only one operation is on
-the bus at a time. If the core cannot take or give a byte, idle periods are
-inserted between data periods. Init waits for ready before RESET, so a program
-that was under way when the chip was reset finishes before the die is reset.
+the bus at a time. Every R period is followed at once by another R or by the
+closing D, so that the die still holds each kept byte at the capture edge (it
+holds a byte until tRLOH after the next falling ``nand_re_n``). A page read
+therefore never pauses. If the core cannot give a byte during a program, idle
+periods are inserted between W periods. Init waits for ready before RESET, so
+a program that was under way when the chip was reset finishes before the die
+is reset.
 With SCAN loaded both chip enables are held at 1 and ``nand_wp_n`` at 0.
 
 JTAG TAP
@@ -647,19 +659,14 @@ cycles from the first ``clk`` edge that samples it to done (43.46 us at
 run starts or ``rst_n`` resets the engine. Done, running and fail reach the
 register through a two-flop synchronizer on ``tck``.
 
-The MBIST hold rises at the rising ``tck`` edge that ends Update-IR of MBIST.
-It falls at the first rising ``tck`` edge at which MBIST is no longer loaded
-and the running flag, as synchronized into ``tck``, is 0. A tester may
-therefore leave the instruction while a run is going, and the functional
-domains stay held until the run has ended.
-
-MBIST sequence: reset the TAP, load MBIST (which clears start), write the
-MBIST register with start = 1, wait at least 5,128 ``clk`` periods and three
-``tck`` periods (1,100 ``tck`` cycles at 25 MHz with ``clk`` at 118 MHz), and
-read the register while writing start = 1 again, which starts no new run. A
-pass reads done = 1, running = 0 and all fail bits 0. Then load another
-instruction. A further run needs start written with 0 and then 1, or MBIST
-loaded again.
+The TAP's hold follows the instruction. It rises at the rising ``tck`` edge
+that ends Update-IR of MBIST and falls at the rising edge that ends Update-IR
+of any other instruction, or with a TAP reset. While the engine runs
+and SCAN is not loaded, the functional domains are also held by the engine's
+running flag, whatever the TAP does. Loading another instruction, a TAP reset
+or a stopped ``tck`` during a run therefore leaves them held until the run
+has ended. Loading SCAN during a run is outside the test procedure. The
+tester's sequence for a run is in the test note.
 
 Scan
 ----
@@ -667,8 +674,8 @@ Scan
 With SCAN loaded, ``host_ad[7:0]`` are the scan inputs of chains 0 to 7,
 ``host_ad[15:8]`` the scan outputs of chains 0 to 7 (driven), and ``host_we_n``
 the scan enable (1 = shift). Every functional clock pad runs at 25 MHz. Every
-reset comes from ``rst_n`` directly. The chain order is written by the scan
-stitching step and handed over with the test note.
+reset comes from ``rst_n`` directly. The chains, the shift procedure and the
+rule for leaving SCAN are in the test note.
 
 Resets
 ======
@@ -689,8 +696,11 @@ Resets
        while it rises.
    * - MBIST hold
      - Holds the ``clk``, ``hclk``, ``rclk`` and ``nclk`` domains as ``rst_n``
-       does, from the second edge of each domain's clock after the hold
-       rises to the second edge after it falls.
+       does while MBIST is loaded and, outside test mode, while the engine
+       runs. The instruction takes effect at the second edge of each
+       domain's clock after the TAP's hold rises, a run at once. A domain
+       leaves reset at the second edge of its own clock after both have
+       ended.
 
 .. list-table::
    :header-rows: 1
@@ -769,15 +779,11 @@ while the logic behind it is in reset.
        sequencer is in reset too or is waiting in init for ready.
    * - ``tck``
      - The TAP goes to Test-Logic-Reset with IDCODE, ``test_mode`` = 0 and
-       start = 0. The MBIST hold falls at once. If a run is under way, the
-       hold returns three ``tck`` edges after ``jtag_trst_n`` rises and lasts
-       until the run ends. The functional domains run in between. When
-       ``jtag_trst_n`` is low for less than the map sweep (513 ``clk``
-       cycles) they serve no core request and open no port in that time, and
-       they restart with the sweep after the run. A longer TAP reset during a
-       run lets the sweep end against macros that the engine still drives, and
-       whatever the functional side does then is lost when the hold
-       returns.
+       start = 0, and the TAP's hold falls at once. If MBIST was loaded and
+       no run is under way, the functional domains leave the hold two edges
+       of their own clocks later and restart with the map sweep. During a
+       run the engine's running flag keeps them in reset until the run ends,
+       and the run goes on to its end.
 
 Where requests meet
 ===================
@@ -798,10 +804,10 @@ held. The cases below give the outcome, or state that the order is free.
      - served in FIFO order, sees the write. The write may wait at the head
        for up to 3 ``clk`` cycles, and the read still gives its first beat by
        edge 8.
-   * - Two reads of the host in the device, after a read burst ended before
-       its data
-     - served in request order, each response delivered once. The first is
-       dropped and the second read gets its data after it.
+   * - Read after a read burst that ended before its data
+     - the second read is pushed only once the first has been answered, for
+       a miss after its fill. The first response is dropped, the second read
+       gets its own data, and its first beat is not held to edge 8.
    * - Read of a line held in a write-combining entry, also during its flush
      - the entry's bytes are laid over the bank data until its last bank
        write

@@ -71,11 +71,12 @@ Units
    * - ``af_nand``
      - ``clk``
      - Command sequencer for both dies: init, read page, program page, erase
-       block, read spare, status.
+       block, read spare, status, and the read capture register on a falling
+       ``clk`` edge.
    * - ``af_nand_phy``
      - ``nclk``
-     - One byte per ``nclk`` period at the pins, strobe gates, ready/busy
-       synchronizers.
+     - One byte per ``nclk`` period at the output pins, strobe gates,
+       ready/busy synchronizers.
    * - ``af_mbist``, ``af_mbist_collar``
      - ``clk``
      - March C- sequencer and one collar per macro.
@@ -239,7 +240,8 @@ There are two reset pins. ``rst_n`` resets every functional domain (``clk``,
 ``hclk``, ``rclk`` and ``nclk``), the MBIST engine and the ``nclk`` divider.
 ``jtag_trst_n`` resets the TAP alone, and ``rst_n`` never resets the TAP. The
 MBIST hold puts the four functional domains in reset, but not the MBIST
-engine, the divider or the TAP.
+engine, the divider or the TAP. It comes from the MBIST instruction and, for
+as long as a run lasts, from the engine itself.
 
 ``rst_n`` asserts every reset at once and is released synchronously.
 ``af_clkrst`` has one two-flop synchronizer per functional domain and one for
@@ -247,9 +249,14 @@ the MBIST engine and the divider, each cleared by ``rst_n``. A domain leaves
 reset at the second rising edge of its own clock after ``rst_n`` rises. The
 ``nclk`` domain counts ``nclk`` edges, which start only when the divider
 leaves reset, so it is released about 15 ``clk`` cycles after ``rst_n``. The
-MBIST hold enters through the synchronizer data inputs, so each domain enters
-and leaves the hold at the second edge of its own clock after the hold
-changes. In test mode every reset output is ``rst_n`` directly.
+instruction's hold enters through the synchronizer data inputs, so each
+domain enters and leaves it at the second edge of its own clock after the
+hold changes. The engine's running flag, a ``clk`` register, clears the four
+functional synchronizers directly while it is 1, so the domains enter that
+hold at once and leave it at the second edge of their own clocks after the
+run has ended, if the instruction has been changed by then. In test mode
+every reset output is ``rst_n`` directly and the running flag is ignored, so
+that shifted scan data never reaches a reset.
 
 ``rst_n`` must stay low for at least 80 ns (two periods of ``rclk``, the
 slowest functional clock), with ``clk``, ``hclk`` and ``rclk`` running. The
@@ -330,8 +337,11 @@ been popped or rejected.
 Persistent page identity
 ------------------------
 
-Every program writes six spare bytes after the 2,048 data bytes, at columns
-2048 to 2053, so that the driver can rebuild the map after a reset.
+Every program writes eight bytes after the 2,048 data bytes. Columns 2048 and
+2049 get ``FFh``, because column 2048 holds the ONFI factory bad-block marker
+and any other value there makes a good block read as bad. The six spare bytes
+follow at columns 2050 to 2055, so that the driver can rebuild the map after
+a reset, and read spare starts at column 2050.
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +361,10 @@ domain clears it, and the ring's set-sequence request loads it. It increments
 at every program command that the NAND sequencer accepts, retries included,
 and a program carries the value from before its own increment. An erased page
 reads ``FFh`` in byte 1, so its tag nibble is never ``Ah``. For each logical
-page the copy with a valid tag and the highest sequence number is the current
-one.
+page the copy with a valid tag and the newest sequence number is the current
+one. The counter wraps at 2\ :sup:`32`, so numbers are compared in
+serial-number arithmetic, in which *a* is newer than *b* when (*a* - *b*) mod
+2\ :sup:`32` is below 2\ :sup:`31`.
 
 Pipeline and fixed figures
 ==========================
@@ -360,16 +372,16 @@ Pipeline and fixed figures
 Lookup and frames
 -----------------
 
-The head of the request FIFO is looked up in the ``clk`` cycle in which it
-becomes visible, against the 16 directory entries, the four write-back slots
-and both write-combining entries, and it is popped in that cycle when it can
-go. A frame is free, filling, valid (clean or dirty by its line bitmap) or
-pinned. A pinned frame belongs to a write-back slot and stays pinned until the
-program has passed and the page map holds the new physical page, so a re-read
-of that logical page hits the frame through the slot and never reads the
-stale NAND copy. A write to a pinned frame is allowed and sets its line in the
-dirty bitmap, which was cleared when the slot was allocated. When the program
-passes, the frame stays resident, and dirty if any line was written meanwhile.
+The head of the request FIFO is looked up against the 16 directory entries,
+the four write-back slots and both write-combining entries, and it is popped
+in its lookup cycle when it can go. A frame is free, filling, valid (clean or
+dirty by its line bitmap) or pinned. A pinned frame belongs to a write-back
+slot and stays pinned until the program has passed and the page map holds the
+new physical page, so a re-read of that logical page hits the frame through
+the slot and never reads the stale NAND copy. A write to a pinned frame is
+allowed and sets its line in the dirty bitmap, which was cleared when the slot
+was allocated. When the program passes, the frame stays resident, and dirty if
+any line was written meanwhile.
 
 A fill takes a free frame when there is one, the lowest index first.
 Otherwise it takes the least recently used clean frame among the movable
@@ -398,13 +410,14 @@ The write-back engine serves one slot at a time, the lowest index first. When
 a slot becomes active it pops a physical page from the free list and loads
 line 0 of the frame into one of two line registers, and only then asks for
 the NAND. Further lines are read into the other register while the sequencer
-takes bytes, and the 2,048 data bytes are followed by the six spare bytes. On
-pass the map entry of the logical page is read, the new page is written to it,
-the old page (unless unmapped) is pushed to the retired list of eight entries,
-and the slot ends, which unpins the frame. The slot waits at that point while
-the retired list is full. On fail the new page is pushed to the retired list,
-another page is popped and the program starts again from line 0. The driver
-pops retired pages through the ring.
+takes bytes, and the 2,048 data bytes are followed by the eight spare columns
+(see Persistent page identity). On pass the map entry of the logical page is
+read, the new page is written to it, the old page (unless unmapped) is pushed
+to the retired list of eight entries, and the slot ends, which unpins the
+frame. The slot waits at that point while the retired list is full. On fail
+the new page is pushed to the retired list, another page is popped and the
+program starts again from line 0. The driver pops retired pages through the
+ring.
 
 The NAND, once free and after init done, is given to the fill first, then to
 the write-back engine, then to a ring request, one operation at a time. The
@@ -455,8 +468,10 @@ Read-hit latency
 ----------------
 
 A read hit must give its first beat within 8 ``hclk`` cycles of the address
-phase at the worst phase of the two clocks. The path is as follows, with
-cycle L the ``clk`` cycle in which the request is visible at the FIFO head.
+phase at the worst phase of the two clocks. The path is as follows, with *N*
+the number of ``clk`` edges from the edge at which the request becomes
+visible at the FIFO head to the edge that loads the response register (the
+``af_host_cdc`` holding register).
 
 .. list-table::
    :header-rows: 1
@@ -468,17 +483,10 @@ cycle L the ``clk`` cycle in which the request is visible at the FIFO head.
      - ``hclk`` edge 0
    * - Gray write pointer through two ``clk`` flops, head visible
      - at most 2 ``clk`` (16.9 ns) after edge 0
-   * - lookup and pop
-     - cycle L
-   * - bank address register loaded
-     - end of L
-   * - SRAM clocked
-     - end of L + 1
-   * - capture register at the bank loaded
-     - end of L + 2
-   * - word select and overlay, ``rsp_send``, response register and toggle
-       loaded
-     - end of L + 3
+   * - lookup and pop, bank address register, SRAM access, capture at the
+       bank, word select and overlay, ``rsp_send``, response register and
+       toggle loaded
+     - *N* ``clk`` after the head is visible
    * - toggle into the first and second ``hclk`` synchronizer flops
      - first ``hclk`` edge after, h1, and h2
    * - host output register loaded, ``host_wait`` low
@@ -486,20 +494,26 @@ cycle L the ``clk`` cycle in which the request is visible at the FIFO head.
    * - first beat
      - h3 + 1
 
-The ``af_host_cdc`` holding register is the response register, loaded *N*
-``clk`` edges after the head became visible, with *N* = 4 for a hit popped as
-soon as it is visible. The beat is at edge 8 at the latest when h1 is edge 5
-at the latest, that is when the response register is loaded less than 100 ns
-after edge 0 (less the synchronizer setup):
+The beat is at edge 8 at the latest when h1 is edge 5 at the latest, that is
+when the response register is loaded less than 100 ns after edge 0 (less the
+synchronizer setup):
 
     (*N* + 2) x 8.474 ns < 100 ns, so *N* must not exceed 9.
 
-A hit with nothing ahead of it is loaded 42.4 to 50.8 ns after edge 0 and
-gives its first beat at edge 6. A hit behind a write that waits at the head
-has *N* of at most 7 (76.3 ns) and beats at edge 7 at the latest. Reads have
-first claim on the bank ports, so a read never loses a cycle to a line write.
-Two cycles of *N* are margin, and no other cycle may be added on this path.
-The testbench reports the worst case as ``FIGURE hit_hclk`` (limit 8).
+*N* includes every cycle that a read can lose in the core. A read queued
+behind a write that waits at the FIFO head loses up to 3, so a hit with
+nothing ahead of it must be answered with *N* of at most 6. Reads have first
+claim on the bank ports, so a read never loses a cycle to a line write. The
+testbench measures the worst case over its runs and reports it as ``FIGURE
+hit_hclk`` (limit 8).
+
+The host port keeps one read in the device at a time, because the responses
+of back-to-back pops would come closer together than the toggle crossing into
+``hclk`` can follow. A read burst may end before its first beat, and its
+request still completes in the device. A read whose address phase comes while
+such an abandoned read is outstanding is pushed only after that read has been
+answered, which for a miss includes its whole fill. That read is not held to
+8 ``hclk`` cycles. Every other read hit is.
 
 Page transfer
 -------------
@@ -531,7 +545,7 @@ those of the NAND section of the interface document.
      -
    * - data periods
      - 2,048
-     - 2,054
+     - 2,056
      - 6
    * - confirm command (10h)
      -
@@ -541,28 +555,32 @@ those of the NAND section of the interface document.
      -
      - 4
      -
-   * - last byte through the read pipeline
+   * - discarded read period, then the period in which the last kept byte
+       is taken
      - 2
      - 2
      - 2
    * - total periods
      - 2,058
-     - 2,070
+     - 2,072
      - 16
    * - ``clk`` cycles of these periods
      - 6,174
-     - 6,210
+     - 6,216
      - 48
 
-The rest is the die's tWB before ready/busy falls, the ready synchronizer
-after it rises, the wait for the first ``nclk`` edge after the command is
-accepted and the done pulse. With them the sequencer as built takes 6,195 to
-6,197 cycles for a fill and 6,229 to 6,230 for a write-back. The goal is
-6,250 cycles. The testbench measures ``FIGURE page_cycles`` at the die, from
-the falling chip enable to the end of the last read period with the busy time
-taken out, which counts a few cycles fewer than the command-to-done figure.
-The write-back keeps about 20 cycles of margin, so no period may be added to
-its sequence.
+The write-back's data periods are the 2,048 data bytes, ``FFh`` twice for the
+bad-block marker and the six spare bytes. Every read sequence ends with a
+discarded read period (see Read capture), which overlaps the two periods that
+the last kept byte needs to reach ``af_nand``, so it adds no period to a fill
+or a read spare. The rest is the die's tWB before ready/busy falls, the ready
+synchronizer after it rises, the wait for the first ``nclk`` edge after the
+command is accepted and the done pulse. With them the sequencer as built
+takes 6,197 to 6,200 cycles for a fill and 6,235 to 6,240 for a write-back in
+unit simulation. The goal is 6,250 cycles. The testbench measures ``FIGURE
+page_cycles`` at the die, from the falling chip enable to the end of the
+discarded read period with the busy time taken out. The write-back keeps
+10 cycles of margin, so no period may be added to its sequence.
 
 NAND timing
 ===========
@@ -579,7 +597,9 @@ after the ``nclk`` edge that takes it at ``clk``/3, and more at ``clk``/12,
 and the paths are timed as ordinary ``clk`` to ``nclk`` paths. The strobe gate
 enables come from the same registers, so each gate latches the kind of the
 period that the pin registers launch next. A period issued in ``nclk`` period
-*P* is at the pins in period *P* + 1.
+*P* is at the pins in period *P* + 1. Read data take the other way, since
+``af_nand_phy`` passes ``nand_dq`` straight through to the capture register in
+``af_nand`` (see Read capture).
 
 The figures are those of the Open NAND Flash Interface Specification, section
 "Timing Parameters", table of asynchronous (SDR) timing modes. Mode 0 is used
@@ -657,29 +677,30 @@ from reset until SET FEATURES has selected mode 4 in both dies.
    * - tRHOH (min)
      - 0
      - 15
-     - read capture hold when no read follows, see below
+     - not relied on, because every kept byte is followed by another read
+       strobe
    * - tRLOH (min)
      - 0
      - 5
-     - read capture hold when another read follows, see below
+     - read capture hold, see below
 
 Each idle count is the smallest that meets the parameter at the pins with the
 strobe edges at the start and middle of a period. The sequencer may use more
-idle periods only where the page transfer budget allows. No data is read from
-a die in mode 0, because the capture edge comes before tREA of mode 0. Init
-uses only ready/busy.
+idle periods only where the page transfer budget allows, and never after a
+kept read period. No data is read from a die in mode 0, because the capture
+edge is placed for ``clk``/3 and at ``clk``/12 comes after the byte has gone.
+Init uses only ready/busy.
 
 Read capture
 ------------
 
-The die drives ``nand_dq`` within tREA (20 ns) of the falling ``nand_re_n``.
-It holds the byte until tRHOH (15 ns) after ``nand_re_n`` rises, or, when
-another read strobe follows, until tRLOH (5 ns) after that strobe falls. The
-byte is captured by a register on the falling edge of ``clk`` 3.5 ``clk``
-periods after the ``nclk`` edge that makes ``nand_re_n`` fall. That edge is at
-3 *T* + *D* *T*, 29.66 ns at 50% duty and 29.40 to 29.91 ns over the duty
-range. ``af_nand`` takes the byte from that register half a ``clk`` cycle
-later, in the cycle that follows the next ``nclk`` edge.
+The die drives ``nand_dq`` within tREA (20 ns) of the falling ``nand_re_n``
+and holds the byte until tRLOH (5 ns) after the next falling ``nand_re_n``.
+The byte is captured by a register in ``af_nand`` on the falling edge of
+``clk`` 3.5 ``clk`` periods after the ``nclk`` edge that makes ``nand_re_n``
+fall. That edge is at 3 *T* + *D* *T*, 29.66 ns at 50% duty and 29.40 to
+29.91 ns over the duty range. ``af_nand`` takes the byte from that register
+half a ``clk`` cycle later, in the cycle that follows the next ``nclk`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -691,56 +712,66 @@ later, in the cycle that follows the next ``nclk`` edge.
      - 20.0 ns
    * - capture edge, at 50% duty
      - 29.66 ns
-   * - data held when another read follows (25.42 ns + tRLOH)
+   * - data held (next falling strobe at 25.42 ns, then tRLOH)
      - 30.42 ns
-   * - data held when no read follows (12.71 ns + tRHOH)
-     - 27.71 ns
+
+The window needs a following read strobe. Without one the die holds the byte
+only until tRHOH (15 ns) after ``nand_re_n`` rises, which is 27.71 ns after it
+fell and before the capture edge. Every read sequence (page, spare and
+status) therefore ends with one more read period whose byte is dropped, and
+no idle period may follow a read period whose byte is kept. A page read never
+pauses for the core. The four-byte fill queue in ``af_nand`` covers
+``fill_ready`` low for up to 9 ``clk`` cycles in a row, and the core drops
+``fill_ready`` only while a fill line waits for the bank port.
 
 The capture register sees the die through the loop delay *d*: the output
 path of ``nand_re_n`` (clock gate, inverter and output pad), the board trace
-out and back (at most 1.0 ns), and the ``nand_dq`` input path, less the lead
-of the capture register's clock over the strobe's source clock. The checks are
-these.
+out and back (at most 2.0 ns together), and the ``nand_dq`` input path, less
+the lead of the capture register's clock over the strobe's source clock. The
+checks are these.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 80
 
    * - Check
      - Condition
    * - setup
-     - 20.0 ns + 1.0 ns of board + the rest of *d* + setup must be below the
-       capture edge less 0.25 ns of uncertainty, which leaves 8.41 ns at 50%
-       and 8.15 ns at 47% duty for the output path, the input path and setup
-   * - hold, another read follows
-     - 0.76 ns + *d* must exceed hold and 0.05 ns, which any path meets
-   * - hold, no read follows
-     - *d* must exceed 1.95 ns + hold + 0.05 ns, because the capture edge is
-       2 *T* (16.95 ns) after the rising strobe whatever the duty, against
-       tRHOH of 15 ns
+     - 20.0 ns + 2.0 ns of board + the rest of *d* + setup must be below the
+       capture edge less the 0.255 ns uncertainty of ``clk``, which leaves
+       7.41 ns at 50% and 7.15 ns at 47% duty for the output path, the input
+       path and setup
+   * - hold
+     - 0.76 ns + *d* at 50% duty (0.51 ns + *d* at 53%) must exceed the
+       register's hold time and 0.05 ns, which any path meets
 
-The last case applies to every status read, to the last byte of a page or
-spare read and to any byte before an idle period inserted for the core. The
-kit's output pad alone takes about 4.1 ns for a falling output at the slow
-corner and 1.8 ns for a rising one at the fast corner into 10 pF, so the setup
-side has some margin and the no-read-follows hold side is thin. This is the
-tightest interface on the chip and it is decided at sign-off.
+The kit's output pad alone takes about 4.1 ns for a falling output at the
+slow corner into 10 pF, so setup keeps about 3.3 ns for the strobe gate, the
+input pad and the wiring. This is the tightest interface on the chip and it
+is decided at sign-off.
 
-The capture needs one timing exception. Without it the tools would check the
-data at the first falling ``clk`` edge after the strobe falls. A multicycle
-path from ``nclk_re`` to the capture register moves the setup check to the
-fourth falling ``clk`` edge (3.5 periods) and the hold check to the first
-(0.5 period), with a maximum input delay on ``nand_dq`` of 21.0 ns (tREA and
-board) and a minimum of 2.29 ns against the falling strobe. The minimum is
-the time from one falling strobe to the change of the previous byte when no
-read follows, 12.71 + 15 - 25.42 ns, so the one hold check covers both hold
-cases above. The exception is correct only because the capture register is
-loaded at that edge and no other: a testbench assertion checks that it loads
-only at the falling ``clk`` edge 3.5 periods after a falling ``nand_re_n``,
-and the bench's NAND model drives a wrong byte outside the data window, so a
-capture outside it fails the run. The checks run in ``func`` at both corners.
-The locked input budget of 12 ns is met with this, because the real
-arrival of 21.0 ns is the stricter figure.
+The capture needs one timing exception. In ``func`` and ``mbist``
+``nand_dq`` has an input delay against the falling edge of ``nclk_re`` of
+22.0 ns maximum (tREA and the board) and 5.0 ns minimum (tRLOH). A multicycle
+path from ``nand_dq`` to ``clk`` moves the setup check to the fourth falling
+``clk`` edge after the strobe falls (``-setup -end 4``, 3.5 periods) and the
+hold check back to the first (``-hold -end 2``, 0.5 period). Counted from the
+next strobe, which falls three ``clk`` periods later, that hold edge is the
+capture edge itself, so the 5.0 ns minimum checks exactly the tRLOH case
+above. The exception is correct only because the register loads at that edge
+and no other. The bench's NAND model drives a wrong byte outside the data
+window, so a capture at another edge fails any run that reads the dies.
+
+The locked port budget for the NAND inputs is 0 to 12 ns, which asks for an
+SDC minimum of at most 0 ns and a maximum of at least 12 ns. The maximum of
+22.0 ns meets it. The minimum of 5.0 ns does not, so the port check fails in
+``func`` and ``mbist`` and stands as an open item in the pending list, with
+the budget left as locked. A minimum of 0 ns would say that a byte can change
+as soon as the next strobe falls. The hold check at the capture edge would
+then need more than 4.29 ns of loop delay at the fast corner while setup
+allows 7.41 ns at the slow corner, and the byte would be valid at the pins for
+only 3.42 ns (22.0 to 25.42 ns). The dies hold it for tRLOH, so 5.0 ns is the
+figure that describes them.
 
 Output paths
 ------------
@@ -771,14 +802,17 @@ Scan
 ----
 
 Every flop but the TAP's is scanned, in eight chains balanced to within one
-flop and stitched in placement order after global placement. A lockup latch
-(``sg13g2_dllrq_1`` in ``af_lockup``) is placed wherever a chain changes clock.
-In test mode ``host_ad[7:0]`` carry scan in, ``host_ad[15:8]`` scan out and
-``host_we_n`` the scan enable, and resets come straight from ``rst_n``. The
-NAND chip enables are forced high and ``nand_wp_n`` low after their output
-registers, so shifted data can never reach a die as a command. The strobe
-clock gates have their test enable tied low, because no register is clocked by
-a strobe.
+flop. The flow stitches them after global placement in placement order, so
+the order and the lengths belong to each build and are written to its chain
+report. Falling-edge registers lead their chain. A lockup latch
+(``sg13g2_dllrq_1``) is placed wherever a chain passes from a rising-edge
+register into another clock domain. In test mode ``host_ad[7:0]`` carry scan
+in, ``host_ad[15:8]`` scan out and ``host_we_n`` the scan enable, and resets
+come straight from ``rst_n``. The NAND chip enables are forced high and
+``nand_wp_n`` low after their output registers, so shifted data can never
+reach a die as a command. The strobe clock gates have their test enable tied
+low, because no register is clocked by a strobe. The test note gives the
+chain structure and the tester's procedures.
 
 TAP
 ---
@@ -790,12 +824,16 @@ Update-DR, and ``jtag_tdo`` comes from a falling-edge register placed beside
 its 30 mA pad. Every instruction load and Test-Logic-Reset clear the start
 bit, so a start left from an earlier session cannot launch a run after a later
 reset of the engine. ``mbist_hold`` is a rising-edge register that is 1 while
-MBIST is loaded or while the engine's running flag, synchronized into
-``tck``, is 1. The functional domains therefore stay held until a started run
-has ended, even if another instruction is loaded earlier, and the macros never
-see functional traffic while the engine drives them. MBIST done, running and
-fail cross into ``tck`` through ``af_sync``, and the start bit and the hold
-cross into ``clk`` the same way.
+MBIST is loaded, and it enters every functional domain through the data input
+of that domain's reset synchronizer. The engine's running flag holds the same
+synchronizers in reset directly (see Resets), so the functional domains stay
+held until a started run has ended even if another instruction is loaded, the
+TAP is reset or ``tck`` stops. The macros therefore never see functional
+traffic while the engine drives them. The flag is a register output, so the
+reset that it drives cannot glitch. Loading SCAN during a run is outside the
+test procedure, because test mode ignores the flag. MBIST done, running and
+fail cross into ``tck`` through ``af_sync``, and the start bit crosses into
+``clk`` the same way.
 
 MBIST
 -----

@@ -1,0 +1,316 @@
+========================
+Archerfish-NFC test note
+========================
+
+Archerfish-NFC is tested through its IEEE 1149.1 TAP on the south pads. Two
+private instructions select the test modes. MBIST runs March C- on all eleven
+SRAM macros at once at 118 MHz and reports one fail flag per macro. SCAN puts
+the chip in test mode, in which every flop but the TAP's shifts in one of
+eight chains through the host data pads at 25 MHz. The TAP is not scanned and
+keeps its instruction while the chains shift.
+
+TAP
+===
+
+``tck`` runs at up to 25 MHz. ``jtag_tms`` and ``jtag_tdi`` are sampled on the
+rising edge of ``tck``. ``jtag_tdo`` changes on the falling edge, is always
+driven, and is 1 outside Shift-IR and Shift-DR. The tester must strobe
+``jtag_tdo`` on the next falling edge, one period after launch, and not on the
+rising edge, and its 40% output budget counts from that falling edge. The TAP
+is reset by ``jtag_trst_n`` low for at least 40 ns, with ``jtag_tms`` = 1
+while it rises, or by five ``tck`` edges with ``jtag_tms`` = 1. ``rst_n``
+never resets the TAP.
+
+The instruction register has 4 bits, captures ``0001`` and shifts LSB first,
+so ``1000`` is shifted in as 0, 0, 0, 1. Every data register also shifts LSB
+first. The instruction and the update stages change on the falling edge of
+``tck`` in Update-IR and Update-DR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 56
+
+   * - Opcode
+     - Instruction
+     - Data register
+     - Use
+   * - ``0001``
+     - IDCODE
+     - 32 bits
+     - selected after a TAP reset, captures the identification code
+   * - ``1111``
+     - BYPASS
+     - 1 bit
+     - captures 0
+   * - ``1000``
+     - MBIST
+     - 14 bits
+     - holds the functional domains in reset, starts a run and reads its
+       result
+   * - ``1001``
+     - SCAN
+     - 1 bit, as BYPASS
+     - ``test_mode`` = 1, scan pins active
+   * - any other
+     - BYPASS
+     - 1 bit
+     - captures 0
+
+The identification code is ``32'h1A4F_0001``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Value
+     - Field
+   * - ``[31:28]``
+     - ``1h``
+     - version
+   * - ``[27:12]``
+     - ``A4F0h``
+     - part number
+   * - ``[11:1]``
+     - ``000h``
+     - manufacturer identity, left 0
+   * - ``[0]``
+     - 1
+     - fixed by IEEE 1149.1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - MBIST bits
+     - Capture
+     - Update
+   * - ``[0]``
+     - start bit as last written
+     - start bit
+   * - ``[1]``
+     - done
+     -
+   * - ``[2]``
+     - running
+     -
+   * - ``[13:3]``
+     - fail flag of macro *i* in bit 3 + *i*, *i* = 0 to 10
+     -
+
+Done, running and the fail flags come from the ``clk`` domain through a
+two-flop synchronizer on ``tck``. Every instruction load and Test-Logic-Reset
+clear the start bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 46 36
+
+   * - Bit
+     - Macro
+     - Instance
+     - Memory
+   * - 3 to 10
+     - 0 to 7
+     - ``u_core.u_store.g_bank[i].u_bank.u_macro``, *i* = 0 to 7
+     - frame bank *i*, bytes 8\ *i* to 8\ *i* + 7 of every line
+   * - 11
+     - 8
+     - ``u_core.u_map.g_map[0].u_map.u_macro``
+     - page map, ``lpn[11]`` = 0
+   * - 12
+     - 9
+     - ``u_core.u_map.g_map[1].u_map.u_macro``
+     - page map, ``lpn[11]`` = 1
+   * - 13
+     - 10
+     - ``u_core.u_freelist.u_list.u_macro``
+     - free-page list, the 256x32 two-port macro
+
+Memory BIST
+===========
+
+The engine runs one March C- over 512 addresses on all eleven macros at once,
+through their BIST ports and a collar at each macro with registered inputs and
+a sticky comparator. The elements are up (w0), up (r0, w1), up (r1, w0), down
+(r0, w1), down (r1, w0) and up (r0). The free-list macro takes part at the
+addresses below 256, written through port A's BIST port and read through port
+B's. A run takes 5,128 ``clk`` cycles from the first ``clk`` edge that samples
+the start bit to done, 43.46 us at 118 MHz. It starts at each change of the
+start bit from 0 to 1 as seen in ``clk``, clears the fail flags and always runs
+to its end. Done and the fail flags then hold until the next run starts or
+``rst_n`` resets the engine.
+
+The tester drives ``clk`` at 118 MHz and ``tck`` at up to 25 MHz, and keeps
+``rst_n`` high throughout, because a low ``rst_n`` resets the engine and ends
+the run. The sequence is as follows.
+
+1. Reset the TAP and move it to Run-Test/Idle.
+2. Load MBIST (``1000``). Update-IR clears the start bit, and the hold rises
+   at the next rising ``tck`` edge. Each functional domain enters reset at
+   the second edge of its own clock after that.
+3. Scan the 14-bit MBIST register with bit 0 = 1. The other bits are not
+   used by the update. The start bit rises at Update-DR, and the engine
+   starts on that change.
+4. Stay in Run-Test/Idle for at least 5,128 ``clk`` periods and three ``tck``
+   periods after Update-DR, which is 1,100 ``tck`` cycles at 25 MHz with
+   ``clk`` at 118 MHz.
+5. Scan the MBIST register again with bit 0 = 1, so that the update leaves
+   the start bit at 1 and starts no new run. A pass reads ``14'h0003``:
+   start 1, done 1, running 0 and every fail flag 0. A fail flag at 1 names
+   its macro in the table above. Done at 0 with running at 1 means that the
+   wait was too short, and both at 0 that no run started.
+6. Leave MBIST by loading another instruction or by resetting the TAP. The
+   hold falls at the next rising ``tck`` edge, and the functional domains
+   leave reset and start with the page-map sweep. The driver then restores
+   the page map as after any reset.
+
+A further run needs the start bit written with 0 and then 1, or MBIST loaded
+again.
+
+While MBIST is loaded the ``clk``, ``hclk``, ``rclk`` and ``nclk`` domains are
+held in reset, so the macros see no functional traffic while the engine drives
+them, and leaving MBIST always passes through the page-map sweep. The engine,
+the ``nclk`` divider and the TAP are not held, and the NAND pins stay in their
+reset state. While a run is under way, the engine's running flag holds the same
+domains in reset by itself. The tester may therefore load another instruction,
+reset the TAP or stop ``tck`` before it has read done, and the domains stay
+held until the run has ended. Loading SCAN during a run is outside this
+procedure, because test mode ignores the running flag and takes every reset
+from ``rst_n``.
+
+Scan
+====
+
+Loading SCAN (``1001``) sets ``test_mode`` at the falling ``tck`` edge in
+Update-IR, and the pins below take their test functions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Pin
+     - Dir
+     - Use in test mode
+   * - ``host_ad[7:0]``
+     - in
+     - scan in, ``host_ad[i]`` feeds chain *i*
+   * - ``host_ad[15:8]``
+     - out
+     - scan out, chain *i* drives ``host_ad[8 + i]``
+   * - ``host_we_n``
+     - in
+     - scan enable, 1 = shift, 0 = capture
+   * - ``clk``, ``hclk``, ``rclk``, ``tck``
+     - in
+     - 25 MHz from one tester source
+   * - ``rst_n``
+     - in
+     - every asynchronous reset, directly
+   * - ``jtag_trst_n``
+     - in
+     - held high, so that the TAP keeps SCAN
+   * - ``nand_ce_n[1:0]``, ``nand_wp_n``
+     - out
+     - forced to 1 and to 0
+
+Every clock pad runs at 25 MHz from the tester, and capture is a stuck-at
+capture at that rate. ``nclk`` is taken from ``clk`` by the test-mode clock mux,
+so the NAND pin registers shift with ``clk`` but on a clock net of their own.
+Inputs may change from 0 to 18 ns after a rising clock edge (45% of the
+period), and outputs are valid 24 ns after it (40% of the period left). Every
+asynchronous reset comes straight from ``rst_n``, bypassing the synchronizers
+and the MBIST hold, so ``rst_n`` is high while the chains shift. In capture
+it may be pulsed low to test the reset paths, and its release must then come
+at least one tester period (40 ns) before the next clock edge and never
+together with one. The NAND chip enables are forced high and ``nand_wp_n``
+low after their output registers, so the dies may stay connected.
+
+Chains
+------
+
+Every flop but the TAP's is a scan flop in one of eight chains, balanced to
+within one flop. The flow stitches the chains after global placement. It
+groups the registers by the clock net that reaches them and by its edge,
+orders each group along a serpentine of 60 um bands across the core, joins the
+groups with the falling-edge group first and the larger rising-edge groups
+ahead of the smaller, and cuts the list into eight. Falling-edge flops come
+first in their chain, because their launch already gives the next rising edge
+half a cycle. Wherever a chain passes from a rising-edge register into another
+clock domain, a lockup latch (``sg13g2_dllrq_1``, open while the launching
+clock is low) holds the bit for half a cycle against the skew between the
+tester-driven clock trees. The TAP's flops are not scanned, because they hold
+SCAN while the chains shift.
+
+The chain order therefore follows placement and changes with every build. The
+exact order and lengths of a build are in the chain report that the flow
+writes with it (``scan_chains.txt`` among the flow's reports), which gives for
+each chain its length, its lockup latches and every register from scan in to
+scan out. The report of the build that is handed over is the chain order of
+the hand-off and goes with this note.
+
+Run r2, the placed database of the floorplan runs, gives these chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 62
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Clock domains, in chain order
+   * - 0
+     - 890
+     - 0
+     - ``clk`` falling edge (9), ``clk``
+   * - 1
+     - 890
+     - 0
+     - ``clk``
+   * - 2 to 6
+     - 889 each
+     - 0
+     - ``clk``
+   * - 7
+     - 889
+     - 3
+     - ``clk`` (85), ``hclk`` (554), ``rclk`` (229), ``nclk`` (21)
+   * - total
+     - 7,114
+     - 3
+     -
+
+The nine falling-edge flops (the NAND read capture byte and the divider's
+falling-edge phase register) lead chain 0. Chain 7 has a lockup latch at each
+of its three changes of domain. A full load or unload takes 890 shift clocks
+(35.6 us at 25 MHz), and the lockup latches add none.
+
+Procedure
+---------
+
+1. With ``rst_n`` high, load SCAN.
+2. Shift with ``host_we_n`` = 1, driving ``host_ad[7:0]`` and strobing
+   ``host_ad[15:8]``, for as many clocks as the longest chain has flops. The
+   TAP stays in Run-Test/Idle (``jtag_tms`` = 0) while ``tck`` runs.
+3. Capture with ``host_we_n`` = 0 for one clock, then shift again.
+4. To leave, set ``rst_n`` low, load the next instruction, and release
+   ``rst_n`` after at least 80 ns with ``clk``, ``hclk`` and ``rclk``
+   running.
+
+``rst_n`` must be low while the instruction after SCAN is loaded. Scan can
+leave the NAND sequencer in any state, and the forcing of the chip enables
+and ``nand_wp_n`` ends with test mode, so a scanned-in sequencer state could
+otherwise issue a command to a die, an erase among them. With ``rst_n`` low
+every domain is in reset when test mode ends, and the chip restarts with NAND
+init and the page-map sweep.
+
+Not yet run
+===========
+
+No ATPG patterns have been generated, so there is no fault coverage figure.
+No scan shift simulation of a final netlist has been run, because there is no
+final netlist yet. The design has been placed and globally routed, and has no
+clock tree or detailed routing. MBIST through the TAP has been simulated on
+the RTL only (bench run ``mbist``), and the run on the final netlist has not
+been done. The shift and capture modes have not been signed off. The chain
+figures above are those of run r2 and will change with the next placement.
