@@ -149,8 +149,8 @@ module af_core #(
   logic [5:0]   fill_index;
   logic         fill_ones;
   logic         line_loaded;
+  logic         wb_load;
   logic         wb_select;
-  logic [5:0]   wb_index;
 
   // memory test
   logic [10:0]  bist_en;
@@ -349,8 +349,8 @@ module af_core #(
     .fill_index     (fill_index),
     .fill_ones      (fill_ones),
     .line_loaded    (line_loaded),
-    .wb_select      (wb_select),
-    .wb_index       (wb_index)
+    .wb_load        (wb_load),
+    .wb_select      (wb_select)
   );
 
   af_store #(
@@ -378,8 +378,8 @@ module af_core #(
     .fill_byte      (fill_byte),
     .fill_ones      (fill_ones),
     .line_loaded    (line_loaded),
+    .wb_load        (wb_load),
     .wb_select      (wb_select),
-    .wb_index       (wb_index),
     .wb_byte        (wb_byte),
     .bist_en        (bist_en[7:0]),
     .bist_wen       (bist_wen[7:0]),

@@ -69,8 +69,8 @@ module af_ctrl (
   output logic [5:0]   fill_index,
   output logic         fill_ones,
   input  logic         line_loaded,
-  output logic         wb_select,
-  output logic [5:0]   wb_index
+  output logic         wb_load,
+  output logic         wb_select
 );
 
   typedef enum logic [2:0] {
@@ -148,6 +148,10 @@ module af_ctrl (
   logic [1:0]  release_entry;
   logic        drain_index;
   logic        drain_valid;
+  logic        drain_index_q;
+  logic        drain_valid_q;
+  logic [15:0] overlay_select;
+  logic [8:0]  port_addr_next;
   logic [1:0]  free_entries;
   logic [1:0]  credit_count;
 
@@ -292,18 +296,19 @@ module af_ctrl (
     .clk             (clk),
     .rst_n           (rst_n),
     .look_line       (head_line_addr),
-    .look_word       (head_word),
     .look_match      (look_match),
-    .look_data       (ovl_data),
-    .look_mask       (ovl_mask),
     .write_en        (write_go),
     .write_index     (write_index),
     .write_alloc     (~|look_match),
     .write_ready     (hit_ready),
     .write_frame     (look_frame),
     .write_need_fill (~look_hit),
+    .write_word      (head_word),
     .write_data      (req_data),
     .write_mask      (req_mask),
+    .overlay_select  (overlay_select),
+    .overlay_data    (ovl_data),
+    .overlay_mask    (ovl_mask),
     .release_entry   (release_entry),
     .fill_claim      (fill_claim),
     .fill_lpn        (fill_lpn),
@@ -312,20 +317,17 @@ module af_ctrl (
     .entry_need_fill (entry_need_fill),
     .entry_line      (entry_line_flat),
     .entry_frame     (entry_frame_flat),
-    .drain_index     (drain_index),
-    .drain_valid     (drain_valid),
+    .frame_busy      (frame_busy),
+    .drain_index     (drain_index_q),
+    .drain_valid     (drain_valid_q),
     .drain_data      (wcb_data),
     .drain_mask      (wcb_mask)
   );
 
   always_comb begin
-    frame_busy = 16'd0;
     for (int e = 0; e < 2; e++) begin
       entry_line[e] = entry_line_flat[17*e +: 17];
       entry_frame[e] = entry_frame_flat[4*e +: 4];
-      if (entry_valid[e] && entry_ready[e]) begin
-        frame_busy[entry_frame[e]] = 1'b1;
-      end
     end
   end
 
@@ -542,10 +544,12 @@ module af_ctrl (
   assign wb_reading = (wb_state == WB_LOAD) | (wb_state == WB_CMD) | (wb_state == WB_STREAM);
   assign wb_read_want = wb_reading & ~wb_read_line[5] & ~wb_inflight & ~wb_full[wb_read_line[0]];
   assign wb_read_go = wb_read_want & ~read_go & ~lw_busy;
-  assign wb_valid = (wb_state == WB_STREAM) & ~wb_send_line[5] & wb_full[wb_send_line[0]];
-  assign wb_send = wb_valid & wb_take;
+  // the byte for af_nand leaves through a register in the store that is refilled only when
+  // empty, so no path runs from wb_take to the line registers. one byte every two cycles
+  // stays ahead of the sequencer, which sends one every three.
+  assign wb_send = (wb_state == WB_STREAM) & ~wb_send_line[5] & wb_full[wb_send_line[0]] & ~wb_valid;
+  assign wb_load = wb_send;
   assign wb_select = wb_send_line[0];
-  assign wb_index = wb_byte_count;
 
   assign fl_pop = (wb_state == WB_PAGE) & fl_valid;
   assign slot_page_set = fl_pop;
@@ -627,12 +631,19 @@ module af_ctrl (
       wb_byte_count <= 6'd0;
       wb_full <= 2'b00;
       wb_inflight <= 1'b0;
+      wb_valid <= 1'b0;
     end else if (fl_pop) begin
       wb_read_line <= 6'd0;
       wb_send_line <= 6'd0;
       wb_byte_count <= 6'd0;
       wb_full <= 2'b00;
+      wb_valid <= 1'b0;
     end else begin
+      if (wb_send) begin
+        wb_valid <= 1'b1;
+      end else if (wb_take) begin
+        wb_valid <= 1'b0;
+      end
       if (wb_read_go) begin
         wb_inflight <= 1'b1;
         wb_read_line <= wb_read_line + 6'd1;
@@ -889,21 +900,50 @@ module af_ctrl (
   end
 
   // store port order is host read, line write, write-back read
-  assign port_read = read_go;
-  assign port_write = lw_grant;
-  assign port_line_read = wb_read_go;
-  assign port_half = lw_half;
-  assign port_fill = lw_fill;
-  assign port_word = head_word;
-  assign port_slot = wb_read_line[0];
-
   always_comb begin
     if (read_go) begin
-      port_addr = {look_frame, head_line};
+      port_addr_next = {look_frame, head_line};
     end else if (lw_busy) begin
-      port_addr = {lw_frame, lw_line[4:0]};
+      port_addr_next = {lw_frame, lw_line[4:0]};
     end else begin
-      port_addr = {wb_frame, wb_read_line[4:0]};
+      port_addr_next = {wb_frame, wb_read_line[4:0]};
+    end
+  end
+
+  // bank operation register: the registers at the eight banks load from it a cycle later,
+  // so the wires across the die get a cycle of their own. every bank operation moves by the
+  // same cycle, which keeps their order, and the overlay and line bytes are read with it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_read <= 1'b0;
+      port_write <= 1'b0;
+      port_line_read <= 1'b0;
+      port_half <= 1'b0;
+      port_fill <= 1'b0;
+      port_slot <= 1'b0;
+      port_word <= 3'd0;
+      port_addr <= 9'd0;
+      drain_index_q <= 1'b0;
+      drain_valid_q <= 1'b0;
+      overlay_select <= 16'd0;
+    end else begin
+      port_read <= read_go;
+      port_write <= lw_grant;
+      port_line_read <= wb_read_go;
+      port_half <= lw_half;
+      port_fill <= lw_fill;
+      port_slot <= wb_read_line[0];
+      if (read_go) begin
+        port_word <= head_word;
+      end
+      port_addr <= port_addr_next;
+      drain_index_q <= drain_index;
+      drain_valid_q <= drain_valid;
+      for (int e = 0; e < 2; e++) begin
+        for (int w = 0; w < 8; w++) begin
+          overlay_select[8*e + w] <= read_go & look_match[e] & (head_word == 3'(w));
+        end
+      end
     end
   end
 

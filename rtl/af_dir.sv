@@ -79,6 +79,11 @@ module af_dir (
   logic [15:0]      dirty_frame_hot;
   logic [15:0]      dirty_clear;
   logic [31:0]      dirty_line_hot;
+  logic [15:0]      dirty_set_q;
+  logic [15:0]      dirty_clear_q;
+  logic [31:0]      dirty_line_q;
+  logic [31:0]      dirty_next [16];
+  logic [15:0]      dirty_any_q;
 
   logic             touch_q;
   logic [3:0]       touch_frame_q;
@@ -152,7 +157,7 @@ module af_dir (
   // victim candidates
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      dirty_any[i] = |dirty[i];
+      dirty_any[i] = dirty_any_q[i] | dirty_set_q[i];
       movable[i] = valid[i] & ~filling[i] & ~pinned[i] & ~frame_busy[i];
       clean[i] = movable[i] & ~dirty_any[i];
       unused_frame[i] = ~valid[i];
@@ -254,16 +259,41 @@ module af_dir (
     end
   end
 
+  // the bitmaps take every set and clear one cycle late, so that the 512 flops load from
+  // registers. a set still waiting here counts in dirty_any, so a line just written is never
+  // taken for a clean victim. a waiting clear needs no bypass, because its frame has just
+  // become filling or pinned and cannot be moved.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dirty_set_q <= 16'd0;
+      dirty_clear_q <= 16'd0;
+      dirty_line_q <= 32'd0;
+    end else begin
+      dirty_set_q <= dirty_frame_hot;
+      dirty_clear_q <= dirty_clear;
+      dirty_line_q <= dirty_line_hot;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      dirty_next[i] = dirty[i];
+      if (dirty_set_q[i] || dirty_clear_q[i]) begin
+        dirty_next[i] = ({32{~dirty_clear_q[i]}} & dirty[i]) | ({32{dirty_set_q[i]}} & dirty_line_q);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 16; i++) begin
         dirty[i] <= 32'd0;
       end
+      dirty_any_q <= 16'd0;
     end else begin
       for (int i = 0; i < 16; i++) begin
-        if (dirty_frame_hot[i] || dirty_clear[i]) begin
-          dirty[i] <= ({32{~dirty_clear[i]}} & dirty[i]) | ({32{dirty_frame_hot[i]}} & dirty_line_hot);
-        end
+        dirty[i] <= dirty_next[i];
+        dirty_any_q[i] <= |dirty_next[i];
       end
     end
   end

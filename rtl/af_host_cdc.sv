@@ -133,11 +133,17 @@ module af_host_cdc (
   logic [2:0]  write_gray;
   logic [2:0]  read_bin;
   logic [2:0]  read_gray;
+  logic [2:0]  load_bin;
+  logic [2:0]  load_gray;
   logic [2:0]  read_gray_h;
   logic [2:0]  write_gray_c;
   logic        queue_full;
   logic        push_take;
   logic        pop_take;
+  logic        head_valid;
+  logic        head_load;
+  logic [20:0] head_entry;
+  logic [92:0] head_slot;
 
   assign queue_full = write_gray == {~read_gray_h[2:1], read_gray_h[0]};
   assign push_ready = host_live & ~queue_full;
@@ -180,9 +186,23 @@ module af_host_cdc (
   );
 
   // queue head
-  assign req_valid = core_live & (read_gray != write_gray_c);
-  assign {req_write, req_addr, req_data, req_mask} = queue_entry[read_bin[1:0]];
+  // kind and address of the head are a register loaded from the storage, so the lookup
+  // starts from flops. a slot is freed only when its entry is popped, so the hclk side still
+  // sees four entries, and the bytes and mask, which only a write takes, are read from the
+  // head's own slot.
+  assign head_slot = queue_entry[read_bin[1:0]];
+  assign req_valid = core_live & head_valid;
+  assign {req_write, req_addr} = head_entry;
+  assign req_data = head_slot[71:8];
+  assign req_mask = head_slot[7:0];
   assign pop_take = req_pop & req_valid;
+  assign head_load = core_live & (load_gray != write_gray_c) & (~head_valid | pop_take);
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_entry <= queue_entry[load_bin[1:0]][92:72];
+    end
+  end
 
   // the read pointer alone follows the write pointer while either side is down, which
   // drops whatever the queue held. only one side adopts, so the two never chase each other.
@@ -190,12 +210,25 @@ module af_host_cdc (
     if (!clk_rst_n) begin
       read_bin <= 3'd0;
       read_gray <= 3'd0;
+      load_bin <= 3'd0;
+      load_gray <= 3'd0;
+      head_valid <= 1'b0;
     end else if (!core_live) begin
       read_bin <= from_gray(write_gray_c);
       read_gray <= write_gray_c;
-    end else if (pop_take) begin
-      read_bin <= read_bin + 3'd1;
-      read_gray <= to_gray(read_bin + 3'd1);
+      load_bin <= from_gray(write_gray_c);
+      load_gray <= write_gray_c;
+      head_valid <= 1'b0;
+    end else begin
+      if (pop_take) begin
+        read_bin <= read_bin + 3'd1;
+        read_gray <= to_gray(read_bin + 3'd1);
+      end
+      if (head_load) begin
+        load_bin <= load_bin + 3'd1;
+        load_gray <= to_gray(load_bin + 3'd1);
+      end
+      head_valid <= head_load | (head_valid & ~pop_take);
     end
   end
 

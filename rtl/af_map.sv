@@ -107,11 +107,12 @@ module af_map (
       .bist_data (bist_data[m])
     );
 
-    assign bist_dout[64*m +: 64] = dout[m];
-
     always_ff @(posedge clk) begin
       capture[m] <= dout[m];
     end
+
+    // the memory test compares the captured word, so its collar is not timed from the macro pins
+    assign bist_dout[64*m +: 64] = capture[m];
   end
 
   // lane and macro select travel with the read

@@ -24,7 +24,7 @@ module af_mbist (
     DRAIN
   } state_t;
 
-  localparam logic [8:0] DRAIN_LAST = 9'd3;
+  localparam logic [8:0] DRAIN_LAST = 9'd4;
 
   state_t     state;
   logic [2:0] element;
@@ -164,7 +164,8 @@ module af_mbist (
   for (genvar macro = 0; macro < 10; macro++) begin : g_wide
     af_mbist_collar #(
       .WIDTH      (64),
-      .ADDR_WIDTH (9)
+      .ADDR_WIDTH (9),
+      .DOUT_STAGE (1)
     ) u_collar (
       .clk       (clk),
       .rst_n     (rst_n),
@@ -187,7 +188,8 @@ module af_mbist (
   // free-list collar, idle in the upper half of every sweep
   af_mbist_collar #(
     .WIDTH      (32),
-    .ADDR_WIDTH (8)
+    .ADDR_WIDTH (8),
+    .DOUT_STAGE (0)
   ) u_collar_free (
     .clk       (clk),
     .rst_n     (rst_n),

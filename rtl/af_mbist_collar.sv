@@ -1,6 +1,7 @@
 module af_mbist_collar #(
   parameter int WIDTH      = 64,
-  parameter int ADDR_WIDTH = 9
+  parameter int ADDR_WIDTH = 9,
+  parameter int DOUT_STAGE = 0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -23,6 +24,10 @@ module af_mbist_collar #(
 
   logic              check;
   logic              expected;
+  logic              check_late;
+  logic              expected_late;
+  logic              compare;
+  logic              compare_data;
   logic [GROUPS-1:0] mismatch;
 
   // macro inputs
@@ -53,6 +58,23 @@ module af_mbist_collar #(
     end
   end
 
+  // The bank and map macros reach the collar through the capture register at
+  // their pins, which loads every cycle, so their check waits one more cycle.
+  // A compare straight on the macro pins missed the slow corner by 2 ns once
+  // placement had pulled the collar toward the sequencer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_late    <= 1'b0;
+      expected_late <= 1'b0;
+    end else begin
+      check_late    <= check;
+      expected_late <= expected;
+    end
+  end
+
+  assign compare = (DOUT_STAGE != 0) ? check_late : check;
+  assign compare_data = (DOUT_STAGE != 0) ? expected_late : expected;
+
   // The compare is split into a byte stage and a flag stage because the
   // slow-corner read access leaves under 2 ns of the cycle after the macro.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -60,7 +82,7 @@ module af_mbist_collar #(
       mismatch <= '0;
     end else begin
       for (int group = 0; group < GROUPS; group++) begin
-        mismatch[group] <= check & (bist_dout[8*group +: 8] != {8{expected}});
+        mismatch[group] <= compare & (bist_dout[8*group +: 8] != {8{compare_data}});
       end
     end
   end

@@ -33,8 +33,8 @@ module af_store #(
 
   // write-back lines
   output logic         line_loaded,
+  input  logic         wb_load,
   input  logic         wb_select,
-  input  logic [5:0]   wb_index,
   output logic [7:0]   wb_byte,
 
   input  logic [7:0]   bist_en,
@@ -183,12 +183,13 @@ module af_store #(
       .bist_data (bist_data[i])
     );
 
-    assign bist_dout[64*i +: 64] = dout[i];
-
     // the macro output goes straight into this register, nothing else in the path
     always_ff @(posedge clk) begin
       capture[i] <= dout[i];
     end
+
+    // the memory test compares the captured word, so its collar is not timed from the macro pins
+    assign bist_dout[64*i +: 64] = capture[i];
   end
 
   // read pipeline beside the banks
@@ -245,14 +246,25 @@ module af_store #(
 
   assign line_loaded = line_loaded_q;
 
+  // each line register shifts its next byte to the bottom as a byte leaves, so the byte
+  // register needs no wide select
   always_ff @(posedge clk) begin
-    if (line_loaded_q) begin
-      for (int i = 0; i < 8; i++) begin
-        wb_line[slot_stage[2]][64*i +: 64] <= capture[i];
+    for (int r = 0; r < 2; r++) begin
+      if (line_loaded_q && slot_stage[2] == 1'(r)) begin
+        for (int i = 0; i < 8; i++) begin
+          wb_line[r][64*i +: 64] <= capture[i];
+        end
+      end else if (wb_load && wb_select == 1'(r)) begin
+        wb_line[r] <= {8'd0, wb_line[r][511:8]};
       end
     end
   end
 
-  assign wb_byte = wb_line[wb_select][8*wb_index +: 8];
+  // the byte leaves through a register, so the wire to af_nand has a cycle of its own
+  always_ff @(posedge clk) begin
+    if (wb_load) begin
+      wb_byte <= wb_select ? wb_line[1][7:0] : wb_line[0][7:0];
+    end
+  end
 
 endmodule
