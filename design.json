@@ -78,8 +78,8 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=ring",
-      "+test=review",
+      "+test=ring +re_delay_ns=2",
+      "+test=review +re_delay_ns=8",
       "+test=restore",
       "+test=resets",
       "+test=crossing"

@@ -2,6 +2,9 @@ package af_model_pkg;
 
   localparam int PAGE_BYTES  = 2048;
   localparam int SPARE_BYTES = 64;
+  localparam int MARKER_COLUMN = PAGE_BYTES;
+  localparam int SPARE_COLUMN = PAGE_BYTES + 2;
+  localparam int PROGRAM_BYTES = SPARE_COLUMN + 6;
   localparam bit [3:0] SPARE_TAG = 4'hA;
 
   // Reference model of what the host and the driver can see: the byte window,
@@ -98,7 +101,7 @@ package af_model_pkg;
     function bit [47:0] spare_word(int page);
       bit [47:0] value;
       for (int i = 0; i < 6; i++)
-        value[8 * i +: 8] = nand_byte(page, PAGE_BYTES + i);
+        value[8 * i +: 8] = nand_byte(page, SPARE_COLUMN + i);
       return value;
     endfunction
 
@@ -122,10 +125,10 @@ package af_model_pkg;
         value = 8'(seed * 7 + i * 13 + (i >> 8));
         nand_set(page, i, value);
       end
-      nand_set(page, PAGE_BYTES + 0, 8'(lpn));
-      nand_set(page, PAGE_BYTES + 1, {SPARE_TAG, 4'(lpn >> 8)});
+      nand_set(page, SPARE_COLUMN + 0, 8'(lpn));
+      nand_set(page, SPARE_COLUMN + 1, {SPARE_TAG, 4'(lpn >> 8)});
       for (int i = 0; i < 4; i++)
-        nand_set(page, PAGE_BYTES + 2 + i, 8'(sequence_number >> (8 * i)));
+        nand_set(page, SPARE_COLUMN + 2 + i, 8'(sequence_number >> (8 * i)));
       nand_state[page] = 1;
     endfunction
 
