@@ -49,6 +49,16 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - not run
      - not read
      - r2 plus 17 resized, 246 buffered
+   * - r3
+     - commit 0e67c34
+     - placement with setup repair
+     - -0.116 (after repair; -6.72 before)
+     - -49.09 after repair
+     - not run
+     - not run
+     - not run
+     - not read
+     - 42,475 synthesized, 7,446 flops
 
-Runs r1 and r2 are recorded under "Floorplan at global route", and r2b under
-"Setup repair at placement".
+Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
+"Setup repair at placement", and r3 under "Lookup pipeline at placement".

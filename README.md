@@ -10,21 +10,23 @@ IHP SG13G2 with 74 pads and eleven SRAM macros, runs its core at 118 MHz, and ha
 full scan in eight chains, March C- memory BIST on every macro and an IEEE 1149.1
 TAP.
 
-![placed layout, run r2](runs/place_r2.png)
+![placed layout, run r3](runs/place_r3.png)
 
-The design is **not signed off**. It has been placed and globally routed; the
-clock tree, detailed routing, GDS and the full sign-off have not been run.
+The design is **not signed off**. It has been placed, and an earlier
+placement was globally routed; the clock tree, detailed routing, GDS and the
+full sign-off have not been run.
 
 ## Targets and results
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| clk | 118 MHz (8.474 ns) | placed worst slack -12.73 ns before repair, -6.21 ns after a partial repair | runs r2, r2b |
-| hclk, rclk, tck, nclk | 50, 25, 25 MHz, clk/3 | hclk -4.01 ns; rclk, tck and nclk met at placement | run r2 |
-| Read hit | at most 8 hclk | 6 hclk worst in the workload | bench, commit 212ab1a |
-| Page fill or write-back | about 6,200 clk, at most 6,250 | 6,224 in the workload (212ab1a); 6,240 worst by unit simulation after the read-capture change (55cad38) | bench; unit simulation |
-| MBIST | under 6,000 cycles, every macro passing through the TAP | 5,128 cycles; all eleven pass in the bench's mbist run on RTL | unit simulation; bench, 212ab1a |
-| Placed cells | about 29,000 | 42,862 synthesized, 33,092 without buffers | run r2 |
+| clk | 118 MHz (8.474 ns) | placed worst slack -0.116 ns after the placement repair (-6.72 ns before); no clock tree yet | run r3, commit 0e67c34 |
+| hclk, rclk, tck, nclk | 50, 25, 25 MHz, clk/3 | hclk +0.017 ns, rclk, tck and nclk met at placement | run r3 |
+| NAND output pads (nclk_we) | 10 ns out | -4.05 ns with ideal clocks, before the strobe's own path is propagated; open | run r3 |
+| Read hit | at most 8 hclk | 7 hclk worst in the workload | bench at 0e67c34 with the bench of 7c5671a |
+| Page fill or write-back | about 6,200 clk, at most 6,250 | 6,236 worst in the workload | bench at 0e67c34 with the bench of 7c5671a |
+| MBIST | under 6,000 cycles, every macro passing through the TAP | 5,128 cycles by unit simulation before the collar stage, which adds one drain cycle; all eleven pass in the bench's mbist run on RTL | unit simulation; bench at 0e67c34 |
+| Placed cells | about 29,000 | 42,475 synthesized in r3; 33,092 without buffers in r2 | runs r2, r3 |
 | Core utilization | 53%, square | 52.3% at floorplan (side 2056.32 um, die 2782.08 um), 56% placed | run r2 |
 | Global route | no overflow | 3 (Metal3) | run r2 |
 | Scan | eight chains within one flop | 889 to 890 flops each, three lockup latches | run r2 |
