@@ -58,7 +58,9 @@ bench runs) and the four-state reset check, and shows that check failing on a
 chip that is never reset. `.ci/run` calls it, then the mutants, the flow
 through global placement, the early sign-off of every mode on the placed
 database, and the floorplan and scan check (and that check on a spoiled
-floorplan).
+floorplan). On a clean clone of commit 7c5671a with an empty HOME it took 32
+minutes and ended "6 passed, 0 failed": bench 10 minutes, mutants 12, the flow
+to placement 6, the rest 3.
 
 | Target | What it does |
 | --- | --- |
