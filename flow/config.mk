@@ -51,9 +51,18 @@ export GPL_TIMING_DRIVEN        = 0
 export GPL_ROUTABILITY_DRIVEN   = 1
 export POST_GLOBAL_PLACE_TCL    = flow/scan_stitch.tcl
 
-# clock tree and routing
+# clock tree
+# The tree is built from a tap at the centre of the clk sinks
+# (flow/clock_trunk.tcl), and timing is repaired only after the
+# constraints have been read again with the tree in place.
+export PRE_CTS_TCL            = flow/clock_trunk.tcl
+export POST_CTS_TCL           = flow/cts_repair.tcl
+export PROJECT_SDC            = flow/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
 # The kit's fanout limit of 8 binds the clock tree too.
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 100
 export HOLD_SLACK_MARGIN = 0.03
-export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
+
+# routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,5 +1,5 @@
 # ORFS stages of archerfish_chip, run from the project root:
-#   make -f flow/flow.mk synth | floorplan | place | groute
+#   make -f flow/flow.mk synth | floorplan | place | groute | cts | grt | route | final
 # A stage runs again only when the content of its inputs (its files, its
 # section of flow/config.mk and the stage before it) differs from the last
 # successful run; the key of that run is kept in build/flow/stamps.
@@ -17,7 +17,7 @@ flow_section = awk '/^\# [a-z ]+$$/ {on = ($$0 == "\# $(1)")} on' flow/config.mk
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@key=$$( (cat $(if $(2),$(FLOW_STAMPS)/$(2).key,/dev/null); \
-	  $(foreach section,$(3),$(call flow_section,$(section));) cat $(4)) | sha256sum | cut -c1-16); \
+	  $(foreach section,$(3),$(call flow_section,$(section));) cat /dev/null $(4)) | sha256sum | cut -c1-16); \
 	if [ -f $(6) ] && [ "$$(cat $(FLOW_STAMPS)/$(1).key 2>/dev/null)" = "$$key" ]; then \
 	  echo "$(1): inputs unchanged, keeping $(6)"; \
 	else \
@@ -33,8 +33,10 @@ FLOORPLAN_FILES = flow/core_side.mk flow/scan_replace.tcl flow/pad_ring.tcl flow
                   flow/fastroute.tcl flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl
 PLACE_FILES     = flow/scan_stitch.tcl
 GROUTE_FILES    = flow/groute.tcl flow/fastroute.tcl
+CTS_FILES       = flow/clock_trunk.tcl flow/cts_repair.tcl flow/flow.sdc constraints/func.sdc constraints/clocks.tcl
+GRT_FILES       = flow/fastroute.tcl
 
-.PHONY: synth floorplan place groute core-size check-floorplan check-floorplan-fails
+.PHONY: synth floorplan place groute cts grt route final core-size check-floorplan check-floorplan-fails
 
 synth:
 	$(call flow_stage,synth,,design synthesis,$(SYNTH_FILES), \
@@ -52,6 +54,24 @@ place: floorplan
 groute: place
 	$(call flow_stage,groute,place,design,$(GROUTE_FILES), \
 	  run RUN_SCRIPT=flow/groute.tcl RUN_LOG_NAME_STEM=3_7_groute,$(FLOW_RESULTS)/3_7_groute.odb)
+
+cts: place
+	$(call flow_stage,cts,place,design clock tree,$(CTS_FILES), \
+	  do-cts,$(FLOW_RESULTS)/4_cts.odb)
+
+# global route of the tree, with the flow's repair
+grt: cts
+	$(call flow_stage,grt,cts,design routing,$(GRT_FILES), \
+	  do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb)
+
+route: grt
+	$(call flow_stage,route,grt,design routing,, \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_route.odb)
+
+# final database, netlist, parasitics and the merged GDS
+final: route
+	$(call flow_stage,final,route,design routing,, \
+	  do-finish do-gds,$(FLOW_RESULTS)/6_final.gds)
 
 # The core side is fixed at the first synthesis and kept in flow/core_side.mk.
 core-size: synth

@@ -121,11 +121,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set name "scan_lockup_${chain}_$lockups"
       set latch [odb::dbInst_create $block $latch_master $name]
       set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
-      [$tie findITerm L_HI] connect [odb::dbNet_create $block "${name}_tie"]
+      [$tie findITerm L_HI] connect [odb::dbNet_create $block "${name}_high"]
       [$latch findITerm RESET_B] connect [[$tie findITerm L_HI] getNet]
       [$latch findITerm D] connect $previous
       [$latch findITerm GATE_N] connect [$block findNet [lindex $previous_key 0]]
-      set previous [odb::dbNet_create $block $name]
+      set previous [odb::dbNet_create $block "${name}_q"]
       [$latch findITerm Q] connect $previous
       lassign [$previous_inst getLocation] x y
       place_near $latch $x $y

@@ -342,7 +342,18 @@ module af_host_cdc (
   assign credit_avail = host_live & (returned_gray_h != taken_gray);
 
   // core ready level
+  // The level leaves the clk domain from a register of its own, because the
+  // sweep and restore flags behind it are combined.
+  logic core_ready_q;
   logic core_ready_sync;
+
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      core_ready_q <= 1'b0;
+    end else begin
+      core_ready_q <= core_ready;
+    end
+  end
 
   af_sync #(
     .WIDTH       (1),
@@ -350,7 +361,7 @@ module af_host_cdc (
   ) u_ready_sync (
     .clk   (hclk),
     .rst_n (link_rst_n),
-    .d     (core_ready),
+    .d     (core_ready_q),
     .q     (core_ready_sync)
   );
 

@@ -59,3 +59,81 @@ workload = "test=mbist"
 mode = "mbist"
 from_ns = "mbist_start_ns"
 to_ns = "mbist_end_ns"
+# feed points at the ten core supply pads, printed by scripts/power_sources.tcl
+sources.VDD = [["TopMetal2", 2502.00, 999.00], ["TopMetal2", 2502.00, 1556.99], ["TopMetal2", 280.00, 2390.99], ["TopMetal2", 280.00, 555.00]]
+sources.VSS = [["TopMetal2", 2482.00, 1025.65], ["TopMetal2", 2482.00, 1583.65], ["TopMetal2", 300.00, 2360.66], ["TopMetal2", 300.00, 377.65], ["TopMetal2", 300.00, 581.65]]
+
+# lockup latches of the scan chains (flow/scan_stitch.tcl)
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the scan bit for half a cycle where a chain passes from one clock domain to the next"
+
+# crossings in scan capture
+# The tester pulses every clock once from one source, and the capture mode's
+# constraints time every domain against every other.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n", "u_core.u_freelist.read_live_q", "u_core.u_freelist.write_start[1]", "u_core.u_host_cdc.core_live_q", "u_core.u_host_cdc.host_start[1]"]
+reason = "in test mode rst_n bypasses the reset synchronizers and reaches every register's reset, and the live flags reach the link resets directly; the tester holds them steady around the capture pulse"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["u_core.*"]
+to = ["host_ad", "u_core.u_host.host_ad_out", "u_core.u_host.host_wait", "u_core.u_host.push_data", "u_core.u_host.word_addr", "u_core.u_host_cdc.queue_entry"]
+reason = "in test mode the last register of each chain drives host_ad[15:8], and the pads read that value back into the host registers; one tester pulse captures it"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["nand_rb_n"]
+reason = "ready/busy levels of the dies, taken by a two-flop synchronizer on nclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_cdc.write_gray", "u_core.u_host_cdc.read_gray", "u_core.u_host_cdc.consumed_gray", "u_core.u_host_cdc.returned_gray", "u_core.u_host_cdc.consumed_bin[2]", "u_core.u_host_cdc.returned_bin[2]", "u_core.u_freelist.write_gray", "u_core.u_freelist.read_gray"]
+reason = "Gray-coded FIFO and credit pointers; the top bit of a binary count equals that of its Gray code, so synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_cdc.rsp_toggle", "u_core.u_ring.creq_toggle", "u_core.u_ctrl.cack_toggle", "u_core.u_tap.mbist_start"]
+reason = "request and response toggles, each changed once for a transfer and held until the other side answers, and the MBIST start level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.done", "u_core.u_mbist.running", "u_core.u_mbist.g_wide[*].u_collar.fail", "u_core.u_mbist.u_collar_free.fail", "u_core.u_host_cdc.core_ready_q"]
+to = ["u_core.u_tap.u_status_sync.sync_meta", "u_core.u_host_cdc.u_ready_sync.sync_meta"]
+reason = "levels: the MBIST status read through the TAP, and core ready, each from a register of its own"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["rst_n", "u_core.u_clkrst.u_clk_sync.q", "u_core.u_clkrst.u_hclk_sync.q", "u_core.u_clkrst.u_rclk_sync.q", "u_core.u_freelist.read_live_q", "u_core.u_freelist.write_start[1]", "u_core.u_host_cdc.core_live_q", "u_core.u_host_cdc.host_start[1]", "u_core.u_mbist.running"]
+reason = "rst_n, the synchronized resets and the live flags of the crossings reach only reset synchronizers in other domains; MBIST holds the functional domains in reset through them"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "IEEE 1149.1 resets the TAP asynchronously from TRST; it is released while TMS holds the TAP in Test-Logic-Reset, so no register changes on the release"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_cdc.queue_entry"]
+reason = "request FIFO words, read only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_cdc.rsp_data"]
+reason = "read response word, held until the response toggle has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.creq_op", "u_core.u_ring.last_op[0]", "u_core.u_ring.creq_lpn", "u_core.u_ring.creq_data"]
+reason = "ring command, held until the request toggle has crossed and the core has answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ctrl.cack_data"]
+reason = "ring answer, held until the answer toggle has crossed"

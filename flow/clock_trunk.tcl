@@ -1,0 +1,39 @@
+# clock nets for the tree builder
+# Given a list, the tree builder buffers only the nets on it, so it gets
+# every clock net that reaches a register, a latch, a clock gate or a macro:
+# the pad clocks and the nets behind the clock gates and the nclk mux. The
+# flow gives each falling-edge register an inverter of its own on the tree,
+# and the strobe nets into the output pads are left as they are.
+set block [ord::get_db_block]
+sta::worst_slack_cmd max
+set clock_nets {}
+foreach net [get_nets *] {
+  set name [get_full_name $net]
+  set db_net [$block findNet $name]
+  if {$db_net eq "NULL" || [llength [$db_net getBTerms]]} continue
+  set clocked 0
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set clocked [expr {[sta::is_clock $driver] && ![string match sg13g2_inv_* [get_property [get_cells -of_objects $driver] ref_name]]}]
+  }
+  if {!$clocked} continue
+  foreach pin [$db_net getITerms] {
+    set master [[$pin getInst] getMaster]
+    if {[$pin isInputSignal] && ([$master isBlock] || [string match {sg13g2_*d[fl]*} [$master getName]]
+        || [string match {sg13g2_*lgcp*} [$master getName]])} {
+      lappend clock_nets $name
+      break
+    }
+  }
+}
+puts "clock tree: [llength $clock_nets] clock nets for the tree builder: $clock_nets"
+
+# clk trunk
+# The tree builder puts the root buffer of each tree at the centre of its
+# sinks and leaves the net from the clock source to it unbuffered. For clk
+# that net runs from the south-west pad to the middle of the core, and is the
+# trunk: the global router keeps it on TopMetal1 and TopMetal2 over the macro
+# strips (flow/fastroute.tcl), so clock nets are not repaired here, which
+# would cut it into buffered pieces in the channels.
+set ::env(CTS_ARGS) [list -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -clk_nets [join $clock_nets " "]]
