@@ -582,6 +582,224 @@ page_cycles`` at the die, from the falling chip enable to the end of the
 discarded read period with the busy time taken out. The write-back keeps
 10 cycles of margin, so no period may be added to its sequence.
 
+Protocol models
+===============
+
+The cache protocol and the lookup pipeline are checked by two Murphi models,
+``model/protocol.m`` and ``model/pipeline.m``. ``make model`` translates them
+with rumur (Debian package ``rumur``), compiles the verifiers with
+``-O2 -mcx16`` and runs each on one thread with a limit of five minutes. The
+models run outside CI. A field that a state does not use is undefined, and reading
+it is an error. Every fix of the design is a constant in its model, and
+``make model-plan`` runs the model once with each fix set to false. Each such
+run must fail, and its counterexample is kept in ``build/model/plan``. Every
+counterexample is also a bench scenario in ``tests/cases/model_*.txt``.
+
+The protocol model follows the messages between the host port, the
+directory, the write-combining buffer, the fill, the write-back slot, the page
+map, the free and retired lists and the dies. A message that a state does not
+expect is an error.
+
+The pipeline model advances one ``clk`` cycle per rule, and every decision of
+a cycle is taken from the state at its start, as in the RTL. It holds these
+registers and tables:
+
+* the request FIFO and its head register,
+* the directory, with the victim candidates registered a cycle before the
+  commit and the dirty bitmaps taking each set and clear a cycle late,
+* one write-back slot,
+* both write-combining entries, with their bytes and mask stored a cycle
+  after the entry state, and the frame busy flags registered from the next
+  entry state,
+* the line writer and the fill line register,
+* the bank operation register, the bank registers, the capture and the word
+  select, with the overlay bytes read a cycle after the lookup and carried
+  with the read.
+
+The host pushes at most one request a cycle and none while a read is
+outstanding. Fill lines, free write-back line registers and the program
+status can come in any cycle. The model has the stalls and bypasses of this
+specification and no others. A write waits at the head while the line writer
+writes its line, in the victim commit cycle, and while no entry matches and
+none is free. The head register loads the next entry in the cycle in which
+the head is popped, and host reads have first claim on the bank ports.
+
+Data are represented by one tracked byte per line. A write either writes that
+byte or only other bytes of the line, and one write of a run is marked. A
+read must return the marked value exactly when the marked write is the last
+write to the byte that left the FIFO before the read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Property
+     - Check in the pipeline model
+   * - ownership
+     - One frame per page. A pinned frame belongs to the write-back slot. One
+       entry per line. The frame of a READY entry holds the entry's page, and
+       every line write goes into a frame that holds its page. The credits out
+       equal the host's credits plus the queued writes and never exceed the
+       free entries.
+   * - data
+     - Every read returns the last write to the tracked byte that left the
+       FIFO before it, wherever the byte is held.
+   * - order
+     - Later writes replace the marked byte in FIFO order. A read hit loads
+       the response register at most 9 ``clk`` edges after it became visible
+       at the FIFO (see Read-hit latency).
+   * - deadlock
+     - From every state all requests can complete and every unit can become
+       idle, and no state is stuck.
+
+Both models pass. The figures are from one run of each on one thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 12 12 12
+
+   * - Model
+     - Size
+     - States
+     - Rules fired
+     - Time
+   * - protocol
+     - 2 logical pages, 1 frame of 1 line of 1 byte, 1 entry, 1 write-back
+       slot, 3 physical pages, lists of 2, FIFO of 2, 1 reset
+     - 584,290
+     - 2,365,441
+     - 23 s
+   * - pipeline
+     - 2 logical pages, 1 frame of 2 lines, 2 entries, 1 write-back slot,
+       FIFO of 3
+     - 2,474,848
+     - 4,368,503
+     - 95 s
+
+In the pipeline model the slowest read hit loads its response register 7
+edges after it became visible, one edge behind a write that waits, against
+the 9 of the budget. A read behind two waiting writes needs three lines per
+page. At that size the search visits about 29.9 million states in 490 s and
+finds no error, with a slowest read hit of 8 edges, but the liveness check
+does not end within 900 s, so the model is kept at two lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 36 30
+
+   * - Fix
+     - Model
+     - Failure with the fix false
+     - Scenario
+   * - ``FIX_WB_DIRTY``
+     - both
+     - the frame is released at program pass, and a write made during the
+       write-back is lost
+     - ``model_write_during_writeback``
+   * - ``FIX_WCB_OVERLAY``
+     - both
+     - a read hit returns the bank without the buffered bytes
+     - ``model_read_hit_older_than_buffer``
+   * - ``FIX_CREDIT``
+     - both
+     - a write without an entry waits at the head, and a read hit behind it
+       waits with it
+     - ``model_write_waits_in_fifo``
+   * - ``FIX_MAP_SWEEP``
+     - protocol
+     - a write-back retires a page that the map never owned
+     - ``model_map_not_swept``
+   * - ``FIX_RESERVED_PAGE``
+     - protocol
+     - page ``16'hFFFF`` is programmed and then reads as unmapped
+     - ``model_reserved_page``
+   * - ``FIX_RING_AFTER_SWEEP``
+     - protocol
+     - the sweep overwrites a ring map write
+     - ``model_map_write_during_sweep``
+   * - ``FIX_MAP_BEFORE_RELEASE``
+     - protocol
+     - the pinned frame is released before the map update
+     - ``model_release_before_map_update``
+   * - ``FIX_OVERLAY_AT_REQUEST``
+     - protocol
+     - the pending chunk is overlaid on a response after it has left
+     - ``model_pending_overlay``
+   * - ``FIX_FLUSH_HOLD``
+     - pipeline
+     - the entry is freed when its flush is taken, and another write takes
+       it before the line write reads the bytes
+     - ``model_read_meets_flush``
+   * - ``FIX_CARRY_BYTES``
+     - pipeline
+     - the overlay is taken at word select, after the flush has freed the
+       entry
+     - ``model_read_meets_flush_release``
+   * - ``FIX_LINE_WAIT``
+     - pipeline
+     - a write that merges in the grant cycle of its line is lost with the
+       entry
+     - ``model_write_into_flushing_entry``
+   * - ``FIX_VICTIM_PENDING``
+     - pipeline
+     - a clean frame with a READY entry is taken as a victim
+     - ``model_victim_with_pending_flush``
+   * - ``FIX_COMMIT_WAIT``
+     - pipeline
+     - a write in the commit cycle takes a READY entry for the victim
+     - ``model_write_in_commit_cycle``
+   * - ``FIX_COMMIT_CHECK``
+     - pipeline
+     - a write in the cycle before the commit takes a READY entry for the
+       registered victim
+     - ``model_write_before_victim_commit``
+   * - ``FIX_BUSY_NEXT``
+     - pipeline
+     - as ``FIX_COMMIT_CHECK``, because the busy flag rises a cycle late
+     - ``model_write_before_victim_commit``
+   * - ``FIX_OVERLAY_DELAY``
+     - pipeline
+     - the overlay is read in the lookup cycle, before the bytes of the write
+       just ahead are stored
+     - ``model_read_after_write_store``
+   * - ``FIX_DRAIN_DELAY``
+     - pipeline
+     - the line write reads the entry in its grant cycle, before the bytes of
+       a write from the cycle before are stored
+     - ``model_fill_line_takes_new_entry``
+   * - ``FIX_HEAD_REFILL``
+     - pipeline
+     - the head register loads only when empty, and a read hit behind two
+       writes misses its budget by one edge
+     - ``model_read_behind_two_writes``
+
+The pipeline model leaves out the following:
+
+* sixteen frames and the age matrix, since with one frame that frame is the
+  only victim,
+* four write-back slots, a failed program and its retry, and the map read,
+  map write and retired list of a write-back, which the model takes in one
+  step with the program status,
+* the map read of a fill and the NAND byte stream, so a fill line can be
+  complete in any cycle after the line writer has taken the one before,
+  which is faster than the die,
+* the eight chunks and 64 bytes of a line, of which it keeps one chunk and
+  one byte,
+* ``MERGE_BYTES`` = 32, since a line write takes one cycle in the model,
+* the crossings into and out of ``hclk`` and the pending chunk of the host
+  port, so pushes can be visible in consecutive cycles, closer than ``hclk``
+  allows, and a read ends at word select,
+* resets, the map sweep, ``core_ready`` and ring requests, which are in the
+  protocol model,
+* the write-back line registers and byte register.
+
+The protocol model is kept at the size above because three pages in two
+frames, or two lines or two bytes per frame, run past five minutes.
+
+The directory also counts a dirty-bit set that is still waiting as dirty in
+its victim choice. The model leaves this out and passes, because the check in
+the commit cycle already sees the bitmap with the set applied.
+
 NAND timing
 ===========
 

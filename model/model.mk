@@ -1,6 +1,7 @@
 MODEL_BUILD := build/model
 RUMUR := rumur
-RUMUR_FLAGS := --threads 2 --deadlock-detection stuck
+# the five-minute limit is met on one thread
+RUMUR_FLAGS := --threads 1 --deadlock-detection stuck
 MODEL_CC := gcc
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_TIMEOUT := 300
@@ -10,7 +11,8 @@ MODELS := protocol pipeline
 PROTOCOL_FIXES := FIX_WB_DIRTY FIX_WCB_OVERLAY FIX_CREDIT FIX_MAP_SWEEP FIX_RESERVED_PAGE \
                   FIX_RING_AFTER_SWEEP FIX_MAP_BEFORE_RELEASE FIX_OVERLAY_AT_REQUEST
 PIPELINE_FIXES := FIX_WB_DIRTY FIX_WCB_OVERLAY FIX_CREDIT FIX_FLUSH_HOLD FIX_CARRY_BYTES \
-                  FIX_REWRITE FIX_VICTIM_PENDING
+                  FIX_LINE_WAIT FIX_VICTIM_PENDING FIX_COMMIT_WAIT FIX_COMMIT_CHECK FIX_BUSY_NEXT \
+                  FIX_OVERLAY_DELAY FIX_DRAIN_DELAY FIX_HEAD_REFILL
 PLAN_CASES := $(addprefix protocol-,$(PROTOCOL_FIXES)) $(addprefix pipeline-,$(PIPELINE_FIXES))
 
 model_of = $(word 1,$(subst -, ,$(1)))

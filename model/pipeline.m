@@ -1,12 +1,17 @@
 -- sizes
 -- one frame, so every miss evicts, and one write-back slot
+-- one tracked byte per line, and a write whose mask is false writes only other bytes of the line
 const
   PAGE_COUNT : 2;
   FRAME_COUNT : 1;
   LINE_COUNT : 2;
-  BYTE_COUNT : 2;
   WCB_COUNT : 2;
   FIFO_DEPTH : 3;
+
+-- read-hit budget in clk edges from the head becoming visible to the response register
+  HIT_EDGES : 9;
+  PIPE_EDGES : 5;
+  AGE_LIMIT : 5;
 
 -- fixes, each false reproduces the plan without it
   FIX_WB_DIRTY : true;
@@ -14,107 +19,150 @@ const
   FIX_CREDIT : true;
   FIX_FLUSH_HOLD : true;
   FIX_CARRY_BYTES : true;
-  FIX_REWRITE : true;
+  FIX_LINE_WAIT : true;
   FIX_VICTIM_PENDING : true;
+  FIX_COMMIT_WAIT : true;
+  FIX_COMMIT_CHECK : true;
+  FIX_BUSY_NEXT : true;
+  FIX_OVERLAY_DELAY : true;
+  FIX_DRAIN_DELAY : true;
+  FIX_HEAD_REFILL : true;
 
 type
   Lpn : scalarset(PAGE_COUNT);
   Frame : scalarset(FRAME_COUNT);
   Line : 0..LINE_COUNT-1;
-  Byte : 0..BYTE_COUNT-1;
+  LineCount : 0..LINE_COUNT;
   Entry : 0..WCB_COUNT-1;
   FifoIndex : 0..FIFO_DEPTH-1;
 
-  -- a byte is true when it holds the one marked write
-  LineData : array [Byte] of boolean;
-  ByteMask : array [Byte] of boolean;
+  -- the tracked byte is true when it holds the one marked write
   LineSet : array [Line] of boolean;
-  PageData : array [Line] of LineData;
   EntrySet : array [Entry] of boolean;
 
   Request : record
     write : boolean;
     lpn : Lpn;
     line : Line;
-    mask : ByteMask;
-    data : LineData;
-  end;
-
-  Capture : enum { CAPTURE_NONE, CAPTURE_FILL, CAPTURE_FLUSH };
-  WcbEntry : record
-    valid : boolean;
-    lpn : Lpn;
-    line : Line;
-    mask : ByteMask;
-    data : LineData;
-    capture : Capture;
-    rewritten : boolean;
+    mask : boolean;
+    data : boolean;
   end;
 
   FrameState : enum { FRAME_FREE, FRAME_FILL, FRAME_VALID, FRAME_PINNED };
   FrameEntry : record
     state : FrameState;
     lpn : Lpn;
-    landed : LineSet;
     dirty : LineSet;
-    data : PageData;
+    data : LineSet;
   end;
 
+  WcbEntry : record
+    valid : boolean;
+    ready : boolean;
+    need_fill : boolean;
+    lpn : Lpn;
+    line : Line;
+    frame : Frame;
+    mask : boolean;
+    data : boolean;
+  end;
+
+  Buffer : array [Entry] of WcbEntry;
+
+  -- port is the bank operation register, bank the registers at the eight banks
   BankOp : enum { OP_NONE, OP_READ, OP_FILL_WRITE, OP_FLUSH_WRITE, OP_WB_READ };
-  FillState : enum { FILL_IDLE, FILL_VICTIM, FILL_WAIT, FILL_LINES };
-  WbState : enum { WB_IDLE, WB_READ, WB_STATUS };
+  PortStage : record
+    op : BankOp;
+    frame : Frame;
+    lpn : Lpn;
+    line : Line;
+    select : EntrySet;
+    drain_valid : boolean;
+    drain_entry : Entry;
+    fill_data : boolean;
+    mask : boolean;
+    data : boolean;
+  end;
+  BankStage : record
+    op : BankOp;
+    frame : Frame;
+    lpn : Lpn;
+    line : Line;
+    mask : boolean;
+    data : boolean;
+  end;
+
+  Writer : record
+    busy : boolean;
+    fill : boolean;
+    entry : Entry;
+    frame : Frame;
+    lpn : Lpn;
+    line : Line;
+  end;
+
+  FillState : enum { FILL_IDLE, FILL_VICTIM, FILL_COMMIT, FILL_STREAM };
+  Fill : record
+    state : FillState;
+    lpn : Lpn;
+    frame : Frame;
+    landed : LineCount;
+    full : boolean;
+    data : boolean;
+  end;
+
+  WbState : enum { WB_IDLE, WB_READ, WB_PROGRAM };
   Mark : enum { MARK_UNUSED, MARK_QUEUED, MARK_LATEST, MARK_OVERWRITTEN };
+  Candidate : record valid : boolean; frame : Frame; end;
 
 var
   -- host side of the request fifo
   host_credits : 0..WCB_COUNT;
   host_reading : boolean;
-  host_read_lpn : Lpn;
-  host_read_line : Line;
   pushed : boolean;
   fifo : array [FifoIndex] of Request;
   fifo_count : 0..FIFO_DEPTH;
+  head_valid : boolean;
+  read_age : 0..AGE_LIMIT;
 
-  -- tables
+  -- directory, registered victim candidates and the delayed dirty update
   frames : array [Frame] of FrameEntry;
-  wcb : array [Entry] of WcbEntry;
+  victim : Candidate;
+  evict : Candidate;
+  dirty_set : record valid : boolean; frame : Frame; line : Line; end;
+  dirty_clear : array [Frame] of boolean;
+
+  -- write-combining entries, their delayed byte store and the busy flags
+  wcb : Buffer;
+  store : record valid : boolean; entry : Entry; alloc : boolean; mask : boolean; data : boolean; end;
+  frame_busy : array [Frame] of boolean;
   credits_out : 0..WCB_COUNT;
 
-  -- bank address register
-  bank : record op : BankOp; frame : Frame; line : Line; end;
+  -- line writer
+  writer : Writer;
 
-  -- read from bank address register to word select
-  read_stage : 0..3;
-  read_frame : Frame;
-  read_line : Line;
-  read_mask : ByteMask;
-  read_carry : LineData;
-  read_capture : LineData;
-  read_expected : LineData;
-  read_lpn : Lpn;
+  -- fill and its line register
+  fill : Fill;
 
-  -- fill engine and its line register
-  fill : record state : FillState; lpn : Lpn; frame : Frame; next_line : Line; end;
-  fill_reg : record valid : boolean; line : Line; data : LineData; entries : EntrySet; end;
+  -- bank pipeline, then capture and word select of a read
+  port : PortStage;
+  bank : BankStage;
+  response : record stage : 0..2; data : boolean; end;
+  read : record lpn : Lpn; line : Line; expected : boolean; end;
 
-  -- flush line register
-  flush_reg : record
-    valid : boolean;
-    entry : Entry;
-    lpn : Lpn;
+  -- write-back slot
+  wb : record
+    state : WbState;
     frame : Frame;
-    line : Line;
-    mask : ByteMask;
-    data : LineData;
+    lpn : Lpn;
+    line : LineCount;
+    want : boolean;
+    busy : boolean;
   end;
-
-  -- write-back slot and its line register
-  wb : record state : WbState; lpn : Lpn; frame : Frame; line : Line; all_read : boolean; end;
-  wb_reg : record valid : boolean; line : Line; data : LineData; end;
-  wb_buffer : PageData;
+  wb_buffer : LineSet;
 
   -- checker state
-  nand_data : array [Lpn] of PageData;
+  nand_data : array [Lpn] of LineSet;
   mark : Mark;
   mark_lpn : Lpn;
   mark_line : Line;
@@ -129,29 +177,34 @@ end;
 function frame_of(l : Lpn) : Frame;
 begin
   for f : Frame do
-    if frames[f].state != FRAME_FREE & frames[f].lpn = l then
-      return f;
+    if frames[f].state != FRAME_FREE then
+      if frames[f].lpn = l then
+        return f;
+      end;
     end;
   end;
   error "frame_of on a page that is not resident";
 end;
 
-function line_ready(l : Lpn; n : Line) : boolean;
-var f : Frame;
-begin
-  if !resident(l) then
-    return false;
-  end;
-  f := frame_of(l);
-  if frames[f].state = FRAME_FILL then
-    return frames[f].landed[n];
-  end;
-  return true;
-end;
-
-function any_dirty(f : Frame) : boolean;
+function dirty_any(f : Frame) : boolean;
 begin
   return exists n : Line do frames[f].dirty[n] end;
+end;
+
+function movable(f : Frame) : boolean;
+begin
+  if frames[f].state != FRAME_VALID then
+    return false;
+  end;
+  return !(FIX_VICTIM_PENDING & frame_busy[f]);
+end;
+
+function clean(f : Frame) : boolean;
+begin
+  if !movable(f) then
+    return false;
+  end;
+  return !dirty_any(f);
 end;
 
 function free_entries() : 0..WCB_COUNT;
@@ -180,24 +233,23 @@ begin
   return count;
 end;
 
-function flush_pending(f : Frame) : boolean;
+function entry_holds(e : Entry; l : Lpn; n : Line) : boolean;
 begin
-  return flush_reg.valid & flush_reg.frame = f;
+  if !wcb[e].valid then
+    return false;
+  end;
+  return wcb[e].lpn = l & wcb[e].line = n;
+end;
+
+function read_in_fifo() : boolean;
+begin
+  return exists i : FifoIndex do i < fifo_count & !fifo[i].write end;
 end;
 
 procedure clear_entry(e : Entry);
 begin
   undefine wcb[e];
   wcb[e].valid := false;
-end;
-
-procedure overlay(var data : LineData; mask : ByteMask; bytes : LineData);
-begin
-  for b : Byte do
-    if mask[b] then
-      data[b] := bytes[b];
-    end;
-  end;
 end;
 
 procedure pop_fifo();
@@ -211,31 +263,7 @@ begin
   undefine fifo[fifo_count];
 end;
 
--- an entry leaves the buffer at the bank write of its bytes, unless a write merged into it since
-procedure release_entry(e : Entry);
-begin
-  if FIX_REWRITE & wcb[e].rewritten then
-    wcb[e].capture := CAPTURE_NONE;
-    wcb[e].rewritten := false;
-  else
-    clear_entry(e);
-  end;
-end;
-
-procedure take_frame(f : Frame);
-begin
-  frames[f].state := FRAME_FILL;
-  frames[f].lpn := fill.lpn;
-  for n : Line do
-    frames[f].landed[n] := false;
-    frames[f].dirty[n] := false;
-  end;
-  fill.frame := f;
-  fill.next_line := 0;
-  fill.state := FILL_LINES;
-end;
-
--- host pushes, at most one a cycle, since the fifo write pointer crosses from the slower hclk
+-- host pushes, at most one a cycle, and none while a read is outstanding
 
 ruleset l : Lpn; n : Line do
   rule "host pushes read"
@@ -247,30 +275,23 @@ ruleset l : Lpn; n : Line do
     fifo[fifo_count].line := n;
     fifo_count := fifo_count + 1;
     host_reading := true;
-    host_read_lpn := l;
-    host_read_line := n;
+    read_age := 0;
     pushed := true;
   end;
 end;
 
--- byte 0 stands for every byte, since the design treats them alike
--- a write pushed during a read is a pending chunk of another address, the host port overlays its own
-ruleset l : Lpn; n : Line; low : boolean; high : boolean; marked : boolean do
+ruleset l : Lpn; n : Line; tracked : boolean; marked : boolean do
   rule "host pushes write"
-    !pushed & fifo_count < FIFO_DEPTH & (host_credits > 0 | !FIX_CREDIT) &
-    (!host_reading | l != host_read_lpn | n != host_read_line) &
-    (low | high) & BYTE_COUNT = 2 & (!marked | (mark = MARK_UNUSED & low))
+    !pushed & !host_reading & fifo_count < FIFO_DEPTH & (host_credits > 0 | !FIX_CREDIT) &
+    (!marked | (mark = MARK_UNUSED & tracked))
   ==>
   begin
     fifo[fifo_count].write := true;
     fifo[fifo_count].lpn := l;
     fifo[fifo_count].line := n;
-    fifo[fifo_count].mask[0] := low;
-    fifo[fifo_count].mask[1] := high;
-    for b : Byte do
-      if fifo[fifo_count].mask[b] then
-        fifo[fifo_count].data[b] := marked & b = 0;
-      end;
+    fifo[fifo_count].mask := tracked;
+    if tracked then
+      fifo[fifo_count].data := marked;
     end;
     if marked then
       mark := MARK_QUEUED;
@@ -285,70 +306,27 @@ ruleset l : Lpn; n : Line; low : boolean; high : boolean; marked : boolean do
   end;
 end;
 
--- nand side and flush issue, any cycle
+-- nand and write-back progress, any cycle
 
-rule "fill line lands"
-  fill.state = FILL_LINES & !fill_reg.valid & !frames[fill.frame].landed[fill.next_line]
+-- the next line is collected only after the line writer has taken the last one
+rule "fill line full"
+  fill.state = FILL_STREAM & !fill.full & fill.landed < LINE_COUNT
 ==>
 begin
-  fill_reg.valid := true;
-  fill_reg.line := fill.next_line;
-  fill_reg.data := nand_data[fill.lpn][fill.next_line];
-  for e : Entry do
-    fill_reg.entries[e] := false;
-    if wcb[e].valid & wcb[e].capture = CAPTURE_NONE &
-       wcb[e].lpn = fill.lpn & wcb[e].line = fill.next_line then
-      overlay(fill_reg.data, wcb[e].mask, wcb[e].data);
-      if FIX_FLUSH_HOLD then
-        fill_reg.entries[e] := true;
-        wcb[e].capture := CAPTURE_FILL;
-        wcb[e].rewritten := false;
-      else
-        clear_entry(e);
-      end;
-    end;
-  end;
-  if fill.next_line < LINE_COUNT - 1 then
-    fill.next_line := fill.next_line + 1;
-  end;
+  fill.full := true;
+  fill.data := nand_data[fill.lpn][fill.landed];
 end;
 
-ruleset e : Entry do
-  rule "flush issue"
-    !flush_reg.valid & wcb[e].valid & wcb[e].capture = CAPTURE_NONE &
-    line_ready(wcb[e].lpn, wcb[e].line)
-  ==>
-  begin
-    flush_reg.valid := true;
-    flush_reg.entry := e;
-    flush_reg.lpn := wcb[e].lpn;
-    flush_reg.frame := frame_of(wcb[e].lpn);
-    flush_reg.line := wcb[e].line;
-    flush_reg.mask := wcb[e].mask;
-    flush_reg.data := wcb[e].data;
-    if FIX_FLUSH_HOLD then
-      wcb[e].capture := CAPTURE_FLUSH;
-      wcb[e].rewritten := false;
-    else
-      clear_entry(e);
-    end;
-  end;
-end;
-
-rule "die takes write-back line"
-  wb_reg.valid
+rule "write-back line register free"
+  wb.state = WB_READ & wb.line < LINE_COUNT & !wb.want & !wb.busy
 ==>
 begin
-  wb_buffer[wb_reg.line] := wb_reg.data;
-  if wb_reg.line = LINE_COUNT - 1 then
-    wb.state := WB_STATUS;
-  end;
-  undefine wb_reg;
-  wb_reg.valid := false;
+  wb.want := true;
 end;
 
+-- map update and slot end are taken with the program status
 rule "program passes"
-  wb.state = WB_STATUS
+  wb.state = WB_PROGRAM
 ==>
 var f : Frame;
 begin
@@ -358,300 +336,651 @@ begin
   if frames[f].state != FRAME_PINNED | frames[f].lpn != wb.lpn then
     error "program status for a frame that is not pinned";
   end;
-  cover "frame stays dirty at program pass" any_dirty(f);
+  cover "frame stays dirty at program pass" dirty_any(f);
   if FIX_WB_DIRTY then
     frames[f].state := FRAME_VALID;
   else
+    undefine frames[f];
     frames[f].state := FRAME_FREE;
   end;
   undefine wb;
   wb.state := WB_IDLE;
 end;
 
--- one clk cycle
+-- one clk cycle, every decision taken from the state at its start
 
 rule "clock"
   true
 ==>
-var data : LineData;
-var hit : boolean;
-var merged : boolean;
-var read_next : boolean;
-var f : Frame;
+var now_wcb : Buffer;
+var now_writer : Writer;
+var now_fill : Fill;
+var now_victim : Candidate;
+var now_evict : Candidate;
+var head : Request;
+var look_hit : boolean;
+var look_filling : boolean;
+var hit_ready : boolean;
+var look_frame : Frame;
+var look_match : EntrySet;
+var any_match : boolean;
+var free_count : 0..WCB_COUNT;
+var read_go : boolean;
+var read_miss : boolean;
+var write_go : boolean;
+var write_alloc : boolean;
+var write_index : Entry;
+var write_block : boolean;
+var lw_grant : boolean;
+var merge_hit : EntrySet;
+var any_merge : boolean;
+var merge_entry : Entry;
+var wb_read_go : boolean;
+var victim_ok : boolean;
+var evict_ok : boolean;
+var next_victim : Candidate;
+var next_evict : Candidate;
+var any_free_frame : boolean;
+var release : EntrySet;
+var busy_now : array [Frame] of boolean;
+var next_port : PortStage;
+var next_bank : BankStage;
+var data : boolean;
+var mask : boolean;
+var credit_return : boolean;
+var popped : boolean;
 begin
-  -- word select into the response register
-  if read_stage = 3 then
-    data := read_capture;
-    if FIX_CARRY_BYTES then
-      overlay(data, read_mask, read_carry);
-    elsif FIX_WCB_OVERLAY then
-      for e : Entry do
-        if wcb[e].valid & wcb[e].lpn = read_lpn & wcb[e].line = read_line then
-          overlay(data, wcb[e].mask, wcb[e].data);
-        end;
-      end;
-    end;
-    for b : Byte do
-      if data[b] != read_expected[b] then
-        error "read returned data other than the last write before it";
-      end;
-    end;
-    read_stage := 0;
-    undefine read_frame;
-    undefine read_line;
-    undefine read_lpn;
-    undefine read_mask;
-    undefine read_carry;
-    undefine read_capture;
-    undefine read_expected;
-    host_reading := false;
-    undefine host_read_lpn;
-    undefine host_read_line;
-  end;
+  now_wcb := wcb;
+  now_writer := writer;
+  now_fill := fill;
+  now_victim := victim;
+  now_evict := evict;
+  free_count := free_entries();
 
-  -- capture at the bank
-  if read_stage = 2 then
-    read_stage := 3;
+  -- lookup of the head register
+  read_go := false;
+  read_miss := false;
+  write_go := false;
+  write_block := false;
+  any_match := false;
+  look_hit := false;
+  look_filling := false;
+  hit_ready := false;
+  for e : Entry do
+    look_match[e] := false;
   end;
-
-  -- lookup on the fifo head
-  read_next := false;
-  if fifo_count > 1 & fifo[0].write then
-    for i : FifoIndex do
-      if i < fifo_count then
-        if !fifo[i].write then
-          error "read queued behind a write";
-        end;
+  if head_valid then
+    head := fifo[0];
+    look_hit := resident(head.lpn);
+    if look_hit then
+      look_frame := frame_of(head.lpn);
+      look_filling := frames[look_frame].state = FRAME_FILL;
+    end;
+    if look_filling then
+      hit_ready := head.line < now_fill.landed;
+    else
+      hit_ready := look_hit;
+    end;
+    for e : Entry do
+      look_match[e] := entry_holds(e, head.lpn, head.line);
+      if look_match[e] then
+        any_match := true;
       end;
     end;
-  end;
-  if fifo_count > 0 then
-    alias head : fifo[0] do
-      if head.write then
-        merged := false;
-        for e : Entry do
-          if !merged & wcb[e].valid & wcb[e].lpn = head.lpn & wcb[e].line = head.line then
-            overlay(wcb[e].data, head.mask, head.data);
-            for b : Byte do
-              if head.mask[b] then
-                wcb[e].mask[b] := true;
-              end;
-            end;
-            if wcb[e].capture != CAPTURE_NONE then
-              wcb[e].rewritten := true;
-              cover "write merges into an entry under a line write" true;
-            end;
-            merged := true;
-          end;
+    if head.write then
+      if FIX_LINE_WAIT & now_writer.busy then
+        if now_writer.lpn = head.lpn & now_writer.line = head.line then
+          write_block := true;
+          cover "write waits for the line writer" true;
         end;
-        for e : Entry do
-          if !merged & !wcb[e].valid then
-            wcb[e].valid := true;
-            wcb[e].lpn := head.lpn;
-            wcb[e].line := head.line;
-            wcb[e].mask := head.mask;
-            wcb[e].data := head.data;
-            wcb[e].capture := CAPTURE_NONE;
-            wcb[e].rewritten := false;
-            merged := true;
-          end;
-        end;
-        if !merged then
-          error "write waits at the head of the request fifo";
-        end;
-        for b : Byte do
-          if head.mask[b] & mark != MARK_UNUSED &
-             head.lpn = mark_lpn & head.line = mark_line & b = 0 then
-            if head.data[b] then
-              mark := MARK_LATEST;
-            elsif mark = MARK_LATEST then
-              mark := MARK_OVERWRITTEN;
-            end;
-          end;
-        end;
-        if FIX_CREDIT then
-          credits_out := credits_out - 1;
-        end;
-        pop_fifo();
+      end;
+      if !any_match & free_count = 0 then
+        write_block := true;
+      end;
+      if FIX_COMMIT_WAIT & now_fill.state = FILL_COMMIT then
+        write_block := true;
+        cover "write waits in the commit cycle" true;
+      end;
+      write_go := !write_block;
+      write_alloc := !any_match;
+      if any_match then
+        write_index := look_match[1] ? 1 : 0;
       else
-        hit := line_ready(head.lpn, head.line);
-        if hit then
-          read_next := true;
-          read_frame := frame_of(head.lpn);
-          read_line := head.line;
-          read_lpn := head.lpn;
-          for b : Byte do
-            read_mask[b] := false;
-            read_expected[b] := mark = MARK_LATEST & head.lpn = mark_lpn &
-                                head.line = mark_line & b = 0;
-          end;
-          cover "read hit on a pinned frame" frames[read_frame].state = FRAME_PINNED;
-          cover "read of an overwritten marked byte"
-            mark = MARK_OVERWRITTEN & head.lpn = mark_lpn & head.line = mark_line;
-          if FIX_WCB_OVERLAY & FIX_CARRY_BYTES then
-            for e : Entry do
-              if wcb[e].valid & wcb[e].lpn = head.lpn & wcb[e].line = head.line then
-                cover "read meets a held flush" wcb[e].capture = CAPTURE_FLUSH;
-                cover "read overlays a buffered write" wcb[e].capture = CAPTURE_NONE;
-                overlay(read_carry, wcb[e].mask, wcb[e].data);
-                for b : Byte do
-                  if wcb[e].mask[b] then
-                    read_mask[b] := true;
-                  end;
-                end;
-              end;
-            end;
-          end;
-          pop_fifo();
-        elsif fill.state = FILL_IDLE & !resident(head.lpn) then
-          fill.state := FILL_VICTIM;
-          fill.lpn := head.lpn;
+        write_index := now_wcb[0].valid ? 1 : 0;
+      end;
+    else
+      read_go := hit_ready;
+      read_miss := !look_hit;
+    end;
+  end;
+
+  -- line writer grant and the waiting entries that its fill line takes
+  lw_grant := now_writer.busy & !read_go;
+  any_merge := false;
+  for e : Entry do
+    merge_hit[e] := false;
+    release[e] := false;
+  end;
+  if now_writer.busy & now_writer.fill then
+    for e : Entry do
+      if entry_holds(e, now_writer.lpn, now_writer.line) then
+        if !now_wcb[e].ready then
+          merge_hit[e] := true;
+          any_merge := true;
+          merge_entry := e;
         end;
       end;
     end;
   end;
+  if lw_grant then
+    if now_writer.fill then
+      release := merge_hit;
+    elsif FIX_FLUSH_HOLD then
+      release[now_writer.entry] := true;
+    end;
+  end;
+  if now_writer.busy & read_go then
+    cover "line write loses the bank port to a read" true;
+  end;
 
-  -- bank operation at the end of the cycle
+  wb_read_go := false;
+  if wb.state = WB_READ then
+    wb_read_go := wb.want & !read_go & !now_writer.busy;
+  end;
+
+  -- victim commit with the candidates of the last cycle
+  victim_ok := false;
+  evict_ok := false;
+  if now_fill.state = FILL_COMMIT then
+    if victim.valid then
+      if !FIX_COMMIT_CHECK then
+        victim_ok := true;
+      elsif frames[victim.frame].state = FRAME_FREE then
+        victim_ok := true;
+      else
+        victim_ok := clean(victim.frame);
+      end;
+    end;
+    if evict.valid & wb.state = WB_IDLE then
+      if !FIX_COMMIT_CHECK then
+        evict_ok := true;
+      elsif movable(evict.frame) then
+        evict_ok := dirty_any(evict.frame);
+      end;
+    end;
+    if victim_ok & read_go then
+      cover "read in the commit cycle hits the victim's old page" look_frame = victim.frame;
+    end;
+  end;
+
+  -- candidates for the next cycle
+  undefine next_victim;
+  undefine next_evict;
+  next_victim.valid := false;
+  next_evict.valid := false;
+  any_free_frame := false;
+  for f : Frame do
+    if frames[f].state = FRAME_FREE then
+      any_free_frame := true;
+      if !next_victim.valid then
+        next_victim.valid := true;
+        next_victim.frame := f;
+      end;
+    end;
+  end;
+  for f : Frame do
+    if !next_victim.valid & clean(f) then
+      next_victim.valid := true;
+      next_victim.frame := f;
+    end;
+  end;
+  if !any_free_frame & wb.state = WB_IDLE then
+    for f : Frame do
+      if !next_evict.valid & movable(f) then
+        if dirty_any(f) then
+          next_evict.valid := true;
+          next_evict.frame := f;
+        end;
+      end;
+    end;
+  end;
+  credit_return := FIX_CREDIT & free_count > credits_out;
+
+  -- read-hit budget, counted from the first cycle in which the read was visible
+  if read_go & !isundefined(read_age) then
+    if read_age + PIPE_EDGES > HIT_EDGES then
+      error "read hit answered past its budget";
+    end;
+    cover "read hit with nothing ahead" read_age = 1;
+    cover "read hit loses a cycle behind a waiting write" read_age = 2;
+  end;
+
+  -- word select and response
+  if response.stage = 2 then
+    data := response.data;
+    if FIX_WCB_OVERLAY & !FIX_CARRY_BYTES then
+      for e : Entry do
+        if entry_holds(e, read.lpn, read.line) then
+          if now_wcb[e].mask then
+            data := now_wcb[e].data;
+          end;
+        end;
+      end;
+    end;
+    if data != read.expected then
+      error "read returned data other than the last write before it";
+    end;
+    undefine response;
+    response.stage := 0;
+    undefine read;
+    host_reading := false;
+  elsif response.stage = 1 then
+    response.stage := 2;
+  end;
+
+  -- bank access at the end of the cycle
   switch bank.op
   case OP_NONE:
   case OP_READ:
-    read_capture := frames[bank.frame].data[bank.line];
-    read_stage := 2;
+    response.stage := 1;
+    if bank.mask then
+      response.data := bank.data;
+    else
+      response.data := frames[bank.frame].data[bank.line];
+    end;
   case OP_FILL_WRITE:
-    if frames[bank.frame].state != FRAME_FILL | frames[bank.frame].lpn != fill.lpn then
-      error "fill line write into a frame that is not filling";
+    if frames[bank.frame].state = FRAME_FREE | frames[bank.frame].state = FRAME_PINNED |
+       frames[bank.frame].lpn != bank.lpn then
+      error "fill line write into a frame that does not hold its page";
     end;
-    frames[bank.frame].data[bank.line] := fill_reg.data;
-    frames[bank.frame].landed[bank.line] := true;
-    merged := false;
-    for e : Entry do
-      if fill_reg.entries[e] then
-        merged := true;
-        release_entry(e);
-      end;
-    end;
-    if merged then
-      frames[bank.frame].dirty[bank.line] := true;
-    end;
-    undefine fill_reg;
-    fill_reg.valid := false;
-    if forall n : Line do frames[bank.frame].landed[n] end then
-      frames[bank.frame].state := FRAME_VALID;
-      undefine frames[bank.frame].landed;
-      undefine fill;
-      fill.state := FILL_IDLE;
-    end;
+    frames[bank.frame].data[bank.line] := bank.data;
   case OP_FLUSH_WRITE:
-    if frames[bank.frame].state = FRAME_FREE | frames[bank.frame].lpn != flush_reg.lpn then
+    if frames[bank.frame].state = FRAME_FREE | frames[bank.frame].lpn != bank.lpn then
       error "flush line write into a frame that holds another page";
     end;
-    cover "write lands in a pinned frame after its line went out"
-      frames[bank.frame].state = FRAME_PINNED & (wb.all_read | wb.line > bank.line);
-    overlay(frames[bank.frame].data[bank.line], flush_reg.mask, flush_reg.data);
-    frames[bank.frame].dirty[bank.line] := true;
-    if FIX_FLUSH_HOLD then
-      release_entry(flush_reg.entry);
+    if frames[bank.frame].state = FRAME_PINNED & bank.mask then
+      cover "write lands in a pinned frame after its line went out"
+        !isundefined(wb_buffer[bank.line]);
     end;
-    undefine flush_reg;
-    flush_reg.valid := false;
+    if bank.mask then
+      frames[bank.frame].data[bank.line] := bank.data;
+    end;
   case OP_WB_READ:
     if frames[bank.frame].state != FRAME_PINNED | frames[bank.frame].lpn != wb.lpn then
       error "write-back read of a frame that is not pinned";
     end;
-    wb_reg.valid := true;
-    wb_reg.line := bank.line;
-    wb_reg.data := frames[bank.frame].data[bank.line];
-    if bank.line < LINE_COUNT - 1 then
-      wb.line := bank.line + 1;
-    else
-      wb.all_read := true;
+    wb_buffer[bank.line] := frames[bank.frame].data[bank.line];
+    wb.busy := false;
+    if bank.line = LINE_COUNT - 1 then
+      wb.state := WB_PROGRAM;
       undefine wb.line;
+      undefine wb.want;
+      undefine wb.busy;
     end;
   end;
 
-  -- bank port: host reads first, then fill, flush and write-back lines
-  if read_next then
-    cover "fill line loses the bank port to a read" fill_reg.valid;
-    cover "flush loses the bank port to a read" flush_reg.valid;
-    bank.op := OP_READ;
-    bank.frame := read_frame;
-    bank.line := read_line;
-    read_stage := 1;
-  elsif fill_reg.valid & bank.op != OP_FILL_WRITE then
-    bank.op := OP_FILL_WRITE;
-    bank.frame := fill.frame;
-    bank.line := fill_reg.line;
-  elsif flush_reg.valid & bank.op != OP_FLUSH_WRITE then
-    bank.op := OP_FLUSH_WRITE;
-    bank.frame := flush_reg.frame;
-    bank.line := flush_reg.line;
-  elsif wb.state = WB_READ & !wb.all_read & !wb_reg.valid & bank.op != OP_WB_READ then
-    bank.op := OP_WB_READ;
-    bank.frame := wb.frame;
-    bank.line := wb.line;
-  else
-    undefine bank;
-    bank.op := OP_NONE;
-  end;
-
-  -- fill victim and write-back start
-  switch fill.state
-  case FILL_VICTIM:
-    for g : Frame do
-      if fill.state = FILL_VICTIM then
-        if frames[g].state = FRAME_FREE then
-          take_frame(g);
-        elsif frames[g].state = FRAME_VALID & flush_pending(g) then
-          cover "victim waits for its flush" FIX_VICTIM_PENDING;
+  -- bank operation register to the bank registers, with the entry bytes read a cycle after the decision
+  undefine next_bank;
+  next_bank.op := port.op;
+  switch port.op
+  case OP_NONE:
+  case OP_READ:
+    next_bank.frame := port.frame;
+    next_bank.line := port.line;
+    if FIX_OVERLAY_DELAY then
+      mask := false;
+      for e : Entry do
+        if port.select[e] then
+          if now_wcb[e].mask then
+            mask := true;
+            data := now_wcb[e].data;
+          end;
         end;
-        if fill.state = FILL_VICTIM & frames[g].state = FRAME_VALID &
-           (!flush_pending(g) | !FIX_VICTIM_PENDING) then
-          if !any_dirty(g) then
-            take_frame(g);
-          elsif wb.state = WB_IDLE then
-            frames[g].state := FRAME_PINNED;
-            for n : Line do
-              frames[g].dirty[n] := false;
-            end;
-            wb.state := WB_READ;
-            wb.lpn := frames[g].lpn;
-            wb.frame := g;
-            wb.line := 0;
-            wb.all_read := false;
-            fill.frame := g;
-            fill.state := FILL_WAIT;
+      end;
+    else
+      mask := port.mask;
+      if mask then
+        data := port.data;
+      end;
+    end;
+    next_bank.mask := mask & FIX_WCB_OVERLAY & FIX_CARRY_BYTES;
+    if next_bank.mask then
+      next_bank.data := data;
+    end;
+  case OP_FILL_WRITE, OP_FLUSH_WRITE:
+    next_bank.frame := port.frame;
+    next_bank.lpn := port.lpn;
+    next_bank.line := port.line;
+    if !FIX_DRAIN_DELAY then
+      mask := port.mask;
+      if mask then
+        data := port.data;
+      end;
+    elsif port.drain_valid then
+      mask := now_wcb[port.drain_entry].mask;
+      if mask then
+        data := now_wcb[port.drain_entry].data;
+      end;
+    else
+      mask := false;
+    end;
+    if port.op = OP_FILL_WRITE then
+      next_bank.mask := true;
+      next_bank.data := mask ? data : port.fill_data;
+    else
+      next_bank.mask := mask;
+      if mask then
+        next_bank.data := data;
+      end;
+    end;
+    -- a freed entry keeps its bytes only until this read
+    if port.drain_valid then
+      if !now_wcb[port.drain_entry].valid then
+        undefine wcb[port.drain_entry].mask;
+        undefine wcb[port.drain_entry].data;
+      end;
+    end;
+  case OP_WB_READ:
+    next_bank.frame := port.frame;
+    next_bank.line := port.line;
+  end;
+  bank := next_bank;
+
+  -- decision into the bank operation register: host read, line write, write-back read
+  undefine next_port;
+  if read_go then
+    next_port.op := OP_READ;
+    next_port.frame := look_frame;
+    next_port.line := head.line;
+    if FIX_OVERLAY_DELAY then
+      next_port.select := look_match;
+    else
+      next_port.mask := false;
+      for e : Entry do
+        if look_match[e] then
+          if now_wcb[e].mask then
+            next_port.mask := true;
+            next_port.data := now_wcb[e].data;
           end;
         end;
       end;
     end;
-  case FILL_WAIT:
-    f := fill.frame;
-    if frames[f].state = FRAME_FREE then
-      take_frame(f);
-    elsif frames[f].state = FRAME_VALID then
-      if any_dirty(f) | (flush_pending(f) & FIX_VICTIM_PENDING) then
-        fill.state := FILL_VICTIM;
-        undefine fill.frame;
-      else
-        take_frame(f);
-      end;
-    end;
-  end;
-
-  -- fills for write-combining entries of missing pages
-  if fill.state = FILL_IDLE then
+    read.lpn := head.lpn;
+    read.line := head.line;
+    read.expected := mark = MARK_LATEST & head.lpn = mark_lpn & head.line = mark_line;
+    cover "read hit on a pinned frame" frames[look_frame].state = FRAME_PINNED;
+    cover "read of an overwritten marked byte"
+      mark = MARK_OVERWRITTEN & head.lpn = mark_lpn & head.line = mark_line;
     for e : Entry do
-      if fill.state = FILL_IDLE & wcb[e].valid & !resident(wcb[e].lpn) then
-        fill.state := FILL_VICTIM;
-        fill.lpn := wcb[e].lpn;
+      if look_match[e] then
+        cover "read overlays a buffered write" now_wcb[e].ready;
+        cover "read meets an entry under its flush"
+          now_writer.busy & !now_writer.fill & now_writer.entry = e;
+        cover "read meets a write whose bytes are not stored yet" store.valid & store.entry = e;
+      end;
+    end;
+  elsif lw_grant then
+    next_port.frame := now_writer.frame;
+    next_port.lpn := now_writer.lpn;
+    next_port.line := now_writer.line;
+    if now_writer.fill then
+      next_port.op := OP_FILL_WRITE;
+      next_port.fill_data := now_fill.data;
+      next_port.drain_valid := any_merge;
+      if any_merge then
+        next_port.drain_entry := merge_entry;
+        cover "fill line takes a write whose bytes are not stored yet"
+          store.valid & store.entry = merge_entry;
+      end;
+    else
+      next_port.op := OP_FLUSH_WRITE;
+      next_port.drain_valid := true;
+      next_port.drain_entry := now_writer.entry;
+      cover "flush takes a write whose bytes are not stored yet"
+        store.valid & store.entry = now_writer.entry;
+    end;
+    if !FIX_DRAIN_DELAY then
+      next_port.mask := false;
+      if next_port.drain_valid then
+        next_port.mask := now_wcb[next_port.drain_entry].mask;
+        if next_port.mask then
+          next_port.data := now_wcb[next_port.drain_entry].data;
+        end;
+      end;
+    end;
+  elsif wb_read_go then
+    next_port.op := OP_WB_READ;
+    next_port.frame := wb.frame;
+    next_port.line := wb.line;
+  else
+    next_port.op := OP_NONE;
+  end;
+  port := next_port;
+
+  if wb_read_go then
+    wb.want := false;
+    wb.busy := true;
+    wb.line := wb.line + 1;
+  end;
+
+  -- entry bytes and mask, stored a cycle after the entry state
+  if store.valid then
+    if now_wcb[store.entry].valid then
+      if store.alloc then
+        wcb[store.entry].mask := store.mask;
+        if store.mask then
+          wcb[store.entry].data := store.data;
+        end;
+      elsif store.mask then
+        wcb[store.entry].mask := true;
+        wcb[store.entry].data := store.data;
+      end;
+    end;
+  end;
+  undefine store;
+  store.valid := write_go;
+  if write_go then
+    store.entry := write_index;
+    store.alloc := write_alloc;
+    store.mask := head.mask;
+    if head.mask then
+      store.data := head.data;
+    end;
+  end;
+
+  -- line writer, a fill line before a flush
+  if !now_writer.busy then
+    if now_fill.state = FILL_STREAM & now_fill.full then
+      writer.busy := true;
+      writer.fill := true;
+      writer.frame := now_fill.frame;
+      writer.lpn := now_fill.lpn;
+      writer.line := now_fill.landed;
+    else
+      for e : Entry do
+        if !writer.busy & now_wcb[e].valid then
+          if now_wcb[e].ready then
+            writer.busy := true;
+            writer.fill := false;
+            writer.entry := e;
+            writer.frame := now_wcb[e].frame;
+            writer.lpn := now_wcb[e].lpn;
+            writer.line := now_wcb[e].line;
+            if !FIX_FLUSH_HOLD then
+              release[e] := true;
+            end;
+          end;
+        end;
+      end;
+    end;
+  elsif lw_grant then
+    undefine writer;
+    writer.busy := false;
+  end;
+
+  -- entry state
+  for f : Frame do
+    busy_now[f] := exists e : Entry do now_wcb[e].valid & now_wcb[e].ready & now_wcb[e].frame = f end;
+  end;
+  for e : Entry do
+    if write_go & write_alloc & write_index = e then
+      wcb[e].valid := true;
+      wcb[e].ready := hit_ready;
+      wcb[e].need_fill := !look_hit;
+      wcb[e].lpn := head.lpn;
+      wcb[e].line := head.line;
+      if hit_ready then
+        wcb[e].frame := look_frame;
+      else
+        undefine wcb[e].frame;
+      end;
+      undefine wcb[e].mask;
+      undefine wcb[e].data;
+    elsif release[e] then
+      mask := wcb[e].mask;
+      if mask then
+        data := wcb[e].data;
+      end;
+      clear_entry(e);
+      wcb[e].mask := mask;
+      if mask then
+        wcb[e].data := data;
+      end;
+    elsif victim_ok & now_wcb[e].valid then
+      if now_wcb[e].lpn = now_fill.lpn then
+        wcb[e].need_fill := false;
       end;
     end;
   end;
 
-  -- one credit a cycle while free entries exceed outstanding credits
-  if FIX_CREDIT & free_entries() > credits_out then
+  -- busy flags from the next entry state, so that they never lag the entries
+  for f : Frame do
+    if FIX_BUSY_NEXT then
+      frame_busy[f] := exists e : Entry do wcb[e].valid & wcb[e].ready & wcb[e].frame = f end;
+    else
+      frame_busy[f] := busy_now[f];
+    end;
+  end;
+
+  -- dirty bitmaps take every set and clear a cycle late, and a set wins over a clear
+  for f : Frame do
+    if dirty_clear[f] then
+      for n : Line do
+        frames[f].dirty[n] := dirty_set.valid & dirty_set.frame = f & dirty_set.line = n;
+      end;
+    elsif dirty_set.valid & dirty_set.frame = f then
+      frames[f].dirty[dirty_set.line] := true;
+    end;
+  end;
+  undefine dirty_set;
+  dirty_set.valid := lw_grant & (!now_writer.fill | any_merge);
+  if dirty_set.valid then
+    dirty_set.frame := now_writer.frame;
+    dirty_set.line := now_writer.line;
+  end;
+  for f : Frame do
+    dirty_clear[f] := (victim_ok & victim.frame = f) | (evict_ok & evict.frame = f);
+  end;
+
+  -- frame state
+  if victim_ok then
+    frames[victim.frame].state := FRAME_FILL;
+    frames[victim.frame].lpn := now_fill.lpn;
+  end;
+  if evict_ok then
+    frames[evict.frame].state := FRAME_PINNED;
+    wb.state := WB_READ;
+    wb.frame := evict.frame;
+    wb.lpn := frames[evict.frame].lpn;
+    wb.line := 0;
+    wb.want := false;
+    wb.busy := false;
+  end;
+  if now_fill.state = FILL_STREAM & now_fill.landed = LINE_COUNT then
+    frames[now_fill.frame].state := FRAME_VALID;
+  end;
+  victim := next_victim;
+  evict := next_evict;
+
+  -- fill engine, a read miss at the head before the entries that wait for a fill
+  switch now_fill.state
+  case FILL_IDLE:
+    if read_miss then
+      fill.state := FILL_VICTIM;
+      fill.lpn := head.lpn;
+    else
+      for e : Entry do
+        if fill.state = FILL_IDLE & now_wcb[e].valid then
+          if now_wcb[e].need_fill then
+            fill.state := FILL_VICTIM;
+            fill.lpn := now_wcb[e].lpn;
+          end;
+        end;
+      end;
+    end;
+  case FILL_VICTIM:
+    if now_victim.valid | now_evict.valid then
+      fill.state := FILL_COMMIT;
+    end;
+  case FILL_COMMIT:
+    if victim_ok then
+      fill.state := FILL_STREAM;
+      fill.frame := now_victim.frame;
+      fill.landed := 0;
+      fill.full := false;
+    else
+      fill.state := FILL_VICTIM;
+    end;
+  case FILL_STREAM:
+    if now_fill.landed = LINE_COUNT then
+      undefine fill;
+      fill.state := FILL_IDLE;
+    elsif lw_grant & now_writer.fill then
+      fill.landed := now_fill.landed + 1;
+      fill.full := false;
+      undefine fill.data;
+    end;
+  end;
+
+  -- one credit a cycle while free entries outnumber the credits out
+  if FIX_CREDIT & write_go then
+    credits_out := credits_out - 1;
+  end;
+  if credit_return then
     credits_out := credits_out + 1;
     host_credits := host_credits + 1;
+  end;
+
+  -- marked byte order, as writes leave the fifo
+  if write_go & head.mask & mark != MARK_UNUSED then
+    if head.lpn = mark_lpn & head.line = mark_line then
+      if head.data then
+        mark := MARK_LATEST;
+      elsif mark = MARK_LATEST then
+        mark := MARK_OVERWRITTEN;
+      end;
+    end;
+  end;
+
+  -- a read that waits at the head is a miss and is not held to the budget
+  if head_valid & !head.write then
+    undefine read_age;
+  end;
+
+  -- pop, and the head register loads the next entry in the same cycle
+  popped := read_go | write_go;
+  if popped then
+    pop_fifo();
+  end;
+  if read_in_fifo() & !isundefined(read_age) then
+    if read_age < AGE_LIMIT then
+      read_age := read_age + 1;
+    end;
+  end;
+  if FIX_HEAD_REFILL | !popped then
+    head_valid := fifo_count > 0;
+  else
+    head_valid := false;
   end;
 
   pushed := false;
@@ -661,50 +990,48 @@ startstate "reset"
 begin
   host_credits := 0;
   host_reading := false;
-  undefine host_read_lpn;
-  undefine host_read_line;
   pushed := false;
   undefine fifo;
   fifo_count := 0;
+  head_valid := false;
+  undefine read_age;
   for f : Frame do
     undefine frames[f];
     frames[f].state := FRAME_FREE;
-    for n : Line do
-      for b : Byte do
-        frames[f].data[n][b] := false;
-      end;
-    end;
+  end;
+  undefine victim;
+  victim.valid := false;
+  undefine evict;
+  evict.valid := false;
+  undefine dirty_set;
+  dirty_set.valid := false;
+  for f : Frame do
+    dirty_clear[f] := false;
+    frame_busy[f] := false;
   end;
   for e : Entry do
     clear_entry(e);
   end;
+  undefine store;
+  store.valid := false;
   credits_out := 0;
-  undefine bank;
-  bank.op := OP_NONE;
-  read_stage := 0;
-  undefine read_frame;
-  undefine read_line;
-  undefine read_lpn;
-  undefine read_mask;
-  undefine read_carry;
-  undefine read_capture;
-  undefine read_expected;
+  undefine writer;
+  writer.busy := false;
   undefine fill;
   fill.state := FILL_IDLE;
-  undefine fill_reg;
-  fill_reg.valid := false;
-  undefine flush_reg;
-  flush_reg.valid := false;
+  undefine port;
+  port.op := OP_NONE;
+  undefine bank;
+  bank.op := OP_NONE;
+  undefine response;
+  response.stage := 0;
+  undefine read;
   undefine wb;
   wb.state := WB_IDLE;
-  undefine wb_reg;
-  wb_reg.valid := false;
   undefine wb_buffer;
   for l : Lpn do
     for n : Line do
-      for b : Byte do
-        nand_data[l][n][b] := false;
-      end;
+      nand_data[l][n] := false;
     end;
   end;
   mark := MARK_UNUSED;
@@ -732,10 +1059,16 @@ invariant "one entry per line"
     !(wcb[e].lpn = wcb[d].lpn & wcb[e].line = wcb[d].line)
   end end;
 
+invariant "ready entry's frame holds its page"
+  forall e : Entry do
+    (wcb[e].valid & wcb[e].ready) ->
+    (frames[wcb[e].frame].state != FRAME_FREE & frames[wcb[e].frame].lpn = wcb[e].lpn)
+  end;
+
 invariant "credits cover the write-combining entries"
   FIX_CREDIT ->
   (credits_out <= free_entries() & credits_out = host_credits + fifo_writes());
 
 liveness "every request completes"
-  fifo_count = 0 & !host_reading & free_entries() = WCB_COUNT &
-  !fill_reg.valid & !flush_reg.valid & fill.state = FILL_IDLE & wb.state = WB_IDLE;
+  fifo_count = 0 & !host_reading & free_entries() = WCB_COUNT & !writer.busy &
+  fill.state = FILL_IDLE & wb.state = WB_IDLE & port.op = OP_NONE & bank.op = OP_NONE;
