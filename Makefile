@@ -46,3 +46,32 @@ model model-plan: model-tools
 FLOW_PLACED := build/flow/results/ihp-sg13g2/archerfish/base/3_place.odb
 early: place
 	$(SIGNOFF) run $(CONFIG) -j 8 --early $(FLOW_PLACED) --out $(BUILD)/signoff/early
+
+# full sign-off: the flow to the chip GDS, the command, and the project's own checks
+.PHONY: own-checks
+signoff: final chip-gds
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: xcheck xcheck-bad scan-shift scan-shift-bad clock-checks clock-checks-bad check-tm2 check-tm2-bad
+
+.PHONY: scan-shift scan-shift-bad clock-checks clock-checks-bad
+FLOW_FINAL := build/flow/results/ihp-sg13g2/archerfish/base/6_final
+
+# scan shift of the final netlist through every chain (Icarus)
+scan-shift:
+	scripts/scan_shift.sh $(FLOW_FINAL).v $(BUILD)/scan/final
+
+# the same check must fail on a netlist with one chain broken
+scan-shift-bad:
+	scripts/scan_shift_bad.sh $(FLOW_FINAL).v $(BUILD)/scan/bad
+
+# clock tree, strobe pulse and utilization targets on the final layout
+clock-checks:
+	scripts/clock_checks.sh $(BUILD)/clockcheck $(FLOW_FINAL).odb
+
+# the same checks on spoiled copies of the final layout must fail
+clock-checks-bad:
+	scripts/clock_checks_bad.sh $(BUILD)/clockcheck/bad $(FLOW_FINAL).odb

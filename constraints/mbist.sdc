@@ -29,6 +29,12 @@ set_input_delay {*}[at_mean_arrival hclk] -min 2.0 $host_inputs
 set_output_delay {*}[at_mean_arrival hclk] -max 8.0 $host_outputs
 set_output_delay {*}[at_mean_arrival hclk] -min 0.0 $host_outputs
 
+# Scan in shares host_ad[7:0]. Outside test mode those pins reach the other
+# domains only at the scan data input of the first register of each chain,
+# which the low scan enable ignores, so they are bounded there by the tester
+# period at which the shift mode times them.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {host_ad[*]}] -to [get_clocks {clk nclk rclk tck}]
+
 # NAND bus
 # Data, command, address and chip enables leave on the nclk edge that starts
 # a strobe's low phase, and the dies latch them on the strobe's rising edge.

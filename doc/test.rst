@@ -249,41 +249,130 @@ each chain its length, its lockup latches and every register from scan in to
 scan out. The report of the build that is handed over is the chain order of
 the hand-off and goes with this note.
 
-Run r2, the placed database of the floorplan runs, gives these chains.
+The chains below are those of commit 20d2d4a at the clock tree stage. Its
+database after clock tree synthesis (``4_cts.odb``) was written out as a
+netlist, in which every chain was traced from scan out back to scan in and
+found in exactly the order of the chain report. Registers are named as in the
+RTL below ``u_core``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 14 62
+   :widths: 8 11 11 10 60
 
    * - Chain
-     - Flops
+     - Registers
+     - Shift clocks
      - Lockup latches
-     - Clock domains, in chain order
+     - Clock domains in chain order (registers)
    * - 0
-     - 890
+     - 921
+     - 920
      - 0
-     - ``clk`` falling edge (9), ``clk``
+     - ``clk`` falling edge (9), ``clk`` (912)
    * - 1
-     - 890
+     - 921
+     - 921
      - 0
      - ``clk``
    * - 2 to 6
-     - 889 each
+     - 920 each
+     - 920
      - 0
      - ``clk``
    * - 7
-     - 889
+     - 920
+     - 920
      - 3
-     - ``clk`` (85), ``hclk`` (554), ``rclk`` (229), ``nclk`` (21)
+     - ``clk`` (116), ``hclk`` (554), ``rclk`` (229), ``nclk`` (21)
    * - total
-     - 7,114
+     - 7,362
+     -
      - 3
      -
 
-The nine falling-edge flops (the NAND read capture byte and the divider's
-falling-edge phase register) lead chain 0. Chain 7 has a lockup latch at each
-of its three changes of domain. A full load or unload takes 890 shift clocks
-(35.6 us at 25 MHz), and the lockup latches add none.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 32 32
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - First register
+     - Last register
+   * - 0
+     - ``host_ad[0]``
+     - ``host_ad[8]``
+     - ``u_clkrst.fall_phase``
+     - ``u_store.din_q[1][57]``
+   * - 1
+     - ``host_ad[1]``
+     - ``host_ad[9]``
+     - ``u_store.wb_line[0][429]``
+     - ``u_ctrl.u_wcb.data_q[1][448]``
+   * - 2
+     - ``host_ad[2]``
+     - ``host_ad[10]``
+     - ``u_ctrl.u_wcb.data_q[0][448]``
+     - ``u_ctrl.u_wcb.mask_q[108]``
+   * - 3
+     - ``host_ad[3]``
+     - ``host_ad[11]``
+     - ``u_store.fill_line[429]``
+     - ``u_ctrl.u_dir.lpn[170]``
+   * - 4
+     - ``host_ad[4]``
+     - ``host_ad[12]``
+     - ``u_ctrl.u_dir.lpn[169]``
+     - ``u_store.fill_line[37]``
+   * - 5
+     - ``host_ad[5]``
+     - ``host_ad[13]``
+     - ``u_store.din_q[0][94]``
+     - ``u_store.din_q[1][90]``
+   * - 6
+     - ``host_ad[6]``
+     - ``host_ad[14]``
+     - ``u_store.capture[5][17]``
+     - ``u_store.wb_line[0][189]``
+   * - 7
+     - ``host_ad[7]``
+     - ``host_ad[15]``
+     - ``u_store.wb_line[0][181]``
+     - ``u_nand_phy.ce_n[0]``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 16 12 40
+
+   * - Lockup latch
+     - Chain
+     - After register
+     - Gate
+     - Holds the bit from
+   * - ``scan_lockup_7_0``
+     - 7
+     - 116
+     - ``clk``
+     - ``clk`` into ``hclk``
+   * - ``scan_lockup_7_1``
+     - 7
+     - 670
+     - ``hclk``
+     - ``hclk`` into ``rclk``
+   * - ``scan_lockup_7_2``
+     - 7
+     - 899
+     - ``rclk``
+     - ``rclk`` into ``nclk``
+
+The nine falling-edge flops (the divider's falling-edge phase register and the
+NAND read capture byte) lead chain 0. Shift clocks count the clocks from the
+cycle in which the tester drives a bit on scan in to the cycle in which it
+strobes the same bit on scan out. Chain 0 takes one clock fewer than it has
+registers, because its falling-edge head samples scan in at the falling edge
+of the cycle in which the bit was driven. A full load or unload takes 921
+shift clocks (36.84 us at 25 MHz), as many as the longest chain has
+registers, and the lockup latches add none.
 
 Procedure
 ---------
@@ -304,13 +393,58 @@ otherwise issue a command to a die, an erase among them. With ``rst_n`` low
 every domain is in reset when test mode ends, and the chip restarts with NAND
 init and the page-map sweep.
 
+Shift simulation
+----------------
+
+The shift is simulated on the gate-level netlist of the whole chip in Icarus
+Verilog, with the kit's models of the cells, pads and SRAM macros
+(``make scan-shift`` on the final netlist, ``scripts/scan_shift.sh`` on any
+other). The testbench drives every clock pad from one 25 MHz source, resets
+the TAP, loads SCAN with ``rst_n`` high and shifts with ``host_we_n`` at 1. It
+drives scan in 5 ns after each rising edge and strobes scan out at 30 ns. Each
+chain gets a 0011 walk as long as the longest chain and then a pseudo-random
+tail, and the walk's phase and the tail's seed differ by chain, so that a
+stuck, lost or swapped bit shows. A chain passes when every bit on its scan
+out equals the bit driven on its scan in exactly its shift clocks earlier.
+Its shift clocks are its length in the chain report less one for each run of
+falling-edge registers. The netlist must also hold every chain of the report,
+register for register, and ``nand_ce_n`` must read ``11`` and ``nand_wp_n``
+``0`` in every shift cycle.
+
+The kit's models have no delays, so a bit launched by one register would reach
+the next within the same clock edge wherever the clock tree puts the two a
+buffer apart. The simulation copy of the netlist therefore delays every
+register output by 100 ps.
+
+``make scan-shift-bad`` feeds register 460 of chain 3 (counted from 0 at scan
+in) from register 458 in a copy of the netlist, so that register 459 drops
+out, and the check must then fail on chain 3 alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check on the clock-tree netlist of commit 20d2d4a
+     - Result
+   * - chains 0 to 7
+     - pass, each at the shift clocks in the table above, with 1,433 or
+       1,434 bits compared per chain in 2,354 shift clocks
+   * - ``nand_ce_n`` and ``nand_wp_n``
+     - pass
+   * - chain 3 broken at register 460
+     - fails, its scan out repeating scan in after 919 shift clocks, while the
+       other seven chains pass
+   * - run time
+     - 91 to 108 s for either, on one thread
+
 Not yet run
 ===========
 
 No ATPG patterns have been generated, so there is no fault coverage figure.
-No scan shift simulation of a final netlist has been run, because there is no
-final netlist yet. The design has been placed and globally routed, and has no
-clock tree or detailed routing. MBIST through the TAP has been simulated on
-the RTL only (bench run ``mbist``), and the run on the final netlist has not
-been done. The shift and capture modes have not been signed off. The chain
-figures above are those of run r2 and will change with the next placement.
+The scan shift simulation has been run on the clock-tree netlist, and not yet
+on the final netlist, which does not exist yet. The design has been taken
+through clock tree synthesis and has no detailed routing yet. MBIST through
+the TAP has been simulated on the RTL only (bench run ``mbist``), and the run
+on the final netlist has not been done. The shift and capture modes have not
+been signed off. The chain figures above are those of the clock tree stage of
+commit 20d2d4a and will change with the next placement.

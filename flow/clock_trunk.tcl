@@ -27,6 +27,22 @@ foreach net [get_nets *] {
 }
 puts "clock tree: [llength $clock_nets] clock nets for the tree builder: $clock_nets"
 
+# macro clock pins
+# The tree builder gives macros a tree of their own, which came out 1.3 ns
+# shallower than the registers' (run r4). Their clock pins are taken off the
+# nets here and hung beside leaves of the register tree once it is built
+# (flow/cts_repair.tcl), so that they see the registers' latency.
+set ::macro_clock_pins {}
+foreach name $clock_nets {
+  set net [$block findNet $name]
+  foreach pin [$net getITerms] {
+    if {![[[$pin getInst] getMaster] isBlock]} continue
+    lappend ::macro_clock_pins [list [[$pin getInst] getName] [[$pin getMTerm] getName] $name]
+    $pin disconnect
+  }
+}
+puts "clock tree: [llength $::macro_clock_pins] macro clock pins held back"
+
 # clk trunk
 # The tree builder puts the root buffer of each tree at the centre of its
 # sinks and leaves the net from the clock source to it unbuffered. For clk

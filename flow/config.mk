@@ -61,8 +61,9 @@ export PROJECT_SDC            = flow/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 # The kit's fanout limit of 8 binds the clock tree too.
 export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
+export CTS_BUF_DISTANCE  = 250
 export HOLD_SLACK_MARGIN = 0.03
 
 # routing
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_GLOBAL_ROUTE_TCL = flow/clock_layers.tcl
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2

@@ -1,7 +1,7 @@
-# Written by flow/core_size.tcl from the first synthesis; do not edit.
-# 39062 cells as placed at the floorplan (43092 synthesized), 7200 flops
-export SYNTH_CELL_AREA  = 615394
+# Written by flow/core_size.tcl from the synthesized netlist; do not edit.
+# 33219 cells as placed at the floorplan, ties aside (42976 synthesized), 7447 flops
+export SYNTH_CELL_AREA  = 688875
 export SYNTH_MACRO_AREA = 1597291
-export CORE_SIDE        = 2056.32
-export DIE_AREA         = 0 0 2782.08 2782.08
-export CORE_AREA        = 362.88 362.88 2419.20 2419.20
+export CORE_SIDE        = 2086.56
+export DIE_AREA         = 0 0 2812.32 2812.32
+export CORE_AREA        = 362.88 362.88 2449.44 2449.44

@@ -1,6 +1,7 @@
-# Sizes the square core from the first synthesis, so that standard cells and
-# macros fill 53% of it, and writes flow/core_side.mk for DIE_AREA and
-# CORE_AREA. Run it once through ORFS (make -f flow/flow.mk core-size).
+# Sizes the square core from the synthesized netlist, so that its standard
+# cells, scan registers included, and the macros fill 53% of it, and writes
+# flow/core_side.mk for DIE_AREA and CORE_AREA. Run it through ORFS (make
+# core-size) at the first synthesis and again at RTL freeze.
 
 set utilization 0.53
 
@@ -30,6 +31,7 @@ proc tally {block} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
+    if {[string match sg13g2_tie* [$master getName]]} continue
     incr cells
     set cell_area [expr {$cell_area + $area}]
     if {[string match sg13g2_*df* [$master getName]]} {
@@ -41,28 +43,27 @@ proc tally {block} {
 
 lassign [tally $block] synth_cells flops synth_area macro_area
 
-# As the floorplan starts, the flow gives every tied pin its own tie cell
-# (every register of the kit has a reset pin) and removes the synthesis
-# buffers (REMOVE_ABC_BUFFERS), so the core is sized for the cells that it
-# places.
-foreach {cell pin} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
-  set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
-  repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell/$pin
-}
+# As the floorplan starts, the flow removes the synthesis buffers
+# (REMOVE_ABC_BUFFERS) and every register but the TAP's takes its scan twin,
+# so the core is sized for those cells. Tie cells are left out of the count,
+# as the utilization check leaves them out.
 remove_buffers
+set tap_registers [get_cells -filter "ref_name =~ sg13g2_*df*" u_core.u_tap.*]
+set_dont_touch $tap_registers
+scan_replace
 lassign [tally $block] cells flops cell_area macro_area
 
 set side [expr {round(sqrt(($cell_area + $macro_area) / $utilization) / $grid) * $grid}]
 set die [expr {$side + 2 * $margin}]
 set reached [expr {($cell_area + $macro_area) / ($side * $side)}]
 
-puts [format "cells %d as placed at the floorplan (%d synthesized), flops %d" $cells $synth_cells $flops]
+puts [format "cells %d as placed at the floorplan, ties aside (%d synthesized), flops %d" $cells $synth_cells $flops]
 puts [format "cell area %.0f um2 (%.0f synthesized), macro area %.0f um2" $cell_area $synth_area $macro_area]
 puts [format "core side %.2f um, die side %.2f um, utilization %.1f%%" $side $die [expr {100 * $reached}]]
 
 set out [open flow/core_side.mk w]
-puts $out "# Written by flow/core_size.tcl from the first synthesis; do not edit."
-puts $out [format "# %d cells as placed at the floorplan (%d synthesized), %d flops" $cells $synth_cells $flops]
+puts $out "# Written by flow/core_size.tcl from the synthesized netlist; do not edit."
+puts $out [format "# %d cells as placed at the floorplan, ties aside (%d synthesized), %d flops" $cells $synth_cells $flops]
 puts $out [format "export SYNTH_CELL_AREA  = %.0f" $cell_area]
 puts $out [format "export SYNTH_MACRO_AREA = %.0f" $macro_area]
 puts $out [format "export CORE_SIDE        = %.2f" $side]

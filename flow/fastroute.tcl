@@ -1,6 +1,7 @@
-# Signals use Metal2 to TopMetal2; Metal1 serves only for pin access. Clock
-# nets above the leaves, the clk trunk among them, run on TopMetal1 and
-# TopMetal2, over the macro strips, which block Metal1 to Metal4.
+# Signals use Metal2 to TopMetal2; Metal1 serves only for pin access. The
+# clk trunk, the one net left marked as a clock at global route
+# (flow/clock_layers.tcl), runs on TopMetal1 and TopMetal2 over the macro
+# strips, which block Metal1 to Metal4.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock TopMetal1-TopMetal2
 
 # Metal2 and Metal3 lose most capacity to pin access and the vias of the

@@ -34,7 +34,7 @@ FLOORPLAN_FILES = flow/core_side.mk flow/scan_replace.tcl flow/pad_ring.tcl flow
 PLACE_FILES     = flow/scan_stitch.tcl
 GROUTE_FILES    = flow/groute.tcl flow/fastroute.tcl
 CTS_FILES       = flow/clock_trunk.tcl flow/cts_repair.tcl flow/flow.sdc constraints/func.sdc constraints/clocks.tcl
-GRT_FILES       = flow/fastroute.tcl
+GRT_FILES       = flow/fastroute.tcl flow/clock_layers.tcl
 
 .PHONY: synth floorplan place groute cts grt route final core-size check-floorplan check-floorplan-fails
 

@@ -12,3 +12,9 @@ source constraints/func.sdc
 set_false_path -from [get_cells {u_core.u_tap.test_mode$*}]
 set_false_path -from [get_ports {host_ad[*] host_we_n}] -to [get_clocks {clk nclk rclk tck}]
 set_false_path -from [get_clocks {clk nclk rclk tck}] -to [get_ports {host_ad[*]}]
+
+# The flow leaves test_mode free, so rst_n also reaches every register's
+# reset through the test-mode bypass, which the capture mode times at the
+# tester period. The flow bounds it at that period; the functional bound of
+# one clk period to the synchronizers holds in the sign-off of func.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
