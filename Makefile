@@ -23,7 +23,7 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) -j 8 --only mutants --out $(BUILD)/signoff/mutants
 
 coverage:
-	$(SIGNOFF) run $(CONFIG) -j 8 --only coverage --out $(BUILD)/signoff/coverage
+	$(SIGNOFF) run $(CONFIG) -j 6 --only coverage --out $(BUILD)/signoff/coverage
 
 xcheck:
 	scripts/xcheck.sh $(BUILD)/xcheck
@@ -49,11 +49,33 @@ early: place
 
 # full sign-off: the flow to the chip GDS, the command, and the project's own checks
 .PHONY: own-checks
-signoff: final chip-gds
+signoff: chip-gds
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 8 --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# seal ring and fill on the routed chip
+PYTHON_EXE  ?= python3
+SEAL_RING   = $(BUILD)/gdsfinish/sealring.gds
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DIE_SIDE    = $(shell awk '/^export DIE_AREA/ {print $$6 - $$4}' flow/core_side.mk)
+CHIP_GDS    = $(FLOW_RESULTS)/7_chip.gds
+
+.PHONY: chip-gds check-tm2 check-tm2-bad
+chip-gds: final
+	@mkdir -p $(BUILD)/gdsfinish
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd output=$(abspath $(SEAL_RING))
+	$(PYTHON_EXE) flow/seal_fill.py --seal $(SEAL_RING) $(FLOW_RESULTS)/6_final.gds $(CHIP_GDS)
+
+# TopMetal2 spacing (TM2.bR) on the chip GDS
+check-tm2:
+	$(PYTHON_EXE) scripts/check_tm2.py $(CHIP_GDS)
+
+# the same check on bad inputs must fail
+check-tm2-bad:
+	$(PYTHON_EXE) scripts/check_tm2_bad.py $(BUILD)/gdsfinish
 
 own-checks: xcheck xcheck-bad scan-shift scan-shift-bad clock-checks clock-checks-bad check-tm2 check-tm2-bad
 

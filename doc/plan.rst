@@ -160,11 +160,19 @@ In ``shift`` and ``capture`` every clock pad runs at 25 MHz from the tester and
 ``nclk_tick`` is then held at 1. In ``mbist`` ``clk`` runs at 118 MHz and
 clocks every macro's BIST port.
 
-The ``clk`` tree starts at the southwest corner pad, runs on TopMetal1 and
-TopMetal2 over the macro strips (which block Metal1 to Metal4) to a tap point
-at the centre of the ``clk`` sinks, and is built from there. The insertion
-delay from the pad is at most 3.5 ns and the skew at most 0.7 ns in each
-domain, macro clock pins included.
+The ``clk`` tree starts at the southwest corner pad. A ``sg13g2_buf_16``
+beside the pad drives the trunk, one unbuffered net of about 2,000 um on
+TopMetal1 and TopMetal2 over the macro strips (which block Metal1 to Metal4) to
+the root buffers at the centre of the ``clk`` sinks, and the tree is built from
+there with 250 um between buffers and at most eight sinks on a leaf, the kit's
+fanout limit. The trunk is the only net that the global router keeps on the two
+top metals; the tree's own nets route as signals from buffers in the channels.
+Macro clock pins are taken off their nets before the tree is built, and each
+macro then gets a buffer of its own beside its pins, driven from the parent of
+the nearest register leaf, so that it sees the registers' latency. The eight
+NAND read capture registers take their clock through three delay cells (see
+Read capture). The insertion delay from the pad is at most 3.5 ns and the skew
+at most 0.7 ns in each domain, macro clock pins included.
 
 Clock duty and the strobe pulses
 --------------------------------

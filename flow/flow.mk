@@ -1,5 +1,5 @@
 # ORFS stages of archerfish_chip, run from the project root:
-#   make -f flow/flow.mk synth | floorplan | place | groute | cts | grt | route | final
+#   make -f flow/flow.mk synth | floorplan | place | groute | cts | grt | route | eco | final
 # A stage runs again only when the content of its inputs (its files, its
 # section of flow/config.mk and the stage before it) differs from the last
 # successful run; the key of that run is kept in build/flow/stamps.
@@ -35,8 +35,10 @@ PLACE_FILES     = flow/scan_stitch.tcl
 GROUTE_FILES    = flow/groute.tcl flow/fastroute.tcl
 CTS_FILES       = flow/clock_trunk.tcl flow/cts_repair.tcl flow/flow.sdc constraints/func.sdc constraints/clocks.tcl
 GRT_FILES       = flow/fastroute.tcl flow/clock_layers.tcl
+ECO_FILES       = flow/eco.tcl flow/flow.sdc constraints/func.sdc constraints/clocks.tcl
+ECO_RESULTS     = $(FLOW_WORK)/results/ihp-sg13g2/archerfish/eco
 
-.PHONY: synth floorplan place groute cts grt route final core-size check-floorplan check-floorplan-fails
+.PHONY: synth floorplan place groute cts grt route eco final core-size check-floorplan check-floorplan-fails
 
 synth:
 	$(call flow_stage,synth,,design synthesis,$(SYNTH_FILES), \
@@ -72,6 +74,13 @@ route: grt
 final: route
 	$(call flow_stage,final,route,design routing,, \
 	  do-finish do-gds,$(FLOW_RESULTS)/6_final.gds)
+
+# The last violations are to be mended on the routed database, and the
+# result written as 6_1_fill.odb of the eco variant (flow/eco.tcl). The
+# stage does not finish yet (run r5), so the final stage does not take it.
+eco: route
+	$(call flow_stage,eco,route,design routing,$(ECO_FILES), \
+	  run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco FLOW_VARIANT=eco,$(ECO_RESULTS)/6_1_fill.odb)
 
 # The core side is fixed at the first synthesis and kept in flow/core_side.mk.
 core-size: synth

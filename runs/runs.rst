@@ -60,5 +60,27 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - not read
      - 42,475 synthesized, 7,446 flops
 
+   * - r4
+     - commit 20d2d4a
+     - clock tree (three trees), global route stopped
+     - -1.39 (slow corner alone, first tree)
+     - -152.8 (flow, both corners)
+     - -1.50 (flow, first tree)
+     - did not converge (tree on the top metals)
+     - not run
+     - not read
+     - 42,976 synthesized
+   * - r5
+     - commit 345d41c
+     - global route
+     - -1.54 (slow corner alone, NAND read capture)
+     - -65.0 after the tree (flow, both corners)
+     - +0.00 at the fast corner alone (0 failing)
+     - 0
+     - not run
+     - 2,286,166 synthesized at 52.5%
+     - 33,219 without ties and buffers, 7,447 flops
+
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
-"Setup repair at placement", and r3 under "Lookup pipeline at placement".
+"Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
+and r5 under "Clock tree, first runs".

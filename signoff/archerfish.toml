@@ -5,7 +5,7 @@ patience = 4
 [files]
 synth = "build/flow/results/ihp-sg13g2/archerfish/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/archerfish/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/archerfish/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/archerfish/base/7_chip.gds"
 
 # the drop limit holds at 1.25 times the MBIST power, and static drop scales with the current
 [[goal]]
@@ -60,8 +60,8 @@ mode = "mbist"
 from_ns = "mbist_start_ns"
 to_ns = "mbist_end_ns"
 # feed points at the ten core supply pads, printed by scripts/power_sources.tcl
-sources.VDD = [["TopMetal2", 2502.00, 999.00], ["TopMetal2", 2502.00, 1556.99], ["TopMetal2", 280.00, 2390.99], ["TopMetal2", 280.00, 555.00]]
-sources.VSS = [["TopMetal2", 2482.00, 1025.65], ["TopMetal2", 2482.00, 1583.65], ["TopMetal2", 300.00, 2360.66], ["TopMetal2", 300.00, 377.65], ["TopMetal2", 300.00, 581.65]]
+sources.VDD = [["TopMetal2", 2532.00, 1008.00], ["TopMetal2", 2532.00, 1574.99], ["TopMetal2", 280.00, 2420.99], ["TopMetal2", 280.00, 559.00]]
+sources.VSS = [["TopMetal2", 2512.00, 1034.65], ["TopMetal2", 2512.00, 1601.65], ["TopMetal2", 300.00, 2388.66], ["TopMetal2", 300.00, 378.65], ["TopMetal2", 300.00, 585.65]]
 
 # lockup latches of the scan chains (flow/scan_stitch.tcl)
 [[allow]]
@@ -137,3 +137,9 @@ reason = "ring command, held until the request toggle has crossed and the core h
 scheme = "qualified"
 from = ["u_core.u_ctrl.cack_data"]
 reason = "ring answer, held until the answer toggle has crossed"
+
+# scan chains and scan-out muxes, added by the flow after synthesis
+[[inserted]]
+hold = { "sg13g2_sdfrbpq_*/SCE" = 0, "scan_out_mux_*/S" = 0 }
+stage = "layout"
+reason = "the flow replaces every register but the TAP's with a scan flop and puts a test-mode mux in front of host_ad[15:8]; in functional use test_mode is 0, so the scan enable (test_mode and host_we_n) and the mux selects are 0"
