@@ -14,8 +14,8 @@ unusual procedure or a very long run is affected.
 Bench runs are named by the testbench plusarg that selects them
 (``+test=review`` is the run ``review``). The last column names the bench
 run, the protocol model (``make model``) or the sign-off check that must cover
-each finding, and states no result. No final netlist exists yet, so none of
-them has been run on one.
+each finding, and states no result. What ran on the first routed layout (run
+r5) is given in the last section.
 
 First review
 ============
@@ -219,9 +219,9 @@ Second review
      - ``clk`` duty is specified as 47% to 53% (12.46 ns at the source) with
        a pulse-width check at ``nand_we_n`` and ``nand_re_n`` at the slow and
        fast corners, which fails below 12.0 ns low or 10.0 ns high.
-     - The duty check is a sign-off script of the project that has not been
-       written yet, so nothing checks it now. The NAND model checks tWP and
-       tRP in simulation at 50%.
+     - The project's pulse-width check (``scripts/strobe_pulse.tcl``, run by
+       ``make clock-checks``) on the routed layout. The NAND model checks tWP
+       and tRP in simulation at 50%.
 
 Review of the implementation changes
 ====================================
@@ -320,8 +320,9 @@ was tried.
      - Test procedure. ``rst_n`` is held low while the instruction after
        SCAN is loaded, as the test note states.
      - The test note's procedure. Run ``mbist`` checks that both chip
-       enables stay high and ``nand_wp_n`` low while SCAN is loaded. No
-       scan shift simulation has been run yet.
+       enables stay high and ``nand_wp_n`` low while SCAN is loaded. The
+       scan shift simulation (``make scan-shift``) checks the same pins in
+       every shift cycle.
    * - 24
      - Sound. The map sweep takes 513 cycles and ring requests are served
        after it. The sweep-done bit of the status word can only read 1,

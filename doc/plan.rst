@@ -203,9 +203,9 @@ At 47% the low pulse keeps 0.46 ns for the difference between the rising and
 falling delays from the ``clk`` pad to each strobe pad (input pad, ``clk``
 tree, ``u_nclk_gate``, strobe gate, inverter and output pad). The kit's input
 pad has a slower falling than rising delay, which lengthens the low pulse, but
-the margin does not rely on it. The pulse-width check is to run on the routed
+the margin does not rely on it. The pulse-width check runs on the routed
 database at the slow and fast corners, at both ``nand_we_n`` and
-``nand_re_n``, and to fail when
+``nand_re_n``, and fails when
 
 * *T* (1 + 0.47) + d(``clk`` fall to strobe rise) - d(``clk`` rise to strobe
   fall) is below 12.0 ns, or
@@ -213,9 +213,10 @@ database at the slow and fast corners, at both ``nand_we_n`` and
   rise) is below 10.0 ns,
 
 with each delay taken at its late or early value, whichever shortens the pulse.
-The ``clk`` input transition used is the one given to integration (1 ns). This
-check is a sign-off script of the project that has not been written yet, so
-the duty range is not checked on any database today. The period must also keep
+The ``clk`` input transition used is the one given to integration (1 ns). The
+check is ``scripts/strobe_pulse.tcl``; on the routed layout of run r5 the
+narrowest pulses were 12.47 ns low and 10.41 ns high, at ``nand_re_n`` at the
+slow corner. The period must also keep
 tWC and tRC of 25 ns, so three ``clk`` periods must never add up to less than
 25.0 ns, which leaves 0.42 ns for period jitter. The duty also moves the NAND
 read capture edge (see Read capture).
@@ -973,8 +974,11 @@ checks are these.
 
 The kit's output pad alone takes about 4.1 ns for a falling output at the
 slow corner into 10 pF, so setup keeps about 3.3 ns for the strobe gate, the
-input pad and the wiring. This is the tightest interface on the chip and it
-is decided at sign-off.
+input pad and the wiring. This is the tightest interface on the chip. On the
+routed layout of run r5, with extracted parasitics, it met setup by 1.12 ns at
+the slow corner. Placement estimates, which give the strobe path the
+resistance of the lower layers, had shown a 1.54 ns miss at global route,
+with 3.35 ns of hold margin at the fast corner.
 
 The capture needs one timing exception. In ``func`` and ``mbist``
 ``nand_dq`` has an input delay against the falling edge of ``nclk_re`` of
@@ -1140,10 +1144,15 @@ it. The macro sizes are those of the kit's datasheets.
    * - core side
      - 2,050 um
 
-The cell area is an estimate. The frozen side is set from the cell area of the
-first synthesis with the same formula and is fixed at RTL freeze. With I/O
-cells 180 um deep, bond pads, the gap for the core power ring and the seal ring,
-the die is near 2,760 um. The longest pad row (east, 23 pads of 80 um) takes
+The cell area above is an estimate. At RTL freeze (commit 20d2d4a) the
+synthesized netlist, with every register but the TAP's replaced by its scan
+flop and without synthesis buffers and tie cells, has 688,875 um\ :sup:`2` of
+cells besides the 1,597,291 um\ :sup:`2` of macros. 53% of that gives a side
+of 2,077 um, which the grid of 30.24 um (the least common multiple of the site
+width and the row height) rounds to 2,086.56 um, 52.5%. The frozen core is
+therefore 2,086.56 um square (4,353,733 um\ :sup:`2`), and with 362.88 um on
+each side for the I/O cells, bond pads, core power ring and seal ring the die
+is 2,812.32 um square (7,909,144 um\ :sup:`2`). The longest pad row (east, 23 pads of 80 um) takes
 1,840 um of the about 2,130 um between the corner cells.
 
 Macro placement

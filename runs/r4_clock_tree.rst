@@ -189,3 +189,42 @@ trunk on the top metals and the strobe paths read about 2.5 ns slower there
 than routed. A useful-skew change for the read capture, drafted from the
 global-route figure, was dropped before it ran. The hold misses at the SRAM
 inputs are left to the ECO stage, which repairs on the extracted parasitics.
+
+ECO on the routed database
+==========================
+
+The ECO stage (flow/eco.tcl) repaired hold on the extracted parasitics of the
+routed r5 database. Its first round routed again only the nets of new and
+moved cells and stopped in the detailed router on wires that the repair had
+left non-orthogonal on other nets:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(319.92, 766.5) end=(320.64, 804.3), layer Metal2 on net net9714
+
+The second round dropped the wires of every signal net and routed them again
+from fresh guides: no routing violation and, after four antenna rounds, no
+antenna violation, in 38 minutes on 6 threads. Hold at the fast corner, timed
+alone with extracted parasitics, improved but was not mended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold in func, fast corner
+     - r5 routed
+     - after the ECO
+   * - worst slack
+     - -0.32 ns (bank 2 A_BM[9])
+     - -0.32 ns (bank 2 A_DIN[10])
+   * - TNS
+     - -157.6 ns
+     - -70.5 ns
+
+The repair found 1,712 endpoints under the hold margin in its session, which
+holds both corners, and inserted no buffer at all ("Unable to repair all hold
+checks within margin"); the change in TNS comes from the new routes alone. In
+that session the forwarded NAND strobes show setup misses that do not exist,
+which is the likely reason that every hold move was refused; the next round
+is to repair with -allow_setup_violations and to judge setup afterwards one
+corner at a time. Setup at the slow corner was unchanged (clk +0.57 ns). The final stage still takes the routed database
+without the ECO, and the sign-off below ran on it.

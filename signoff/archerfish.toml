@@ -13,6 +13,12 @@ figure = "ir_drop_125_pct"
 value = "ir_drop_pct * 1.25"
 max = 2.0
 
+# The board's 10 pF lies above the output pads' own Liberty limits (2.2 pF
+# and 1.2 ns at the slow corner), though their tables reach 10 pF and more.
+[[timing.macro_pin]]
+name = ["g_pad_*/pad", "u_pad_*/pad"]
+reason = "the bond side of each pad drives the board's 10 pF, inside the range of the pad's delay tables but above its Liberty limits"
+
 # the pad cells' own Liberty, at the voltages of the core corners and a 3.3 V ring
 [[corner]]
 name = "slow_1p08V_125C"

@@ -10,31 +10,45 @@ IHP SG13G2 with 74 pads and eleven SRAM macros, runs its core at 118 MHz, and ha
 full scan in eight chains, March C- memory BIST on every macro and an IEEE 1149.1
 TAP.
 
-![placed layout, run r3](runs/place_r3.png)
+![routed layout, run r5](runs/route_r5.png)
 
-The design is **not signed off**. It has been placed, and an earlier
-placement was globally routed; the clock tree, detailed routing, GDS and the
-full sign-off have not been run.
+The design is **not signed off**. Run r5 took the whole chip through clock
+tree, routing, seal ring and fill to a GDS, and the project's checks and the
+full sign-off ran on it; the misses are listed in `signoff/pending` and below.
+
+The RTL is frozen at commit 20d2d4a. From there on an RTL change needs a
+reason from a report, a review or a failing test. The frozen core is a
+square of 2,086.56 um (4,353,733 um2) at 52.5% utilization, 53% rounded to
+the 30.24 um grid of rows and sites, and the die is 2,812.32 um square
+(7,909,144 um2).
 
 ## Targets and results
 
+Figures are from run r5 (flow of commit be28968, RTL of 20d2d4a) unless the
+row says otherwise. Timing is with parasitics extracted from the routed
+wires, one corner at a time.
+
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| clk | 118 MHz (8.474 ns) | placed worst slack -0.116 ns after the placement repair (-6.72 ns before); no clock tree yet | run r3, commit 0e67c34 |
-| hclk, rclk, tck, nclk | 50, 25, 25 MHz, clk/3 | hclk +0.017 ns, rclk, tck and nclk met at placement | run r3 |
-| NAND output pads (nclk_we) | 10 ns out | -4.05 ns with ideal clocks, before the strobe's own path is propagated; open | run r3 |
-| Read hit | at most 8 hclk | 7 hclk worst in the workload | bench at 0e67c34 with the bench of 7c5671a |
-| Page fill or write-back | about 6,200 clk, at most 6,250 | 6,236 worst in the workload | bench at 0e67c34 with the bench of 7c5671a |
-| MBIST | under 6,000 cycles, every macro passing through the TAP | 5,128 cycles by unit simulation before the collar stage, which adds one drain cycle; all eleven pass in the bench's mbist run on RTL | unit simulation; bench at 0e67c34 |
-| Placed cells | about 29,000 | 42,475 synthesized in r3; 33,092 without buffers in r2 | runs r2, r3 |
-| Core utilization | 53%, square | 52.3% at floorplan (side 2056.32 um, die 2782.08 um), 56% placed | run r2 |
-| Global route | no overflow | 3 (Metal3) | run r2 |
-| Scan | eight chains within one flop | 889 to 890 flops each, three lockup latches | run r2 |
-| CLK insertion, skew | 3.5 ns, 0.7 ns | not built (no clock tree yet) | |
-| Hold buffers | under 8% of cell area | not run | |
-| Static IR drop | 2% at 1.25 times MBIST power | not run | |
-| DRC, LVS, GDS | clean, with seal ring and fill | not run | |
-| BIST on the final netlist | passing | not run (RTL only) | |
+| clk setup | 118 MHz (8.474 ns), 3% uncertainty, 5% OCV | +0.57 ns worst in func at the slow corner | r5 routed, own STA |
+| hclk, rclk, tck, nclk setup | 50, 25, 25 MHz, clk/3 | +3.45, +17.3, +16.6, +1.56 ns | r5 routed, own STA |
+| NAND outputs (nclk_we) | 10 ns out | +1.37 ns | r5 routed, own STA |
+| NAND read capture | 12 ns in, capture 3.5 clk after the strobe | +1.12 ns | r5 routed, own STA |
+| Hold | 50 ps, fast corner | -0.32 ns at the SRAM inputs, TNS -157.6 ns; open | r5 routed, own STA |
+| CLK insertion delay | at most 3.5 ns | 3.29 ns (slow), 2.21 (typical), 1.58 (fast) | r5, `make clock-checks` |
+| Skew per domain | at most 0.7 ns, macro pins included | 0.72 to 0.96 ns at the slow corner, 0.73 among rising clk sinks; open | r5, `make clock-checks` |
+| Hold buffers | under 8% of cell area | 1.85% (1,038 cells) | r5, `make clock-checks` |
+| Strobe pulses | 12 ns low, 10 ns high at both pads | 12.47 ns low, 10.41 ns high at worst (slow, 47%/53% duty) | r5, `make clock-checks` |
+| Core utilization | 53%, square | 52.5% of the core for cells and macros (57.8% with the flow's buffers) | r5, `make clock-checks` |
+| Global route | no overflow | 0 | r5 |
+| Detailed route | no violation | 0, no antenna violation | r5 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | 39 places of signal beside strap; open | r5, `make check-tm2` |
+| Scan | eight chains within one flop, shifting on the final netlist | 920 to 921 registers, 3 lockups; all chains shift at 25 MHz | r5, `make scan-shift` |
+| Read hit | at most 8 hclk | 7 hclk worst in the workload | bench at 20d2d4a |
+| Page fill or write-back | about 6,200 clk, at most 6,250 | 6,236 worst in the workload | bench at 20d2d4a |
+| MBIST | under 6,000 cycles, every macro through the TAP | 5,296 cycles; all eleven pass on RTL and on the synthesized and placed netlists | bench at 20d2d4a |
+| Placed cells | about 29,000 | 33,215 netlist cells without ties and buffers; 42,976 synthesized | r5 |
+| Coverage, mutants | 90% lines and branches | 98.9% and 97.6%; mutants 27 of 30 and 20 of 20 | bench of 41f3f9b |
 
 The runs and their records are in `runs/`. Open items stand in
 `signoff/pending` and `tb/pending`.
@@ -55,19 +69,20 @@ The test command is
 
 which runs the lock, design and bench checks of `signoff` on the RTL (seven
 bench runs) and the four-state reset check, and shows that check failing on a
-chip that is never reset. `.ci/run` calls it, then the mutants, the flow
-through global placement, the early sign-off of every mode on the placed
-database, and the floorplan and scan check (and that check on a spoiled
-floorplan). On a clean clone of commit 7c5671a with an empty HOME it took 32
-minutes and ended "6 passed, 0 failed": bench 10 minutes, mutants 12, the flow
-to placement 6, the rest 3.
+chip that is never reset. `.ci/run` calls it beside the flow through global
+placement with the early sign-off of every mode on the placed database and the
+floorplan and scan check (and that check on a spoiled floorplan), then runs
+the mutants beside the coverage.
 
 | Target | What it does |
 | --- | --- |
 | `make test` | lock, design and bench; four-state reset check |
 | `make mutants`, `make coverage` | the bench's mutant score and coverage |
 | `make model` | the Murphi models of the protocol and the lookup pipeline (outside CI) |
-| `make synth floorplan place groute` | the flow stages, into `build/flow` |
+| `make synth floorplan place cts grt route final` | the flow stages, into `build/flow` |
+| `make chip-gds` | seal ring and fill on the routed GDS (`7_chip.gds`) |
+| `make signoff` | the flow to the chip GDS, the full `signoff` run and the project's own checks |
+| `make scan-shift`, `make clock-checks`, `make check-tm2` | the project's own checks on the final layout, each with a `-bad` twin that must fail |
 | `make early` | `signoff --early` on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, orientation, chains and layers |
 
