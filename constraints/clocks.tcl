@@ -7,10 +7,6 @@ if {$tester_clocks} {
   set period [dict create clk 8.474 hclk 20.0 rclk 40.0 tck 40.0 nclk 25.422]
 }
 
-# Port delays count from the mean clock arrival at the registers, which
-# the installed sign-off's helper finds once the tree is built.
-source /opt/signoff/sdc.tcl
-
 # pad clocks
 foreach name {clk hclk rclk tck} {
   create_clock -name $name -period [dict get $period $name] [get_ports $name]

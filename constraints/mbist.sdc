@@ -24,10 +24,10 @@ set_timing_derate -late 1.05
 # host bus
 set host_inputs [get_ports {host_ad[*] host_a[*] host_be_n[*] host_ce_n host_adv_n host_we_n host_oe_n}]
 set host_outputs [get_ports {host_ad[*] host_wait}]
-set_input_delay {*}[at_mean_arrival hclk] -max 10.0 $host_inputs
-set_input_delay {*}[at_mean_arrival hclk] -min 2.0 $host_inputs
-set_output_delay {*}[at_mean_arrival hclk] -max 8.0 $host_outputs
-set_output_delay {*}[at_mean_arrival hclk] -min 0.0 $host_outputs
+set_input_delay -clock hclk -max 10.0 $host_inputs
+set_input_delay -clock hclk -min 2.0 $host_inputs
+set_output_delay -clock hclk -max 8.0 $host_outputs
+set_output_delay -clock hclk -min 0.0 $host_outputs
 
 # Scan in shares host_ad[7:0]. Outside test mode those pins reach the other
 # domains only at the scan data input of the first register of each chain,
@@ -57,19 +57,19 @@ set_multicycle_path -setup -end 4 -from [get_ports {nand_dq[*]}] -to [get_clocks
 set_multicycle_path -hold -end 2 -from [get_ports {nand_dq[*]}] -to [get_clocks clk]
 
 # register ring
-set_input_delay {*}[at_mean_arrival rclk] -max 18.0 [get_ports {ring_in ring_ld}]
-set_input_delay {*}[at_mean_arrival rclk] -min 0.0 [get_ports {ring_in ring_ld}]
-set_output_delay {*}[at_mean_arrival rclk] -max 16.0 [get_ports ring_out]
-set_output_delay {*}[at_mean_arrival rclk] -min 0.0 [get_ports ring_out]
+set_input_delay -clock rclk -max 18.0 [get_ports {ring_in ring_ld}]
+set_input_delay -clock rclk -min 0.0 [get_ports {ring_in ring_ld}]
+set_output_delay -clock rclk -max 16.0 [get_ports ring_out]
+set_output_delay -clock rclk -min 0.0 [get_ports ring_out]
 
 # JTAG
-set_input_delay {*}[at_mean_arrival tck] -max 18.0 [get_ports {jtag_tms jtag_tdi}]
-set_input_delay {*}[at_mean_arrival tck] -min 0.0 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay -clock tck -max 18.0 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay -clock tck -min 0.0 [get_ports {jtag_tms jtag_tdi}]
 
 # jtag_tdo changes on the falling edge of tck, and the tester samples it on
 # the next falling edge, so its budget counts from that edge.
-set_output_delay {*}[at_mean_arrival tck] -clock_fall -max 16.0 [get_ports jtag_tdo]
-set_output_delay {*}[at_mean_arrival tck] -clock_fall -min 0.0 [get_ports jtag_tdo]
+set_output_delay -clock tck -clock_fall -max 16.0 [get_ports jtag_tdo]
+set_output_delay -clock tck -clock_fall -min 0.0 [get_ports jtag_tdo]
 
 # asynchronous inputs
 # rst_n reaches only the reset synchronizers here, so its release is bounded

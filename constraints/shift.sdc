@@ -33,10 +33,10 @@ set_timing_derate -late 1.05
 # host bus, with scan in on host_ad[7:0] and scan out on host_ad[15:8]
 set host_inputs [get_ports {host_ad[*] host_a[*] host_be_n[*] host_ce_n host_adv_n host_we_n host_oe_n}]
 set host_outputs [get_ports {host_ad[*] host_wait}]
-set_input_delay {*}[at_mean_arrival hclk] -max 18.0 $host_inputs
-set_input_delay {*}[at_mean_arrival hclk] -min 0.0 $host_inputs
-set_output_delay {*}[at_mean_arrival hclk] -max 16.0 $host_outputs
-set_output_delay {*}[at_mean_arrival hclk] -min 0.0 $host_outputs
+set_input_delay -clock hclk -max 18.0 $host_inputs
+set_input_delay -clock hclk -min 0.0 $host_inputs
+set_output_delay -clock hclk -max 16.0 $host_outputs
+set_output_delay -clock hclk -min 0.0 $host_outputs
 
 # NAND bus, strobed by the tester like the other outputs
 set nand_outputs [get_ports {nand_dq[*] nand_cle nand_ale nand_wp_n nand_ce_n[*]}]
@@ -46,19 +46,19 @@ set_input_delay -clock nclk_re -clock_fall -max 18.0 [get_ports {nand_dq[*]}]
 set_input_delay -clock nclk_re -clock_fall -min 0.0 [get_ports {nand_dq[*]}]
 
 # register ring
-set_input_delay {*}[at_mean_arrival rclk] -max 18.0 [get_ports {ring_in ring_ld}]
-set_input_delay {*}[at_mean_arrival rclk] -min 0.0 [get_ports {ring_in ring_ld}]
-set_output_delay {*}[at_mean_arrival rclk] -max 16.0 [get_ports ring_out]
-set_output_delay {*}[at_mean_arrival rclk] -min 0.0 [get_ports ring_out]
+set_input_delay -clock rclk -max 18.0 [get_ports {ring_in ring_ld}]
+set_input_delay -clock rclk -min 0.0 [get_ports {ring_in ring_ld}]
+set_output_delay -clock rclk -max 16.0 [get_ports ring_out]
+set_output_delay -clock rclk -min 0.0 [get_ports ring_out]
 
 # JTAG
-set_input_delay {*}[at_mean_arrival tck] -max 18.0 [get_ports {jtag_tms jtag_tdi}]
-set_input_delay {*}[at_mean_arrival tck] -min 0.0 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay -clock tck -max 18.0 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay -clock tck -min 0.0 [get_ports {jtag_tms jtag_tdi}]
 
 # jtag_tdo changes on the falling edge of tck, and the tester samples it on
 # the next falling edge, so its budget counts from that edge.
-set_output_delay {*}[at_mean_arrival tck] -clock_fall -max 16.0 [get_ports jtag_tdo]
-set_output_delay {*}[at_mean_arrival tck] -clock_fall -min 0.0 [get_ports jtag_tdo]
+set_output_delay -clock tck -clock_fall -max 16.0 [get_ports jtag_tdo]
+set_output_delay -clock tck -clock_fall -min 0.0 [get_ports jtag_tdo]
 
 # asynchronous inputs
 # The ready/busy lines of the dies are levels, taken through a two-flop

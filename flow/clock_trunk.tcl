@@ -49,10 +49,9 @@ puts "clock tree: [llength $::macro_clock_pins] macro clock pins held back"
 # that net runs from the south-west pad to the middle of the core, and is the
 # trunk: the global router keeps it on TopMetal1 and TopMetal2 over the macro
 # strips (flow/fastroute.tcl), so clock nets are not repaired here, which
-# would cut it into buffered pieces in the channels.
-#
-# The builder's default wide rule for the upper tree nets took up to 300
-# tracks a gcell at global route (run r5), so the tree routes without one.
+# would cut it into buffered pieces in the channels. The builder's default
+# wide rule for the upper tree nets took up to 300 tracks a gcell at global
+# route (run r5), so the tree routes without one.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -clk_nets [join $clock_nets " "]]

@@ -94,10 +94,8 @@ foreach pad {u_pad_nand_we_n u_pad_nand_re_n} {
 }
 
 # repair after the tree
-# The port delays follow the tree (the mean clock arrival at the registers),
-# so the constraints are read again once it is built, and only then are setup
-# and hold repaired, at the slow and the fast corner together.
-set ::clock_tree_built 1
+# The constraints are read again once the tree is built, and only then are
+# setup and hold repaired, at the slow and the fast corner together.
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -4,7 +4,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/5_route.odb ../base/5_route.sdc
 set block [ord::get_db_block]
-set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 
@@ -15,21 +14,16 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# state before the edits
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
 remove_fillers
 
 # hold repair
 # Repair works on the extracted parasitics. After routing, the SRAM inputs
 # missed hold at the fast corner by up to 0.32 ns (run r5), which placement
-# estimates had not shown. Setup met at the slow corner there; the flow's
-# session holds both corners, in which the forwarded NAND strobes read setup
-# misses that do not exist, so setup is not repaired here.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# estimates had not shown. The flow's session holds both corners, in which
+# the forwarded NAND strobes read setup misses that do not exist; with those
+# guarding setup the repair refused every hold move (run r5), so setup is
+# neither repaired nor allowed to stop the hold repair here.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 detailed_placement
 check_placement -verbose
 
@@ -42,7 +36,7 @@ foreach net [$block getNets] {
   odb::dbWire_destroy [$net getWire]
   incr rerouted
 }
-puts "eco: [llength [dict keys $before]] cells before, $rerouted nets to route again"
+puts "eco: $rerouted nets to route again"
 
 global_route -congestion_iterations 30 -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
