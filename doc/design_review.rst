@@ -332,3 +332,43 @@ was tried.
        sweep has ended.
      - The driver start of every bench run, which polls status after each
        reset.
+
+Coverage on the first routed layout
+===================================
+
+Run r5 routed the whole chip, and the full sign-off and the project's checks
+ran on its GDS with seal ring and fill. Its DRC had not ended when these
+results were taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Finding
+     - Result on run r5
+   * - 1, 17
+     - The pulse-width check passed at both strobe pads at the slow and fast
+       corners (12.47 ns low and 10.41 ns high at worst). Sign-off setup of
+       ``nclk_we`` passed; its port-skew check failed for the ``nand_dq``
+       capture registers (0.64 ns of 0.5 ns).
+   * - 5
+     - Sign-off's port budget for ``jtag_tdo`` failed through the
+       mean-arrival reference since removed; the slack of its own path was
+       not read out of the reports.
+   * - 7
+     - Global route with no overflow, detailed route with no violation, and
+       the floorplan check passed.
+   * - 8
+     - ``mbist`` timing ran at every corner; the MBIST run through the TAP
+       passed on the final netlist from three random starts and all ones.
+   * - 9
+     - Sign-off grid and macro checks passed, and the static IR drop passed
+       at 1.25 times the MBIST power.
+   * - 12
+     - 33,215 netlist cells without ties and buffers, 42,976 synthesized.
+   * - 16
+     - Sign-off timing of ``nand_dq`` in func met setup; the input minimum of
+       5.0 ns still fails the locked 0 ns, as pending.
+   * - 23
+     - The scan shift simulation held both chip enables high and
+       ``nand_wp_n`` low in every shift cycle on the final netlist.

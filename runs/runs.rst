@@ -71,16 +71,16 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - not read
      - 42,976 synthesized
    * - r5
-     - commit 345d41c
-     - global route
-     - -1.54 (slow corner alone, NAND read capture)
-     - -65.0 after the tree (flow, both corners)
-     - +0.00 at the fast corner alone (0 failing)
+     - flow of be28968, RTL of 20d2d4a
+     - chip GDS with seal ring and fill, full sign-off (its DRC unfinished)
+     - -1.42 (sign-off, slow corner); +0.57 with the project's extraction
+     - -132.9 (sign-off, func, slow corner)
+     - -0.07 (sign-off, fast corner, SRAM inputs)
      - 0
-     - not run
-     - 2,286,166 synthesized at 52.5%
-     - 33,219 without ties and buffers, 7,447 flops
+     - 0 router violations; sign-off DRC: 39 TM2.bR, 21 fill density, 12 fill spacing in the decks that ended
+     - 2,287,119 netlist cells and macros (52.5%), 57.8% with the flow's buffers
+     - 33,215 netlist cells, 2,900 clock-tree, 1,038 hold, 7,182 repair buffers
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
-and r5 under "Clock tree, first runs".
+and r5 under "Clock tree and routing" and "First full sign-off, run r5".

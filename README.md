@@ -14,7 +14,10 @@ TAP.
 
 The design is **not signed off**. Run r5 took the whole chip through clock
 tree, routing, seal ring and fill to a GDS, and the project's checks and the
-full sign-off ran on it; the misses are listed in `signoff/pending` and below.
+full sign-off ran on it. Sign-off passed 23 of its checks, LVS, IR drop and
+the gate-level MBIST through the TAP among them, and failed electrical,
+slack, clocks and sdc; its DRC had not ended when the session stopped. The
+misses are listed in `signoff/pending` and in the table below.
 
 The RTL is frozen at commit 20d2d4a. From there on an RTL change needs a
 reason from a report, a review or a failing test. The frozen core is a
@@ -30,11 +33,14 @@ wires, one corner at a time.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| clk setup | 118 MHz (8.474 ns), 3% uncertainty, 5% OCV | +0.57 ns worst in func at the slow corner | r5 routed, own STA |
+| clk setup | 118 MHz (8.474 ns), 3% uncertainty, 5% OCV | -1.42 ns in func at the slow corner (484 endpoints, write-back line select); the project's own extraction read +0.57 | r5, sign-off |
 | hclk, rclk, tck, nclk setup | 50, 25, 25 MHz, clk/3 | +3.45, +17.3, +16.6, +1.56 ns | r5 routed, own STA |
 | NAND outputs (nclk_we) | 10 ns out | +1.37 ns | r5 routed, own STA |
 | NAND read capture | 12 ns in, capture 3.5 clk after the strobe | +1.12 ns | r5 routed, own STA |
-| Hold | 50 ps, fast corner | -0.32 ns at the SRAM inputs, TNS -157.6 ns; open | r5 routed, own STA |
+| Hold | 50 ps, fast corner | -0.07 ns at the SRAM inputs (48 endpoints); the project's extraction read -0.32 | r5, sign-off |
+| Static IR drop | 2% at 1.25 times MBIST power | passes (2 of 2 items) | r5, sign-off |
+| LVS | clean | 27 of 27 items | r5, sign-off |
+| BIST on the final netlist | every macro passing through the TAP | passes from three random starts and all ones (gatesim 14 of 14) | r5, sign-off |
 | CLK insertion delay | at most 3.5 ns | 3.29 ns (slow), 2.21 (typical), 1.58 (fast) | r5, `make clock-checks` |
 | Skew per domain | at most 0.7 ns, macro pins included | 0.72 to 0.96 ns at the slow corner, 0.73 among rising clk sinks; open | r5, `make clock-checks` |
 | Hold buffers | under 8% of cell area | 1.85% (1,038 cells) | r5, `make clock-checks` |
