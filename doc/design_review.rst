@@ -337,8 +337,7 @@ Coverage on the first routed layout
 ===================================
 
 Run r5 routed the whole chip, and the full sign-off and the project's checks
-ran on its GDS with seal ring and fill. Its DRC had not ended when these
-results were taken.
+ran on its GDS with seal ring and fill.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,8 @@
 First full sign-off, run r5
 =============================
 
-``signoff run signoff/archerfish.toml -j 8 --record`` ran on the routed
+``signoff run signoff/archerfish.toml -j 8 --record`` (SIGNOFF FAIL, 24
+checks passed, runs/signoff.csv written) ran on the routed
 database of run r5 (flow of commit be28968, RTL of 20d2d4a, constraints with
 the mean-arrival port references that f21973f removed), with the chip GDS
 carrying the seal ring and fill (``make chip-gds``), in every mode at the slow,
@@ -16,11 +17,12 @@ typical and fast corners. The ECO round was not in it.
      - What failed
    * - lock, design, size, structure, placement, equiv, rtl, coverage,
        bench, gatesim, mutants, antenna, crossings, parasitics, corners,
-       grid, lvs, constrained, exceptions, routing, power, macros, ir
+       grid, lvs, constrained, exceptions, routing, power, macros, ir, goals
      - pass
      - gatesim passed every run, the MBIST run through the TAP among them,
        on the synthesized and the final netlist from three random starts and
-       all ones; LVS 27 of 27
+       all ones; LVS 27 of 27; IR drop 0.77% at 1.25 times the MBIST power
+       (163.7 mW)
    * - electrical
      - 1 of 37
      - the pads' bond pins against their own Liberty limits (10 pF board
@@ -41,8 +43,11 @@ typical and fast corners. The ECO round was not in it.
      - every host, ring and JTAG budget read against the clock pin was off
        by the mean clock latency; the NAND input minimum, pending since r3
    * - drc
-     - see below
-     -
+     - 3 of 13
+     - TM2.bR at 39 places (signal beside strap), fill below 25% in 800 um
+       windows on Metal1 to Metal5 (20), Metal2 global density under 35%,
+       and fill spacing (12); the run took 149 minutes, most of it in one
+       deck
 
 .. code-block:: text
 

@@ -72,12 +72,12 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - 42,976 synthesized
    * - r5
      - flow of be28968, RTL of 20d2d4a
-     - chip GDS with seal ring and fill, full sign-off (its DRC unfinished)
+     - chip GDS with seal ring and fill, full sign-off (SIGNOFF FAIL, 24 checks pass)
      - -1.42 (sign-off, slow corner); +0.57 with the project's extraction
      - -132.9 (sign-off, func, slow corner)
      - -0.07 (sign-off, fast corner, SRAM inputs)
      - 0
-     - 0 router violations; sign-off DRC: 39 TM2.bR, 21 fill density, 12 fill spacing in the decks that ended
+     - 0 router violations; sign-off DRC: 39 TM2.bR, 20 fill windows, 1 global density, 12 fill spacing
      - 2,287,119 netlist cells and macros (52.5%), 57.8% with the flow's buffers
      - 33,215 netlist cells, 2,900 clock-tree, 1,038 hold, 7,182 repair buffers
 

@@ -14,10 +14,12 @@ TAP.
 
 The design is **not signed off**. Run r5 took the whole chip through clock
 tree, routing, seal ring and fill to a GDS, and the project's checks and the
-full sign-off ran on it. Sign-off passed 23 of its checks, LVS, IR drop and
-the gate-level MBIST through the TAP among them, and failed electrical,
-slack, clocks and sdc; its DRC had not ended when the session stopped. The
-misses are listed in `signoff/pending` and in the table below.
+full sign-off ran on it (SIGNOFF FAIL). Sign-off passed 24 of its checks,
+LVS, IR drop, the goals and the gate-level MBIST through the TAP among them,
+and failed electrical, slack, clocks, sdc and drc (39 TopMetal2 spacing
+places and fill below density in some windows). The misses are listed in
+`signoff/pending` and in the table below; `runs/signoff.csv` holds the run's
+figures.
 
 The RTL is frozen at commit 20d2d4a. From there on an RTL change needs a
 reason from a report, a review or a failing test. The frozen core is a
@@ -38,7 +40,8 @@ wires, one corner at a time.
 | NAND outputs (nclk_we) | 10 ns out | +1.37 ns | r5 routed, own STA |
 | NAND read capture | 12 ns in, capture 3.5 clk after the strobe | +1.12 ns | r5 routed, own STA |
 | Hold | 50 ps, fast corner | -0.07 ns at the SRAM inputs (48 endpoints); the project's extraction read -0.32 | r5, sign-off |
-| Static IR drop | 2% at 1.25 times MBIST power | passes (2 of 2 items) | r5, sign-off |
+| Static IR drop | 2% at 1.25 times MBIST power | 0.77% at 1.25 times the MBIST power of 163.7 mW | r5, sign-off |
+| DRC | clean | 10 rules fail: TM2.bR (39), fill density windows and fill spacing; 897 bond-pad markers inside the kit's pad cells not counted | r5, sign-off |
 | LVS | clean | 27 of 27 items | r5, sign-off |
 | BIST on the final netlist | every macro passing through the TAP | passes from three random starts and all ones (gatesim 14 of 14) | r5, sign-off |
 | CLK insertion delay | at most 3.5 ns | 3.29 ns (slow), 2.21 (typical), 1.58 (fast) | r5, `make clock-checks` |
