@@ -20,9 +20,10 @@ remove_fillers
 # Repair works on the extracted parasitics. After routing, the SRAM inputs
 # missed hold at the fast corner by up to 0.32 ns (run r5), which placement
 # estimates had not shown. The flow's session holds both corners, in which
-# the forwarded NAND strobes read setup misses that do not exist; with those
-# guarding setup the repair refused every hold move (run r5), so setup is
-# neither repaired nor allowed to stop the hold repair here.
+# the forwarded NAND strobes read setup misses that do not exist, so setup is
+# neither repaired nor allowed to stop the hold repair here. In run r5 the
+# repair inserted no buffer both with and without that allowance, so the
+# cause is still open and the final stage does not take this stage.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 detailed_placement
 check_placement -verbose
