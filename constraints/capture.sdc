@@ -40,8 +40,12 @@ set_output_delay -clock hclk -min 0.0 $host_outputs
 set nand_outputs [get_ports {nand_dq[*] nand_cle nand_ale nand_wp_n nand_ce_n[*]}]
 set_output_delay -clock nclk_we -max 16.0 $nand_outputs
 set_output_delay -clock nclk_we -min 0.0 $nand_outputs
-set_input_delay -clock nclk_re -clock_fall -max 18.0 [get_ports {nand_dq[*]}]
-set_input_delay -clock nclk_re -clock_fall -min 0.0 [get_ports {nand_dq[*]}]
+
+# The tester drives nand_dq from its own clock like every other input, and
+# nand_re_n is only an output that it strobes, so the read data count from
+# clk and not from the forwarded read strobe.
+set_input_delay -clock clk -max 18.0 [get_ports {nand_dq[*]}]
+set_input_delay -clock clk -min 0.0 [get_ports {nand_dq[*]}]
 
 # register ring
 set_input_delay -clock rclk -max 18.0 [get_ports {ring_in ring_ld}]
@@ -69,3 +73,19 @@ set_false_path -hold -from [get_ports rst_n]
 # synchronizer, so they are bounded by one tester period without hold.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {nand_rb_n[*]}]
 set_false_path -hold -from [get_ports {nand_rb_n[*]}]
+
+# clock domain crossings
+# Every path between clk, hclk, rclk and tck into a register's D input ends
+# in a synchronizer, or carries FIFO words that a synchronized Gray pointer or
+# toggle qualifies, as in functional use. Such a capture depends on the skew
+# between the trees, so it is bounded by the tester period without clock
+# latency, its hold check is cut, and the patterns must not expect a value
+# captured through it. Paths into SCD and to the ports stay timed.
+foreach capture {clk hclk rclk tck} {
+  set data_pins [get_pins -of_objects [all_registers -edge_triggered -clock $capture] -filter "lib_pin_name == D"]
+  foreach launch {clk hclk rclk tck} {
+    if {$launch eq $capture} continue
+    set_max_delay 40.0 -ignore_clock_latency -from [get_clocks $launch] -to $data_pins
+    set_false_path -hold -from [get_clocks $launch] -to $data_pins
+  }
+}

@@ -226,6 +226,15 @@ at least one tester period (40 ns) before the next clock edge and never
 together with one. The NAND chip enables are forced high and ``nand_wp_n``
 low after their output registers, so the dies may stay connected.
 
+Paths from one clock domain into a register of another end in a synchronizer,
+or carry words that a synchronized pointer or toggle qualifies, as in
+functional use. The capture mode bounds them by the tester period without a
+hold check, because a capture through them depends on the skew between the
+clock trees. The pattern set must therefore treat the values captured in the
+first synchronizer stages and in the qualified registers (256 flops in run r5)
+as unknown. The NAND data inputs are timed from ``clk`` in both test modes,
+since the tester drives them from its own clock.
+
 Chains
 ------
 

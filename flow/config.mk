@@ -62,8 +62,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The kit's fanout limit of 8 binds the clock tree too.
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 250
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.1
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = flow/clock_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route_setup.tcl
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2

@@ -93,11 +93,126 @@ foreach pad {u_pad_nand_we_n u_pad_nand_re_n} {
   }
 }
 
+# read strobe latency
+# The dies drive nand_dq up to 22 ns after nand_re_n falls, and the byte is
+# taken on a falling clk edge 29.66 ns after the strobe left the core. Run r5
+# missed that by 1.12 ns, because the strobe reached its pad 9.9 ns after the
+# clk edge: eleven tree levels to the nclk phase registers, a slow phase
+# register, OR gate and mux, and the strobe gate beside the mux, 650 um from
+# its pad, driving the wire on its own. The phase registers now take the
+# clock four levels above their leaf, that path is sized up, and the read
+# strobe's gate and inverter stand beside its pad, so the tree drives the long
+# wire. The write strobe stays where it was, because the NAND outputs are
+# timed to it and a faster write strobe leaves them less time.
+proc clock_source {block net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { return [$pin getInst] }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
+set phase_clocks {}
+foreach name {u_core.u_clkrst.rise_phase u_core.u_clkrst.fall_phase} {
+  foreach inst [$block getInsts] {
+    if {![string match "$name\$*" [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    set driver [clock_source $block [$pin getNet]]
+    if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      set pin [$driver findITerm A]
+    }
+    lappend phase_clocks $pin
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+  }
+}
+if {[llength $phase_clocks] != 2} {
+  error "found [llength $phase_clocks] nclk phase registers, expected 2"
+}
+set tap [[lindex $phase_clocks 0] getNet]
+for {set level 0} {$level < 4} {incr level} {
+  set tap [[[clock_source $block $tap] findITerm A] getNet]
+}
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_nclk_phase]
+set net [odb::dbNet_create $block clk_nclk_phase]
+$net setSigType CLOCK
+[$buffer findITerm A] connect $tap
+[$buffer findITerm X] connect $net
+set sum_x 0
+set sum_y 0
+foreach pin $phase_clocks {
+  $pin disconnect
+  $pin connect $net
+  lassign [$pin getAvgXY] found x y
+  incr sum_x $x
+  incr sum_y $y
+}
+lassign [nearest_row_point $block [expr {$sum_x / 2}] [expr {$sum_y / 2}]] x y
+$buffer setLocation $x $y
+$buffer setPlacementStatus PLACED
+puts "read strobe: nclk phase registers clocked from [$tap getName]"
+foreach {name master} {u_core.u_clkrst.u_nclk_gate.u_cell sg13g2_or2_2 u_core.u_clkrst.u_nclk_mux.u_cell sg13g2_mux2_2} {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+
+set pad_pin [[$block findInst u_pad_nand_re_n] findITerm c2p]
+set inverter [clock_source $block [$pad_pin getNet]]
+set gate [clock_source $block [[$inverter findITerm A] getNet]]
+lassign [$pad_pin getAvgXY] found pad_x pad_y
+lassign [nearest_row_point $block $pad_x $pad_y] x y
+foreach inst [list $gate $inverter] {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+puts "read strobe: [$gate getName] and [$inverter getName] moved beside u_pad_nand_re_n"
+
+# clock fanout
+# The tree builder gave the root of the tck tree 16 buffers to drive (run r5),
+# over the kit's fanout limit of 8, so a clock net with more loads than that
+# is split among buffers of the driver's size beside groups of its loads.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { set driver $pin } else { lappend loads $pin }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} continue
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}
+  }}} $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $members {
+      lassign [$pin getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "[$net getName]_split_$group"
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] "clkbuf_split_${group}_[$net getName]"]
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach pin $members {
+      $pin disconnect
+      $pin connect $branch
+    }
+    lassign [nearest_row_point $block [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  puts "clock fanout: [$net getName] split into $groups branches of at most $size loads"
+}
+
 # repair after the tree
 # The constraints are read again once the tree is built, and only then are
 # setup and hold repaired, at the slow and the fast corner together.
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
+source flow/rc.tcl
 estimate_parasitics -placement
 
 report_tns

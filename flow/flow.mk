@@ -33,8 +33,8 @@ FLOORPLAN_FILES = flow/core_side.mk flow/scan_replace.tcl flow/pad_ring.tcl flow
                   flow/fastroute.tcl flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl
 PLACE_FILES     = flow/scan_stitch.tcl
 GROUTE_FILES    = flow/groute.tcl flow/fastroute.tcl
-CTS_FILES       = flow/clock_trunk.tcl flow/cts_repair.tcl flow/flow.sdc constraints/func.sdc constraints/clocks.tcl
-GRT_FILES       = flow/fastroute.tcl flow/clock_layers.tcl
+CTS_FILES       = flow/clock_trunk.tcl flow/cts_repair.tcl flow/rc.tcl flow/flow.sdc constraints/func.sdc constraints/clocks.tcl
+GRT_FILES       = flow/fastroute.tcl flow/global_route_setup.tcl flow/rc.tcl flow/clock_layers.tcl flow/tm2_keepout.tcl
 ECO_FILES       = flow/eco.tcl flow/flow.sdc constraints/func.sdc constraints/clocks.tcl
 ECO_RESULTS     = $(FLOW_WORK)/results/ihp-sg13g2/archerfish/eco
 
