@@ -1,61 +1,263 @@
 # ECO on the routed database
 # Runs in the eco variant, reads the routed database of the base variant and
 # writes 6_1_fill.odb, from which the final stage writes the views.
+#
+# With both corners in one session, the generated and forwarded NAND clocks
+# take mixed latencies, and nclk registers read setup misses of up to 0.7 ns
+# that sign-off does not see. Each step therefore runs in an openroad session
+# of its own (ECO_STEP) with one corner loaded: setup is repaired at the slow
+# corner and hold at the fast one, each on the parasitics that
+# flow/eco_timing.tcl has just extracted, and the routed result is timed
+# again the same way.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/5_route.odb ../base/5_route.sdc
-set block [ord::get_db_block]
-read_sdc $::env(PROJECT_SDC)
-set_propagated_clock [all_clocks]
+set eco_script [file normalize [info script]]
+set eco_step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "all"}]
 
-# timing on the routed wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "eco: routed timing, both corners in one session"
-report_tns
-report_wns
-report_worst_slack -min
-
-remove_fillers
-
-# hold repair
-# Repair works on the extracted parasitics. After routing, the SRAM inputs
-# missed hold at the fast corner by up to 0.32 ns (run r5), which placement
-# estimates had not shown. The flow's session holds both corners, in which
-# the forwarded NAND strobes read setup misses that do not exist, so setup is
-# neither repaired nor allowed to stop the hold repair here. In run r5 the
-# repair inserted no buffer both with and without that allowance, so the
-# cause is still open and the final stage does not take this stage.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
-detailed_placement
-check_placement -verbose
-
-# Every signal net loses its wires and is routed again from fresh guides.
-# Rerouting only the nets of new and moved cells stopped the detailed router
-# on non-orthogonal wires that the repair had left on other nets (run r5).
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
+proc eco_session {name step corner script} {
+  set ::env(ECO_STEP) $step
+  set ::env(CORNERS) $corner
+  set log $::env(LOG_DIR)/5_4_eco_$name.log
+  set start [clock seconds]
+  puts "eco: $name at the $corner corner, log [file tail $log]"
+  exec {*}$::env(OPENROAD_CMD) -no_splash $script |& tee $log >@ stdout
+  puts "eco: $name done in [expr {[clock seconds] - $start}] s"
 }
-puts "eco: $rerouted nets to route again"
 
-global_route -congestion_iterations 30 -verbose
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-
-# antennas of the nets routed again
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
+proc cell_record {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+proc net_pins {net} {
+  set pins [lmap pin [$net getITerms] { string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }]
+  lsort [concat $pins [lmap port [$net getBTerms] { $port getName }]]
+}
 
-file mkdir $::env(RESULTS_DIR)
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+proc routed_net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  return $pins
+}
+
+proc changed_cells {block cells} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne [cell_record $inst]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Cells that were not resized or added are locked while the placement is
+# legalized, so that only new and resized cells move and the wires of the
+# rest stay valid.
+proc legalize_changed_cells {block cells} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Wires go from every net whose pins changed or belong to a changed cell,
+# and from the signal nets of the cells that abut a changed one, since the
+# detailed router can stop with DRT-1231 at pins whose access the new cells
+# have changed. Only the first two kinds need new guides.
+proc clear_changed_wires {block cells pins} {
+  set changed [changed_cells $block $cells]
+  set margin [ord::microns_to_dbu 1.0]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      dict lappend rows [lindex [$inst getLocation] 1] $inst
+    }
+  }
+  set touched [dict create]
+  foreach inst $changed {
+    dict set touched $inst {POWER GROUND}
+  }
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set row [expr {[dict exists $rows [$box yMin]] ? [dict get $rows [$box yMin]] : {}}]
+    foreach other $row {
+      set other_box [$other getBBox]
+      if {![dict exists $touched $other] && [$other_box xMax] >= [$box xMin] - $margin
+          && [$other_box xMin] <= [$box xMax] + $margin} {
+        dict set touched $other {POWER GROUND CLOCK}
+      }
+    }
+  }
+  set nets [dict create]
+  set rebuilt [dict create]
+  dict for {inst kept} $touched {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$net getSigType] ni $kept} {
+        dict set nets $net 1
+        if {$kept eq {POWER GROUND}} {
+          dict set rebuilt $net 1
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+      dict set nets $net 1
+      dict set rebuilt $net 1
+    }
+  }
+  set cleared 0
+  foreach net [dict keys $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: [llength $changed] cells changed, [dict size $touched] with neighbours,\
+    [dict size $nets] nets to route again, $cleared of them with wires"
+  return [dict keys $rebuilt]
+}
+
+proc report_eco_timing {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits -max_count 20
+}
+
+switch $eco_step {
+  all {
+    set timing [file join [file dirname $eco_script] eco_timing.tcl]
+    set ::env(ECO_TIMING_ODB) ../base/5_route.odb
+    eco_session timing_5_route_slow timing slow $timing
+    eco_session setup setup slow $eco_script
+    set ::env(ECO_TIMING_ODB) 5_4_eco_setup.odb
+    eco_session timing_5_4_eco_setup_fast timing fast $timing
+    eco_session hold hold fast $eco_script
+    eco_session route route slow $eco_script
+    set ::env(ECO_TIMING_ODB) 6_1_fill.odb
+    eco_session timing_6_1_fill_slow timing slow $timing
+    eco_session timing_6_1_fill_fast timing fast $timing
+  }
+
+  setup -
+  hold {
+    set design [expr {$eco_step eq "setup" ? "../base/5_route" : "5_4_eco_setup"}]
+    load_design $design.odb ../base/5_route.sdc
+    set block [ord::get_db_block]
+    set_dont_use $::env(DONT_USE_CELLS)
+    read_sdc $::env(PROJECT_SDC)
+    set_propagated_clock [all_clocks]
+    sta::set_recovery_removal_checks_enabled 1
+
+    # Fill cells go first: removed once parasitics are loaded, those whose
+    # supply pins are connected stop the repair with EST-0104.
+    if {$eco_step eq "setup"} {
+      remove_fillers
+    }
+
+    # Nets that the repair changes are estimated from the placement, all
+    # others keep their extracted parasitics. The extraction ran in a session
+    # of its own, since extract_parasitics rewrites the routed wires, which
+    # the detailed router then rejects (DRT-1010, non-orthogonal wire).
+    estimate_parasitics -placement
+    set corner $::env(CORNERS)
+    read_spef -corner $corner $::env(OBJECTS_DIR)/[file tail $design]_$corner.spef
+    report_eco_timing "before $eco_step repair, extracted"
+
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+      dict set cells [$inst getName] [cell_record $inst]
+    }
+    set pins [routed_net_pins $block]
+
+    if {$eco_step eq "setup"} {
+      repair_design -verbose
+      repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+    } else {
+      repair_timing -hold -hold_margin 0.05 -verbose
+    }
+    report_eco_timing "after $eco_step repair, extracted and estimated"
+
+    legalize_changed_cells $block $cells
+    set rebuilt [clear_changed_wires $block $cells $pins]
+
+    # Only the nets that the repair rebuilt are routed globally, and the rest
+    # keep their guides. global_route -start_incremental did not serve: it
+    # ignores nets created before it starts, and started ahead of the repair
+    # it stopped it with GRT-0703 (no segment connects to the pin position).
+    source $::env(FASTROUTE_TCL)
+    foreach net $rebuilt {
+      grt::add_net_to_route $net
+    }
+    global_route -congestion_iterations 30 -verbose
+    write_db $::env(RESULTS_DIR)/5_4_eco_$eco_step.odb
+  }
+
+  route {
+    load_design 5_4_eco_hold.odb ../base/5_route.sdc
+    set block [ord::get_db_block]
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+
+    # Should the router still stop (DRT-1231, a pin without access point, on
+    # a net that was not touched), every signal net loses its wires and is
+    # routed again on its guides, which costs about half an hour.
+    if {[catch {detailed_route {*}$route_args} message]} {
+      puts "eco: detailed_route stopped with $message, so every signal net is routed again"
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      detailed_route {*}$route_args
+    }
+
+    set rounds 0
+    while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+      repair_antennas
+      detailed_route {*}$route_args
+      incr rounds
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+    if {![design_is_routed]} {
+      error "eco: unrouted nets remain"
+    }
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+    # The base variant's final stage reports and streams the mended database.
+    foreach name {6_1_fill.odb 6_1_fill.sdc} {
+      file copy -force $::env(RESULTS_DIR)/$name $::env(RESULTS_DIR)/../base/$name
+    }
+  }
+
+  default {
+    error "eco: unknown step $eco_step"
+  }
+}

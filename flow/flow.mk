@@ -35,7 +35,8 @@ PLACE_FILES     = flow/scan_stitch.tcl
 GROUTE_FILES    = flow/groute.tcl flow/fastroute.tcl
 CTS_FILES       = flow/clock_trunk.tcl flow/cts_repair.tcl flow/rc.tcl flow/flow.sdc constraints/func.sdc constraints/clocks.tcl
 GRT_FILES       = flow/fastroute.tcl flow/global_route_setup.tcl flow/rc.tcl flow/clock_layers.tcl flow/tm2_keepout.tcl
-ECO_FILES       = flow/eco.tcl flow/flow.sdc constraints/func.sdc constraints/clocks.tcl
+ECO_FILES       = flow/eco.tcl flow/eco_timing.tcl flow/fastroute.tcl flow/flow.sdc constraints/func.sdc \
+                  constraints/clocks.tcl
 ECO_RESULTS     = $(FLOW_WORK)/results/ihp-sg13g2/archerfish/eco
 
 .PHONY: synth floorplan place groute cts grt route eco final core-size check-floorplan check-floorplan-fails
@@ -71,13 +72,12 @@ route: grt
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_route.odb)
 
 # final database, netlist, parasitics and the merged GDS
-final: route
-	$(call flow_stage,final,route,design routing,, \
-	  do-finish do-gds,$(FLOW_RESULTS)/6_final.gds)
+final: eco
+	$(call flow_stage,final,eco,design routing,, \
+	  do-6_report do-gds,$(FLOW_RESULTS)/6_final.gds)
 
-# The last violations are to be mended on the routed database, and the
-# result written as 6_1_fill.odb of the eco variant (flow/eco.tcl). The
-# stage does not finish yet (run r5), so the final stage does not take it.
+# The last violations are mended on the routed database in the eco variant
+# (flow/eco.tcl), whose 6_1_fill.odb the final stage reports and streams.
 eco: route
 	$(call flow_stage,eco,route,design routing,$(ECO_FILES), \
 	  run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco FLOW_VARIANT=eco,$(ECO_RESULTS)/6_1_fill.odb)
