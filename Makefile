@@ -77,7 +77,8 @@ check-tm2:
 check-tm2-bad:
 	$(PYTHON_EXE) scripts/check_tm2_bad.py $(BUILD)/gdsfinish
 
-own-checks: xcheck xcheck-bad scan-shift scan-shift-bad clock-checks clock-checks-bad check-tm2 check-tm2-bad
+own-checks: xcheck xcheck-bad scan-shift scan-shift-bad clock-checks clock-checks-bad check-tm2 check-tm2-bad \
+  pad-load pad-load-bad
 
 .PHONY: scan-shift scan-shift-bad clock-checks clock-checks-bad
 FLOW_FINAL := build/flow/results/ihp-sg13g2/archerfish/base/6_final
@@ -97,3 +98,12 @@ clock-checks:
 # the same checks on spoiled copies of the final layout must fail
 clock-checks-bad:
 	scripts/clock_checks_bad.sh $(BUILD)/clockcheck/bad $(FLOW_FINAL).odb
+
+# board load against the range of the output pads' tables, which stands in
+# for sign-off's capacitance item at the bidirectional pads (README)
+.PHONY: pad-load pad-load-bad
+pad-load:
+	$(PYTHON_EXE) scripts/pad_load.py
+
+pad-load-bad:
+	$(PYTHON_EXE) scripts/pad_load_bad.py $(BUILD)/padload

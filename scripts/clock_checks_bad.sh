@@ -42,8 +42,8 @@ switch $::env(SPOIL) {
       $inst getName
     }]]
     set pin [[$block findInst [lindex $macros 0]] findITerm A_CLK]
-    puts "spoil: eight delay cells in front of [[$pin getInst] getName]/A_CLK"
-    delay_chain $pin 8
+    puts "spoil: sixteen delay cells in front of [[$pin getInst] getName]/A_CLK"
+    delay_chain $pin 16
   }
   nclk_fall {
     foreach inst [$block getInsts] {
