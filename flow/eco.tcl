@@ -148,22 +148,33 @@ proc report_eco_timing {label} {
 
 switch $eco_step {
   all {
+    # A second round starts from the first one's routed result. On run r6 the
+    # first round left 108 setup misses (-0.88 ns), because the repair judges
+    # the nets it changes by placement estimates, and the second closed them.
     set timing [file join [file dirname $eco_script] eco_timing.tcl]
-    set ::env(ECO_TIMING_ODB) ../base/5_route.odb
-    eco_session timing_5_route_slow timing slow $timing
-    eco_session setup setup slow $eco_script
-    set ::env(ECO_TIMING_ODB) 5_4_eco_setup.odb
-    eco_session timing_5_4_eco_setup_fast timing fast $timing
-    eco_session hold hold fast $eco_script
-    eco_session route route slow $eco_script
-    set ::env(ECO_TIMING_ODB) 6_1_fill.odb
-    eco_session timing_6_1_fill_slow timing slow $timing
-    eco_session timing_6_1_fill_fast timing fast $timing
+    set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+    set ::env(ECO_INPUT) ../base/5_route
+    for {set round 1} {$round <= $rounds} {incr round} {
+      set ::env(ECO_TIMING_ODB) $::env(ECO_INPUT).odb
+      eco_session timing_round${round}_input_slow timing slow $timing
+      eco_session setup_round$round setup slow $eco_script
+      set ::env(ECO_TIMING_ODB) 5_4_eco_setup.odb
+      eco_session timing_round${round}_setup_fast timing fast $timing
+      eco_session hold_round$round hold fast $eco_script
+      eco_session route_round$round route slow $eco_script
+      set ::env(ECO_TIMING_ODB) 6_1_fill.odb
+      eco_session timing_round${round}_slow timing slow $timing
+      eco_session timing_round${round}_fast timing fast $timing
+      if {$round < $rounds} {
+        file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/5_4_eco_round$round.odb
+        set ::env(ECO_INPUT) 5_4_eco_round$round
+      }
+    }
   }
 
   setup -
   hold {
-    set design [expr {$eco_step eq "setup" ? "../base/5_route" : "5_4_eco_setup"}]
+    set design [expr {$eco_step eq "setup" ? $::env(ECO_INPUT) : "5_4_eco_setup"}]
     load_design $design.odb ../base/5_route.sdc
     set block [ord::get_db_block]
     set_dont_use $::env(DONT_USE_CELLS)
