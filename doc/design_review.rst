@@ -14,8 +14,8 @@ unusual procedure or a very long run is affected.
 Bench runs are named by the testbench plusarg that selects them
 (``+test=review`` is the run ``review``). The last column names the bench
 run, the protocol model (``make model``) or the sign-off check that must cover
-each finding, and states no result. What ran on the first routed layout (run
-r5) is given in the last section.
+each finding, and states no result. What ran on the routed layout (runs r6
+and r6b) is given in the last section.
 
 First review
 ============
@@ -333,41 +333,48 @@ was tried.
      - The driver start of every bench run, which polls status after each
        reset.
 
-Coverage on the first routed layout
-===================================
+Coverage on the routed layout
+=============================
 
-Run r5 routed the whole chip, and the full sign-off and the project's checks
-ran on its GDS with seal ring and fill.
+Run r6 routed the whole chip with the ECO stage, and the full sign-off and
+the project's checks ran on its GDS with seal ring and fill. Run r6b is the
+same database after a second ECO round, with sign-off's timing, electrical
+and clock checks.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 90
 
    * - Finding
-     - Result on run r5
+     - Result on runs r6 and r6b
    * - 1, 17
      - The pulse-width check passed at both strobe pads at the slow and fast
-       corners (12.47 ns low and 10.41 ns high at worst). Sign-off setup of
-       ``nclk_we`` passed; its port-skew check failed for the ``nand_dq``
-       capture registers (0.64 ns of 0.5 ns).
+       corners (12.52 ns low and 10.46 ns high at worst). Sign-off setup and
+       hold of ``nclk_we`` passed; its port-skew check failed for the
+       ``nand_dq`` capture registers (0.69 ns of 0.5 ns).
    * - 5
-     - Sign-off's port budget for ``jtag_tdo`` failed through the
-       mean-arrival reference since removed; the slack of its own path was
-       not read out of the reports.
+     - Sign-off's port budgets, apart from the pending NAND input minimum,
+       and every output setup and hold check passed, ``jtag_tdo`` among them.
    * - 7
-     - Global route with no overflow, detailed route with no violation, and
-       the floorplan check passed.
+     - Global route with no overflow, detailed route with no violation, also
+       after the ECO rounds, and the floorplan check passed.
    * - 8
-     - ``mbist`` timing ran at every corner; the MBIST run through the TAP
-       passed on the final netlist from three random starts and all ones.
+     - ``mbist`` timing ran at every corner. Hold passed everywhere; setup at
+       the slow corner missed by 0.878 ns at the write-back line registers
+       after one ECO round (r6) and passed by 0.028 ns after two (r6b). The
+       MBIST run through the TAP passed on the final netlist.
    * - 9
      - Sign-off grid and macro checks passed, and the static IR drop passed
-       at 1.25 times the MBIST power.
+       at 1.25 times the MBIST power (0.62% at VDD, 0.61% at VSS).
    * - 12
-     - 33,215 netlist cells without ties and buffers, 42,976 synthesized.
+     - 33,215 netlist cells without ties and buffers, 42,976 synthesized
+       (RTL unchanged since r5).
    * - 16
-     - Sign-off timing of ``nand_dq`` in func met setup; the input minimum of
-       5.0 ns still fails the locked 0 ns, as pending.
+     - Sign-off timing of ``nand_dq`` in func met setup by 0.39 ns at the
+       slow corner and hold by 0.41 ns at the fast one. Run r5 had missed
+       setup by 1.12 ns; this table gave it as met then, from a figure taken
+       with placement estimates. The input minimum of 5.0 ns still fails the
+       locked 0 ns, as pending.
    * - 23
      - The scan shift simulation held both chip enables high and
        ``nand_wp_n`` low in every shift cycle on the final netlist.

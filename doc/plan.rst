@@ -169,10 +169,13 @@ fanout limit. The trunk is the only net that the global router keeps on the two
 top metals; the tree's own nets route as signals from buffers in the channels.
 Macro clock pins are taken off their nets before the tree is built, and each
 macro then gets a buffer of its own beside its pins, driven from the parent of
-the nearest register leaf, so that it sees the registers' latency. The eight
-NAND read capture registers take their clock through three delay cells (see
-Read capture). The insertion delay from the pad is at most 3.5 ns and the skew
-at most 0.7 ns in each domain, macro clock pins included.
+the nearest register leaf, so that it sees the registers' latency. The two
+``nclk`` phase registers take their clock from a buffer of their own four
+levels above their leaf, and the read strobe's clock gate and inverter stand
+beside the ``nand_re_n`` pad (see Read capture). A clock net with more than
+eight loads after the tree is split among buffers beside groups of its loads.
+The insertion delay from the pad is at most 3.5 ns and the skew at most 0.7 ns
+in each domain, macro clock pins included.
 
 Clock duty and the strobe pulses
 --------------------------------
@@ -974,11 +977,13 @@ checks are these.
 
 The kit's output pad alone takes about 4.1 ns for a falling output at the
 slow corner into 10 pF, so setup keeps about 3.3 ns for the strobe gate, the
-input pad and the wiring. This is the tightest interface on the chip. On the
-routed layout of run r5, with extracted parasitics, it met setup by 1.12 ns at
-the slow corner. Placement estimates, which give the strobe path the
-resistance of the lower layers, had shown a 1.54 ns miss at global route,
-with 3.35 ns of hold margin at the fast corner.
+input pad and the wiring. This is the tightest interface on the chip. Run r5
+missed setup by 1.12 ns at the slow corner, with the nclk phase registers on
+ordinary leaves of the ``clk`` tree and the read strobe gate beside the
+divider, 650 um from its pad. With the phase registers clocked four tree
+levels early and the gate and inverter beside the pad, sign-off of run r6
+reads +0.39 ns of setup at the slow corner and 0.41 ns of hold at the fast
+corner.
 
 The capture needs one timing exception. In ``func`` and ``mbist``
 ``nand_dq`` has an input delay against the falling edge of ``nclk_re`` of

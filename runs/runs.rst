@@ -73,7 +73,7 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
    * - r5
      - flow of be28968, RTL of 20d2d4a
      - chip GDS with seal ring and fill, full sign-off (SIGNOFF FAIL, 24 checks pass)
-     - -1.42 (sign-off, slow corner); +0.57 with the project's extraction
+     - -1.42 (sign-off, slow corner); +0.57 with the project's estimates
      - -132.9 (sign-off, func, slow corner)
      - -0.07 (sign-off, fast corner, SRAM inputs)
      - 0
@@ -81,6 +81,30 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - 2,287,119 netlist cells and macros (52.5%), 57.8% with the flow's buffers
      - 33,215 netlist cells, 2,900 clock-tree, 1,038 hold, 7,182 repair buffers
 
+   * - r6
+     - flow of 36ccbfc (one ECO round), RTL of 20d2d4a
+     - chip GDS after the ECO stage, full sign-off (SIGNOFF FAIL)
+     - -0.878 (sign-off, slow corner, 108 endpoints); -1.594 before the ECO
+     - -31.48 (sign-off, func, slow corner)
+     - +0.008 (sign-off, fast corner)
+     - 0
+     - 0 router violations, also after the ECO; sign-off DRC: every rule passes
+     - 58.1% of the core with the flow's buffers
+     - 1,639 hold buffers
+   * - r6b
+     - r6's routed database, flow of 5ae7c83 (two ECO rounds)
+     - chip GDS, sign-off of slack and electrical only (SIGNOFF PARTIAL)
+     - +0.028 (sign-off, slow corner)
+     - 0
+     - +0.038 (sign-off, fast corner)
+     - 0
+     - 0 router violations; DRC not run
+     - not read
+     - not read
+
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
-and r5 under "Clock tree and routing" and "First full sign-off, run r5".
+and r5 under "Clock tree and routing" and "First full sign-off, run r5", r6
+and r6b under "Correlated repair and ECO, run r6". The r5 row's +0.57 ns came
+from placement estimates: that script extracted the wires but never read the
+SPEF back.

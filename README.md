@@ -10,16 +10,21 @@ IHP SG13G2 with 74 pads and eleven SRAM macros, runs its core at 118 MHz, and ha
 full scan in eight chains, March C- memory BIST on every macro and an IEEE 1149.1
 TAP.
 
-![routed layout, run r5](runs/route_r5.png)
+![routed layout, run r6](runs/route_r6.png)
 
-The design is **not signed off**. Run r5 took the whole chip through clock
-tree, routing, seal ring and fill to a GDS, and the project's checks and the
-full sign-off ran on it (SIGNOFF FAIL). Sign-off passed 24 of its checks,
-LVS, IR drop, the goals and the gate-level MBIST through the TAP among them,
-and failed electrical, slack, clocks, sdc and drc (39 TopMetal2 spacing
-places and fill below density in some windows). The misses are listed in
-`signoff/pending` and in the table below; `runs/signoff.csv` holds the run's
-figures.
+The design is **not signed off**. Run r6 took the whole chip through clock
+tree, routing, the ECO stage, seal ring and fill to a GDS, and the full
+sign-off ran on it (SIGNOFF FAIL, see below and `runs/r6_eco_signoff.rst`).
+Sign-off passed LVS, IR drop, antenna, crossings, equivalence, the gate-level
+MBIST through the TAP and every hold check, and failed slack (setup at the
+write-back line registers, -0.88 ns at the slow corner), electrical (slow
+edges and flop outputs over 0.3 pF in the store, and the bidirectional pads'
+bond pins), clocks (the NAND read capture registers 0.69 ns after the mean
+clk arrival), sdc (the pending NAND input minimum) and DRC only in name: every rule of the kit's decks passed, and the check read FAIL because ten pending rows of r5 (TopMetal2 spacing and fill) had nothing left under them. The ECO
+stage of that run made one round; it now makes two, and the second round
+closed setup in the ECO's own timing, which reproduces sign-off's figures
+(+0.028 ns of setup at the slow corner and +0.038 ns of hold at the fast one; sign-off's slack check on that database, run r6b, passed every item). The misses are listed in `signoff/pending`;
+`runs/signoff.csv` holds the figures of the full run.
 
 The RTL is frozen at commit 20d2d4a. From there on an RTL change needs a
 reason from a report, a review or a failing test. The frozen core is a
@@ -29,30 +34,31 @@ the 30.24 um grid of rows and sites, and the die is 2,812.32 um square
 
 ## Targets and results
 
-Figures are from run r5 (flow of commit be28968, RTL of 20d2d4a) unless the
-row says otherwise. Timing is with parasitics extracted from the routed
-wires, one corner at a time.
+Figures are from run r6 (flow of commit 36ccbfc with one ECO round, RTL of
+20d2d4a) unless the row says otherwise. Timing is sign-off's, with parasitics
+extracted from the routed wires, one corner at a time.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| clk setup | 118 MHz (8.474 ns), 3% uncertainty, 5% OCV | -1.42 ns in func at the slow corner (484 endpoints, write-back line select); the project's own extraction read +0.57 | r5, sign-off |
-| hclk, rclk, tck, nclk setup | 50, 25, 25 MHz, clk/3 | +3.45, +17.3, +16.6, +1.56 ns | r5 routed, own STA |
-| NAND outputs (nclk_we) | 10 ns out | +1.37 ns | r5 routed, own STA |
-| NAND read capture | 12 ns in, capture 3.5 clk after the strobe | +1.12 ns | r5 routed, own STA |
-| Hold | 50 ps, fast corner | -0.07 ns at the SRAM inputs (48 endpoints); the project's extraction read -0.32 | r5, sign-off |
-| Static IR drop | 2% at 1.25 times MBIST power | 0.77% at 1.25 times the MBIST power of 163.7 mW | r5, sign-off |
-| DRC | clean | 10 rules fail: TM2.bR (39), fill density windows and fill spacing; 897 bond-pad markers inside the kit's pad cells not counted | r5, sign-off |
-| LVS | clean | 27 of 27 items | r5, sign-off |
-| BIST on the final netlist | every macro passing through the TAP | passes from three random starts and all ones (gatesim 14 of 14) | r5, sign-off |
-| CLK insertion delay | at most 3.5 ns | 3.29 ns (slow), 2.21 (typical), 1.58 (fast) | r5, `make clock-checks` |
-| Skew per domain | at most 0.7 ns, macro pins included | 0.72 to 0.96 ns at the slow corner, 0.73 among rising clk sinks; open | r5, `make clock-checks` |
-| Hold buffers | under 8% of cell area | 1.85% (1,038 cells) | r5, `make clock-checks` |
-| Strobe pulses | 12 ns low, 10 ns high at both pads | 12.47 ns low, 10.41 ns high at worst (slow, 47%/53% duty) | r5, `make clock-checks` |
-| Core utilization | 53%, square | 52.5% of the core for cells and macros (57.8% with the flow's buffers) | r5, `make clock-checks` |
-| Global route | no overflow | 0 | r5 |
-| Detailed route | no violation | 0, no antenna violation | r5 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | 39 places of signal beside strap; open | r5, `make check-tm2` |
-| Scan | eight chains within one flop, shifting on the final netlist | 920 to 921 registers, 3 lockups; all chains shift at 25 MHz | r5, `make scan-shift` |
+| clk setup | 118 MHz (8.474 ns), 3% uncertainty, 5% OCV | -0.878 ns in func and mbist at the slow corner (108 endpoints, write-back line select); +0.028 ns after the second ECO round (r6b, sign-off's slack check) | r6, sign-off |
+| hclk, rclk, tck, nclk setup | 50, 25, 25 MHz, clk/3 | met at every corner | r6, sign-off |
+| NAND read capture | tREA 20 ns and 2 ns of board, capture 3.5 clk after the strobe | +0.39 ns setup (slow), +0.41 ns hold (fast) | r6, sign-off |
+| Hold | 50 ps, every corner | met in every mode; worst +0.008 ns (fast, SRAM input) | r6, sign-off |
+| Shift and capture | 25 MHz tester clocks | setup and hold met at every corner | r6, sign-off |
+| Static IR drop | 2% at 1.25 times MBIST power | 0.77% at 1.25 times the MBIST power of 164 mW (the goal); 0.61% at VDD and 0.62% at VSS in the ir check | r6, sign-off |
+| DRC | clean | every rule passes; 897 bond-pad markers inside the kit's pad cells not counted | r6, sign-off |
+| LVS | clean | 27 of 27 items | r6, sign-off |
+| BIST on the final netlist | every macro passing through the TAP | passes (gatesim 14 of 14) | r6, sign-off |
+| Pad loads | 10 pF board load within each pad's tables | met by `make pad-load` (10 pF against 10, 15 and 30 pF); sign-off counts the bidirectional pad's own 0.27 pF on top and fails (pending) | r6 |
+| CLK insertion delay | at most 3.5 ns | 3.37 ns (slow), 2.28 (typical), 1.68 (fast) | r6, `make clock-checks` |
+| Skew per domain | at most 0.7 ns, macro pins included | clk 1.24, hclk 0.95, rclk 0.82, tck 0.75 ns at the slow corner; open | r6, `make clock-checks` |
+| Hold buffers | under 8% of cell area | 2.87% (1,639 cells) | r6, `make clock-checks` |
+| Strobe pulses | 12 ns low, 10 ns high at both pads | 12.52 ns low, 10.46 ns high at worst (slow, 47%/53% duty) | r6, `make clock-checks` |
+| Core utilization | 53%, square | 52.55% of the core for cells and macros (58.1% with the flow's buffers) | r6, `make clock-checks` |
+| Global route | no overflow | 0 | r6 |
+| Detailed route | no violation | 0, no antenna violation, also after the ECO | r6 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | met | r6, `make check-tm2` |
+| Scan | eight chains within one flop, shifting on the final netlist | 920 to 921 registers, 3 lockups; all chains shift at 25 MHz | r6, `make scan-shift` |
 | Read hit | at most 8 hclk | 7 hclk worst in the workload | bench at 20d2d4a |
 | Page fill or write-back | about 6,200 clk, at most 6,250 | 6,236 worst in the workload | bench at 20d2d4a |
 | MBIST | under 6,000 cycles, every macro through the TAP | 5,296 cycles; all eleven pass on RTL and on the synthesized and placed netlists | bench at 20d2d4a |
@@ -65,7 +71,12 @@ The runs and their records are in `runs/`. Open items stand in
 ## Tools
 
 The project needs the machine's sign-off command, `signoff`, which is the
-project's sign-off: only its SIGNOFF PASS signs the design off. It also uses
+project's sign-off: only its SIGNOFF PASS signs the design off. Part of its
+capacitance item cannot be met by any bidirectional pad of the kit: it counts
+the pad's own 0.27 pF on top of the locked 10 pF board load, past the 10 pF
+range of the pad's tables. The pending rows say so, and `make pad-load`
+stands in for that part by checking the board load of every mode against the
+tables of each output and bidirectional pad. It also uses
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, OpenROAD,
 Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`), and
 rumur from Debian for the protocol models.
@@ -88,10 +99,10 @@ the mutants beside the coverage.
 | `make test` | lock, design and bench; four-state reset check |
 | `make mutants`, `make coverage` | the bench's mutant score and coverage |
 | `make model` | the Murphi models of the protocol and the lookup pipeline (outside CI) |
-| `make synth floorplan place cts grt route final` | the flow stages, into `build/flow` |
+| `make synth floorplan place cts grt route eco final` | the flow stages, into `build/flow` |
 | `make chip-gds` | seal ring and fill on the routed GDS (`7_chip.gds`) |
 | `make signoff` | the flow to the chip GDS, the full `signoff` run and the project's own checks |
-| `make scan-shift`, `make clock-checks`, `make check-tm2` | the project's own checks on the final layout, each with a `-bad` twin that must fail |
+| `make scan-shift`, `make clock-checks`, `make check-tm2`, `make pad-load` | the project's own checks on the final layout and constraints, each with a `-bad` twin that must fail |
 | `make early` | `signoff --early` on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, orientation, chains and layers |
 
