@@ -1247,7 +1247,9 @@ stripes. On unturned banks they run north to south and Metal5 straps cross
 them. On the turned banks they run east to west, parallel to Metal5, so
 TopMetal1 straps reach them with stacked vias. TopMetal2 straps wider than 5 um
 keep 5 um from a neighbour that runs beside them for more than 50 um (TM2.bR),
-in the ring as well.
+in the ring as well. Routing obstructions of 5 um line both long sides of
+every such strap and ring before global route, so that no routed wire comes
+closer.
 
 The static IR drop limit is 2% per rail, judged on the MBIST load at 1.25 times
 its power. The estimate below uses the datasheet powers at the typical corner
@@ -1278,3 +1280,16 @@ straps of 10 um at a pitch of 200 um per net give 0.42 ohm per square, about
 A macro draws about 11 mA per net. The kit's LEF gives 20 ohm per Via4 cut, so
 each macro needs at least 80 cuts per net from its Metal4 stripes upward to stay
 within 3 mV.
+
+Timing closure
+==============
+
+Repair after the clock tree and at global route uses the platform's wire
+values with capacitance raised by 20% and 20 ohm per cut of Via1 to Via4,
+which is how sign-off extracted the routed chip of run r5. The flow's repair
+leaves out the NAND outputs, whose strobe latency its session with both
+corners loaded misreads, and sign-off times them one corner at a time. After
+detailed routing the ECO stage takes the routed database through two rounds
+of repair on freshly extracted parasitics, one corner per session (slew and
+setup at the slow corner, hold at the fast one), and routes again only the
+nets that changed. Its timing of the result equals sign-off's.

@@ -13,17 +13,19 @@ TAP.
 ![routed layout, run r6](runs/route_r6.png)
 
 The design is **not signed off**. Run r6 took the whole chip through clock
-tree, routing, the ECO stage, seal ring and fill to a GDS, and the full
-sign-off ran on it (SIGNOFF FAIL, see below and `runs/r6_eco_signoff.rst`).
-Sign-off passed LVS, IR drop, antenna, crossings, equivalence, the gate-level
-MBIST through the TAP and every hold check, and failed slack (setup at the
-write-back line registers, -0.88 ns at the slow corner), electrical (slow
-edges and flop outputs over 0.3 pF in the store, and the bidirectional pads'
-bond pins), clocks (the NAND read capture registers 0.69 ns after the mean
-clk arrival), sdc (the pending NAND input minimum) and DRC only in name: every rule of the kit's decks passed, and the check read FAIL because ten pending rows of r5 (TopMetal2 spacing and fill) had nothing left under them. The ECO
-stage of that run made one round; it now makes two, and the second round
-closed setup in the ECO's own timing, which reproduces sign-off's figures
-(+0.028 ns of setup at the slow corner and +0.038 ns of hold at the fast one; sign-off's slack check on that database, run r6b, passed every item). The misses are listed in `signoff/pending`;
+tree, routing, one ECO round, seal ring and fill to a GDS, and the full
+sign-off ran on it (SIGNOFF FAIL, 24 checks passed, `runs/r6_eco_signoff.rst`).
+Every rule of the kit's DRC decks passed, as did LVS, IR drop, antenna,
+crossings, equivalence, the gate-level MBIST through the TAP and every hold
+check. Sign-off failed on setup at the write-back line registers (-0.88 ns at
+the slow corner), on slow edges and heavy flop outputs in the store and the
+bidirectional pads' bond pins (electrical), on the NAND read capture
+registers' clock 0.69 ns after the mean (clocks), and on the pending NAND
+input minimum (sdc). The DRC check itself read FAIL only because ten pending
+rows of r5 had nothing left under them. The ECO stage now makes two rounds;
+on the same routed database (run r6b) sign-off's slack check then passed
+every item, with +0.028 ns of setup at the slow corner and +0.038 ns of hold
+at the fast one. The misses are listed in `signoff/pending`, and
 `runs/signoff.csv` holds the figures of the full run.
 
 The RTL is frozen at commit 20d2d4a. From there on an RTL change needs a
