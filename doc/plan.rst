@@ -217,9 +217,9 @@ database at the slow and fast corners, at both ``nand_we_n`` and
 
 with each delay taken at its late or early value, whichever shortens the pulse.
 The ``clk`` input transition used is the one given to integration (1 ns). The
-check is ``scripts/strobe_pulse.tcl``; on the routed layout of run r5 the
-narrowest pulses were 12.47 ns low and 10.41 ns high, at ``nand_re_n`` at the
-slow corner. The period must also keep
+check is ``scripts/strobe_pulse.tcl``; on the routed layout of run r6 the
+narrowest pulses were 12.52 ns low at ``nand_we_n`` and 10.46 ns high at
+``nand_re_n``, both at the slow corner. The period must also keep
 tWC and tRC of 25 ns, so three ``clk`` periods must never add up to less than
 25.0 ns, which leaves 0.42 ns for period jitter. The duty also moves the NAND
 read capture edge (see Read capture).
