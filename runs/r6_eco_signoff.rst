@@ -155,11 +155,10 @@ routed result came out slower than they said. A second round on r6's ECO
 result changed 34 cells for setup and 4 for hold and routed 174 nets again.
 The ECO stage now makes two rounds (commit 5ae7c83), and run r6b is that
 flow from r6's routed database, in a work folder of its own, to the chip GDS.
-Sign-off ran on it with ``--only`` for timing, electrical and clocks
-(SIGNOFF PARTIAL in effect; the verdict line reads FAIL because electrical
-and clocks fail), and then for every other check but DRC, bench, coverage
-and mutants, which do not depend on the layout or take the DRC's two and a
-half hours.
+Sign-off ran on it with ``--only``, from a copy of the configuration whose
+files name r6b's database and GDS: first timing, electrical and clocks, then
+the rest but DRC (two hours) and the RTL checks, which the ECO does not
+touch. The verdict lines read FAIL, because electrical and clocks fail.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +198,14 @@ half hours.
 
 On r6b, sign-off's slack check passed every item of every mode and corner;
 electrical and clocks failed as on r6, with fewer slow edges (22 core pins at
-the slow corner). The other checks on r6b: size, structure, crossings, equivalence and antenna passed; the rest (LVS, IR drop, gate-level simulation among them) had not finished when this record was written.
+the slow corner). A second run on r6b took every other check but DRC, bench, coverage,
+mutants and rtl: size, structure, crossings, equivalence, antenna,
+parasitics, corners, placement, grid, macros, constrained, exceptions, power,
+routing, IR drop (0.77% at 1.25 times the MBIST power), gate-level simulation
+(14 of 14, the MBIST through the TAP among them) and LVS (27 of 27) passed.
+Both r6b runs started before the pending list was rewritten, so the r5 rows
+that no longer apply read "remove the row" there, and the bench goals read as
+not measured because the bench was left out. DRC did not run on r6b.
 
 Causes and next steps
 =====================

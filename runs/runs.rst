@@ -93,12 +93,12 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - 1,639 hold buffers
    * - r6b
      - r6's routed database, flow of 5ae7c83 (two ECO rounds)
-     - chip GDS, sign-off of slack and electrical only (SIGNOFF PARTIAL)
+     - chip GDS, sign-off of every check but DRC and the RTL checks; slack passes
      - +0.028 (sign-off, slow corner)
      - 0
      - +0.038 (sign-off, fast corner)
      - 0
-     - 0 router violations; DRC not run
+     - 0 router violations; DRC not run; LVS 27 of 27
      - not read
      - not read
 

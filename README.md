@@ -25,7 +25,8 @@ input minimum (sdc). The DRC check itself read FAIL only because ten pending
 rows of r5 had nothing left under them. The ECO stage now makes two rounds;
 on the same routed database (run r6b) sign-off's slack check then passed
 every item, with +0.028 ns of setup at the slow corner and +0.038 ns of hold
-at the fast one. The misses are listed in `signoff/pending`, and
+at the fast one, and LVS, IR drop and the gate-level MBIST passed there too
+(DRC was not run on r6b). The misses are listed in `signoff/pending`, and
 `runs/signoff.csv` holds the figures of the full run.
 
 The RTL is frozen at commit 20d2d4a. From there on an RTL change needs a
