@@ -104,11 +104,32 @@ foreach pad {u_pad_nand_we_n u_pad_nand_re_n} {
 # strobe's gate and inverter stand beside its pad, so the tree drives the long
 # wire. The write strobe stays where it was, because the NAND outputs are
 # timed to it and a faster write strobe leaves them less time.
-proc clock_source {block net} {
+proc clock_source {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} { return [$pin getInst] }
   }
   error "clock net [$net getName] has no driver"
+}
+
+# a buffer driven from source that takes the clock pins over, at their centre
+proc buffer_clock_pins {block master source pins buffer_name net_name} {
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+    lassign [$pin getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lassign [nearest_row_point $block [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 set phase_clocks {}
@@ -116,7 +137,7 @@ foreach name {u_core.u_clkrst.rise_phase u_core.u_clkrst.fall_phase} {
   foreach inst [$block getInsts] {
     if {![string match "$name\$*" [$inst getName]]} continue
     set pin [$inst findITerm CLK]
-    set driver [clock_source $block [$pin getNet]]
+    set driver [clock_source [$pin getNet]]
     if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
       set pin [$driver findITerm A]
     }
@@ -129,33 +150,17 @@ if {[llength $phase_clocks] != 2} {
 }
 set tap [[lindex $phase_clocks 0] getNet]
 for {set level 0} {$level < 4} {incr level} {
-  set tap [[[clock_source $block $tap] findITerm A] getNet]
+  set tap [[[clock_source $tap] findITerm A] getNet]
 }
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_nclk_phase]
-set net [odb::dbNet_create $block clk_nclk_phase]
-$net setSigType CLOCK
-[$buffer findITerm A] connect $tap
-[$buffer findITerm X] connect $net
-set sum_x 0
-set sum_y 0
-foreach pin $phase_clocks {
-  $pin disconnect
-  $pin connect $net
-  lassign [$pin getAvgXY] found x y
-  incr sum_x $x
-  incr sum_y $y
-}
-lassign [nearest_row_point $block [expr {$sum_x / 2}] [expr {$sum_y / 2}]] x y
-$buffer setLocation $x $y
-$buffer setPlacementStatus PLACED
+buffer_clock_pins $block [[ord::get_db] findMaster sg13g2_buf_16] $tap $phase_clocks clkbuf_nclk_phase clk_nclk_phase
 puts "read strobe: nclk phase registers clocked from [$tap getName]"
 foreach {name master} {u_core.u_clkrst.u_nclk_gate.u_cell sg13g2_or2_2 u_core.u_clkrst.u_nclk_mux.u_cell sg13g2_mux2_2} {
   [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
 }
 
 set pad_pin [[$block findInst u_pad_nand_re_n] findITerm c2p]
-set inverter [clock_source $block [$pad_pin getNet]]
-set gate [clock_source $block [[$inverter findITerm A] getNet]]
+set inverter [clock_source [$pad_pin getNet]]
+set gate [clock_source [[$inverter findITerm A] getNet]]
 lassign [$pad_pin getAvgXY] found pad_x pad_y
 lassign [nearest_row_point $block $pad_x $pad_y] x y
 foreach inst [list $gate $inverter] {
@@ -183,26 +188,8 @@ foreach net [$block getNets] {
   set size [expr {([llength $loads] + $groups - 1) / $groups}]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach pin $members {
-      lassign [$pin getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set name "[$net getName]_split_$group"
-    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] "clkbuf_split_${group}_[$net getName]"]
-    set branch [odb::dbNet_create $block $name]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    foreach pin $members {
-      $pin disconnect
-      $pin connect $branch
-    }
-    lassign [nearest_row_point $block [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    buffer_clock_pins $block [[$driver getInst] getMaster] $net $members \
+      "clkbuf_split_${group}_[$net getName]" "[$net getName]_split_$group"
   }
   puts "clock fanout: [$net getName] split into $groups branches of at most $size loads"
 }
