@@ -52,7 +52,7 @@ extracted from the routed wires, one corner at a time.
 | DRC | clean | every rule passes; 897 bond-pad markers inside the kit's pad cells not counted | r6, sign-off |
 | LVS | clean | 27 of 27 items | r6, sign-off |
 | BIST on the final netlist | every macro passing through the TAP | passes (gatesim 14 of 14) | r6, sign-off |
-| Pad loads | 10 pF board load within each pad's tables | met by `make pad-load` (10 pF against 10, 15 and 30 pF); sign-off counts the bidirectional pad's own 0.27 pF on top and fails (pending) | r6 |
+| Pad loads | 10 pF board load within each pad's tables | met by `make pad-load` (10 pF against 10, 15 and 30 pF); sign-off counts the bidirectional pad's own 0.27 pF on top and fails (pending) | r6 sign-off; `make pad-load` at de5ada3 |
 | CLK insertion delay | at most 3.5 ns | 3.37 ns (slow), 2.28 (typical), 1.68 (fast) | r6, `make clock-checks` |
 | Skew per domain | at most 0.7 ns, macro pins included | clk 1.24, hclk 0.95, rclk 0.82, tck 0.75 ns at the slow corner; open | r6, `make clock-checks` |
 | Hold buffers | under 8% of cell area | 2.87% (1,639 cells) | r6, `make clock-checks` |
