@@ -151,6 +151,7 @@ module af_core #(
   logic         line_loaded;
   logic         wb_load;
   logic         wb_select;
+  logic         wb_load_next;
 
   // memory test
   logic [10:0]  bist_en;
@@ -350,7 +351,8 @@ module af_core #(
     .fill_ones      (fill_ones),
     .line_loaded    (line_loaded),
     .wb_load        (wb_load),
-    .wb_select      (wb_select)
+    .wb_select      (wb_select),
+    .wb_load_next   (wb_load_next)
   );
 
   af_store #(
@@ -380,6 +382,7 @@ module af_core #(
     .line_loaded    (line_loaded),
     .wb_load        (wb_load),
     .wb_select      (wb_select),
+    .wb_load_next   (wb_load_next),
     .wb_byte        (wb_byte),
     .bist_en        (bist_en[7:0]),
     .bist_wen       (bist_wen[7:0]),

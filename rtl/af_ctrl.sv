@@ -70,7 +70,8 @@ module af_ctrl (
   output logic         fill_ones,
   input  logic         line_loaded,
   output logic         wb_load,
-  output logic         wb_select
+  output logic         wb_select,
+  output logic         wb_load_next
 );
 
   typedef enum logic [2:0] {
@@ -211,6 +212,9 @@ module af_ctrl (
   logic        wb_read_want;
   logic        wb_read_go;
   logic        wb_send;
+  logic        wb_send_next;
+  logic        wb_stream_next;
+  logic        wb_full_next;
   logic [15:0] wb_old_page;
   logic [31:0] sequence_number;
 
@@ -547,9 +551,24 @@ module af_ctrl (
   // the byte for af_nand leaves through a register in the store that is refilled only when
   // empty, so no path runs from wb_take to the line registers. one byte every two cycles
   // stays ahead of the sequencer, which sends one every three.
-  assign wb_send = (wb_state == WB_STREAM) & ~wb_send_line[5] & wb_full[wb_send_line[0]] & ~wb_valid;
+  // the send is decided a cycle ahead, so that the store registers its shift selects from the
+  // same decision. a send never follows a send, so the line and the count hold over the
+  // cycle before one.
+  assign wb_stream_next = ((wb_state == WB_CMD) & grant_wb) | ((wb_state == WB_STREAM) & ~done_wb);
+  assign wb_full_next = wb_full[wb_send_line[0]] | (line_loaded & (wb_read_line[0] != wb_send_line[0]));
+  assign wb_send_next = ~wb_send & wb_stream_next & ~wb_send_line[5] & wb_full_next & (~wb_valid | wb_take);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_send <= 1'b0;
+    end else begin
+      wb_send <= wb_send_next;
+    end
+  end
+
   assign wb_load = wb_send;
   assign wb_select = wb_send_line[0];
+  assign wb_load_next = wb_send_next;
 
   assign fl_pop = (wb_state == WB_PAGE) & fl_valid;
   assign slot_page_set = fl_pop;

@@ -35,6 +35,7 @@ module af_store #(
   output logic         line_loaded,
   input  logic         wb_load,
   input  logic         wb_select,
+  input  logic         wb_load_next,
   output logic [7:0]   wb_byte,
 
   input  logic [7:0]   bist_en,
@@ -50,6 +51,7 @@ module af_store #(
 
   logic [511:0]        fill_line;
   logic [511:0]        wb_line [2];
+  logic [511:0]        wb_shifted [2];
 
   logic [MERGE_BITS-1:0] merge_data;
   logic [MERGE_BYTES-1:0] merge_mask;
@@ -72,12 +74,14 @@ module af_store #(
   logic [2:0]          read_stage;
   logic [1:0]          line_stage;
   logic [2:0]          word_stage [3];
-  logic                slot_stage [3];
+  logic                slot_stage [2];
   logic [63:0]         ovl_data_stage [3];
   logic [7:0]          ovl_mask_stage [3];
 
   logic [63:0]         selected;
   logic                line_loaded_q;
+  logic [7:0]          load_select [2];
+  logic [7:0]          shift_select [2];
 
   assign half_writes = HALVES == 2;
 
@@ -199,9 +203,10 @@ module af_store #(
       line_stage <= 2'd0;
       for (int s = 0; s < 3; s++) begin
         word_stage[s] <= 3'd0;
-        slot_stage[s] <= 1'b0;
         ovl_mask_stage[s] <= 8'd0;
       end
+      slot_stage[0] <= 1'b0;
+      slot_stage[1] <= 1'b0;
     end else begin
       read_stage <= {read_stage[1:0], port_read};
       line_stage <= {line_stage[0], port_line_read};
@@ -210,7 +215,6 @@ module af_store #(
       word_stage[2] <= word_stage[1];
       slot_stage[0] <= port_slot;
       slot_stage[1] <= slot_stage[0];
-      slot_stage[2] <= slot_stage[1];
       ovl_mask_stage[0] <= port_read ? ovl_mask : 8'd0;
       ovl_mask_stage[1] <= ovl_mask_stage[0];
       ovl_mask_stage[2] <= ovl_mask_stage[1];
@@ -246,16 +250,41 @@ module af_store #(
 
   assign line_loaded = line_loaded_q;
 
+  // each 64-bit segment of a line has its own load and shift select, set a cycle ahead,
+  // so that no register drives more than its segment. keep stops synthesis from merging
+  // the equal copies back into one. wb_select holds from the cycle before a byte to the
+  // byte, because two bytes never leave in consecutive cycles.
+  for (genvar r = 0; r < 2; r++) begin : g_line
+    for (genvar i = 0; i < 8; i++) begin : g_segment
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          load_select[r][i] <= 1'b0;
+          shift_select[r][i] <= 1'b0;
+        end else begin
+          load_select[r][i] <= line_stage[1] && slot_stage[1] == 1'(r);
+          shift_select[r][i] <= wb_load_next && wb_select == 1'(r);
+        end
+      end
+    end
+  end
+
   // each line register shifts its next byte to the bottom as a byte leaves, so the byte
   // register needs no wide select
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      wb_shifted[r] = {8'd0, wb_line[r][511:8]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
-      if (line_loaded_q && slot_stage[2] == 1'(r)) begin
-        for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (load_select[r][i]) begin
           wb_line[r][64*i +: 64] <= capture[i];
+        end else if (shift_select[r][i]) begin
+          wb_line[r][64*i +: 64] <= wb_shifted[r][64*i +: 64];
         end
-      end else if (wb_load && wb_select == 1'(r)) begin
-        wb_line[r] <= {8'd0, wb_line[r][511:8]};
       end
     end
   end
