@@ -9,13 +9,15 @@ set_case_analysis 0 [get_pins {u_core.u_tap.test_mode$*/Q}]
 set_case_analysis 1 [get_pins {u_core.u_tap.mbist_hold$*/Q}]
 
 # board
-# The 10 pF board load belongs to the driving direction. Driven from the
-# board, a bidirectional pad sees a sg13g2_buf_4 into its own 0.27 pF, a
-# 0.38 ns edge at the slow corner; set_driving_cell would charge the 10 pF
-# as well, so those pins get that edge instead.
+# Outputs drive 10 pF of board. The bidirectional pads' tables end at 10 pF
+# with the pad's own 0.27 pF counted, so host_ad and nand_dq carry 9.5 pF.
+# Driven from the board, a bidirectional pad sees a sg13g2_buf_4 into its own
+# 0.27 pF, a 0.38 ns edge at the slow corner; set_driving_cell would charge
+# the board load as well, so those pins get that edge instead.
 set_driving_cell -lib_cell sg13g2_buf_4 [get_ports -filter "direction == input"]
 set_input_transition 0.38 [get_ports -filter "direction == bidirect"]
-set_load 10.0 [all_outputs]
+set_load 10.0 [get_ports -filter "direction == output"]
+set_load 9.5 [get_ports {host_ad[*] nand_dq[*]}]
 
 # on-chip variation
 set_timing_derate -early 0.95
