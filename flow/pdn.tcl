@@ -11,13 +11,13 @@ set core [[ord::get_db_block] getCoreArea]
 set side [ord::dbu_to_microns [$core dx]]
 
 # core grid
-# The ring on TopMetal1 and TopMetal2 joins the supply bus of the pad ring
-# at every pad; only the ten core supply pads feed that bus. The two rings
-# and every TopMetal2 strap pair stand 5 um or more apart, because lines
-# wider than 5 um on TopMetal2 need that much beside them (TM2.bR).
+# The ring on TopMetal1 and TopMetal2 is fed only by the straps of the ten
+# core supply pads (flow/pad_straps.tcl, after the grid). The two rings and
+# every TopMetal2 strap pair stand 5 um or more apart, because lines wider
+# than 5 um on TopMetal2 need that much beside them (TM2.bR).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
-  -core_offsets 4.5 -connect_to_pads
+  -core_offsets 4.5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
 # The top straps come in pairs 30 um apart on a 60 um pitch, centred in the core.

@@ -1,66 +1,82 @@
-# Feed points for static IR drop, one for each core supply pad.
+# Feed points for static IR drop, one at each core supply pad.
 # The pad ring carries each supply in a bus inside the pad cells, which the
-# layout does not hold as wires, and straps join that bus to the core ring
-# at the pads of the east and west edges. The bond pad of a core supply pad
-# feeds the strap nearest to it, so each source lies on that strap's outer
-# end, where it meets the bus. The north and south pads have no strap of
-# their own and share the nearest one, which leaves out the drop along the
-# bus.
-# Prints the [power] sources lines of signoff/archerfish.toml.
+# layout does not hold as wires. Every core supply pad has a strap of its own
+# to the core ring (flow/pad_straps.tcl), and its bond pad feeds that strap
+# where the strap meets the pad's pin, so each source lies there.
+# Prints the [power] sources lines of signoff/archerfish.toml, and fails
+# unless each supply net has five distinct points.
 read_db $::env(POWER_ODB)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
+# a bad input for the check: the straps of one pad taken out of the database
+if {[info exists ::env(POWER_DROP_STRAP)]} {
+  set pad [[$block findInst $::env(POWER_DROP_STRAP)] getBBox]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire xMin] < [$pad xMax] && [$wire xMax] > [$pad xMin]
+            && [$wire yMin] < [$pad yMax] && [$wire yMax] > [$pad yMin]} {
+          odb::dbSBox_destroy $wire
+        }
+      }
+    }
+  }
+}
+
+set failed 0
 foreach {net_name master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
   set net [$block findNet $net_name]
   set points {}
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {[[$inst getMaster] getName] ne $master} continue
     set pad [$inst getBBox]
-    set pad_x [expr {([$pad xMin] + [$pad xMax]) / 2}]
-    set pad_y [expr {([$pad yMin] + [$pad yMax]) / 2}]
-    set best ""
+    set edge [expr {[$pad yMin] > [$core yMax] ? "north" : [$pad yMax] < [$core yMin] ? "south" :
+                    [$pad xMin] > [$core xMax] ? "east" : "west"}]
+
+    # the strap that runs from the core ring into this pad
+    set point ""
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
         if {[$wire isVia] || [[$wire getTechLayer] getName] ni {TopMetal1 TopMetal2}} continue
+        set in_pad [expr {[$wire xMin] < [$pad xMax] && [$wire xMax] > [$pad xMin]
+                          && [$wire yMin] < [$pad yMax] && [$wire yMax] > [$pad yMin]}]
+        set reaches_ring [switch $edge {
+          north {expr {[$wire yMin] < [$pad yMin] && [$wire yMin] > [$core yMax]}}
+          south {expr {[$wire yMax] > [$pad yMax] && [$wire yMax] < [$core yMin]}}
+          east  {expr {[$wire xMin] < [$pad xMin] && [$wire xMin] > [$core xMax]}}
+          west  {expr {[$wire xMax] > [$pad xMax] && [$wire xMax] < [$core xMin]}}
+        }]
+        if {!$in_pad || !$reaches_ring} continue
 
-        # only straps that reach out of the core ring into the pad
-        set inside [expr {[$wire xMin] >= [$pad xMin] && [$wire xMin] <= [$pad xMax]
-                          || [$wire xMax] >= [$pad xMin] && [$wire xMax] <= [$pad xMax]
-                          || [$wire yMin] >= [$pad yMin] && [$wire yMin] <= [$pad yMax]
-                          || [$wire yMax] >= [$pad yMin] && [$wire yMax] <= [$pad yMax]}]
-        set outside_core [expr {[$wire xMin] < [$core xMin] || [$wire xMax] > [$core xMax]
-                                || [$wire yMin] < [$core yMin] || [$wire yMax] > [$core yMax]}]
-        set short [expr {min([$wire getDX], [$wire getDY]) > 0 && max([$wire getDX], [$wire getDY]) < [ord::microns_to_dbu 100]}]
-        if {!$outside_core || !$short} continue
-
-        # the end of the strap that lies in the pad ring
-        if {[$wire getDX] > [$wire getDY]} {
-          set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
-          set x [expr {[$wire xMin] < [$core xMin] ? [$wire xMin] : [$wire xMax]}]
-        } else {
-          set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
-          set y [expr {[$wire yMin] < [$core yMin] ? [$wire yMin] : [$wire yMax]}]
+        # 5 um in from the strap's end in the pad, over the pad's pin
+        set inset [ord::microns_to_dbu 5.0]
+        switch $edge {
+          north {set x [expr {([$wire xMin] + [$wire xMax]) / 2}]; set y [expr {[$wire yMax] - $inset}]}
+          south {set x [expr {([$wire xMin] + [$wire xMax]) / 2}]; set y [expr {[$wire yMin] + $inset}]}
+          east  {set x [expr {[$wire xMax] - $inset}]; set y [expr {([$wire yMin] + [$wire yMax]) / 2}]}
+          west  {set x [expr {[$wire xMin] + $inset}]; set y [expr {([$wire yMin] + [$wire yMax]) / 2}]}
         }
-        set distance [expr {hypot($x - $pad_x, $y - $pad_y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $x $y [[$wire getTechLayer] getName]]
-        }
+        set point [format {["%s", %.2f, %.2f]} [[$wire getTechLayer] getName] \
+                     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       }
     }
-    if {$best eq ""} {
-      error "no top-metal strap of $net_name near [$inst getName]"
+    if {$point eq ""} {
+      puts stderr "FAIL [$inst getName]: no strap of $net_name from the core ring into the pad"
+      set failed 1
+      continue
     }
-    lassign $best distance x y layer
-    puts stderr "[$inst getName]: strap end [format %.1f [ord::dbu_to_microns [expr {round($distance)}]]] um from the pad centre"
-    set point [format {["%s", %.2f, %.2f]} $layer [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts stderr "[$inst getName]: $point"
     if {$point ni $points} {
       lappend points $point
     }
   }
-  set pads [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $master]]
-  if {$pads != 5} {
-    error "$net_name: $pads core supply pads, 5 expected"
+  if {[llength $points] < 5} {
+    puts stderr "FAIL $net_name: [llength $points] distinct feed points, 5 core supply pads"
+    set failed 1
   }
   puts "sources.$net_name = \[[join $points {, }]\]"
+}
+if {$failed} {
+  exit 1
 }
