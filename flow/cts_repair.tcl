@@ -1,16 +1,4 @@
-proc nearest_row_point {block x y} {
-  set best ""
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set px [expr {min(max($x, [$box xMin]), [$box xMax] - [ord::microns_to_dbu 10])}]
-    set py [expr {min(max($y, [$box yMin]), [$box yMax])}]
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $px [$box yMin]]
-    }
-  }
-  return [lrange $best 1 2]
-}
+source flow/clock_procs.tcl
 
 # clk trunk
 # The net from the clk pad to the root buffers of the tree is the trunk. The
@@ -104,33 +92,6 @@ foreach pad {u_pad_nand_we_n u_pad_nand_re_n} {
 # strobe's gate and inverter stand beside its pad, so the tree drives the long
 # wire. The write strobe stays where it was, because the NAND outputs are
 # timed to it and a faster write strobe leaves them less time.
-proc clock_source {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} { return [$pin getInst] }
-  }
-  error "clock net [$net getName] has no driver"
-}
-
-# a buffer driven from source that takes the clock pins over, at their centre
-proc buffer_clock_pins {block master source pins buffer_name net_name} {
-  set buffer [odb::dbInst_create $block $master $buffer_name]
-  set net [odb::dbNet_create $block $net_name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm X] connect $net
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-    lassign [$pin getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  lassign [nearest_row_point $block [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
 
 set phase_clocks {}
 foreach name {u_core.u_clkrst.rise_phase u_core.u_clkrst.fall_phase} {
@@ -201,9 +162,12 @@ read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 source flow/rc.tcl
 estimate_parasitics -placement
+source flow/clock_edges.tcl
+estimate_parasitics -placement
 
 report_tns
 report_wns
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

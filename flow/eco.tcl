@@ -155,6 +155,7 @@ switch $eco_step {
     set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
     set ::env(ECO_INPUT) ../base/5_route
     for {set round 1} {$round <= $rounds} {incr round} {
+      set ::env(ECO_ROUND) $round
       set ::env(ECO_TIMING_ODB) $::env(ECO_INPUT).odb
       eco_session timing_round${round}_input_slow timing slow $timing
       eco_session setup_round$round setup slow $eco_script
@@ -203,8 +204,16 @@ switch $eco_step {
     }
     set pins [routed_net_pins $block]
 
+    # The clock leaves are balanced once, on the first round's extraction.
+    if {$eco_step eq "setup" && $::env(ECO_ROUND) == 1} {
+      source flow/eco_clock.tcl
+      report_eco_timing "after the clock leaf balance, extracted and estimated"
+    }
+
+    # The nets that repair_design rebuilds are judged by placement estimates,
+    # so it keeps a margin below the limits.
     if {$eco_step eq "setup"} {
-      repair_design -verbose
+      repair_design -slew_margin 10 -cap_margin 10 -verbose
       repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
     } else {
       repair_timing -hold -hold_margin 0.05 -verbose

@@ -1,5 +1,16 @@
 set insertion_limit 3.5
 set skew_limit 0.7
+
+# Registers clocked apart on purpose for pin timing, as listed under
+# [[timing.offset]] in the sign-off configuration. They are left out of
+# their domain's skew, and their late arrival must lie within the bound of
+# the median of the rest of the domain.
+set apart_bound 1.0
+set apart {
+  u_core.u_clkrst.rise_phase* "nclk phase register, clocked four tree levels early for the read strobe"
+  u_core.u_clkrst.fall_phase* "nclk phase register, clocked four tree levels early for the read strobe"
+  u_core.u_nand.read_byte* "NAND read capture on the falling clk edge, placed in the dies' data window"
+}
 set hold_share_limit 0.08
 
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -343,11 +354,23 @@ dict for {label pin} $sinks {
   }
 }
 
+# every sink's arrival, for the run record
+set listing [open $out/sinks_${mode}_$corner.tsv w]
+dict for {name items} $arrivals {
+  foreach item [lsort -real -index 0 $items] {
+    lassign $item latency label macro source
+    puts $listing [format "%s\t%.4f\t%s\t%s" $name [sta::time_sta_ui $latency] $source $label]
+  }
+}
+close $listing
+
 # table
 # The verdict takes every sink of a clock. The spreads among the sinks of
 # the rising and of the falling source edge alone show how much of it is
 # the difference between the two edges at the pad and the root buffer.
 set spread_notes {}
+set apart_notes {}
+set apart_found [dict create]
 set figures [dict create]
 puts ""
 puts [format "%-8s %6s %6s %8s %8s %8s %8s %8s  %-7s %s" clock sinks macros "min ns" "max ns" \
@@ -365,7 +388,34 @@ foreach clock [all_clocks] {
     }
     continue
   }
-  set sorted [lsort -real -index 0 [dict get $arrivals $name]]
+  set sorted {}
+  set kept {}
+  foreach item [dict get $arrivals $name] {
+    set reason ""
+    foreach {pattern text} $apart {
+      if {[string match $pattern [lindex $item 1]]} {
+        set reason $text
+        dict set apart_found $pattern 1
+      }
+    }
+    if {$reason eq ""} {
+      lappend sorted $item
+    } else {
+      lappend kept [list {*}$item $reason]
+    }
+  }
+  set sorted [lsort -real -index 0 $sorted]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}] 0]
+  foreach item $kept {
+    lassign $item latency label macro source reason
+    set offset [expr {[sta::time_sta_ui $latency] - [sta::time_sta_ui $median]}]
+    set ok [expr {abs($offset) <= $apart_bound}]
+    if {!$ok} {
+      incr failures
+    }
+    lappend apart_notes [format "%s %s: %+.3f ns from the %s median of %s ns (%s edge), bound %.1f ns, %s" \
+      [expr {$ok ? "PASS" : "FAIL"}] $label $offset $name [ns $median] $source $apart_bound $reason]
+  }
   set pins [dict create]
   foreach item $sorted {
     lassign $item latency label macro source
@@ -388,7 +438,14 @@ foreach clock [all_clocks] {
     incr failures
     lappend spread_notes "$name: earliest sink $earliest_pin at [ns $earliest] ns"
   }
-  dict set figures $name [list $earliest $latest $latest_pin]
+  # insertion delay counts the sinks clocked apart too
+  set insertion [list $latest $latest_pin]
+  foreach item $kept {
+    if {[lindex $item 0] > [lindex $insertion 0]} {
+      set insertion [lrange $item 0 1]
+    }
+  }
+  dict set figures $name [list $earliest {*}$insertion]
   puts [format "%-8s %6d %6d %8s %8s %8s %8s %8s  %-7s %s" $name [dict size $pins] $macro_count \
     [ns $earliest] [ns $latest] [ns $skew] $spread(rise) $spread(fall) [expr {$ok ? "PASS" : "FAIL"}] $latest_pin]
 }
@@ -396,6 +453,16 @@ puts "skew: spread of the late arrivals at the sinks of each clock, limit $skew_
   (rise and fall: among the sinks of one source edge)"
 foreach note $spread_notes {
   puts "  $note"
+}
+puts "clocked apart on purpose, left out of the skew above:"
+foreach note $apart_notes {
+  puts "  $note"
+}
+foreach {pattern text} $apart {
+  if {![dict exists $apart_found $pattern]} {
+    puts "FAIL $pattern: listed as clocked apart, but no sink matches"
+    incr failures
+  }
 }
 if {$unclocked} {
   puts "NOTE $unclocked register or macro clock pins receive no clock in mode $mode"

@@ -13,11 +13,21 @@ figure = "ir_drop_125_pct"
 value = "ir_drop_pct * 1.25"
 max = 2.0
 
-# The board's 10 pF lies above the output pads' own Liberty limits (2.2 pF
+# The board's load lies above the output pads' own Liberty limits (2.2 pF
 # and 1.2 ns at the slow corner), though their tables reach 10 pF and more.
 [[timing.macro_pin]]
 name = ["g_pad_*/pad", "u_pad_*/pad"]
-reason = "the bond side of each pad drives the board's 10 pF, inside the range of the pad's delay tables but above its Liberty limits"
+reason = "the bond side of each pad drives the board's 10 pF (9.5 pF at the bidirectional pads), inside the range of the pad's delay tables but above its Liberty limits"
+
+# registers clocked apart on purpose (flow/cts_repair.tcl and the read
+# capture's own clock), also left out of the skew of scripts/clock_report.tcl
+[[timing.offset]]
+name = ["u_core.u_clkrst.rise_phase*", "u_core.u_clkrst.fall_phase*"]
+reason = "the nclk phase registers take the clock four tree levels above their leaf, so that the read strobe leaves the core early enough for the read capture (run r5 missed it by 1.12 ns with them at the leaves)"
+
+[[timing.offset]]
+name = ["u_core.u_nand.read_byte*"]
+reason = "the NAND read capture registers take the byte on the falling clk edge, which the clk pad passes about 0.6 ns after its rising edge; their clock is placed in the dies' data window (0.39 ns of setup and 0.41 ns of hold in run r6), and moving it to the mean of the rising-edge registers would take the setup below zero"
 
 # the pad cells' own Liberty, at the voltages of the core corners and a 3.3 V ring
 [[corner]]
@@ -65,9 +75,9 @@ workload = "test=mbist"
 mode = "mbist"
 from_ns = "mbist_start_ns"
 to_ns = "mbist_end_ns"
-# feed points at the ten core supply pads, printed by scripts/power_sources.tcl
-sources.VDD = [["TopMetal2", 2532.00, 1008.00], ["TopMetal2", 2532.00, 1574.99], ["TopMetal2", 280.00, 2420.99], ["TopMetal2", 280.00, 559.00]]
-sources.VSS = [["TopMetal2", 2512.00, 1034.65], ["TopMetal2", 2512.00, 1601.65], ["TopMetal2", 300.00, 2388.66], ["TopMetal2", 300.00, 378.65], ["TopMetal2", 300.00, 585.65]]
+# feed points at the straps of the ten core supply pads, printed by scripts/power_sources.tcl
+sources.VDD = [["TopMetal2", 2525.50, 934.00], ["TopMetal2", 2525.50, 1501.00], ["TopMetal2", 984.00, 2525.50], ["TopMetal2", 1135.00, 286.50], ["TopMetal2", 286.50, 475.00]]
+sources.VSS = [["TopMetal2", 2507.00, 1004.08], ["TopMetal2", 2507.00, 1598.16], ["TopMetal1", 1118.16, 2507.00], ["TopMetal1", 1298.16, 305.00], ["TopMetal2", 305.00, 578.16]]
 
 # lockup latches of the scan chains (flow/scan_stitch.tcl)
 [[allow]]

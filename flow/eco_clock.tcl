@@ -1,0 +1,81 @@
+# clk leaf balance
+# The tree builder balances the tree on its own estimates, and the routed
+# tree came out wider: the rising-edge clk sinks of run r6b spread from 2.36
+# to 3.17 ns at the slow corner, where the tree stage of run r5 had read
+# 0.47 ns, and the latest leaves hung on long wires. On the extracted routed
+# tree, each leaf buffer whose latest sink lies more than leaf_window after
+# the median of the domain takes its input from the net one or two levels up
+# whose arrival brings it nearest the median, as a sibling of its former
+# parent. A net takes at most two such leaves and keeps the fanout limit of
+# 8. The earliest sinks lie within leaf_window of the median, so none is
+# delayed. Registers clocked apart on purpose are left where they are.
+source flow/clock_procs.tcl
+
+set leaf_window 0.3e-9
+set clock_name clk
+set apart {u_core.u_clkrst.rise_phase* u_core.u_clkrst.fall_phase* u_core.u_nand.read_byte*}
+set block [ord::get_db_block]
+sta::worst_slack_cmd max
+
+# latest sink of each leaf
+set leaves [dict create]
+set latencies {}
+foreach pin [get_pins [all_registers -rise_clock $clock_name -clock_pins]] {
+  set name [get_full_name $pin]
+  set skip 0
+  foreach pattern $apart {
+    if {[string match $pattern $name]} {
+      set skip 1
+    }
+  }
+  set latency [source_latency $pin $clock_name rise]
+  if {$skip || $latency eq ""} continue
+  lappend latencies $latency
+  set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  set leaf [[$driver getInst] getName]
+  if {![dict exists $leaves $leaf] || $latency > [dict get $leaves $leaf]} {
+    dict set leaves $leaf $latency
+  }
+}
+set latencies [lsort -real $latencies]
+set median [lindex $latencies [expr {[llength $latencies] / 2}]]
+puts "clock balance: $clock_name rising-edge sinks from [format %.3f [sta::time_sta_ui [lindex $latencies 0]]]\
+  to [format %.3f [sta::time_sta_ui [lindex $latencies end]]] ns, median [format %.3f [sta::time_sta_ui $median]] ns,\
+  [dict size $leaves] leaves"
+
+set raised 0
+set added [dict create]
+dict for {leaf_name latency} $leaves {
+  if {$latency <= $median + $leaf_window} continue
+  set leaf [$block findInst $leaf_name]
+  set input [$leaf findITerm A]
+  set parent [driver_of [$input getNet]]
+  if {$parent eq ""} continue
+  set parent_out [source_latency [sta_pin $parent] $clock_name rise]
+
+  set best ""
+  set driver $parent
+  for {set level 1} {$level <= 2} {incr level} {
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set name [$net getName]
+    set taken [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+    if {[llength [$net getITerms]] >= 8 || $taken >= 2} continue
+    set estimate [expr {$latency - $parent_out + [source_latency [sta_pin $driver] $clock_name rise]}]
+    if {$best eq "" || abs($estimate - $median) < [lindex $best 0]} {
+      set best [list [expr {abs($estimate - $median)}] $net $estimate]
+    }
+  }
+  if {$best eq "" || [lindex $best 0] >= $latency - $median} continue
+  lassign $best distance net estimate
+  $input disconnect
+  $input connect $net
+  dict incr added [$net getName]
+  puts "clock balance: $leaf_name at [format %.3f [sta::time_sta_ui $latency]] ns now driven from\
+    [$net getName], about [format %.3f [sta::time_sta_ui $estimate]] ns"
+  incr raised
+}
+puts "clock balance: $raised leaves moved up the tree"
