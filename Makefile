@@ -49,7 +49,7 @@ early: place
 
 # full sign-off: the flow to the chip GDS, the command, and the project's own checks
 .PHONY: own-checks
-signoff: chip-gds
+signoff: chip-gds views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -78,7 +78,7 @@ check-tm2-bad:
 	$(PYTHON_EXE) scripts/check_tm2_bad.py $(BUILD)/gdsfinish
 
 own-checks: xcheck xcheck-bad scan-shift scan-shift-bad clock-checks clock-checks-bad check-tm2 check-tm2-bad \
-  pad-load pad-load-bad
+  power-sources power-sources-bad chain-order chain-order-bad
 
 .PHONY: scan-shift scan-shift-bad clock-checks clock-checks-bad
 FLOW_FINAL := build/flow/results/ihp-sg13g2/archerfish/base/6_final
@@ -99,11 +99,20 @@ clock-checks:
 clock-checks-bad:
 	scripts/clock_checks_bad.sh $(BUILD)/clockcheck/bad $(FLOW_FINAL).odb
 
-# board load against the range of the output pads' tables, which stands in
-# for sign-off's capacitance item at the bidirectional pads (README)
-.PHONY: pad-load pad-load-bad
-pad-load:
-	$(PYTHON_EXE) scripts/pad_load.py
+# IR feed points: one strap at each core supply pad, and the [power] sources
+# of the sign-off configuration equal to those the final layout gives
+.PHONY: power-sources power-sources-bad
+power-sources:
+	@mkdir -p $(BUILD)/power
+	POWER_ODB=$(FLOW_FINAL).odb openroad -no_init -exit scripts/power_sources.tcl > $(BUILD)/power/sources.txt
+	grep '^sources' $(CONFIG) > $(BUILD)/power/sources_config.txt
+	grep '^sources' $(BUILD)/power/sources.txt | diff - $(BUILD)/power/sources_config.txt
 
-pad-load-bad:
-	$(PYTHON_EXE) scripts/pad_load_bad.py $(BUILD)/padload
+# the same check without the strap of the north VDD pad must fail
+power-sources-bad:
+	@mkdir -p $(BUILD)/power
+	! POWER_DROP_STRAP=u_pad_vdd_north POWER_ODB=$(FLOW_FINAL).odb openroad -no_init -exit \
+	  scripts/power_sources.tcl > $(BUILD)/power/sources_bad.txt
+
+# hand-off views and the scan chain listing
+-include flow/views.mk

@@ -41,6 +41,7 @@ export PRE_FLOORPLAN_TCL   = flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
 export TAPCELL_TCL         = flow/keepout.tcl
 export PDN_TCL             = flow/pdn.tcl
+export POST_PDN_TCL        = flow/pad_straps.tcl
 
 # DIE_AREA and CORE_AREA, fixed at the first synthesis by flow/core_size.tcl
 -include flow/core_side.mk
@@ -50,8 +51,14 @@ export PLACE_DENSITY            = 0.5
 export GPL_TIMING_DRIVEN        = 0
 export GPL_ROUTABILITY_DRIVEN   = 1
 export POST_GLOBAL_PLACE_TCL    = flow/scan_stitch.tcl
+export PRE_RESIZE_TCL           = flow/place_repair.tcl
+# Sign-off's extraction read line-bus and bank-input nets up to a third above
+# the flow's estimates (run r6b), so repair_design keeps that much margin at
+# placement, after the tree and at global route.
+export CAP_MARGIN               = 25
+export SLEW_MARGIN              = 25
 
-# clock tree
+# clocks
 # The tree is built from a tap at the centre of the clk sinks
 # (flow/clock_trunk.tcl), and timing is repaired only after the
 # constraints have been read again with the tree in place.

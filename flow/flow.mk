@@ -30,12 +30,12 @@ endef
 
 SYNTH_FILES     = $(sort $(wildcard rtl/*.sv)) flow/flow.sdc constraints/func.sdc constraints/clocks.tcl
 FLOORPLAN_FILES = flow/core_side.mk flow/scan_replace.tcl flow/pad_ring.tcl flow/make_tracks.tcl \
-                  flow/fastroute.tcl flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl
-PLACE_FILES     = flow/scan_stitch.tcl
+                  flow/fastroute.tcl flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl flow/pad_straps.tcl
+PLACE_FILES     = flow/scan_stitch.tcl flow/place_repair.tcl flow/rc.tcl
 GROUTE_FILES    = flow/groute.tcl flow/fastroute.tcl
-CTS_FILES       = flow/clock_trunk.tcl flow/cts_repair.tcl flow/rc.tcl flow/flow.sdc constraints/func.sdc constraints/clocks.tcl
+CTS_FILES       = flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_procs.tcl flow/clock_edges.tcl flow/rc.tcl flow/flow.sdc constraints/func.sdc constraints/clocks.tcl
 GRT_FILES       = flow/fastroute.tcl flow/global_route_setup.tcl flow/rc.tcl flow/clock_layers.tcl flow/tm2_keepout.tcl
-ECO_FILES       = flow/eco.tcl flow/eco_timing.tcl flow/fastroute.tcl flow/flow.sdc constraints/func.sdc \
+ECO_FILES       = flow/eco.tcl flow/eco_timing.tcl flow/eco_clock.tcl flow/clock_procs.tcl flow/fastroute.tcl flow/flow.sdc constraints/func.sdc \
                   constraints/clocks.tcl
 ECO_RESULTS     = $(FLOW_WORK)/results/ihp-sg13g2/archerfish/eco
 
@@ -59,7 +59,7 @@ groute: place
 	  run RUN_SCRIPT=flow/groute.tcl RUN_LOG_NAME_STEM=3_7_groute,$(FLOW_RESULTS)/3_7_groute.odb)
 
 cts: place
-	$(call flow_stage,cts,place,design clock tree,$(CTS_FILES), \
+	$(call flow_stage,cts,place,design clocks,$(CTS_FILES), \
 	  do-cts,$(FLOW_RESULTS)/4_cts.odb)
 
 # global route of the tree, with the flow's repair
