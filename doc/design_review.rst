@@ -333,6 +333,38 @@ was tried.
      - The driver start of every bench run, which polls status after each
        reset.
 
+Change after sign-off
+=====================
+
+The sign-off of the routed chip gave one case that the RTL had to meet by
+a change of its own. It was not put to a reviewer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 25
+     - Sign-off of run r6 missed setup in ``func`` and ``mbist`` by 0.878 ns
+       at the slow corner on 108 endpoints. The load select and the shift
+       select of the two 512-bit write-back line registers each reached
+       1,024 flops from one register through a buffer tree of about 15
+       levels.
+     - high
+     - Each 64-bit segment of each line has a load select and a shift
+       select register of its own, 32 registers in all, kept apart in
+       synthesis and loaded a cycle ahead: the load select from the
+       line-read stage, the shift select from the controller's send
+       decision for the next cycle (``wb_load_next``). The send decision
+       is now a register with the same value in every cycle as before.
+     - Every bench run, the write-back path in ``workload``, ``review`` and
+       ``restore`` among them; coverage; equivalence and slack in the
+       sign-off of the next run.
+
 Coverage on the routed layout
 =============================
 

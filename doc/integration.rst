@@ -2,8 +2,189 @@
 Archerfish-NFC integration notes
 ================================
 
-Archerfish-NFC is delivered as a complete 74-pad die with seal ring and fill.
-These notes give what the board, the tester and the host driver must provide.
+Archerfish-NFC is delivered as a complete die of 2,812.32 um square with 74
+pads, seal ring and fill. These notes give the views that are handed over and
+what the board, the tester and the host driver must provide.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the final database into ``build/views``,
+one tool session for each view and each corner or mode. ``VIEWS_RESULTS``
+names the results folder of another build. Every view is written again when
+the final database changes, and the views are then read back (see Readback).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - View
+     - File
+     - Use
+   * - chip GDS with seal ring and fill
+     - ``archerfish_chip.gds``
+     - mask data, bond and package planning
+   * - abstract
+     - ``archerfish_chip.lef``
+     - die outline and the 70 um bond pads on TopMetal2, with every layer
+       blocked inside the seal ring, for package and board tools
+   * - netlist
+     - ``archerfish_chip.v``
+     - simulation and timing, without fill, decap, pad fillers, corners and
+       bond pads, as the flow's own netlist
+   * - netlist with supply pins
+     - ``archerfish_chip_pg.v``
+     - every cell of the layout with ``VDD``, ``VSS``, ``IOVDD`` and
+       ``IOVSS``, for LVS and simulation with supplies
+   * - parasitics
+     - ``archerfish_chip_CORNER.spef``
+     - flat timing with the netlist, one file for each corner
+   * - timing models
+     - ``archerfish_chip_CORNER.lib``
+     - board timing of the host, ring and JTAG pins in functional use
+   * - constraints
+     - ``archerfish_chip_MODE.sdc``
+     - flat timing in ``func``, ``shift``, ``capture`` and ``mbist``
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. Each reads the platform's cell Liberty and the kit's pad
+and SRAM Liberty of that corner, as sign-off does. The pads are taken at an
+I/O supply of 3.0, 3.3 and 3.6 V, and the SRAMs' fast view is that of -55 C.
+
+Parasitics
+----------
+
+The routed wires are extracted by OpenRCX with the platform's rules, one
+session for each corner. Contacts and vias take the resistance that sign-off
+uses (22 ohm a contact, 20 ohm a cut of Via1 to Via4, 4 ohm for TopVia1 and
+2.2 ohm for TopVia2), and every capacitance is scaled by 1.12 at the slow
+corner and 0.88 at the fast one. The platform's rules describe one nominal
+corner, and these are the values at which sign-off timed the chip, so the
+netlist with these files gives sign-off's slack (see Readback).
+
+Constraints
+-----------
+
+Each mode's SDC is read on the final database in a session of its own,
+every clock is set propagated, and the constraints are written out again
+with ``write_sdc``. The committed files source a shared clock file and use Tcl
+loops and OpenSTA commands, while the written ones are plain SDC with every
+object named as in the netlist, which any timer reads. The reasons for each
+exception stand as comments in the committed SDC of the mode, which
+``write_sdc`` does not copy. The shift and capture files name every data pin
+of a crossing one by one and are about 30,000 lines long.
+
+The board is modelled as a ``sg13g2_buf_4`` driving each input pad, a 0.38 ns
+edge into each bidirectional pad, and the loads below.
+
+Timing models
+-------------
+
+Each model is written by ``write_timing_model`` in a session with one corner
+loaded, with that corner's Liberty and parasitics and the ``func``
+constraints with propagated clocks. Two parts of the constraints are left out
+of that session.
+
+* ``set_driving_cell``: the model would count the board's driver into every
+  input and clock arc (0.25 ns at the ``clk`` pad at the slow corner), and the
+  board adds its own. Inputs are therefore modelled with an ideal edge at the
+  pin.
+* The strobe clocks ``nclk_we`` and ``nclk_re``: they are generated clocks on
+  the output ports ``nand_we_n`` and ``nand_re_n``, and the model would give
+  those pins arcs related to themselves.
+
+The models carry arcs for the pure inputs and outputs timed from a pad clock:
+setup and hold of the host address, byte enable and control inputs to
+``hclk``, of ``ring_in`` and ``ring_ld`` to ``rclk`` and of ``jtag_tms`` and
+``jtag_tdi`` to ``tck``, the outputs ``host_wait``, ``ring_out`` and
+``jtag_tdo`` against load, setup of ``rst_n`` and ``jtag_trst_n``, and the
+insertion delay of each clock pin. They have no arcs for ``host_ad`` and
+``nand_dq``, because ``write_timing_model`` leaves out bidirectional ports,
+nor for the other NAND pins, which are timed from ``nclk``, a clock generated
+inside the chip. Those pins are timed flat with the netlist, SPEF and SDC, and
+their board figures are given under Board below.
+
+``write_timing_model`` also leaves out the 5% derates of the constraints, so
+the models hold nominal delays of their corner. Read on a board with the same
+port constraints, a model gives up to 0.76 ns more slack than flat timing at
+the slow corner (see Readback). Board budgets that need sign-off's margins
+must be timed flat.
+
+Readback
+--------
+
+``make views`` ends by reading every view back. The netlist is read in
+OpenSTA with each corner's SPEF and the written ``func`` SDC, and with the
+slow and fast SPEF and each other mode's SDC. Each timing model is read on a
+board netlist of its own with the functional port constraints. The abstract
+and the netlist with supply pins are read in OpenROAD against the kit's LEF,
+and the netlist's cells, ports and supply connections must equal the
+database's. A warning that an object or net was not found fails the step.
+
+The figures below are from the routed database of run r6b. Flat slack
+equals sign-off's of that run (+0.028 ns setup at the slow corner, +0.038 ns
+hold at the fast one).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Netlist, SPEF and SDC
+     - Setup (ns)
+     - Hold (ns)
+   * - ``func``, slow
+     - +0.028
+     - +0.176
+   * - ``func``, typical
+     - +1.129
+     - +0.097
+   * - ``func``, fast
+     - +1.486
+     - +0.038
+   * - ``mbist``, slow and fast
+     - +0.028, +1.486
+     - +0.176, +0.038
+   * - ``shift`` and ``capture``, slow and fast
+     - +1.744, +1.180
+     - +0.176, +0.038
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Worst port slack at the slow corner, setup and hold (ns)
+     - Flat
+     - Model
+     - Difference
+   * - host inputs to ``hclk``
+     - +0.314, +2.617
+     - +1.071, +2.922
+     - 0.757, 0.305
+   * - ``ring_in``, ``ring_ld``
+     - +13.750, +0.745
+     - +14.325, +0.964
+     - 0.575, 0.219
+   * - ``jtag_tms``, ``jtag_tdi``
+     - +16.255, +1.920
+     - +16.721, +2.201
+     - 0.466, 0.281
+   * - ``host_wait``
+     - +3.145, +7.000
+     - +3.555, +7.415
+     - 0.410, 0.415
+   * - ``ring_out``
+     - +15.635, +5.714
+     - +15.995, +6.078
+     - 0.360, 0.364
+   * - ``jtag_tdo``
+     - +15.294, +6.107
+     - +15.766, +6.401
+     - 0.472, 0.294
+
+Every routed net of the netlist is annotated from the SPEF. The 1,177 drivers
+without parasitics are the clock tree's dummy loads, which drive no net, the
+unused port A outputs of the free-list macro, and the ports and pad pins on
+the nets between each pad and its bond pad, which have no routed wire.
 
 Pads and supplies
 =================
@@ -27,10 +208,60 @@ Pads and supplies
    * - I/O supply, three pairs
      - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
 
+The pads of each edge are spread evenly between its corner cells, and each
+has a 70 um bond pad on TopMetal2 between 70 and 140 um from the die edge,
+centred on its pad. The abstract gives every bond pad's rectangle. The table
+lists each edge from its west end (north and south edges) or its south end
+(west and east edges).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 68
+
+   * - Edge
+     - Pads
+     - Pitch (um)
+     - Order
+   * - west
+     - 21
+     - 103.44
+     - ``clk``, VDD, VSS, ``host_ad[0]`` to ``host_ad[7]``, IOVDD, IOVSS,
+       ``host_ad[8]`` to ``host_ad[15]``
+   * - north
+     - 18
+     - 120.68
+     - ``hclk``, ``host_a[16]`` to ``host_a[19]``, VDD, VSS, ``host_a[20]``,
+       ``host_a[21]``, ``host_be_n[0]``, ``host_be_n[1]``, IOVDD, IOVSS,
+       ``host_ce_n``, ``host_adv_n``, ``host_we_n``, ``host_oe_n``,
+       ``host_wait``
+   * - east
+     - 23
+     - 94.45
+     - IOVDD, IOVSS, ``nand_rb_n[0]``, ``nand_rb_n[1]``, ``nand_wp_n``,
+       ``nand_ce_n[0]``, VDD, VSS, ``nand_ce_n[1]``, ``nand_cle``,
+       ``nand_ale``, ``nand_re_n``, VDD, VSS, ``nand_we_n``, ``nand_dq[0]``
+       to ``nand_dq[7]``
+   * - south
+     - 12
+     - 181.03
+     - ``rst_n``, ``tck``, ``jtag_tms``, ``jtag_tdi``, VDD, VSS,
+       ``jtag_tdo``, ``jtag_trst_n``, ``rclk``, ``ring_in``, ``ring_ld``,
+       ``ring_out``
+
 The core supply is 1.2 V (1.08 V to 1.32 V) and the I/O supply 3.3 V (3.0 V to
-3.6 V). Every supply pad must be bonded. Outputs are timed into 10 pF. The
-``nand_rb_n`` lines are open drain on the dies and need a pull-up on the board.
-``jtag_tdo`` is always driven and reads 1 outside the shift states.
+3.6 V). The five VDD and five VSS pads feed the core grid and every one must
+be bonded, as must the three I/O supply pairs. The ``nand_rb_n`` lines are
+open drain on the dies and need a pull-up on the board. ``jtag_tdo`` is always
+driven and reads 1 outside the shift states.
+
+Board loads
+-----------
+
+Every output is timed into 10 pF of board. The bidirectional pads
+``host_ad[15:0]`` and ``nand_dq[7:0]`` are timed into 9.5 pF, because their
+delay tables end at 10 pF with the pad's own 0.27 pF counted. A board that
+loads them with more than 9.5 pF is outside the characterized range of the
+pad.
 
 Clocks
 ======
@@ -63,31 +294,84 @@ dies' data window. A clock outside them can corrupt every NAND transfer even
 though the logic still works. Clocking in the test modes is given in the test
 note.
 
-Tester
-======
-
-The test note gives everything the tester needs: the TAP codes and registers,
-the strobe edge of ``jtag_tdo``, the MBIST sequence, and the scan pins,
-chains and procedure. The NAND chip enables stay high and ``nand_wp_n`` low
-while SCAN is loaded, so the dies may stay connected during scan. During
-MBIST the NAND pins are in their reset state.
-
 Board
 =====
 
-The ONFI bus runs at 25.42 ns per byte. Read data are captured 29.66 ns after
-the ``nclk`` edge that makes ``nand_re_n`` fall, before the die lets go of the
-byte at tRLOH after the next falling ``nand_re_n``. The board delay of the
-``nand_re_n`` trace to the die plus the ``nand_dq`` trace back must be at most
-2.0 ns together, about 150 mm of trace each way. Sign-off times the read data
-with that figure. The dies must support ONFI timing mode 4 with tREA of at
-most 20 ns, tRLOH of at least 5 ns, tADL of at most 70 ns and tWHR of at
-most 60 ns in that mode. A die whose datasheet needs longer waits needs a
-change in the sequencer.
+The ONFI bus runs at 25.42 ns per byte in timing mode 4. The dies must
+support that mode with tREA of at most 20 ns, tRLOH of at least 5 ns, tADL
+of at most 70 ns and tWHR of at most 60 ns. A die whose datasheet needs longer
+waits needs a change in the sequencer.
+
+The read capture relies on the figures below, counted at the die pins from
+the falling ``nand_re_n``. A byte is captured on the falling ``clk`` edge 3.5
+``clk`` periods after the ``nclk`` edge that makes ``nand_re_n`` fall. The
+board delay of the ``nand_re_n`` trace to the die plus the ``nand_dq`` trace
+back must be at most 2.0 ns together, about 150 mm of trace each way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Read capture
+     - Time
+   * - byte valid at the die (tREA)
+     - 20.0 ns
+   * - latest arrival in the SDC (tREA and the board)
+     - 22.0 ns
+   * - capture edge at 50% ``clk`` duty (47% to 53%)
+     - 29.66 ns (29.40 to 29.91 ns)
+   * - next falling ``nand_re_n``
+     - 25.42 ns
+   * - byte held by the die until (tRLOH after the next falling strobe)
+     - 30.42 ns
+
+The SDC of ``func`` and ``mbist`` gives ``nand_dq`` an input delay of 22.0 ns
+maximum and 5.0 ns minimum against the falling edge of the read strobe
+``nclk_re``. Setup is checked at the fourth falling ``clk`` edge after the
+strobe, which is the capture edge, and hold at the same edge counted from the
+next strobe. Sign-off of run r6 read +0.39 ns of setup at the slow corner and
++0.41 ns of hold at the fast one there.
 
 Every program writes ``FFh`` to columns 2048 and 2049, so the ONFI factory
 bad-block marker of a good block still reads as good after the chip has used
 it.
+
+Power
+=====
+
+Static IR drop is judged on the MBIST workload, with every macro running
+March C- at 118 MHz, at 1.25 times its power.
+
+.. IR figure: run r6 (r6b gave the same); it names the sign-off run of the
+   handed-over build once that has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run
+   * - MBIST power at the typical corner
+     - 164 mW
+     - r6, sign-off
+   * - IR drop at that power, worst rail
+     - 0.62% (7.4 mV)
+     - r6, sign-off
+   * - IR drop at 1.25 times that power
+     - 0.77%, against 2%
+     - r6, sign-off
+
+Resets
+======
+
+``rst_n`` must stay low for at least 80 ns (two periods of ``rclk``) with
+``clk``, ``hclk`` and ``rclk`` running, and resets every functional domain,
+the MBIST engine and the ``nclk`` divider. Each domain leaves reset at the
+second rising edge of its own clock after ``rst_n`` rises, and the ``nclk``
+domain about 15 ``clk`` cycles after it. ``jtag_trst_n`` must stay low for at
+least 40 ns (one ``tck`` period), or the TAP is reset by five ``tck`` edges
+with ``jtag_tms`` = 1. ``rst_n`` never resets the TAP.
 
 Power-up
 ========
@@ -104,6 +388,15 @@ Power-up
    times.
 5. The driver restores the map and sends map restored. The host port opens
    when that reaches it.
+
+Tester
+======
+
+The test note gives everything the tester needs: the TAP codes and registers,
+the strobe edge of ``jtag_tdo``, the MBIST sequence, and the scan pins,
+chains and procedure. The NAND chip enables stay high and ``nand_wp_n`` low
+while SCAN is loaded, so the dies may stay connected during scan. During
+MBIST the NAND pins are in their reset state.
 
 Driver obligations
 ==================
@@ -141,3 +434,45 @@ Map writes after map restored must be avoided. A map write to a resident page
 is not seen by the cache, whose next write-back of that page replaces it. The
 chip has no flush command, and a reset discards every cached page, so host
 data written since its page was last programmed is lost at a reset.
+
+What is not signed off
+======================
+
+The design is not signed off. The items below are open in the sign-off of
+runs r6 and r6b, and each stands in the pending list with its figure. DRC was
+not run on r6b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Item
+     - Figure
+     - Cause
+   * - slew in every mode (electrical)
+     - 22 pins at the slow corner, 8 at typical, 9 at fast (r6b)
+     - long store nets (worst 3.32 ns against 2.51 ns) and SRAM data and
+       byte-mask inputs, which the ECO's repair leaves
+   * - capacitance in every mode (electrical)
+     - 95 pins at the slow corner, 56 at typical, 29 at fast (r6b)
+     - the 24 bond pins of the bidirectional pads at 10.28 pF against the
+       10 pF range of their tables, and read capture and write data flops
+       driving the line bus at up to 0.40 pF against 0.30 pF
+   * - port skew of ``clk`` in ``func`` and ``mbist`` (clocks)
+     - 0.69 ns after the mean ``clk`` arrival, 0.5 ns allowed (r6b)
+     - the ``nand_dq`` capture registers on the falling edge, whose clock
+       can move one tree level earlier
+   * - NAND input budget in ``func`` and ``mbist`` (sdc)
+     - SDC minimum 5.0 ns against the budget's 0 ns
+     - the dies hold a byte for tRLOH (5 ns), which no capture edge meets
+       with a 0 ns minimum and the 22 ns maximum
+   * - clock skew per domain
+     - ``clk`` 1.24, ``hclk`` 0.95, ``rclk`` 0.82, ``tck`` 0.75 ns at the
+       slow corner, 0.7 ns allowed (r6)
+     - the ``nclk`` phase registers clocked early on purpose, the falling-edge
+       read capture registers, and lockup latches on the opposite edge
+   * - core supply pads on the north and south edges
+     - joined to the core ring only through the pad ring's bus
+     - the grid generator makes no strap to pads on those edges, so their IR
+       feed points sit on the nearest strap and the drop along the bus is
+       left out

@@ -653,7 +653,7 @@ manufacturer code of 0 in ``[11:1]`` and 1 in ``[0]``.
 
 Macros 0 to 7 are banks 0 to 7, 8 and 9 the page map (``lpn[11]`` = 0 and 1),
 10 the free list. Every instruction load and Test-Logic-Reset clear the start
-bit. A run starts when the start bit changes from 0 to 1, takes 5,128 ``clk``
+bit. A run starts when the start bit changes from 0 to 1, takes 5,129 ``clk``
 cycles from the first ``clk`` edge that samples it to done (43.46 us at
 118 MHz), and always runs to its end. Done and fail then hold until the next
 run starts or ``rst_n`` resets the engine. Done, running and fail reach the

@@ -174,8 +174,31 @@ the nearest register leaf, so that it sees the registers' latency. The two
 levels above their leaf, and the read strobe's clock gate and inverter stand
 beside the ``nand_re_n`` pad (see Read capture). A clock net with more than
 eight loads after the tree is split among buffers beside groups of its loads.
-The insertion delay from the pad is at most 3.5 ns and the skew at most 0.7 ns
-in each domain, macro clock pins included.
+
+Each pad passes its falling edge about 0.6 ns after its rising edge, and a
+falling-edge register sees an inverter more. The lockup latches and the TAP's
+falling-edge registers therefore take their clock from a buffer of their own,
+driven from the tree net whose arrival brings their falling edge to the median
+of the domain's rising-edge registers. After detailed routing, the ECO stage
+times the extracted tree once more and moves each ``clk`` leaf buffer whose
+latest register lies more than 0.3 ns after that median up by one or two
+levels, as a sibling of its former parent, at most two to a net and within
+the fanout limit.
+
+The insertion delay from the ``clk`` pad is at most 3.5 ns, and the skew at
+most 0.7 ns in each domain at every corner and mode. Skew is the spread of the
+late arrivals of each sink's active edge, counted from the clock's source edge
+at its pad: every register clock pin (the pin's falling edge for a
+falling-edge register, whose latency counts from the falling edge at the pad),
+every lockup latch's gate, and every macro clock pin, BIST clock pins
+included. Two groups are clocked apart on purpose for pin timing and are left
+out of the skew of their domain: the ``nclk`` phase registers (``rise_phase``
+and ``fall_phase``, see Read capture) and the NAND read capture registers
+(``read_byte``), which take the byte on the falling edge inside the dies' data
+window. Each of their arrivals must lie within 1.0 ns of the median of the
+rest of the domain, and the insertion delay counts them. The same registers
+are listed as clocked apart in the sign-off configuration, which leaves them
+out of the port-register spread.
 
 Clock duty and the strobe pulses
 --------------------------------
@@ -423,7 +446,9 @@ a slot becomes active it pops a physical page from the free list and loads
 line 0 of the frame into one of two line registers, and only then asks for
 the NAND. Further lines are read into the other register while the sequencer
 takes bytes, and the 2,048 data bytes are followed by the eight spare columns
-(see Persistent page identity). On pass the map entry of the logical page is
+(see Persistent page identity). Each 64-bit segment of a line register has a
+load select and a shift select register of its own, loaded a cycle ahead, so
+that no select drives more than the 64 flops of its segment. On pass the map entry of the logical page is
 read, the new page is written to it, the old page (unless unmapped) is pushed
 to the retired list of eight entries, and the slot ends, which unpins the
 frame. The slot waits at that point while the retired list is full. On fail
@@ -1108,12 +1133,12 @@ its Liberty times ``A_DOUT`` only from ``A_CLK`` (``rclk``). ``B_CLK`` and
    * - trail cycle, ``bist_en`` dropped after it
      -
      - 1
-   * - collar pipeline (input register, read, byte compare, flag)
+   * - collar pipeline (input register, read, byte compare, flag) and done
      -
-     - 4
+     - 5
    * - total
      -
-     - 5,128
+     - 5,129
 
 The count runs from the first ``clk`` edge that samples the start bit to the
 edge that sets done, 43.46 us at 118 MHz, under the 6,000 cycles allowed. A
@@ -1242,6 +1267,15 @@ Power grid
 
 The grid has Metal1 rails, Metal5 straps, and TopMetal1 and TopMetal2 straps
 with a core ring on the two top metals, fed only from the ten core supply pads.
+Each core supply pad has a strap of its own from its ring to the pad's own
+supply pin, and no other pad is joined to the ring. VDD is the outer ring, so
+a VDD strap runs on TopMetal2 straight to the TopMetal2 pin of its pad. A VSS
+strap must cross the VDD ring, so on the north and south edges, where the ring
+is on TopMetal2, it runs on TopMetal1 to the pad's TopMetal1 bus, and on the
+east and west edges on TopMetal2 with cuts to the TopMetal1 ring and bus. A
+strap takes the width of the pad's pin less 5 um of clearance from the other
+net's straps (32 to 65 um). The static IR analysis is fed at ten points, one
+on each strap over its pad's pin.
 Each macro's supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4
 stripes. On unturned banks they run north to south and Metal5 straps cross
 them. On the turned banks they run east to west, parallel to Metal5, so
@@ -1284,9 +1318,17 @@ within 3 mV.
 Timing closure
 ==============
 
-Repair after the clock tree and at global route uses the platform's wire
-values with capacitance raised by 20% and 20 ohm per cut of Via1 to Via4,
-which is how sign-off extracted the routed chip of run r5. The flow's repair
+Repair at placement, after the clock tree and at global route uses the
+platform's wire values with capacitance raised by 20% and 20 ohm per cut of
+Via1 to Via4, which is how sign-off extracted the routed chip of run r5. Slew
+and capacitance are repaired with 25% of margin, because sign-off read the
+line-bus and bank-input nets of run r6b up to a third above the flow's
+estimates. Before that repair, the read-capture and write-data registers of
+the store, which drive the line bus and the bank inputs, take the stronger
+scan flop (``sg13g2_sdfrbpq_2``, 0.6 pF), and every data and byte-mask input
+of banks 1 to 3, the farthest from the store's registers, is driven by a
+``sg13g2_buf_2`` in the first row beside its pin, so that the macro's input
+slew limit (0.476 ns at the typical corner) is met at the end of a short wire. The flow's repair
 leaves out the NAND outputs, whose strobe latency its session with both
 corners loaded misreads, and sign-off times them one corner at a time. After
 detailed routing the ECO stage takes the routed database through two rounds

@@ -102,6 +102,11 @@ Done, running and the fail flags come from the ``clk`` domain through a
 two-flop synchronizer on ``tck``. Every instruction load and Test-Logic-Reset
 clear the start bit.
 
+Each macro's collar compares every word it reads, byte by byte, with the
+pattern that was written, and sets that macro's fail flag at the first
+mismatch. The flag stays set until the next run starts, so one read of the
+MBIST register after done gives the result of every macro, in the bits below.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 8 46 36
@@ -135,38 +140,166 @@ through their BIST ports and a collar at each macro with registered inputs and
 a sticky comparator. The elements are up (w0), up (r0, w1), up (r1, w0), down
 (r0, w1), down (r1, w0) and up (r0). The free-list macro takes part at the
 addresses below 256, written through port A's BIST port and read through port
-B's. A run takes 5,128 ``clk`` cycles from the first ``clk`` edge that samples
-the start bit to done, 43.46 us at 118 MHz. It starts at each change of the
-start bit from 0 to 1 as seen in ``clk``, clears the fail flags and always runs
-to its end. Done and the fail flags then hold until the next run starts or
-``rst_n`` resets the engine.
+B's. A run starts at each change of the start bit from 0 to 1 as seen in
+``clk``, clears the fail flags and always runs to its end. Done and the fail
+flags then hold until the next run starts or ``rst_n`` resets the engine.
+
+Done rises 5,129 ``clk`` periods after the first ``clk`` edge that samples the
+start bit, 43.46 us at 118 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ``clk`` periods
+   * - second stage of the start synchronizer
+     - 1
+   * - change of the start bit detected, running set
+     - 1
+   * - lead cycle, ``bist_en`` raised
+     - 1
+   * - up (w0)
+     - 512
+   * - up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0)
+     - 4,096
+   * - up (r0)
+     - 512
+   * - trail cycle
+     - 1
+   * - drain, in which the collars compare the last reads, done set at its end
+     - 5
+   * - total
+     - 5,129
+
+Sequence
+--------
 
 The tester drives ``clk`` at 118 MHz and ``tck`` at up to 25 MHz, and keeps
 ``rst_n`` high throughout, because a low ``rst_n`` resets the engine and ends
-the run. The sequence is as follows.
+the run. ``jtag_tms`` and ``jtag_tdi`` change after a falling ``tck`` edge and
+are sampled at the next rising one. The table gives the run cycle by cycle from
+any TAP state, data registers shifting LSB first.
 
-1. Reset the TAP and move it to Run-Test/Idle.
-2. Load MBIST (``1000``). Update-IR clears the start bit, and the hold rises
-   at the next rising ``tck`` edge. Each functional domain enters reset at
-   the second edge of its own clock after that.
-3. Scan the 14-bit MBIST register with bit 0 = 1. The other bits are not
-   used by the update. The start bit rises at Update-DR, and the engine
-   starts on that change.
-4. Stay in Run-Test/Idle for at least 5,128 ``clk`` periods and three ``tck``
-   periods after Update-DR, which is 1,100 ``tck`` cycles at 25 MHz with
-   ``clk`` at 118 MHz.
-5. Scan the MBIST register again with bit 0 = 1, so that the update leaves
-   the start bit at 1 and starts no new run. A pass reads ``14'h0003``:
-   start 1, done 1, running 0 and every fail flag 0. A fail flag at 1 names
-   its macro in the table above. Done at 0 with running at 1 means that the
-   wait was too short, and both at 0 that no run started.
-6. Leave MBIST by loading another instruction or by resetting the TAP. The
-   hold falls at the next rising ``tck`` edge, and the functional domains
-   leave reset and start with the page-map sweep. The driver then restores
-   the page map as after any reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 14 14 18 40
 
-A further run needs the start bit written with 0 and then 1, or MBIST loaded
-again.
+   * - Step
+     - Cycles
+     - ``jtag_tms``
+     - ``jtag_tdi``
+     - State reached
+     - Effect
+   * - 1
+     - 5
+     - 1
+     - any
+     - Test-Logic-Reset
+     - IDCODE selected, start bit cleared
+   * - 2
+     - 1
+     - 0
+     - any
+     - Run-Test/Idle
+     -
+   * - 3
+     - 4
+     - 1, 1, 0, 0
+     - any
+     - Shift-IR
+     - ``0001`` captured
+   * - 4
+     - 4
+     - 0, 0, 0, 1
+     - 0, 0, 0, 1
+     - Exit1-IR
+     - ``1000`` (MBIST) shifted in
+   * - 5
+     - 1
+     - 1
+     - any
+     - Update-IR
+     - MBIST loaded at the falling edge, start bit cleared
+   * - 6
+     - 1
+     - 0
+     - any
+     - Run-Test/Idle
+     - the hold rises at the rising edge, and each functional domain enters
+       reset at the second edge of its own clock after that
+   * - 7
+     - 3
+     - 1, 0, 0
+     - any
+     - Shift-DR
+     - MBIST register captured
+   * - 8
+     - 14
+     - 0 for 13, then 1
+     - 1, then 0 for 13
+     - Exit1-DR
+     - start bit 1 shifted into bit 0, the other bits unused
+   * - 9
+     - 1
+     - 1
+     - any
+     - Update-DR
+     - the start bit rises at the falling edge, and the run starts
+   * - 10
+     - *W*
+     - 0
+     - any
+     - Run-Test/Idle
+     - the run, for *W* of at least 1,088 at 25 MHz (see below)
+   * - 11
+     - 3
+     - 1, 0, 0
+     - any
+     - Shift-DR
+     - result captured at the third rising edge
+   * - 12
+     - 14
+     - 0 for 13, then 1
+     - 1, then 0 for 13
+     - Exit1-DR
+     - result on ``jtag_tdo``, bit *i* strobed at the falling edge that
+       ends cycle *i*, while the start bit is written with 1 again
+   * - 13
+     - 1
+     - 1
+     - any
+     - Update-DR
+     - no new run, since the start bit is unchanged
+   * - 14
+     - 1
+     - 0
+     - any
+     - Run-Test/Idle
+     -
+
+Steps 1 to 14 take 53 + *W* ``tck`` cycles, 1,141 cycles (45.64 us) at 25 MHz
+with *W* = 1,088. A pass reads ``14'h0003``: start 1, done 1, running 0 and
+every fail flag 0. A fail flag at 1 names its macro in the table under TAP.
+Done at 0 with running at 1 means that the wait was too short, and steps 11 to
+14 may be repeated until done reads 1. Done and running both at 0 mean that no
+run started.
+
+The wait counts from the falling ``tck`` edge of step 9. The first ``clk``
+edge that samples the start bit comes at most one ``clk`` period *T* later,
+done rises 5,129 periods after that, and the first rising edge of step 11
+must come after it, so that the two-flop status synchronizer on ``tck``
+holds done when step 11 captures at its third edge. With a ``tck`` period
+*P*, the first edge of step 11 comes *P*/2 + *W* *P* after the falling edge
+of step 9, so *W* must exceed (5,130 *T* - *P*/2) / *P*. One cycle more
+covers a done that changes at that edge. At 118 MHz and 25 MHz the bound is
+1,086.3 cycles, so *W* must be at least 1,087, and 1,088 with that cycle.
+
+To leave MBIST, load another instruction (10 cycles, as steps 3 to 6) or reset
+the TAP (step 1). The hold falls at the next rising ``tck`` edge, and the
+functional domains leave reset and start with the page-map sweep. The driver
+then restores the page map as after any reset. A further run needs the start
+bit written with 0 and then 1, or MBIST loaded again.
 
 While MBIST is loaded the ``clk``, ``hclk``, ``rclk`` and ``nclk`` domains are
 held in reset, so the macros see no functional traffic while the engine drives
@@ -251,49 +384,66 @@ clock is low) holds the bit for half a cycle against the skew between the
 tester-driven clock trees. The TAP's flops are not scanned, because they hold
 SCAN while the chains shift.
 
-The chain order therefore follows placement and changes with every build. The
-exact order and lengths of a build are in the chain report that the flow
-writes with it (``scan_chains.txt`` among the flow's reports), which gives for
-each chain its length, its lockup latches and every register from scan in to
-scan out. The report of the build that is handed over is the chain order of
-the hand-off and goes with this note.
+The chain order therefore follows placement and changes with every build.
+``make chain-order`` traces the chains in the final database, from each
+scan-out pad back through the scan-out mux, the scan data pins, lockup
+latches, buffers and delay cells to its scan-in pad, and writes the full
+listing to ``doc/scan_chains.txt``. Its first lines name the database, its
+checksum and the commit of the checkout. The trace fails when a chain does not
+reach its own scan-in pad, when a scan flop is on no chain or on two, when
+the lengths differ by more than one, when a chain changes clock after a
+rising-edge register without a lockup latch or a latch opens on another clock
+than the register before it, when the scan enable has more than one source,
+or when the order differs from the flow's stitch report. The listing of the
+handed-over build is the chain order of the hand-off and goes with this note.
 
-The chains below are those of commit 20d2d4a at the clock tree stage. Its
-database after clock tree synthesis (``4_cts.odb``) was written out as a
-netlist, in which every chain was traced from scan out back to scan in and
-found in exactly the order of the chain report. Registers are named as in the
-RTL below ``u_core``.
+The tables below summarise the listing of run r6b (RTL of commit 20d2d4a, the
+flow of commit 5ae7c83 with two ECO rounds), whose chains are also those of
+run r6, since the ECO rounds do not stitch again. Registers count from 0 at
+scan in and are named as in the netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 11 11 10 60
+   :widths: 7 12 12 10 9 8 42
 
    * - Chain
+     - Scan in
+     - Scan out
      - Registers
      - Shift clocks
      - Lockup latches
      - Clock domains in chain order (registers)
    * - 0
+     - ``host_ad[0]``
+     - ``host_ad[8]``
      - 921
      - 920
      - 0
      - ``clk`` falling edge (9), ``clk`` (912)
    * - 1
+     - ``host_ad[1]``
+     - ``host_ad[9]``
      - 921
      - 921
      - 0
      - ``clk``
    * - 2 to 6
+     - ``host_ad[2]`` to ``host_ad[6]``
+     - ``host_ad[10]`` to ``host_ad[14]``
      - 920 each
      - 920
      - 0
      - ``clk``
    * - 7
+     - ``host_ad[7]``
+     - ``host_ad[15]``
      - 920
      - 920
      - 3
      - ``clk`` (116), ``hclk`` (554), ``rclk`` (229), ``nclk`` (21)
    * - total
+     -
+     -
      - 7,362
      -
      - 3
@@ -301,53 +451,38 @@ RTL below ``u_core``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 14 14 32 32
+   :widths: 8 46 46
 
    * - Chain
-     - Scan in
-     - Scan out
-     - First register
-     - Last register
+     - Register 0 (scan in)
+     - Last register (scan out)
    * - 0
-     - ``host_ad[0]``
-     - ``host_ad[8]``
-     - ``u_clkrst.fall_phase``
-     - ``u_store.din_q[1][57]``
+     - ``u_core.u_nand.read_byte[2]``
+     - ``u_core.u_store.wb_line[0][459]``
    * - 1
-     - ``host_ad[1]``
-     - ``host_ad[9]``
-     - ``u_store.wb_line[0][429]``
-     - ``u_ctrl.u_wcb.data_q[1][448]``
+     - ``u_core.u_store.wb_line[1][409]``
+     - ``u_core.u_ctrl.u_wcb.data_q[0][323]``
    * - 2
-     - ``host_ad[2]``
-     - ``host_ad[10]``
-     - ``u_ctrl.u_wcb.data_q[0][448]``
-     - ``u_ctrl.u_wcb.mask_q[108]``
+     - ``u_core.u_ctrl.u_wcb.data_q[1][323]``
+     - ``u_core.u_host_cdc.rsp_data[33]``
    * - 3
-     - ``host_ad[3]``
-     - ``host_ad[11]``
-     - ``u_store.fill_line[429]``
-     - ``u_ctrl.u_dir.lpn[170]``
+     - ``u_core.u_store.ovl_data_stage[0][98]``
+     - ``u_core.u_ctrl.u_dir.pinned[0]``
    * - 4
-     - ``host_ad[4]``
-     - ``host_ad[12]``
-     - ``u_ctrl.u_dir.lpn[169]``
-     - ``u_store.fill_line[37]``
+     - ``u_core.u_ctrl.u_dir.valid[9]``
+     - ``u_core.u_ctrl.u_wcb.data_q[0][145]``
    * - 5
-     - ``host_ad[5]``
-     - ``host_ad[13]``
-     - ``u_store.din_q[0][94]``
-     - ``u_store.din_q[1][90]``
+     - ``u_core.u_ctrl.u_wcb.data_q[0][146]``
+     - ``u_core.u_store.wb_line[1][60]``
    * - 6
-     - ``host_ad[6]``
-     - ``host_ad[14]``
-     - ``u_store.capture[5][17]``
-     - ``u_store.wb_line[0][189]``
+     - ``u_core.u_store.wb_line[1][12]``
+     - ``u_core.u_store.capture[3][7]``
    * - 7
-     - ``host_ad[7]``
-     - ``host_ad[15]``
-     - ``u_store.wb_line[0][181]``
-     - ``u_nand_phy.ce_n[0]``
+     - ``u_core.u_store.capture[2][60]``
+     - ``u_core.u_nand_phy.ce_n[1]``
+
+Register names carry the suffix that synthesis gave them (for example
+``u_core.u_nand.read_byte[2]$_DFFE_NP_``), as in the listing.
 
 .. list-table::
    :header-rows: 1
@@ -356,32 +491,40 @@ RTL below ``u_core``.
    * - Lockup latch
      - Chain
      - After register
-     - Gate
+     - Open while low
      - Holds the bit from
    * - ``scan_lockup_7_0``
      - 7
-     - 116
+     - 115
      - ``clk``
      - ``clk`` into ``hclk``
    * - ``scan_lockup_7_1``
      - 7
-     - 670
+     - 669
      - ``hclk``
      - ``hclk`` into ``rclk``
    * - ``scan_lockup_7_2``
      - 7
-     - 899
+     - 898
      - ``rclk``
      - ``rclk`` into ``nclk``
 
-The nine falling-edge flops (the divider's falling-edge phase register and the
-NAND read capture byte) lead chain 0. Shift clocks count the clocks from the
-cycle in which the tester drives a bit on scan in to the cycle in which it
+The nine falling-edge flops (the NAND read capture byte and the divider's
+falling-edge phase register) lead chain 0. Shift clocks count the clocks from
+the cycle in which the tester drives a bit on scan in to the cycle in which it
 strobes the same bit on scan out. Chain 0 takes one clock fewer than it has
 registers, because its falling-edge head samples scan in at the falling edge
 of the cycle in which the bit was driven. A full load or unload takes 921
 shift clocks (36.84 us at 25 MHz), as many as the longest chain has
-registers, and the lockup latches add none.
+registers, and the lockup latches add none. Every scan flop takes its scan
+enable from one net, ``test_mode`` and ``host_we_n`` combined.
+
+``make chain-order-bad`` makes register 460 of chain 3 take its scan data from
+register 458 in a copy of the database held in memory, so that register 459
+drops out, and the trace must then fail. On run r6b it failed with three
+findings: register ``u_core.u_store.din_q[0][4]`` on no chain, chain 3 one
+register short of the others, and chain 3 apart from the flow's report from
+register 459 on.
 
 Procedure
 ---------
@@ -433,7 +576,7 @@ out, and the check must then fail on chain 3 alone.
    :header-rows: 1
    :widths: 40 60
 
-   * - Check on the clock-tree netlist of commit 20d2d4a
+   * - Check on the final netlist of run r6
      - Result
    * - chains 0 to 7
      - pass, each at the shift clocks in the table above, with 1,433 or
@@ -444,16 +587,24 @@ out, and the check must then fail on chain 3 alone.
      - fails, its scan out repeating scan in after 919 shift clocks, while the
        other seven chains pass
    * - run time
-     - 91 to 108 s for either, on one thread
+     - 119 s for the shift on one thread
 
-Not yet run
-===========
+Final netlist
+=============
+
+MBIST through the TAP has been simulated on the final netlist by sign-off's
+gate-level simulation, which runs the testbench on the synthesized and the
+final netlists. Its check passed with 14 of 14 items in runs r5, r6 and r6b,
+the ``mbist`` run on the final netlist among them, from four start states
+each. That run resets the TAP, loads MBIST, writes the start bit and reads the
+MBIST register until done, and fails on any fail flag, on done together with
+running, and on a start bit that does not read back. It read done 5,296
+``clk`` periods after Update-DR, the polling reads included.
+
+The scan shift through every chain has been simulated on the final netlist of
+run r6 by ``make scan-shift``, with the results above, and the chains of run
+r6b have been traced in its database by ``make chain-order``. Sign-off of runs
+r6 and r6b timed the ``shift`` and ``capture`` modes with extracted parasitics
+at every corner, and every setup and hold check passed there.
 
 No ATPG patterns have been generated, so there is no fault coverage figure.
-The scan shift simulation has been run on the clock-tree netlist, and not yet
-on the final netlist, which does not exist yet. The design has been taken
-through clock tree synthesis and has no detailed routing yet. MBIST through
-the TAP has been simulated on the RTL only (bench run ``mbist``), and the run
-on the final netlist has not been done. The shift and capture modes have not
-been signed off. The chain figures above are those of the clock tree stage of
-commit 20d2d4a and will change with the next placement.

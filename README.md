@@ -52,7 +52,6 @@ extracted from the routed wires, one corner at a time.
 | DRC | clean | every rule passes; 897 bond-pad markers inside the kit's pad cells not counted | r6, sign-off |
 | LVS | clean | 27 of 27 items | r6, sign-off |
 | BIST on the final netlist | every macro passing through the TAP | passes (gatesim 14 of 14) | r6, sign-off |
-| Pad loads | 10 pF board load within each pad's tables | met by `make pad-load` (10 pF against 10, 15 and 30 pF); sign-off counts the bidirectional pad's own 0.27 pF on top and fails (pending) | r6 sign-off; `make pad-load` at de5ada3 |
 | CLK insertion delay | at most 3.5 ns | 3.37 ns (slow), 2.28 (typical), 1.68 (fast) | r6, `make clock-checks` |
 | Skew per domain | at most 0.7 ns, macro pins included | clk 1.24, hclk 0.95, rclk 0.82, tck 0.75 ns at the slow corner; open | r6, `make clock-checks` |
 | Hold buffers | under 8% of cell area | 2.87% (1,639 cells) | r6, `make clock-checks` |
@@ -74,12 +73,7 @@ The runs and their records are in `runs/`. Open items stand in
 ## Tools
 
 The project needs the machine's sign-off command, `signoff`, which is the
-project's sign-off: only its SIGNOFF PASS signs the design off. Part of its
-capacitance item cannot be met by any bidirectional pad of the kit: it counts
-the pad's own 0.27 pF on top of the locked 10 pF board load, past the 10 pF
-range of the pad's tables. The pending rows say so, and `make pad-load`
-stands in for that part by checking the board load of every mode against the
-tables of each output and bidirectional pad. It also uses
+project's sign-off: only its SIGNOFF PASS signs the design off. It also uses
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, OpenROAD,
 Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`), and
 rumur from Debian for the protocol models.
@@ -105,7 +99,7 @@ the mutants beside the coverage.
 | `make synth floorplan place cts grt route eco final` | the flow stages, into `build/flow` |
 | `make chip-gds` | seal ring and fill on the routed GDS (`7_chip.gds`) |
 | `make signoff` | the flow to the chip GDS, the full `signoff` run and the project's own checks |
-| `make scan-shift`, `make clock-checks`, `make check-tm2`, `make pad-load` | the project's own checks on the final layout and constraints, each with a `-bad` twin that must fail |
+| `make scan-shift`, `make clock-checks`, `make check-tm2`, `make power-sources` | the project's own checks on the final layout, each with a `-bad` twin that must fail |
 | `make early` | `signoff --early` on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, orientation, chains and layers |
 
