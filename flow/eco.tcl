@@ -154,8 +154,26 @@ switch $eco_step {
     set timing [file join [file dirname $eco_script] eco_timing.tcl]
     set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
     set ::env(ECO_INPUT) ../base/5_route
+
+    # The clk leaves are balanced first on the extracted routed tree, and the
+    # moved leaves are routed again before the repair rounds time the result.
+    # Balanced inside the setup session, the moves left the resizer's
+    # parasitics inconsistent (EST-0104). A second pass, on a fresh
+    # extraction, takes what the first one's estimates missed (in run r7a
+    # one pass took the rising-edge spread from 1.15 to 0.87 ns).
+    set passes [expr {[info exists ::env(ECO_CLOCK_PASSES)] ? $::env(ECO_CLOCK_PASSES) : 2}]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+      set ::env(ECO_TIMING_ODB) $::env(ECO_INPUT).odb
+      eco_session timing_clock${pass}_input_slow timing slow $timing
+      eco_session clock$pass clock slow $eco_script
+      set ::env(ECO_ROUTE_INPUT) 5_4_eco_clock
+      eco_session route_clock$pass route slow $eco_script
+      unset ::env(ECO_ROUTE_INPUT)
+      file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/5_4_eco_clock${pass}_routed.odb
+      set ::env(ECO_INPUT) 5_4_eco_clock${pass}_routed
+    }
+
     for {set round 1} {$round <= $rounds} {incr round} {
-      set ::env(ECO_ROUND) $round
       set ::env(ECO_TIMING_ODB) $::env(ECO_INPUT).odb
       eco_session timing_round${round}_input_slow timing slow $timing
       eco_session setup_round$round setup slow $eco_script
@@ -173,9 +191,10 @@ switch $eco_step {
     }
   }
 
+  clock -
   setup -
   hold {
-    set design [expr {$eco_step eq "setup" ? $::env(ECO_INPUT) : "5_4_eco_setup"}]
+    set design [expr {$eco_step in {clock setup} ? $::env(ECO_INPUT) : "5_4_eco_setup"}]
     load_design $design.odb ../base/5_route.sdc
     set block [ord::get_db_block]
     set_dont_use $::env(DONT_USE_CELLS)
@@ -185,7 +204,7 @@ switch $eco_step {
 
     # Fill cells go first: removed once parasitics are loaded, those whose
     # supply pins are connected stop the repair with EST-0104.
-    if {$eco_step eq "setup"} {
+    if {$eco_step in {clock setup}} {
       remove_fillers
     }
 
@@ -204,15 +223,11 @@ switch $eco_step {
     }
     set pins [routed_net_pins $block]
 
-    # The clock leaves are balanced once, on the first round's extraction.
-    if {$eco_step eq "setup" && $::env(ECO_ROUND) == 1} {
-      source flow/eco_clock.tcl
-      report_eco_timing "after the clock leaf balance, extracted and estimated"
-    }
-
     # The nets that repair_design rebuilds are judged by placement estimates,
     # so it keeps a margin below the limits.
-    if {$eco_step eq "setup"} {
+    if {$eco_step eq "clock"} {
+      source flow/eco_clock.tcl
+    } elseif {$eco_step eq "setup"} {
       repair_design -slew_margin 10 -cap_margin 10 -verbose
       repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
     } else {
@@ -236,7 +251,8 @@ switch $eco_step {
   }
 
   route {
-    load_design 5_4_eco_hold.odb ../base/5_route.sdc
+    set design [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "5_4_eco_hold"}]
+    load_design $design.odb ../base/5_route.sdc
     set block [ord::get_db_block]
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 

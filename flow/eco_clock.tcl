@@ -4,11 +4,12 @@
 # to 3.17 ns at the slow corner, where the tree stage of run r5 had read
 # 0.47 ns, and the latest leaves hung on long wires. On the extracted routed
 # tree, each leaf buffer whose latest sink lies more than leaf_window after
-# the median of the domain takes its input from the net one or two levels up
-# whose arrival brings it nearest the median, as a sibling of its former
+# the median of the domain takes its input from the net one to three levels
+# up whose arrival brings it nearest the median, as a sibling of its former
 # parent. A net takes at most two such leaves and keeps the fanout limit of
-# 8. The earliest sinks lie within leaf_window of the median, so none is
-# delayed. Registers clocked apart on purpose are left where they are.
+# 8. A leaf whose latest sink lies more than leaf_window before the median
+# gets a buffer of its own size in front. Registers clocked apart on purpose
+# are left where they are.
 source flow/clock_procs.tcl
 
 set leaf_window 0.3e-9
@@ -19,6 +20,7 @@ sta::worst_slack_cmd max
 
 # latest sink of each leaf
 set leaves [dict create]
+set inner [dict create]
 set latencies {}
 foreach pin [get_pins [all_registers -rise_clock $clock_name -clock_pins]] {
   set name [get_full_name $pin]
@@ -31,9 +33,21 @@ foreach pin [get_pins [all_registers -rise_clock $clock_name -clock_pins]] {
   set latency [source_latency $pin $clock_name rise]
   if {$skip || $latency eq ""} continue
   lappend latencies $latency
-  set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [driver_of $net]
   if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+
+  # only a buffer that drives no other clock cell is a leaf (the tree
+  # builder's dummy loads, clkload*, aside)
   set leaf [[$driver getInst] getName]
+  if {[dict exists $inner $leaf]} continue
+  foreach load [$net getITerms] {
+    if {$load ne $driver && ![string match clkload* [[$load getInst] getName]]
+        && [regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]]} {
+      dict set inner $leaf 1
+    }
+  }
+  if {[dict exists $inner $leaf]} continue
   if {![dict exists $leaves $leaf] || $latency > [dict get $leaves $leaf]} {
     dict set leaves $leaf $latency
   }
@@ -45,18 +59,32 @@ puts "clock balance: $clock_name rising-edge sinks from [format %.3f [sta::time_
   [dict size $leaves] leaves"
 
 set raised 0
+set delayed 0
 set added [dict create]
 dict for {leaf_name latency} $leaves {
-  if {$latency <= $median + $leaf_window} continue
   set leaf [$block findInst $leaf_name]
   set input [$leaf findITerm A]
   set parent [driver_of [$input getNet]]
   if {$parent eq ""} continue
   set parent_out [source_latency [sta_pin $parent] $clock_name rise]
 
+  # early: one buffer of the leaf's size in front
+  if {$latency < $median - $leaf_window} {
+    set index 0
+    while {[$block findInst clkbuf_balance_$index] ne "NULL"} {
+      incr index
+    }
+    buffer_clock_pins $block [$leaf getMaster] [$input getNet] [list $input] \
+      clkbuf_balance_$index clk_balance_$index
+    puts "clock balance: $leaf_name at [format %.3f [sta::time_sta_ui $latency]] ns behind clkbuf_balance_$index"
+    incr delayed
+    continue
+  }
+  if {$latency <= $median + $leaf_window} continue
+
   set best ""
   set driver $parent
-  for {set level 1} {$level <= 2} {incr level} {
+  for {set level 1} {$level <= 3} {incr level} {
     if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
     set net [[[$driver getInst] findITerm A] getNet]
     set driver [driver_of $net]
@@ -65,6 +93,7 @@ dict for {leaf_name latency} $leaves {
     set taken [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
     if {[llength [$net getITerms]] >= 8 || $taken >= 2} continue
     set estimate [expr {$latency - $parent_out + [source_latency [sta_pin $driver] $clock_name rise]}]
+    if {$estimate < $median - $leaf_window} continue
     if {$best eq "" || abs($estimate - $median) < [lindex $best 0]} {
       set best [list [expr {abs($estimate - $median)}] $net $estimate]
     }
@@ -78,4 +107,4 @@ dict for {leaf_name latency} $leaves {
     [$net getName], about [format %.3f [sta::time_sta_ui $estimate]] ns"
   incr raised
 }
-puts "clock balance: $raised leaves moved up the tree"
+puts "clock balance: $raised leaves moved up the tree, $delayed behind a new buffer"
