@@ -114,5 +114,11 @@ power-sources-bad:
 	! POWER_DROP_STRAP=u_pad_vdd_north POWER_ODB=$(FLOW_FINAL).odb openroad -no_init -exit \
 	  scripts/power_sources.tcl > $(BUILD)/power/sources_bad.txt
 
+# picture of the final layout for the run records
+.PHONY: layout-png
+layout-png:
+	$(PYTHON_EXE) scripts/layout_png.py $(FLOW_RESULTS)/6_final.gds $(BUILD)/layout.png 700 \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+
 # hand-off views and the scan chain listing
 -include flow/views.mk
