@@ -138,6 +138,40 @@ proc clear_changed_wires {block cells pins} {
   return [dict keys $rebuilt]
 }
 
+# repair_design judges a net by its own estimate, and run r7a kept a few
+# drivers over their capacitance limit on the extracted wires (an inv_1 at
+# 350 fF of 300). The driver of each pin still over its capacitance or slew
+# limit takes the next size of its cell.
+proc upsize_limit_violators {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  }
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] [sta::sta_to_db_pin $driver]
+    }
+  }
+  set resized 0
+  dict for {name driver} $drivers {
+    set inst [$driver getInst]
+    if {![regexp {^(sg13g2_\w+?)_(\d+)$} [[$inst getMaster] getName] -> family size]} continue
+    foreach bigger {2 4 8 16} {
+      set master [[ord::get_db] findMaster ${family}_$bigger]
+      if {$bigger > $size && $master ne "NULL"} {
+        $inst swapMaster $master
+        puts "eco: $name over its limit, [$inst getName] now ${family}_$bigger"
+        incr resized
+        break
+      }
+    }
+  }
+  puts "eco: $resized drivers over their limit sized up"
+}
+
 proc report_eco_timing {label} {
   puts "eco: $label"
   report_worst_slack -max -digits 3
@@ -148,11 +182,12 @@ proc report_eco_timing {label} {
 
 switch $eco_step {
   all {
-    # A second round starts from the first one's routed result. On run r6 the
+    # Each round starts from the last one's routed result. On run r6 the
     # first round left 108 setup misses (-0.88 ns), because the repair judges
-    # the nets it changes by placement estimates, and the second closed them.
+    # the nets it changes by placement estimates, and the second closed them;
+    # on run r7 the second left -0.126 ns at the fill line, so there are three.
     set timing [file join [file dirname $eco_script] eco_timing.tcl]
-    set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+    set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
     set ::env(ECO_INPUT) ../base/5_route
 
     # The clk leaves are balanced first on the extracted routed tree, and the
@@ -229,6 +264,7 @@ switch $eco_step {
       source flow/eco_clock.tcl
     } elseif {$eco_step eq "setup"} {
       repair_design -slew_margin 10 -cap_margin 10 -verbose
+      upsize_limit_violators
       repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
     } else {
       repair_timing -hold -hold_margin 0.05 -verbose

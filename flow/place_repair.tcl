@@ -22,3 +22,51 @@ foreach inst [$block getInsts] {
   incr sized
 }
 puts "placement repair: $sized line-bus flops sized to sg13g2_sdfrbpq_2"
+
+# tie cells at macro pins
+# The tie cells of the macros' constant inputs (the BIST byte masks among
+# them) are made beside their loads before the macros are placed, and global
+# placement left some 450 um from their pin (run r7a: A_BIST_BM of bank 1 at
+# 0.83 ns against the macro's 0.595 ns limit at the slow corner), where a
+# tie cell's weak output drives the whole wire. Each tie cell that drives
+# only macro pins moves to the first row beside its first pin.
+proc nearest_row_point {block x y} {
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set px [expr {min(max($x, [$box xMin]), [$box xMax] - [ord::microns_to_dbu 10])}]
+    set py [expr {min(max($y, [$box yMin]), [$box yMax])}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $px [$box yMin]]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} continue
+  set loads {}
+  foreach pin [$inst getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+    foreach load [[$pin getNet] getITerms] {
+      if {$load ne $pin} {
+        lappend loads $load
+      }
+    }
+  }
+  if {![llength $loads]} continue
+  set macro_pins 1
+  foreach load $loads {
+    if {![[[$load getInst] getMaster] isBlock]} {
+      set macro_pins 0
+    }
+  }
+  if {!$macro_pins} continue
+  lassign [[lindex $loads 0] getAvgXY] found pin_x pin_y
+  lassign [nearest_row_point $block $pin_x $pin_y] x y
+  $inst setLocation $x $y
+  incr moved
+}
+puts "placement repair: $moved tie cells moved beside the macro pins they drive"
