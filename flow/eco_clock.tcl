@@ -6,8 +6,9 @@
 # tree, each leaf buffer whose latest sink lies more than leaf_window after
 # the median of the domain takes its input from the net one to three levels
 # up whose arrival brings it nearest the median, as a sibling of its former
-# parent. A net takes at most two such leaves and keeps the fanout limit of
-# 8. A leaf whose latest sink lies more than leaf_window before the median
+# parent. A net takes at most one such leaf and keeps the fanout limit of
+# 8: in run r7c, with up to two a net, 45 moves slowed the nets they joined
+# and the latest sink went from 3.30 to 3.45 ns. A leaf whose latest sink lies more than leaf_window before the median
 # gets a buffer of its own size in front. Registers clocked apart on purpose
 # are left where they are.
 source flow/clock_procs.tcl
@@ -91,7 +92,7 @@ dict for {leaf_name latency} $leaves {
     if {$driver eq ""} break
     set name [$net getName]
     set taken [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
-    if {[llength [$net getITerms]] >= 8 || $taken >= 2} continue
+    if {[llength [$net getITerms]] >= 8 || $taken >= 1} continue
     set estimate [expr {$latency - $parent_out + [source_latency [sta_pin $driver] $clock_name rise]}]
     if {$estimate < $median - $leaf_window} continue
     if {$best eq "" || abs($estimate - $median) < [lindex $best 0]} {
