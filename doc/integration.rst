@@ -342,8 +342,7 @@ Power
 Static IR drop is judged on the MBIST workload, with every macro running
 March C- at 118 MHz, at 1.25 times its power.
 
-.. IR figure: run r6 (r6b gave the same); it names the sign-off run of the
-   handed-over build once that has run.
+The feed points are the ten core supply pads, one on the strap of each pad.
 
 .. list-table::
    :header-rows: 1
@@ -353,14 +352,17 @@ March C- at 118 MHz, at 1.25 times its power.
      - Value
      - Run
    * - MBIST power at the typical corner
-     - 164 mW
-     - r6, sign-off
-   * - IR drop at that power, worst rail
-     - 0.62% (7.4 mV)
-     - r6, sign-off
-   * - IR drop at 1.25 times that power
-     - 0.77%, against 2%
-     - r6, sign-off
+     - 164.1 mW
+     - r7, sign-off
+   * - IR drop at that power, VDD
+     - 0.43% (5.20 mV)
+     - r7, sign-off
+   * - IR drop at that power, VSS
+     - 0.42% (5.02 mV)
+     - r7, sign-off
+   * - IR drop at 1.25 times that power, worst rail
+     - 0.54%, against 2%
+     - r7, sign-off
 
 Resets
 ======
@@ -439,8 +441,8 @@ What is not signed off
 ======================
 
 The design is not signed off. The items below are open in the sign-off of
-runs r6 and r6b, and each stands in the pending list with its figure. DRC was
-not run on r6b.
+run r7, the handed-over build, and each stands in the pending list with its
+figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -449,30 +451,25 @@ not run on r6b.
    * - Item
      - Figure
      - Cause
-   * - slew in every mode (electrical)
-     - 22 pins at the slow corner, 8 at typical, 9 at fast (r6b)
-     - long store nets (worst 3.32 ns against 2.51 ns) and SRAM data and
-       byte-mask inputs, which the ECO's repair leaves
-   * - capacitance in every mode (electrical)
-     - 95 pins at the slow corner, 56 at typical, 29 at fast (r6b)
-     - the 24 bond pins of the bidirectional pads at 10.28 pF against the
-       10 pF range of their tables, and read capture and write data flops
-       driving the line bus at up to 0.40 pF against 0.30 pF
-   * - port skew of ``clk`` in ``func`` and ``mbist`` (clocks)
-     - 0.69 ns after the mean ``clk`` arrival, 0.5 ns allowed (r6b)
-     - the ``nand_dq`` capture registers on the falling edge, whose clock
-       can move one tree level earlier
-   * - NAND input budget in ``func`` and ``mbist`` (sdc)
-     - SDC minimum 5.0 ns against the budget's 0 ns
-     - the dies hold a byte for tRLOH (5 ns), which no capture edge meets
-       with a 0 ns minimum and the 22 ns maximum
-   * - clock skew per domain
-     - ``clk`` 1.24, ``hclk`` 0.95, ``rclk`` 0.82, ``tck`` 0.75 ns at the
-       slow corner, 0.7 ns allowed (r6)
-     - the ``nclk`` phase registers clocked early on purpose, the falling-edge
-       read capture registers, and lockup latches on the opposite edge
-   * - core supply pads on the north and south edges
-     - joined to the core ring only through the pad ring's bus
-     - the grid generator makes no strap to pads on those edges, so their IR
-       feed points sit on the nearest strap and the drop along the bus is
-       left out
+   * - setup in ``func`` and ``mbist`` at the slow corner (slack)
+     - -0.126 ns on 11 endpoints
+     - the fill line's select reaches 512 flops from the page-map response
+   * - slew and capacitance (electrical)
+     - 7 slew and 8 capacitance pins at the slow corner; 4 BIST byte-mask
+       inputs of bank 1 at the typical and fast corners
+     - drivers judged by the ECO's own estimate, and tie cells placed far
+       from the macro pins they drive
+   * - clock-pin slew at the typical corner (clocks)
+     - 247 ps at two registers, 150 ps allowed
+     - two registers hung directly on a level-8 clock net 650 um away
+   * - DRC at the core supply straps (drc)
+     - Slt.c.TM1 (2), Slt.c.TM2 (8), TV2.a (50), TV2.b (339)
+     - straps wider than 30 um without a slit, and their cuts against the
+       grid's at the ring
+   * - ``clk`` skew in ``shift`` and ``capture`` at the slow corner
+     - 0.923 ns, 0.7 ns allowed
+     - the ``nclk`` registers take ``clk`` through the test clock mux from
+       an early tap
+
+Every other check of the sign-off passed on run r7, LVS, IR drop, antenna,
+crossings, equivalence and the gate-level MBIST through the TAP among them.

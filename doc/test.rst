@@ -397,9 +397,8 @@ than the register before it, when the scan enable has more than one source,
 or when the order differs from the flow's stitch report. The listing of the
 handed-over build is the chain order of the hand-off and goes with this note.
 
-The tables below summarise the listing of run r6b (RTL of commit 20d2d4a, the
-flow of commit 5ae7c83 with two ECO rounds), whose chains are also those of
-run r6, since the ECO rounds do not stitch again. Registers count from 0 at
+The tables below summarise the listing of run r7 (commit d443530, RTL of
+commit 0a8c9b6), the build that is handed over. Registers count from 0 at
 scan in and are named as in the netlist.
 
 .. list-table::
@@ -416,35 +415,35 @@ scan in and are named as in the netlist.
    * - 0
      - ``host_ad[0]``
      - ``host_ad[8]``
-     - 921
-     - 920
+     - 925
+     - 924
      - 0
-     - ``clk`` falling edge (9), ``clk`` (912)
+     - ``clk`` falling edge (9), ``clk`` (916)
    * - 1
      - ``host_ad[1]``
      - ``host_ad[9]``
-     - 921
-     - 921
+     - 925
+     - 925
      - 0
      - ``clk``
    * - 2 to 6
      - ``host_ad[2]`` to ``host_ad[6]``
      - ``host_ad[10]`` to ``host_ad[14]``
-     - 920 each
-     - 920
+     - 924 each
+     - 924
      - 0
      - ``clk``
    * - 7
      - ``host_ad[7]``
      - ``host_ad[15]``
-     - 920
-     - 920
+     - 924
+     - 924
      - 3
-     - ``clk`` (116), ``hclk`` (554), ``rclk`` (229), ``nclk`` (21)
+     - ``clk`` (120), ``hclk`` (554), ``rclk`` (229), ``nclk`` (21)
    * - total
      -
      -
-     - 7,362
+     - 7,394
      -
      - 3
      -
@@ -457,32 +456,32 @@ scan in and are named as in the netlist.
      - Register 0 (scan in)
      - Last register (scan out)
    * - 0
-     - ``u_core.u_nand.read_byte[2]``
-     - ``u_core.u_store.wb_line[0][459]``
+     - ``u_core.u_nand.read_byte[0]``
+     - ``u_core.u_nand.phy_byte[6]``
    * - 1
-     - ``u_core.u_store.wb_line[1][409]``
-     - ``u_core.u_ctrl.u_wcb.data_q[0][323]``
+     - ``u_core.u_clkrst.count[1]``
+     - ``u_core.u_ctrl.wb_send_line[4]``
    * - 2
-     - ``u_core.u_ctrl.u_wcb.data_q[1][323]``
-     - ``u_core.u_host_cdc.rsp_data[33]``
+     - ``u_core.u_ctrl.wb_send_line[5]``
+     - ``u_core.u_ctrl.u_wcb.data_q[0][103]``
    * - 3
-     - ``u_core.u_store.ovl_data_stage[0][98]``
-     - ``u_core.u_ctrl.u_dir.pinned[0]``
+     - ``u_core.u_ctrl.u_wcb.data_q[1][39]``
+     - ``u_core.u_ctrl.u_wcb.data_q[0][41]``
    * - 4
-     - ``u_core.u_ctrl.u_dir.valid[9]``
-     - ``u_core.u_ctrl.u_wcb.data_q[0][145]``
+     - ``u_core.u_ctrl.u_wcb.data_q[0][43]``
+     - ``u_core.u_ctrl.u_dir.dirty_set_q[15]``
    * - 5
-     - ``u_core.u_ctrl.u_wcb.data_q[0][146]``
-     - ``u_core.u_store.wb_line[1][60]``
+     - ``u_core.u_ctrl.u_dir.dirty[401]``
+     - ``u_core.u_ctrl.u_dir.dirty[242]``
    * - 6
-     - ``u_core.u_store.wb_line[1][12]``
-     - ``u_core.u_store.capture[3][7]``
+     - ``u_core.u_ctrl.u_dir.dirty[248]``
+     - ``u_core.u_store.din_q[0][72]``
    * - 7
-     - ``u_core.u_store.capture[2][60]``
-     - ``u_core.u_nand_phy.ce_n[1]``
+     - ``u_core.u_store.capture[0][56]``
+     - ``u_core.u_nand_phy.nand_dq_oe``
 
 Register names carry the suffix that synthesis gave them (for example
-``u_core.u_nand.read_byte[2]$_DFFE_NP_``), as in the listing.
+``u_core.u_nand.read_byte[0]$_DFFE_NP_``), as in the listing.
 
 .. list-table::
    :header-rows: 1
@@ -495,17 +494,17 @@ Register names carry the suffix that synthesis gave them (for example
      - Holds the bit from
    * - ``scan_lockup_7_0``
      - 7
-     - 115
+     - 119
      - ``clk``
      - ``clk`` into ``hclk``
    * - ``scan_lockup_7_1``
      - 7
-     - 669
+     - 673
      - ``hclk``
      - ``hclk`` into ``rclk``
    * - ``scan_lockup_7_2``
      - 7
-     - 898
+     - 902
      - ``rclk``
      - ``rclk`` into ``nclk``
 
@@ -514,17 +513,17 @@ falling-edge phase register) lead chain 0. Shift clocks count the clocks from
 the cycle in which the tester drives a bit on scan in to the cycle in which it
 strobes the same bit on scan out. Chain 0 takes one clock fewer than it has
 registers, because its falling-edge head samples scan in at the falling edge
-of the cycle in which the bit was driven. A full load or unload takes 921
-shift clocks (36.84 us at 25 MHz), as many as the longest chain has
+of the cycle in which the bit was driven. A full load or unload takes 925
+shift clocks (37.0 us at 25 MHz), as many as the longest chain has
 registers, and the lockup latches add none. Every scan flop takes its scan
 enable from one net, ``test_mode`` and ``host_we_n`` combined.
 
 ``make chain-order-bad`` makes register 460 of chain 3 take its scan data from
 register 458 in a copy of the database held in memory, so that register 459
-drops out, and the trace must then fail. On run r6b it failed with three
-findings: register ``u_core.u_store.din_q[0][4]`` on no chain, chain 3 one
-register short of the others, and chain 3 apart from the flow's report from
-register 459 on.
+drops out, and the trace must then fail. On run r7 it failed with three
+findings: register ``u_core.u_store.ovl_data_stage[0][161]`` on no chain,
+chain lengths that differ by more than one register, and chain 3 apart from
+the flow's report from register 459 on.
 
 Procedure
 ---------
@@ -576,35 +575,34 @@ out, and the check must then fail on chain 3 alone.
    :header-rows: 1
    :widths: 40 60
 
-   * - Check on the final netlist of run r6
+   * - Check on the final netlist of run r7
      - Result
    * - chains 0 to 7
-     - pass, each at the shift clocks in the table above, with 1,433 or
-       1,434 bits compared per chain in 2,354 shift clocks
+     - pass, each at the shift clocks in the table above, with 1,437 or
+       1,438 bits compared per chain in 2,362 shift clocks
    * - ``nand_ce_n`` and ``nand_wp_n``
      - pass
    * - chain 3 broken at register 460
-     - fails, its scan out repeating scan in after 919 shift clocks, while the
+     - fails, its scan out repeating scan in after 923 shift clocks, while the
        other seven chains pass
-   * - run time
-     - 119 s for the shift on one thread
 
 Final netlist
 =============
 
 MBIST through the TAP has been simulated on the final netlist by sign-off's
 gate-level simulation, which runs the testbench on the synthesized and the
-final netlists. Its check passed with 14 of 14 items in runs r5, r6 and r6b,
-the ``mbist`` run on the final netlist among them, from four start states
-each. That run resets the TAP, loads MBIST, writes the start bit and reads the
-MBIST register until done, and fails on any fail flag, on done together with
-running, and on a start bit that does not read back. It read done 5,296
-``clk`` periods after Update-DR, the polling reads included.
+final netlists. Its check passed with 14 of 14 items in run r7 (and in runs
+r5, r6 and r6b before it), the ``mbist`` run on the final netlist among them,
+from four start states each. That run resets the TAP, loads MBIST, writes the
+start bit and reads the MBIST register until done, and fails on any fail
+flag, on done together with running, and on a start bit that does not read
+back, so every one of the eleven macros passed. It read done 5,296 ``clk``
+periods after Update-DR, the polling reads included.
 
 The scan shift through every chain has been simulated on the final netlist of
-run r6 by ``make scan-shift``, with the results above, and the chains of run
-r6b have been traced in its database by ``make chain-order``. Sign-off of runs
-r6 and r6b timed the ``shift`` and ``capture`` modes with extracted parasitics
-at every corner, and every setup and hold check passed there.
+run r7 by ``make scan-shift``, with the results above, and the chains of the
+same database have been traced by ``make chain-order`` into the listing.
+Sign-off of run r7 timed the ``shift`` and ``capture`` modes with extracted
+parasitics at every corner, and every setup and hold check passed there.
 
 No ATPG patterns have been generated, so there is no fault coverage figure.

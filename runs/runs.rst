@@ -101,10 +101,52 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - 0 router violations; DRC not run; LVS 27 of 27
      - not read
      - not read
+   * - r7a
+     - flow of the closure changes in a separate tree, RTL of 20d2d4a
+     - chip GDS with one ECO clock pass; sign-off of slack, electrical,
+       clocks, sdc, ir, grid and power
+     - +0.054 (ECO's timing, slow corner); slack check passes
+     - 0
+     - +0.054 (ECO's timing, fast corner)
+     - 5,584 with 768 bank-input buffers (not kept), 0 without
+     - 0 router violations; DRC not run
+     - not read
+     - not read
+   * - r7
+     - ``make signoff`` of d443530 from a clean clone, RTL of 0a8c9b6
+     - chip GDS, views, full sign-off (SIGNOFF FAIL, 24 checks pass), own checks
+     - -0.126 (sign-off, slow corner, 11 endpoints); -0.315 before the ECO
+     - -0.311 (sign-off, func, slow corner)
+     - met (sign-off, every corner)
+     - 0
+     - 0 router violations, also after the ECO; sign-off DRC: 4 rules at the supply straps (Slt.c.TM1 2, Slt.c.TM2 8, TV2.a 50, TV2.b 339)
+     - 952,613 um2 of standard cells; 52.57% of the core for netlist cells and macros
+     - 42,649 synthesized; 1,801 hold buffers
+   * - r7b
+     - r7's flow with the tie-cell move and ECO sizing, separate tree, 4 threads
+     - not finished when recorded
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - 848 tie cells moved
+   * - r7c
+     - ``make signoff`` of 9518ffb from a clean clone
+     - ECO done, sign-off running when recorded
+     - -0.334 (ECO's timing, slow corner, after three rounds)
+     - -0.474 (ECO's timing)
+     - +0.052 (ECO's timing, fast corner)
+     - 0
+     - not read
+     - not read
+     - 79 clk leaves moved by the balance
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
 and r5 under "Clock tree and routing" and "First full sign-off, run r5", r6
-and r6b under "Correlated repair and ECO, run r6". The r5 row's +0.57 ns came
+and r6b under "Correlated repair and ECO, run r6", r7a, r7, r7b and r7c under
+"Closure run r7 and the runs around it". The r5 row's +0.57 ns came
 from placement estimates: that script extracted the wires but never read the
 SPEF back.

@@ -10,26 +10,27 @@ IHP SG13G2 with 74 pads and eleven SRAM macros, runs its core at 118 MHz, and ha
 full scan in eight chains, March C- memory BIST on every macro and an IEEE 1149.1
 TAP.
 
-![routed layout, run r6](runs/route_r6.png)
+![routed layout, run r7](runs/route_r7.png)
 
-The design is **not signed off**. Run r6 took the whole chip through clock
-tree, routing, one ECO round, seal ring and fill to a GDS, and the full
-sign-off ran on it (SIGNOFF FAIL, 24 checks passed, `runs/r6_eco_signoff.rst`).
-Every rule of the kit's DRC decks passed, as did LVS, IR drop, antenna,
-crossings, equivalence, the gate-level MBIST through the TAP and every hold
-check. Sign-off failed on setup at the write-back line registers (-0.88 ns at
-the slow corner), on slow edges and heavy flop outputs in the store and the
-bidirectional pads' bond pins (electrical), on the NAND read capture
-registers' clock 0.69 ns after the mean (clocks), and on the pending NAND
-input minimum (sdc). The DRC check itself read FAIL only because ten pending
-rows of r5 had nothing left under them. The ECO stage now makes two rounds;
-on the same routed database (run r6b) sign-off's slack check then passed
-every item, with +0.028 ns of setup at the slow corner and +0.038 ns of hold
-at the fast one, and LVS, IR drop and the gate-level MBIST passed there too
-(DRC was not run on r6b). The misses are listed in `signoff/pending`, and
-`runs/signoff.csv` holds the figures of the full run.
+The design is **not signed off**. Run r7 is one `make signoff` from a clean
+checkout of commit d443530 (`runs/r7_closure.rst`): the flow from synthesis
+through clock tree, routing and the ECO stage to the chip GDS with seal ring
+and fill, the hand-off views, the full `signoff` run and the project's own
+checks, all on one final database. It gave SIGNOFF FAIL with 24 checks
+passed and drc, slack, clocks and electrical failed. The DRC misses are all
+at the new core supply straps (too wide without a slit, and their cuts too
+close to the grid's at the ring). Setup at the slow corner missed by
+0.126 ns on 11 fill-line endpoints in func and mbist. At the slow corner 7
+slew and 8 capacitance pins are over their limits, and four BIST byte-mask
+inputs of bank 1 are over at the typical and fast corners. Two register
+clock pins see 247 ps of clock slew at the typical corner against 150. LVS,
+IR drop, antenna, crossings, equivalence, the gate-level MBIST through the
+TAP and every hold check passed. The misses, each with its cause, are in
+`signoff/pending`. The flow changes made for them after r7 have not yet
+been through a full run.
 
-The RTL is frozen at commit 20d2d4a. From there on an RTL change needs a
+The RTL is frozen at commit 0a8c9b6, which registered the write-back line
+selects per segment for the setup miss of run r6. An RTL change needs a
 reason from a report, a review or a failing test. The frozen core is a
 square of 2,086.56 um (4,353,733 um2) at 52.5% utilization, 53% rounded to
 the 30.24 um grid of rows and sites, and the die is 2,812.32 um square
@@ -37,38 +38,41 @@ the 30.24 um grid of rows and sites, and the die is 2,812.32 um square
 
 ## Targets and results
 
-Figures are from run r6 (flow of commit 36ccbfc with one ECO round, RTL of
-20d2d4a) unless the row says otherwise. Timing is sign-off's, with parasitics
-extracted from the routed wires, one corner at a time.
+Figures are from run r7 (commit d443530, RTL of 0a8c9b6) unless the row
+says otherwise. Timing is sign-off's, with parasitics extracted from the
+routed wires, one corner at a time.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| clk setup | 118 MHz (8.474 ns), 3% uncertainty, 5% OCV | -0.878 ns in func and mbist at the slow corner (108 endpoints, write-back line select); +0.028 ns after the second ECO round (r6b, sign-off's slack check) | r6, sign-off |
-| hclk, rclk, tck, nclk setup | 50, 25, 25 MHz, clk/3 | met at every corner | r6, sign-off |
-| NAND read capture | tREA 20 ns and 2 ns of board, capture 3.5 clk after the strobe | +0.39 ns setup (slow), +0.41 ns hold (fast) | r6, sign-off |
-| Hold | 50 ps, every corner | met in every mode; worst +0.008 ns (fast, SRAM input) | r6, sign-off |
-| Shift and capture | 25 MHz tester clocks | setup and hold met at every corner | r6, sign-off |
-| Static IR drop | 2% at 1.25 times MBIST power | 0.77% at 1.25 times the MBIST power of 164 mW (the goal); 0.61% at VDD and 0.62% at VSS in the ir check | r6, sign-off |
-| DRC | clean | every rule passes; 897 bond-pad markers inside the kit's pad cells not counted | r6, sign-off |
-| LVS | clean | 27 of 27 items | r6, sign-off |
-| BIST on the final netlist | every macro passing through the TAP | passes (gatesim 14 of 14) | r6, sign-off |
-| CLK insertion delay | at most 3.5 ns | 3.37 ns (slow), 2.28 (typical), 1.68 (fast) | r6, `make clock-checks` |
-| Skew per domain | at most 0.7 ns, macro pins included | clk 1.24, hclk 0.95, rclk 0.82, tck 0.75 ns at the slow corner; open | r6, `make clock-checks` |
-| Hold buffers | under 8% of cell area | 2.87% (1,639 cells) | r6, `make clock-checks` |
-| Strobe pulses | 12 ns low, 10 ns high at both pads | 12.52 ns low, 10.46 ns high at worst (slow, 47%/53% duty) | r6, `make clock-checks` |
-| Core utilization | 53%, square | 52.55% of the core for cells and macros (58.1% with the flow's buffers) | r6, `make clock-checks` |
-| Global route | no overflow | 0 | r6 |
-| Detailed route | no violation | 0, no antenna violation, also after the ECO | r6 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | met | r6, `make check-tm2` |
-| Scan | eight chains within one flop, shifting on the final netlist | 920 to 921 registers, 3 lockups; all chains shift at 25 MHz | r6, `make scan-shift` |
-| Read hit | at most 8 hclk | 7 hclk worst in the workload | bench at 20d2d4a |
-| Page fill or write-back | about 6,200 clk, at most 6,250 | 6,236 worst in the workload | bench at 20d2d4a |
-| MBIST | under 6,000 cycles, every macro through the TAP | 5,296 cycles; all eleven pass on RTL and on the synthesized and placed netlists | bench at 20d2d4a |
-| Placed cells | about 29,000 | 33,215 netlist cells without ties and buffers; 42,976 synthesized | r5 |
-| Coverage, mutants | 90% lines and branches | 98.9% and 97.6%; mutants 27 of 30 and 20 of 20 | bench of 41f3f9b |
+| clk setup | 118 MHz (8.474 ns), 3% uncertainty, 5% OCV | -0.126 ns in func and mbist at the slow corner (11 endpoints, fill line); met at typical and fast | r7, sign-off |
+| hclk, rclk, tck, nclk setup | 50, 25, 25 MHz, clk/3 | met at every corner | r7, sign-off |
+| Hold | 50 ps, every corner | met in every mode and corner | r7, sign-off |
+| Shift and capture | 25 MHz tester clocks | setup and hold met at every corner | r7, sign-off |
+| Port budgets | host, NAND, JTAG, ring | met in every mode (NAND input 5 to 12 ns) | r7, sign-off |
+| Static IR drop | 2% at 1.25 times MBIST power | 0.43% at VDD (5.20 mV), 0.42% at VSS (5.02 mV); 0.54% at 1.25 times the MBIST power (the goal), ten feed points | r7, sign-off |
+| DRC | clean | 4 rules fail, all at the new pad straps: Slt.c.TM1 (2) and Slt.c.TM2 (8), straps wider than 30 um without a slit; TV2.a (50) and TV2.b (339), where the straps' cuts meet the grid's cuts at the ring; every other rule passes | r7, sign-off |
+| LVS | clean | 27 of 27 items | r7, sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | slow corner: 7 slew and 8 capacitance pins over (worst 2.99 ns of 2.51, 351 fF of 300); typical and fast: 4 BIST byte-mask pins of bank 1 (tie cells placed far) | r7, sign-off |
+| Clock-pin slew | 150 ps at typical | 247 ps at two read-capture registers (2 of 7,482 pins) | r7, sign-off |
+| BIST on the final netlist | every macro passing through the TAP | passes (gatesim 14 of 14) | r7, sign-off |
+| CLK insertion delay | at most 3.5 ns | 3.30 ns (slow), 2.21 ns (fast), the read capture registers latest | r7, `make clock-checks` |
+| Skew per domain | at most 0.7 ns, every sink's active edge | func and mbist: clk 0.511, hclk 0.493, rclk 0.177, tck 0.554 ns at the slow corner, within 0.7 at every corner; shift and capture: clk 0.923 ns at the slow corner (0.671 typical, 0.528 fast), the 21 nclk registers early through the test clock mux | r7, `make clock-checks` |
+| Hold buffers | under 8% of cell area | 3.09% (1,801 cells) | r7, `make clock-checks` |
+| Strobe pulses | 12 ns low, 10 ns high at both pads | 12.56 ns low, 10.40 ns high at worst (slow, 47%/53% duty) | r7, `make clock-checks` |
+| Core utilization | 53%, square | 52.57% of the core for netlist cells and macros | r7, `make clock-checks` |
+| Global route | no overflow | 0 | r7 |
+| Detailed route | no violation | 0, also after each ECO reroute | r7 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | met (own check); the straps break the slit rule, see DRC | r7, `make check-tm2` |
+| Core supply straps | every core supply pad on its own strap | ten straps, ten feed points | r7, `make power-sources` |
+| Scan | eight chains within one flop, shifting on the final netlist | 924 to 925 registers, 3 lockups; all chains shift at 25 MHz on the final netlist | r7, `make scan-shift` |
+| Read hit | at most 8 hclk | 7 hclk worst in the workload | r7, sign-off bench |
+| Page fill or write-back | about 6,200 clk, at most 6,250 | 6,236 worst in the workload | r7, sign-off bench |
+| MBIST | under 6,000 cycles, every macro through the TAP | 5,129 clk cycles from start to done; all eleven pass on RTL and on the final netlist | r7 |
+| Placed cells | about 29,000 | 42,649 synthesized; 952,613 um2 of standard cells placed with the flow's buffers | r7 |
+| Coverage, mutants | 90% lines and branches | 98.9% and 97.7%; mutants 27 of 30 and 20 of 20 | bench of 4a129a8 |
 
 The runs and their records are in `runs/`. Open items stand in
-`signoff/pending` and `tb/pending`.
+`signoff/pending`, and the bench's open finding in `tb/README.rst`.
 
 ## Tools
 
