@@ -5,8 +5,11 @@
 # runs on TopMetal2 to the pad. A strap of the inner ring's net must cross the
 # outer ring, so it runs on the layer that the outer ring does not use there.
 # Across the strap, shapes of the other net keep 5 um of clearance, the
-# TopMetal2 spacing for wide lines (TM2.bR).
-global block via_master via_pitch via_margin ring_length
+# TopMetal2 spacing for wide lines (TM2.bR). A top-metal line wider than
+# 30 um needs a slit (Slt.c), so each strap is drawn as strips of at most
+# 28 um, 5 um apart, and its cuts keep clear of the grid's own cuts, which
+# the straps of run r7 overlapped at the east and west rings (TV2.a, TV2.b).
+global block via_master via_pitch via_margin ring_length cut_clearance
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set core [$block getCoreArea]
@@ -15,6 +18,9 @@ set clearance [ord::microns_to_dbu 5.0]
 set via_pitch [ord::microns_to_dbu 2.0]
 set via_margin [ord::microns_to_dbu 1.0]
 set ring_length [ord::microns_to_dbu 1000]
+set strip_limit [ord::microns_to_dbu 28.0]
+set strip_gap [ord::microns_to_dbu 5.0]
+set cut_clearance [ord::microns_to_dbu 1.6]
 
 # supply pin rectangles of a pad master, moved to the placed pad
 proc pad_pin_rects {inst pin_name layer_name} {
@@ -108,6 +114,29 @@ proc widest_free {low high blocked} {
 }
 
 # TopVia2 cuts on a grid inside the overlap of two rectangles
+# the extents of the vias up to TopMetal2 already in a rectangle, widened by
+# the clearance that a new cut keeps from them
+proc top_cut_keepouts {rect} {
+  lassign $rect r1 r2 r3 r4
+  set keepouts {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$::block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia]} continue
+        set via [$wire getTechVia]
+        if {$via eq "NULL"} {
+          set via [$wire getBlockVia]
+        }
+        if {$via eq "NULL" || [[$via getTopLayer] getName] ne "TopMetal2"} continue
+        if {[$wire xMax] < $r1 || [$wire xMin] > $r3 || [$wire yMax] < $r2 || [$wire yMin] > $r4} continue
+        lappend keepouts [list [expr {[$wire xMin] - $::cut_clearance}] [expr {[$wire yMin] - $::cut_clearance}] \
+                               [expr {[$wire xMax] + $::cut_clearance}] [expr {[$wire yMax] + $::cut_clearance}]]
+      }
+    }
+  }
+  return $keepouts
+}
+
 proc add_cuts {swire rect_a rect_b} {
   lassign $rect_a a1 a2 a3 a4
   lassign $rect_b b1 b2 b3 b4
@@ -118,17 +147,31 @@ proc add_cuts {swire rect_a rect_b} {
   if {$x2 < $x1 || $y2 < $y1} {
     error "strap and ring or pin overlap too little for a cut"
   }
+  set keepouts [top_cut_keepouts [list $x1 $y1 $x2 $y2]]
   set columns [expr {($x2 - $x1) / $::via_pitch + 1}]
   set rows [expr {($y2 - $y1) / $::via_pitch + 1}]
   set x0 [expr {($x1 + $x2 - ($columns - 1) * $::via_pitch) / 2}]
   set y0 [expr {($y1 + $y2 - ($rows - 1) * $::via_pitch) / 2}]
+  set cuts 0
   for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
-      odb::dbSBox_create $swire $::via_master [expr {$x0 + $column * $::via_pitch}] \
-        [expr {$y0 + $row * $::via_pitch}] STRIPE
+      set x [expr {$x0 + $column * $::via_pitch}]
+      set y [expr {$y0 + $row * $::via_pitch}]
+      set clear 1
+      foreach keepout $keepouts {
+        lassign $keepout k1 k2 k3 k4
+        if {$x >= $k1 && $x <= $k3 && $y >= $k2 && $y <= $k4} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        odb::dbSBox_create $swire $::via_master $x $y STRIPE
+        incr cuts
+      }
     }
   }
-  return [expr {$columns * $rows}]
+  return $cuts
 }
 
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
@@ -190,18 +233,23 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   if {$c2 - $c1 < [ord::microns_to_dbu 20]} {
     error "[$inst getName]: less than 20 um free for its strap"
   }
-  set strap [expr {$upright ? [list $c1 [lindex $along 0] $c2 [lindex $along 1]] : [list [lindex $along 0] $c1 [lindex $along 1] $c2]}]
-
-  # the strap and its cuts
+  # the strap as strips, and its cuts
+  set strips [expr {($c2 - $c1 + $strip_gap + $strip_limit + $strip_gap - 1) / ($strip_limit + $strip_gap)}]
+  set strip_width [expr {($c2 - $c1 - ($strips - 1) * $strip_gap) / $strips}]
   set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire $layer {*}$strap STRIPE
   set cuts 0
-  if {$ring_layer ne $layer_name} {
-    incr cuts [add_cuts $swire $strap $ring_rect]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set s1 [expr {$c1 + $strip * ($strip_width + $strip_gap)}]
+    set s2 [expr {$s1 + $strip_width}]
+    set strap [expr {$upright ? [list $s1 [lindex $along 0] $s2 [lindex $along 1]] : [list [lindex $along 0] $s1 [lindex $along 1] $s2]}]
+    odb::dbSBox_create $swire $layer {*}$strap STRIPE
+    if {$ring_layer ne $layer_name} {
+      incr cuts [add_cuts $swire $strap $ring_rect]
+    }
+    if {$pin_layer ne $layer_name} {
+      incr cuts [add_cuts $swire $strap $pin_rect]
+    }
   }
-  if {$pin_layer ne $layer_name} {
-    incr cuts [add_cuts $swire $strap $pin_rect]
-  }
-  puts "[$inst getName]: $layer_name strap [format %.1f [ord::dbu_to_microns [expr {$c2 - $c1}]]] um wide\
+  puts "[$inst getName]: $layer_name strap of $strips strips of [format %.1f [ord::dbu_to_microns $strip_width]] um\
     to its $pin_layer pin, $cuts cuts"
 }

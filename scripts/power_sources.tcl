@@ -34,8 +34,10 @@ foreach {net_name master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
     set edge [expr {[$pad yMin] > [$core yMax] ? "north" : [$pad yMax] < [$core yMin] ? "south" :
                     [$pad xMin] > [$core xMax] ? "east" : "west"}]
 
-    # the strap that runs from the core ring into this pad
+    # the strap that runs from the core ring into this pad; of a strap drawn
+    # as strips, the strip nearest the pad's centre
     set point ""
+    set nearest ""
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
         if {[$wire isVia] || [[$wire getTechLayer] getName] ni {TopMetal1 TopMetal2}} continue
@@ -57,6 +59,13 @@ foreach {net_name master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
           east  {set x [expr {[$wire xMax] - $inset}]; set y [expr {([$wire yMin] + [$wire yMax]) / 2}]}
           west  {set x [expr {[$wire xMin] + $inset}]; set y [expr {([$wire yMin] + [$wire yMax]) / 2}]}
         }
+        if {$edge in {north south}} {
+          set offset [expr {abs($x - ([$pad xMin] + [$pad xMax]) / 2)}]
+        } else {
+          set offset [expr {abs($y - ([$pad yMin] + [$pad yMax]) / 2)}]
+        }
+        if {$nearest ne "" && $offset >= $nearest} continue
+        set nearest $offset
         set point [format {["%s", %.2f, %.2f]} [[$wire getTechLayer] getName] \
                      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       }
