@@ -9,7 +9,7 @@
 # 30 um needs a slit (Slt.c), so each strap is drawn as strips of at most
 # 28 um, 5 um apart, and its cuts keep clear of the grid's own cuts, which
 # the straps of run r7 overlapped at the east and west rings (TV2.a, TV2.b).
-global block via_master via_pitch via_margin ring_length cut_clearance
+global block via_master via_pitch via_margin ring_length cut_clearance grid
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set core [$block getCoreArea]
@@ -21,6 +21,9 @@ set ring_length [ord::microns_to_dbu 1000]
 set strip_limit [ord::microns_to_dbu 28.0]
 set strip_gap [ord::microns_to_dbu 5.0]
 set cut_clearance [ord::microns_to_dbu 1.6]
+set same_clearance [ord::microns_to_dbu 2.5]
+set strip_least [ord::microns_to_dbu 8.0]
+set grid [ord::microns_to_dbu 0.005]
 
 # supply pin rectangles of a pad master, moved to the placed pad
 proc pad_pin_rects {inst pin_name layer_name} {
@@ -87,8 +90,8 @@ proc ring_segment {net edge} {
   error "no ring segment of [$net getName] on the $edge edge"
 }
 
-# the widest interval of [low, high] left free by the blocked intervals
-proc widest_free {low high blocked} {
+# the intervals of [low, high] left free by the blocked intervals
+proc free_ranges {low high blocked} {
   set free [list [list $low $high]]
   foreach block_range $blocked {
     lassign $block_range b1 b2
@@ -104,16 +107,9 @@ proc widest_free {low high blocked} {
     }
     set free $next
   }
-  set best {0 0}
-  foreach range $free {
-    if {[lindex $range 1] - [lindex $range 0] > [lindex $best 1] - [lindex $best 0]} {
-      set best $range
-    }
-  }
-  return $best
+  return $free
 }
 
-# TopVia2 cuts on a grid inside the overlap of two rectangles
 # the extents of the vias up to TopMetal2 already in a rectangle, widened by
 # the clearance that a new cut keeps from them
 proc top_cut_keepouts {rect} {
@@ -137,6 +133,7 @@ proc top_cut_keepouts {rect} {
   return $keepouts
 }
 
+# TopVia2 cuts on a grid inside the overlap of two rectangles
 proc add_cuts {swire rect_a rect_b} {
   lassign $rect_a a1 a2 a3 a4
   lassign $rect_b b1 b2 b3 b4
@@ -150,8 +147,8 @@ proc add_cuts {swire rect_a rect_b} {
   set keepouts [top_cut_keepouts [list $x1 $y1 $x2 $y2]]
   set columns [expr {($x2 - $x1) / $::via_pitch + 1}]
   set rows [expr {($y2 - $y1) / $::via_pitch + 1}]
-  set x0 [expr {($x1 + $x2 - ($columns - 1) * $::via_pitch) / 2}]
-  set y0 [expr {($y1 + $y2 - ($rows - 1) * $::via_pitch) / 2}]
+  set x0 [expr {($x1 + $x2 - ($columns - 1) * $::via_pitch) / 2 / $::grid * $::grid}]
+  set y0 [expr {($y1 + $y2 - ($rows - 1) * $::via_pitch) / 2 / $::grid * $::grid}]
   set cuts 0
   for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
@@ -219,37 +216,51 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 
   # across the strap: the pin's width, clear of the other net on the strap's layer
   set across [expr {$upright ? [list $p1 $p3] : [list $p2 $p4]}]
+  # Shapes of the same net that run along the strap (the core straps that
+  # end on the ring) keep 2.5 um too, since a strip beside one would leave a
+  # notch narrower than the spacing rule.
   set blocked {}
-  foreach swire [$other getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
-      set wire_along [expr {$upright ? [list [$wire yMin] [$wire yMax]] : [list [$wire xMin] [$wire xMax]]}]
-      if {[lindex $wire_along 1] <= [lindex $along 0] || [lindex $wire_along 0] >= [lindex $along 1]} continue
-      set wire_across [expr {$upright ? [list [$wire xMin] [$wire xMax]] : [list [$wire yMin] [$wire yMax]]}]
-      lappend blocked [list [expr {[lindex $wire_across 0] - $clearance}] [expr {[lindex $wire_across 1] + $clearance}]]
+  foreach {blocking_net gap} [list $other $clearance $net $same_clearance] {
+    foreach swire [$blocking_net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
+        if {$blocking_net eq $net && ($upright ? [$wire getDX] >= [$wire getDY] : [$wire getDY] >= [$wire getDX])} continue
+        set wire_along [expr {$upright ? [list [$wire yMin] [$wire yMax]] : [list [$wire xMin] [$wire xMax]]}]
+        if {[lindex $wire_along 1] <= [lindex $along 0] || [lindex $wire_along 0] >= [lindex $along 1]} continue
+        set wire_across [expr {$upright ? [list [$wire xMin] [$wire xMax]] : [list [$wire yMin] [$wire yMax]]}]
+        lappend blocked [list [expr {[lindex $wire_across 0] - $gap}] [expr {[lindex $wire_across 1] + $gap}]]
+      }
     }
   }
-  lassign [widest_free {*}$across $blocked] c1 c2
-  if {$c2 - $c1 < [ord::microns_to_dbu 20]} {
-    error "[$inst getName]: less than 20 um free for its strap"
-  }
-  # the strap as strips, and its cuts
-  set strips [expr {($c2 - $c1 + $strip_gap + $strip_limit + $strip_gap - 1) / ($strip_limit + $strip_gap)}]
-  set strip_width [expr {($c2 - $c1 - ($strips - 1) * $strip_gap) / $strips}]
+
+  # the strap as strips in each free range, and its cuts
   set swire [odb::dbSWire_create $net ROUTED]
   set cuts 0
-  for {set strip 0} {$strip < $strips} {incr strip} {
-    set s1 [expr {$c1 + $strip * ($strip_width + $strip_gap)}]
-    set s2 [expr {$s1 + $strip_width}]
-    set strap [expr {$upright ? [list $s1 [lindex $along 0] $s2 [lindex $along 1]] : [list [lindex $along 0] $s1 [lindex $along 1] $s2]}]
-    odb::dbSBox_create $swire $layer {*}$strap STRIPE
-    if {$ring_layer ne $layer_name} {
-      incr cuts [add_cuts $swire $strap $ring_rect]
-    }
-    if {$pin_layer ne $layer_name} {
-      incr cuts [add_cuts $swire $strap $pin_rect]
+  set drawn 0
+  set strip_count 0
+  foreach range [free_ranges {*}$across $blocked] {
+    lassign $range c1 c2
+    if {$c2 - $c1 < $strip_least} continue
+    set strips [expr {($c2 - $c1 + $strip_gap + $strip_limit + $strip_gap - 1) / ($strip_limit + $strip_gap)}]
+    set strip_width [expr {($c2 - $c1 - ($strips - 1) * $strip_gap) / $strips / $grid * $grid}]
+    for {set strip 0} {$strip < $strips} {incr strip} {
+      set s1 [expr {($c1 + $grid - 1) / $grid * $grid + $strip * ($strip_width + $strip_gap)}]
+      set s2 [expr {$s1 + $strip_width}]
+      set strap [expr {$upright ? [list $s1 [lindex $along 0] $s2 [lindex $along 1]] : [list [lindex $along 0] $s1 [lindex $along 1] $s2]}]
+      odb::dbSBox_create $swire $layer {*}$strap STRIPE
+      if {$ring_layer ne $layer_name} {
+        incr cuts [add_cuts $swire $strap $ring_rect]
+      }
+      if {$pin_layer ne $layer_name} {
+        incr cuts [add_cuts $swire $strap $pin_rect]
+      }
+      incr drawn $strip_width
+      incr strip_count
     }
   }
-  puts "[$inst getName]: $layer_name strap of $strips strips of [format %.1f [ord::dbu_to_microns $strip_width]] um\
-    to its $pin_layer pin, $cuts cuts"
+  if {$drawn < [ord::microns_to_dbu 20]} {
+    error "[$inst getName]: less than 20 um of strips for its strap"
+  }
+  puts "[$inst getName]: $layer_name strap of $strip_count strips, [format %.1f [ord::dbu_to_microns $drawn]] um\
+    in all, to its $pin_layer pin, $cuts cuts"
 }

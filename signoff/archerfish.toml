@@ -76,8 +76,8 @@ mode = "mbist"
 from_ns = "mbist_start_ns"
 to_ns = "mbist_end_ns"
 # feed points at the straps of the ten core supply pads, printed by scripts/power_sources.tcl
-sources.VDD = [["TopMetal2", 2525.50, 934.00], ["TopMetal2", 2525.50, 1501.00], ["TopMetal2", 984.00, 2525.50], ["TopMetal2", 1135.00, 286.50], ["TopMetal2", 286.50, 475.00]]
-sources.VSS = [["TopMetal2", 2507.00, 1013.37], ["TopMetal2", 2507.00, 1585.91], ["TopMetal1", 1105.91, 2507.00], ["TopMetal1", 1310.41, 305.00], ["TopMetal2", 305.00, 590.41]]
+sources.VDD = [["TopMetal2", 2525.50, 924.66], ["TopMetal2", 2525.50, 1495.37], ["TopMetal2", 984.00, 2525.50], ["TopMetal2", 1134.99, 286.50], ["TopMetal2", 286.50, 473.87]]
+sources.VSS = [["TopMetal2", 2507.00, 1011.91], ["TopMetal2", 2507.00, 1584.41], ["TopMetal1", 1104.41, 2507.00], ["TopMetal1", 1311.91, 305.00], ["TopMetal2", 305.00, 591.91]]
 
 # lockup latches of the scan chains (flow/scan_stitch.tcl)
 [[allow]]
