@@ -190,9 +190,13 @@ DRC. Every rule outside the new supply straps passes. The straps are 32 to
 30 um (Slt.c), at the two north and south VSS straps on TopMetal1 and eight
 TopMetal2 straps. The straps' own TopVia2 cuts onto the east and west rings
 were laid where the grid already has cuts between the ring and the core
-straps that end on it, so cuts overlap and crowd (TV2.a, TV2.b). Each strap
-must be split into strips of at most 30 um, 5 um apart as TM2.bR asks, and
-its cuts must keep clear of the grid's; that is the next change.
+straps that end on it, so cuts overlap and crowd (TV2.a, TV2.b). Since
+commits 47fdbfd and 92570ae each strap is drawn as strips of at most 28 um,
+5 um apart as TM2.bR asks, clear of same-net straps along it and on the
+5 nm grid, and its cuts keep 1.6 um from the grid's. The kit's deck
+(``run_drc.py``, BEOL rules) on clips of a floorplan GDS around the ten pads
+gave no marker away from the clip edges; this has not been through a full
+run.
 
 Power. With a strap of its own at each pad and ten feed points, the drop fell
 from 0.62% and 0.61% (r6) to 0.43% at VDD (5.20 mV) and 0.42% at VSS
@@ -267,8 +271,8 @@ written.
 What was not run
 ================
 
-The strap and cut changes that the DRC asks for are not made yet. The
-tie-cell move, the ECO's sizing of drivers over their limit, the third ECO
+The strap and cut changes that the DRC asks for were checked only on clips
+of a floorplan GDS, not in a full run. The tie-cell move, the ECO's sizing of drivers over their limit, the third ECO
 round and the one-leaf limit have not been through a full run with sign-off
 (r7b and r7c above). The ``alone`` bench run, which fails on the RTL, is not
 in the sign-off's bench list. The bench, coverage and mutants of this run
