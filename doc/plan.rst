@@ -1273,9 +1273,11 @@ a VDD strap runs on TopMetal2 straight to the TopMetal2 pin of its pad. A VSS
 strap must cross the VDD ring, so on the north and south edges, where the ring
 is on TopMetal2, it runs on TopMetal1 to the pad's TopMetal1 bus, and on the
 east and west edges on TopMetal2 with cuts to the TopMetal1 ring and bus. A
-strap takes the width of the pad's pin less 5 um of clearance from the other
-net's straps (32 to 65 um). The static IR analysis is fed at ten points, one
-on each strap over its pad's pin.
+strap covers the width of the pad's pin, less 5 um of clearance from the
+other net's straps and 2.5 um from its own net's straps that run along it,
+as strips of at most 28 um 5 um apart, because a top-metal line wider than
+30 um needs a slit. Its cuts keep 1.6 um from the grid's own cuts. The static
+IR analysis is fed at ten points, one on each strap over its pad's pin.
 Each macro's supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4
 stripes. On unturned banks they run north to south and Metal5 straps cross
 them. On the turned banks they run east to west, parallel to Metal5, so
