@@ -265,8 +265,21 @@ rising-edge sink went from 3.30 to 3.45 ns, because the nets they joined
 slowed everything below them; the second moved 34 more. Its ECO ended at
 -0.334 ns of setup at the slow corner on its own timing (-0.208 after the
 first round, -0.489 after the second). Since 3dca6ea a net takes at most
-one moved leaf. r7c's sign-off was still running when this record was
-written.
+one moved leaf. r7c's sign-off had given these
+lines when this record was written::
+
+    FAIL  electrical   29 of 37 items passed
+        fail slew/func/slow_1p08V_125C: 5 pins over; worst _64824_/A 2.659 ns (at most 2.507), _64798_/A 2.659 ns (at most 2.507)
+        fail capacitance/func/slow_1p08V_125C: 2 pins over; worst _66500_/Y 332.8 fF (at most 300), u_core.u_store.capture[6][48]$_DFF_P_/Q 604.5 fF (at most 600)
+    FAIL  slack        73 of 75 items passed
+        fail setup/func/slow_1p08V_125C: -0.33355 ns (at least 0), u_core.u_store.word_stage[1]$_DFF_PN0_/Q to u_core.u_host_cdc.rsp_data[57]$_DFFE_PP_/D; 2 of 17140 endpoints miss, by 0.4745 ns in all
+    PASS  lvs          27 of 27 items passed
+
+Every electrical item at the typical and fast corners passed there, so the
+tie cells beside their macro pins cured the BIST byte-mask slews; at the slow
+corner 5 slew and 2 capacitance pins remained (from 7 and 8 in r7). Setup
+was worse than r7's, on a different path (the read response's word select),
+after the heavier clock balance.
 
 What was not run
 ================

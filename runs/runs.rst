@@ -134,9 +134,10 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - 848 tie cells moved
    * - r7c
      - ``make signoff`` of 9518ffb from a clean clone
-     - ECO done, sign-off running when recorded
-     - -0.334 (ECO's timing, slow corner, after three rounds)
-     - -0.474 (ECO's timing)
+     - chip GDS, full sign-off (partly read when recorded: electrical 29 of
+       37, slack 73 of 75, LVS 27 of 27)
+     - -0.334 (sign-off, slow corner, 2 endpoints, read response)
+     - -0.475 (sign-off, func, slow corner)
      - +0.052 (ECO's timing, fast corner)
      - 0
      - not read
