@@ -52,7 +52,7 @@ routed wires, one corner at a time.
 | Static IR drop | 2% at 1.25 times MBIST power | 0.43% at VDD (5.20 mV), 0.42% at VSS (5.02 mV); 0.54% at 1.25 times the MBIST power (the goal), ten feed points | r7, sign-off |
 | DRC | clean | 4 rules fail, all at the new pad straps: Slt.c.TM1 (2) and Slt.c.TM2 (8), straps wider than 30 um without a slit; TV2.a (50) and TV2.b (339), where the straps' cuts meet the grid's cuts at the ring; every other rule passes | r7, sign-off |
 | LVS | clean | 27 of 27 items | r7, sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | slow corner: 7 slew and 8 capacitance pins over (worst 2.99 ns of 2.51, 351 fF of 300); typical and fast: 4 BIST byte-mask pins of bank 1 (tie cells placed far) | r7, sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | slow corner: 7 slew and 8 capacitance pins over (worst 2.99 ns of 2.51, 351 fF of 300); typical and fast: 4 BIST byte-mask pins of bank 1 (tie cells placed far); run r7c, with tie cells beside their pins, passed every typical and fast item and left 5 slew and 2 capacitance pins at the slow corner | r7 and r7c, sign-off |
 | Clock-pin slew | 150 ps at typical | 247 ps at two read-capture registers (2 of 7,482 pins) | r7, sign-off |
 | BIST on the final netlist | every macro passing through the TAP | passes (gatesim 14 of 14) | r7, sign-off |
 | CLK insertion delay | at most 3.5 ns | 3.30 ns (slow), 2.21 ns (fast), the read capture registers latest | r7, `make clock-checks` |
