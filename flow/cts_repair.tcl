@@ -130,6 +130,38 @@ foreach inst [list $gate $inverter] {
 }
 puts "read strobe: [$gate getName] and [$inverter getName] moved beside u_pad_nand_re_n"
 
+# far register sinks
+# The tree builder can hang a register straight on a net whose driver stands
+# far away: in run r7 two registers sat 473 and 650 um from the buffer of a
+# level-8 net and saw 247 ps of clock slew at the typical corner (150 ps
+# allowed). Registers more than 150 um from the clock buffer that drives
+# them take a buffer of the driver's size at their centre, on the same net.
+set far_limit [ord::microns_to_dbu 150]
+set far_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { set driver $pin }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach pin [$net getITerms] {
+    if {$pin eq $driver || [$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    if {[string match clkload* [$inst getName]] || [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+    lassign [$pin getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far $pin
+    }
+  }
+  if {![llength $far]} continue
+  buffer_clock_pins $block [[$driver getInst] getMaster] $net $far clkbuf_far_$far_count clk_far_$far_count
+  incr far_count
+}
+puts "far sinks: $far_count clock nets gave their far registers a buffer of their own"
+
 # clock fanout
 # The tree builder gave the root of the tck tree 16 buffers to drive (run r5),
 # over the kit's fanout limit of 8, so a clock net with more loads than that
