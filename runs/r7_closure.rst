@@ -182,8 +182,9 @@ Clocks. Port skew passes with the nclk phase and NAND read capture registers
 listed as clocked apart. Two clock pins of ``capture[3][*]`` see 247 ps at the
 typical corner: they hang directly on a level-8 net whose driver stands
 650 um away (``clknet_8_245__leaf``), where the tree builder joined them to a
-cluster of leaf buffers. A sink that far from its driver wants a buffer of
-its own; this is not in the flow yet.
+cluster of leaf buffers. Since commit ba7d7c6 the tree
+stage gives every register more than 150 um from its clock buffer a buffer
+of its own (12 nets of r7's tree); not yet in a full run.
 
 DRC. Every rule outside the new supply straps passes. The straps are 32 to
 65 um wide, and the kit wants a slit in TopMetal1 and TopMetal2 wider than
