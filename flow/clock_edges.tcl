@@ -10,7 +10,6 @@
 # parasitics estimated.
 
 set block [ord::get_db_block]
-set apart {u_core.u_clkrst.rise_phase* u_core.u_clkrst.fall_phase* u_core.u_nand.read_byte*}
 set moved 0
 foreach clock_name {clk hclk rclk tck} {
   sta::worst_slack_cmd max
@@ -31,13 +30,7 @@ foreach clock_name {clk hclk rclk tck} {
   set groups [dict create]
   foreach pin [get_pins [all_registers -fall_clock $clock_name -clock_pins]] {
     set name [get_full_name $pin]
-    set skip 0
-    foreach pattern $apart {
-      if {[string match $pattern $name]} {
-        set skip 1
-      }
-    }
-    if {$skip} continue
+    if {[clocked_apart $name]} continue
     set latency [source_latency $pin $clock_name fall]
     if {$latency eq ""} {
       error "no falling edge of $clock_name at $name"

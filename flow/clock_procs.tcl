@@ -1,4 +1,4 @@
-# clock tree procedures shared by the tree stage and the ECO
+# procedures shared by the placement repair, the tree stage and the ECO
 
 proc nearest_row_point {block x y} {
   set best ""
@@ -25,6 +25,9 @@ proc clock_source {net} {
 proc buffer_clock_pins {block master source pins buffer_name net_name} {
   set buffer [odb::dbInst_create $block $master $buffer_name]
   set net [odb::dbNet_create $block $net_name]
+  if {$buffer eq "NULL" || $net eq "NULL"} {
+    error "$buffer_name or $net_name already exists"
+  }
   $net setSigType CLOCK
   [$buffer findITerm A] connect $source
   [$buffer findITerm X] connect $net
@@ -74,4 +77,17 @@ proc driver_of {net} {
 
 proc sta_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Registers clocked apart on purpose for pin timing, as listed under
+# [[timing.offset]] in the sign-off configuration: the nclk phase registers
+# and the NAND read capture registers. The tree stage and the ECO leave them
+# where they are.
+proc clocked_apart {name} {
+  foreach pattern {u_core.u_clkrst.rise_phase* u_core.u_clkrst.fall_phase* u_core.u_nand.read_byte*} {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }

@@ -15,7 +15,6 @@ source flow/clock_procs.tcl
 
 set leaf_window 0.3e-9
 set clock_name clk
-set apart {u_core.u_clkrst.rise_phase* u_core.u_clkrst.fall_phase* u_core.u_nand.read_byte*}
 set block [ord::get_db_block]
 sta::worst_slack_cmd max
 
@@ -25,14 +24,8 @@ set inner [dict create]
 set latencies {}
 foreach pin [get_pins [all_registers -rise_clock $clock_name -clock_pins]] {
   set name [get_full_name $pin]
-  set skip 0
-  foreach pattern $apart {
-    if {[string match $pattern $name]} {
-      set skip 1
-    }
-  }
   set latency [source_latency $pin $clock_name rise]
-  if {$skip || $latency eq ""} continue
+  if {[clocked_apart $name] || $latency eq ""} continue
   lappend latencies $latency
   set net [[sta::sta_to_db_pin $pin] getNet]
   set driver [driver_of $net]

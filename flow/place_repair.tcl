@@ -10,6 +10,7 @@
 # macro allows 0.595 ns at the slow corner, which the repair sees, against
 # 0.476 ns at the typical and 0.38 ns at the fast corner.
 source flow/rc.tcl
+source flow/clock_procs.tcl
 set block [ord::get_db_block]
 
 # line-bus drivers
@@ -30,20 +31,6 @@ puts "placement repair: $sized line-bus flops sized to sg13g2_sdfrbpq_2"
 # 0.83 ns against the macro's 0.595 ns limit at the slow corner), where a
 # tie cell's weak output drives the whole wire. Each tie cell that drives
 # only macro pins moves to the first row beside its first pin.
-proc nearest_row_point {block x y} {
-  set best ""
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set px [expr {min(max($x, [$box xMin]), [$box xMax] - [ord::microns_to_dbu 10])}]
-    set py [expr {min(max($y, [$box yMin]), [$box yMax])}]
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $px [$box yMin]]
-    }
-  }
-  return [lrange $best 1 2]
-}
-
 set moved 0
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} continue
