@@ -290,5 +290,7 @@ of a floorplan GDS, not in a full run. The tie-cell move, the ECO's sizing of dr
 round and the one-leaf limit have not been through a full run with sign-off
 (r7b and r7c above). The ``alone`` bench run, which fails on the RTL, is not
 in the sign-off's bench list. The bench, coverage and mutants of this run
-used the testbench before commit 4a129a8; that commit's bench was run on its
-own (13 of 13, mutants 27 of 30 and 20 of 20, coverage 98.9% and 97.7%).
+used the testbench before commit 4a129a8. That testbench passed CI on a
+clean clone of 47b9c65: bench 13 of 13, mutants 27 of 30 and 20 of 20
+(survivors host_live, dirty_set_q[3] and running), coverage 98.9% of lines
+and 97.7% of branches.
