@@ -266,8 +266,7 @@ rising-edge sink went from 3.30 to 3.45 ns, because the nets they joined
 slowed everything below them; the second moved 34 more. Its ECO ended at
 -0.334 ns of setup at the slow corner on its own timing (-0.208 after the
 first round, -0.489 after the second). Since 3dca6ea a net takes at most
-one moved leaf. r7c's sign-off had given these
-lines when this record was written::
+one moved leaf. r7c's sign-off gave these lines::
 
     FAIL  electrical   29 of 37 items passed
         fail slew/func/slow_1p08V_125C: 5 pins over; worst _64824_/A 2.659 ns (at most 2.507), _64798_/A 2.659 ns (at most 2.507)
@@ -275,6 +274,11 @@ lines when this record was written::
     FAIL  slack        73 of 75 items passed
         fail setup/func/slow_1p08V_125C: -0.33355 ns (at least 0), u_core.u_store.word_stage[1]$_DFF_PN0_/Q to u_core.u_host_cdc.rsp_data[57]$_DFFE_PP_/D; 2 of 17140 endpoints miss, by 0.4745 ns in all
     PASS  lvs          27 of 27 items passed
+
+It ended ``SIGNOFF FAIL archerfish (not signed off): 24 passed; failed: drc,
+slack, clocks, electrical``. Its DRC showed the same four strap rules as r7
+(its straps were still the wide ones), and its clock check one pin at 164 ps
+at the typical corner (``u_core.u_map.capture[0][94]``).
 
 Every electrical item at the typical and fast corners passed there, so the
 tie cells beside their macro pins cured the BIST byte-mask slews; at the slow

@@ -134,13 +134,13 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - 848 tie cells moved
    * - r7c
      - ``make signoff`` of 9518ffb from a clean clone
-     - chip GDS, full sign-off (partly read when recorded: electrical 29 of
-       37, slack 73 of 75, LVS 27 of 27)
+     - chip GDS, full sign-off (SIGNOFF FAIL, 24 checks pass; electrical 29
+       of 37, slack 73 of 75, LVS 27 of 27)
      - -0.334 (sign-off, slow corner, 2 endpoints, read response)
      - -0.475 (sign-off, func, slow corner)
      - +0.052 (ECO's timing, fast corner)
      - 0
-     - not read
+     - sign-off DRC: the same 4 strap rules as r7
      - not read
      - 79 clk leaves moved by the balance
 
