@@ -258,8 +258,9 @@ Runs r7b and r7c
 ================
 
 Run r7b is r7's flow with the tie-cell move and the ECO's sizing of drivers
-over their limit, in the separate work tree on 4 threads; it had not ended
-its ECO when this record was written. Run r7c is ``make signoff`` from a
+over their limit, in the separate work tree on 4 threads. It reached its
+final database, and no sign-off was run on it, because r7c carries the
+same changes. Run r7c is ``make signoff`` from a
 clean clone of 9518ffb, the same changes with three ECO rounds. Its first
 clock balance pass moved 45 leaves with up to two a net, and the latest
 rising-edge sink went from 3.30 to 3.45 ns, because the nets they joined

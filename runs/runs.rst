@@ -124,7 +124,7 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - 42,649 synthesized; 1,801 hold buffers
    * - r7b
      - r7's flow with the tie-cell move and ECO sizing, separate tree, 4 threads
-     - not finished when recorded
+     - final database; no sign-off run (r7c carries the same changes)
      - not read
      - not read
      - not read
