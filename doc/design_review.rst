@@ -364,6 +364,33 @@ a change of its own. It was not put to a reviewer.
      - Every bench run, the write-back path in ``workload``, ``review`` and
        ``restore`` among them; coverage; equivalence and slack in the
        sign-off of the next run.
+   * - 26
+     - Sign-off of run r7 missed setup in ``func`` and ``mbist`` by 0.126 ns
+       at the slow corner on 11 endpoints of the fill line register. The
+       decision that a fill's page is unmapped comes from the page-map
+       response late in its cycle and set all 512 flops of the fill line
+       to ones in the same cycle.
+     - high
+     - Each 64-bit segment of the fill line takes the decision through a
+       register of its own (8, kept apart in synthesis) and sets its bytes
+       a cycle later. No fill byte arrives and no fill line is written in
+       that cycle, because the decision also marks the line full, and the
+       line writer issues the first bank write two cycles later.
+     - Every bench run, unmapped-page fills in ``workload`` and ``restore``
+       among them; coverage; equivalence and slack in the sign-off of the
+       next run.
+   * - 27
+     - Sign-off of run r7c missed setup by 0.334 ns at the slow corner on
+       the host read response, from the word select register of the read
+       pipeline through the 8-to-1 word multiplexer of 64 bits to the
+       response register.
+     - medium
+     - Each byte lane of the word select has a one-hot select register of
+       its own (8 of 8 bits, kept apart in synthesis), decoded a cycle
+       ahead from the previous pipeline stage, so that no select drives
+       more than the eight bytes of its lane.
+     - Every bench run; coverage; equivalence and slack in the sign-off of
+       the next run.
 
 Coverage on the routed layout
 =============================

@@ -437,7 +437,10 @@ NAND read. The NAND bytes are collected into a 64-byte line register, and
 ``fill_ready`` is high only while the fill owns the NAND and that register has
 room. Each full line, merged with the write-combining bytes for it, is written
 to all eight banks in one cycle (two at ``MERGE_BYTES`` = 32). An unmapped page
-gets 32 line writes of all ones and no NAND read. Lines land in order 0 to 31,
+gets 32 line writes of all ones and no NAND read. The unmapped-page decision
+reaches each 64-bit segment of the fill line through a register of its own,
+so the line is set to ones a cycle after the map response, before its first
+bank write. Lines land in order 0 to 31,
 and a read of a filling page waits at the FIFO head until its line has landed.
 
 Up to four write-backs are held in slots, allocated at the lowest free index.
@@ -482,7 +485,8 @@ stays valid, is matched by every lookup and keeps its frame out of victim
 choice until its last bank write, where its line is marked dirty and the
 entry is freed. A read that matches an entry carries the entry's bytes and
 mask for its chunk down the pipeline to the word select, which lays them over
-the bank data.
+the bank data. Each byte lane of the word select has its own one-hot select
+register, decoded a stage ahead.
 
 A write waits at the FIFO head in three cases:
 

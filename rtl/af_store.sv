@@ -73,7 +73,7 @@ module af_store #(
 
   logic [2:0]          read_stage;
   logic [1:0]          line_stage;
-  logic [2:0]          word_stage [3];
+  logic [2:0]          word_stage [2];
   logic                slot_stage [2];
   logic [63:0]         ovl_data_stage [3];
   logic [7:0]          ovl_mask_stage [3];
@@ -82,17 +82,36 @@ module af_store #(
   logic                line_loaded_q;
   logic [7:0]          load_select [2];
   logic [7:0]          shift_select [2];
+  logic [7:0]          ones_select;
+  logic [7:0]          word_pick [8];
 
   assign half_writes = HALVES == 2;
 
-  // fill line register
+  // fill line register. The unmapped-page decision comes late in its cycle from the page-map
+  // response, so each 64-bit segment takes it through a register of its own and sets its
+  // bytes to ones a cycle later; no fill byte arrives and no fill line is written in that
+  // cycle, since the decision also marks the line full and its first write is issued two
+  // cycles after that. keep stops synthesis from merging the equal copies back into one.
+  for (genvar i = 0; i < 8; i++) begin : g_fill_segment
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ones_select[i] <= 1'b0;
+      end else begin
+        ones_select[i] <= fill_ones;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (fill_ones) begin
-      fill_line <= {512{1'b1}};
-    end else if (fill_take) begin
-      for (int b = 0; b < 64; b++) begin
-        if (fill_index == 6'(b)) begin
-          fill_line[8*b +: 8] <= fill_byte;
+    for (int i = 0; i < 8; i++) begin
+      if (ones_select[i]) begin
+        fill_line[64*i +: 64] <= {64{1'b1}};
+      end else if (fill_take) begin
+        for (int b = 8 * i; b < 8 * i + 8; b++) begin
+          if (fill_index == 6'(b)) begin
+            fill_line[8*b +: 8] <= fill_byte;
+          end
         end
       end
     end
@@ -201,8 +220,10 @@ module af_store #(
     if (!rst_n) begin
       read_stage <= 3'd0;
       line_stage <= 2'd0;
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < 2; s++) begin
         word_stage[s] <= 3'd0;
+      end
+      for (int s = 0; s < 3; s++) begin
         ovl_mask_stage[s] <= 8'd0;
       end
       slot_stage[0] <= 1'b0;
@@ -212,7 +233,6 @@ module af_store #(
       line_stage <= {line_stage[0], port_line_read};
       word_stage[0] <= port_word;
       word_stage[1] <= word_stage[0];
-      word_stage[2] <= word_stage[1];
       slot_stage[0] <= port_slot;
       slot_stage[1] <= slot_stage[0];
       ovl_mask_stage[0] <= port_read ? ovl_mask : 8'd0;
@@ -227,8 +247,28 @@ module af_store #(
     ovl_data_stage[2] <= ovl_data_stage[1];
   end
 
-  // word select with the write-combining overlay
-  assign selected = capture[word_stage[2]];
+  // word select with the write-combining overlay. Each byte lane has its own one-hot copy of
+  // the word select, decoded a cycle ahead from word_stage[1], so no register drives more
+  // than the eight bytes of its lane. keep stops synthesis from merging the copies.
+  for (genvar b = 0; b < 8; b++) begin : g_pick
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_pick[b] <= 8'd1;
+      end else begin
+        word_pick[b] <= 8'd1 << word_stage[1];
+      end
+    end
+  end
+
+  always_comb begin
+    selected = 64'd0;
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        selected[8*b +: 8] = selected[8*b +: 8] | (capture[i][8*b +: 8] & {8{word_pick[b][i]}});
+      end
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
