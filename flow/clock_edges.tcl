@@ -71,3 +71,83 @@ foreach clock_name {clk hclk rclk tck} {
   }
 }
 puts "falling edge: $moved buffers added"
+
+# nclk registers in test mode
+# In shift and capture the nclk clock mux passes clk, and the tree builder,
+# which sees the flow's functional constraints, hung the mux's test input on
+# a net two levels below the trunk. The 21 nclk registers then arrived 0.41 ns
+# before the earliest other clk sink and left 0.92 ns of clk skew at the slow
+# corner (run r7). The test input now takes the tree net whose arrival, with
+# the mux and the nclk tree behind it, brings those registers to the median
+# of the clk domain, walking up from the clk register nearest the mux.
+set mux [$block findInst u_core.u_clkrst.u_nclk_mux.u_cell]
+set test_input [$mux findITerm A1]
+sta::worst_slack_cmd max
+set mux_out [source_latency [get_pins u_core.u_clkrst.u_nclk_mux.u_cell/X] nclk rise]
+set nclk_sinks {}
+foreach pin [get_pins [all_registers -clock nclk -clock_pins]] {
+  if {[clocked_apart [get_full_name $pin]]} continue
+  set latency [source_latency $pin nclk rise]
+  if {$latency ne ""} {
+    lappend nclk_sinks $latency
+  }
+}
+if {![llength $nclk_sinks] || $mux_out eq ""} {
+  error "no nclk latency at the clock mux or its registers"
+}
+set nclk_sinks [lsort -real $nclk_sinks]
+set behind_mux [expr {[lindex $nclk_sinks [expr {[llength $nclk_sinks] / 2}]] - $mux_out}]
+
+# the mux's own delay from clk, as the delay calculator gives it
+set mux_delay ""
+sta::redirect_string_begin
+report_dcalc -from u_core.u_clkrst.u_nclk_mux.u_cell/A1 -to u_core.u_clkrst.u_nclk_mux.u_cell/X -max
+foreach line [split [sta::redirect_string_end] "\n"] {
+  if {[regexp {^\s*Delay\s*=?\s*([-0-9.]+)} $line -> value] && $mux_delay eq ""} {
+    set mux_delay [sta::time_ui_sta $value]
+  }
+}
+if {$mux_delay eq ""} {
+  error "no delay for the nclk clock mux's test input"
+}
+
+sta::worst_slack_cmd max
+set rising {}
+foreach pin [get_pins [all_registers -rise_clock clk -clock_pins]] {
+  if {[clocked_apart [get_full_name $pin]]} continue
+  set latency [source_latency $pin clk rise]
+  if {$latency ne ""} {
+    lappend rising $latency
+  }
+}
+set rising [lsort -real $rising]
+set median [lindex $rising [expr {[llength $rising] / 2}]]
+
+lassign [$test_input getAvgXY] found mux_x mux_y
+set nearest ""
+foreach pin [get_pins [all_registers -rise_clock clk -clock_pins]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[clocked_apart [get_full_name $pin]]} continue
+  lassign [$iterm getAvgXY] found x y
+  set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+  if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+    set nearest [list $distance $iterm]
+  }
+}
+set driver [driver_of [[lindex $nearest 1] getNet]]
+set best ""
+while {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+  set estimate [expr {[source_latency [sta_pin $driver] clk rise] + $mux_delay + $behind_mux}]
+  if {$best eq "" || abs($estimate - $median) < [lindex $best 0]} {
+    set best [list [expr {abs($estimate - $median)}] [$driver getNet] $estimate]
+  }
+  set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+}
+if {$best eq ""} {
+  error "no clk tree net above [[[lindex $nearest 1] getInst] getName]"
+}
+$test_input disconnect
+$test_input connect [lindex $best 1]
+puts "nclk test input: [llength $nclk_sinks] registers [format %.3f [sta::time_sta_ui $behind_mux]] ns behind the mux,\
+  clocked from [[lindex $best 1] getName] for [format %.3f [sta::time_sta_ui [lindex $best 2]]] ns against the\
+  clk median [format %.3f [sta::time_sta_ui $median]] ns"

@@ -224,12 +224,27 @@ switch $eco_step {
         set ::env(ECO_INPUT) 5_4_eco_round$round
       }
     }
+
+    # The last round's hold buffers were never timed at the slow corner
+    # before routing, and one drove 351 fF of 300 at sign-off (run r7), so
+    # the electrical repair runs once more on the final round's extraction.
+    file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/5_4_eco_final_round.odb
+    file copy -force $::env(OBJECTS_DIR)/6_1_fill_slow.spef $::env(OBJECTS_DIR)/5_4_eco_final_round_slow.spef
+    set ::env(ECO_INPUT) 5_4_eco_final_round
+    eco_session electrical electrical slow $eco_script
+    set ::env(ECO_ROUTE_INPUT) 5_4_eco_electrical
+    eco_session route_electrical route slow $eco_script
+    unset ::env(ECO_ROUTE_INPUT)
+    set ::env(ECO_TIMING_ODB) 6_1_fill.odb
+    eco_session timing_electrical_slow timing slow $timing
+    eco_session timing_electrical_fast timing fast $timing
   }
 
   clock -
   setup -
+  electrical -
   hold {
-    set design [expr {$eco_step in {clock setup} ? $::env(ECO_INPUT) : "5_4_eco_setup"}]
+    set design [expr {$eco_step in {clock setup electrical} ? $::env(ECO_INPUT) : "5_4_eco_setup"}]
     load_design $design.odb ../base/5_route.sdc
     set block [ord::get_db_block]
     set_dont_use $::env(DONT_USE_CELLS)
@@ -239,7 +254,7 @@ switch $eco_step {
 
     # Fill cells go first: removed once parasitics are loaded, those whose
     # supply pins are connected stop the repair with EST-0104.
-    if {$eco_step in {clock setup}} {
+    if {$eco_step in {clock setup electrical}} {
       remove_fillers
     }
 
@@ -247,8 +262,16 @@ switch $eco_step {
     # others keep their extracted parasitics. The extraction ran in a session
     # of its own, since extract_parasitics rewrites the routed wires, which
     # the detailed router then rejects (DRT-1010, non-orthogonal wire).
-    estimate_parasitics -placement
+    # At the slow corner the changed nets are estimated with the flow's
+    # correlated wire values (flow/rc.tcl); with the platform's, which read
+    # about 20% low, the repair's 10% margin left r7c's last slew and
+    # capacitance pins standing. The fast corner's hold repair keeps the
+    # platform's values, which sit nearer its extraction scale of 0.88.
     set corner $::env(CORNERS)
+    if {$corner eq "slow"} {
+      source flow/rc.tcl
+    }
+    estimate_parasitics -placement
     read_spef -corner $corner $::env(OBJECTS_DIR)/[file tail $design]_$corner.spef
     report_eco_timing "before $eco_step repair, extracted"
 
@@ -263,9 +286,18 @@ switch $eco_step {
     if {$eco_step eq "clock"} {
       source flow/eco_clock.tcl
     } elseif {$eco_step eq "setup"} {
+      # Drivers are sized on the extraction before repair_design replaces
+      # it with estimates: in run r7c the repair found 5 slew and 11
+      # capacitance pins, buffered one net, and then judged the rest met,
+      # and sign-off found the same 5 slew and 2 capacitance pins.
+      upsize_limit_violators
       repair_design -slew_margin 10 -cap_margin 10 -verbose
       upsize_limit_violators
       repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+    } elseif {$eco_step eq "electrical"} {
+      upsize_limit_violators
+      repair_design -slew_margin 10 -cap_margin 10 -verbose
+      upsize_limit_violators
     } else {
       repair_timing -hold -hold_margin 0.05 -verbose
     }
