@@ -100,8 +100,12 @@ set behind_mux [expr {[lindex $nclk_sinks [expr {[llength $nclk_sinks] / 2}]] - 
 
 # the mux's own delay from clk, as the delay calculator gives it
 set mux_delay ""
+set dcalc_corner {}
+if {[info exists ::env(CORNERS)]} {
+  set dcalc_corner [list -corner [lindex $::env(CORNERS) 0]]
+}
 sta::redirect_string_begin
-report_dcalc -from u_core.u_clkrst.u_nclk_mux.u_cell/A1 -to u_core.u_clkrst.u_nclk_mux.u_cell/X -max
+report_dcalc -from u_core.u_clkrst.u_nclk_mux.u_cell/A1 -to u_core.u_clkrst.u_nclk_mux.u_cell/X -max {*}$dcalc_corner
 foreach line [split [sta::redirect_string_end] "\n"] {
   if {[regexp {^\s*Delay\s*=?\s*([-0-9.]+)} $line -> value] && $mux_delay eq ""} {
     set mux_delay [sta::time_ui_sta $value]
