@@ -179,11 +179,15 @@ Each pad passes its falling edge about 0.6 ns after its rising edge, and a
 falling-edge register sees an inverter more. The lockup latches and the TAP's
 falling-edge registers therefore take their clock from a buffer of their own,
 driven from the tree net whose arrival brings their falling edge to the median
-of the domain's rising-edge registers. After detailed routing, the ECO stage
-times the extracted tree once more and moves each ``clk`` leaf buffer whose
-latest register lies more than 0.3 ns after that median up by one or two
-levels, as a sibling of its former parent, at most two to a net and within
-the fanout limit.
+of the domain's rising-edge registers. In ``shift`` and ``capture`` the
+``nclk`` clock mux passes ``clk`` to the ``nclk`` registers, and its test input
+is taken from the tree net whose arrival, with the mux and the ``nclk`` tree
+behind it, brings them to the median of the ``clk`` domain. A register more
+than 150 um from the buffer of its clock net gets a buffer of its own. After
+detailed routing, the ECO stage times the extracted tree once more and moves
+each ``clk`` leaf buffer whose latest register lies more than 0.3 ns after
+that median up by one to three levels, as a sibling of its former parent, at
+most one to a net and within the fanout limit.
 
 The insertion delay from the ``clk`` pad is at most 3.5 ns, and the skew at
 most 0.7 ns in each domain at every corner and mode. Skew is the spread of the

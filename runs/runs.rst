@@ -143,11 +143,24 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - sign-off DRC: the same 4 strap rules as r7
      - not read
      - 79 clk leaves moved by the balance
+   * - r7d
+     - the ECO stage of 222f261 (drivers sized or buffered on the
+       extraction, correlated estimates, a last electrical step) on r7c's
+       routed database, old RTL
+     - ECO's routed result; no sign-off run
+     - -0.021 (ECO's timing, slow corner, 1 endpoint)
+     - not read
+     - +0.051 (ECO's timing, fast corner)
+     - 0
+     - not run
+     - not read
+     - 12 drivers buffered, 2 sized in round 1; no core slew or
+       capacitance pin over at the slow corner after round 3 (r7c: 5 and 2)
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
 and r5 under "Clock tree and routing" and "First full sign-off, run r5", r6
 and r6b under "Correlated repair and ECO, run r6", r7a, r7, r7b and r7c under
-"Closure run r7 and the runs around it". The r5 row's +0.57 ns came
+"Closure run r7 and the runs around it", r7d and r8 under "Closure run r8". The r5 row's +0.57 ns came
 from placement estimates: that script extracted the wires but never read the
 SPEF back.
