@@ -6,11 +6,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 
 # Metal2 and Metal3 lose most capacity to pin access and the vias of the
 # rails, so the global router keeps them emptier than the upper layers.
-# The upper layers take no derate: with 15% on Metal4 to TopMetal2 the
-# router needed 12 extra iterations in run r7, and on the RTL and straps of
-# run r8 it did not converge in 30 (6,399 overflow, 5,989 of it on
-# TopMetal2, whose keep-out bands beside the straps already take its space).
-# Without it the same placement routed with no overflow after 5, Metal4 to
-# TopMetal2 at 1 to 15% usage.
+# Metal4 to TopMetal2 keep 8%. With 15% global route did not converge on the
+# RTL and straps of run r8 (6,399 overflow, most on TopMetal2, whose keep-out
+# bands already take its space beside the straps). With none it converged,
+# but the detailed router stalled near 250 shorts over bank 7, where the
+# grid's straps take much of Metal4 to TopMetal1 (r8, stopped in its 18th
+# iteration). With 8% the same placement routed with no overflow and no
+# violation in 14 iterations.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.08
