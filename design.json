@@ -82,7 +82,8 @@
       "+test=review +re_delay_ns=8",
       "+test=restore",
       "+test=resets",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=alone"
     ]
   },
   "spec": "doc/plan.rst",

@@ -391,6 +391,20 @@ a change of its own. It was not put to a reviewer.
        more than the eight bytes of its lane.
      - Every bench run; coverage; equivalence and slack in the sign-off of
        the next run.
+   * - 28
+     - A ``clk`` reset alone that began between the host port's wait
+       decision for a write beat into the next chunk and that beat lost the
+       pending chunk: the crossing refused the push, and ``af_host`` still
+       counted the chunk as pushed and loaded the new one over it.
+     - high
+     - A chunk counts as pushed only when the crossing takes the push. A
+       refused push at such a beat keeps the chunk pending and holds the
+       beat in a register of its own (41 flops), with ``host_wait`` at 1,
+       until the chunk is taken. A reset that begins inside the setup and
+       hold window of an ``hclk`` edge can still be seen differently by the
+       registers that use ``host_live``.
+     - Run ``alone`` (now in the sign-off list), seeds 1 to 10; every bench
+       run; mutants (the ``host_live`` survivor is now caught); coverage.
 
 Coverage on the routed layout
 =============================

@@ -35,6 +35,10 @@ module af_host (
   logic [63:0] pend_data;
   logic [7:0]  pend_mask;
   logic [2:0]  in_flight;
+  logic        held_valid;
+  logic [21:0] held_addr;
+  logic [15:0] held_word;
+  logic [1:0]  held_be_n;
   logic        wanted;
   logic        need_read;
   logic        have_data;
@@ -81,7 +85,7 @@ module af_host (
   assign read_want = (addr_phase & host_we_n) | (burst & reading & ~host_ce_n & need_read);
   // one read at a time: responses of back-to-back pops would come closer than the toggle
   // crossing into hclk can follow, so a read after an abandoned one waits for its answer
-  assign read_push = read_want & core_ready & push_ready & (in_flight == 3'd0);
+  assign read_push = read_want & core_ready & push_ready & (in_flight == 3'd0) & ~held_valid;
 
   // responses come back in request order. only the newest request of the running burst is
   // wanted, and a response is that one when it is the last still in flight.
@@ -92,16 +96,35 @@ module af_host (
   logic write_go;
   logic write_cross;
   logic write_push;
+  logic write_taken;
+  logic hold_beat;
+  logic held_release;
+  logic chunk_load;
+  logic [21:0] load_addr;
+  logic [15:0] load_word;
+  logic [1:0]  load_be_n;
   logic [7:0] beat_mask;
   logic fresh_chunk;
 
   assign pend_open = burst & ~reading & (pend_chunk == word_addr[21:2]);
-  assign write_go = core_ready & credit_avail & push_ready & (in_flight == 3'd0) & ~(burst & reading) & ~read_want;
+  assign write_go = core_ready & credit_avail & push_ready & (in_flight == 3'd0) & (held_valid | (~(burst & reading) & ~read_want & ~pend_open));
   assign write_cross = write_beat & (pend_chunk != word_addr[21:2]);
-  assign write_push = pend_valid & (write_cross | (~pend_open & write_go));
-  assign fresh_chunk = ~pend_valid | (pend_chunk != word_addr[21:2]);
+  assign write_push = pend_valid & (write_cross | write_go);
+  assign write_taken = write_push & push_ready;
 
-  assign beat_mask = {6'd0, ~host_be_n} << {word_addr[1:0], 1'b0};
+  // a clk reset between the wait decision for a beat into the next chunk and that beat closes
+  // the queue, so the pending chunk stays and the beat is held beside it until the chunk has gone.
+  assign hold_beat = write_push & ~push_ready & (host_be_n != 2'b11);
+  assign held_release = held_valid & write_taken;
+
+  // chunk bytes from the bus or from the held beat
+  assign chunk_load = (write_beat & (host_be_n != 2'b11) & ~hold_beat) | held_release;
+  assign load_addr = held_valid ? held_addr : word_addr;
+  assign load_word = held_valid ? held_word : host_ad_in;
+  assign load_be_n = held_valid ? held_be_n : host_be_n;
+  assign fresh_chunk = ~pend_valid | (pend_chunk != load_addr[21:2]);
+
+  assign beat_mask = {6'd0, ~load_be_n} << {load_addr[1:0], 1'b0};
 
   // queue push
   assign push_valid = read_push | write_push;
@@ -109,13 +132,14 @@ module af_host (
   assign push_addr = write_push ? pend_chunk : chunk_next;
   assign push_data = pend_data;
   assign push_mask = pend_mask;
-  assign credit_take = write_push & push_ready;
+  assign credit_take = write_taken;
 
   // next register values used by the wait decision
   logic [2:0]  in_flight_next;
   logic        have_data_next;
   logic        pend_valid_next;
   logic [19:0] pend_chunk_next;
+  logic        held_valid_next;
 
   always_comb begin
     if (!core_ready) begin
@@ -127,8 +151,9 @@ module af_host (
 
   assign have_data_next = core_ready & burst_next & reading_next & ~addr_phase & ((have_data & ~chunk_end) | rsp_mine);
 
-  assign pend_valid_next = (pend_valid & ~write_push) | (write_beat & (|beat_mask));
-  assign pend_chunk_next = (write_beat & (|beat_mask)) ? word_addr[21:2] : pend_chunk;
+  assign pend_valid_next = (pend_valid & ~write_taken) | chunk_load;
+  assign pend_chunk_next = chunk_load ? load_addr[21:2] : pend_chunk;
+  assign held_valid_next = hold_beat | (held_valid & ~held_release);
 
   // the beat after a chunk change can be taken at once when the old chunk is sure to be
   // pushed at that edge: a credit and queue room now, and no push now to use them up.
@@ -137,7 +162,7 @@ module af_host (
   logic wait_next;
 
   assign push_sure = credit_avail & push_ready & ~push_valid & (in_flight_next == 3'd0);
-  assign write_ok_next = ~pend_valid_next | (pend_chunk_next == chunk_next) | push_sure;
+  assign write_ok_next = ~held_valid_next & (~pend_valid_next | (pend_chunk_next == chunk_next) | push_sure);
 
   always_comb begin
     if (!burst_next) begin
@@ -210,19 +235,36 @@ module af_host (
     end else begin
       pend_valid <= pend_valid_next;
       pend_chunk <= pend_chunk_next;
-      if (write_beat && (|beat_mask)) begin
+      if (chunk_load) begin
         pend_mask <= fresh_chunk ? beat_mask : (pend_mask | beat_mask);
       end
     end
   end
 
   always_ff @(posedge hclk) begin
-    if (write_beat) begin
+    if (chunk_load) begin
       for (int b = 0; b < 8; b++) begin
         if (beat_mask[b]) begin
-          pend_data[8*b +: 8] <= host_ad_in[8*(b%2) +: 8];
+          pend_data[8*b +: 8] <= load_word[8*(b%2) +: 8];
         end
       end
+    end
+  end
+
+  // held beat
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= held_valid_next;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (hold_beat) begin
+      held_addr <= word_addr;
+      held_word <= host_ad_in;
+      held_be_n <= host_be_n;
     end
   end
 
