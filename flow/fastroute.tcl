@@ -12,7 +12,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # but the detailed router stalled near 250 shorts over bank 7, where the
 # grid's straps take much of Metal4 to TopMetal1 (r8, stopped in its 18th
 # iteration). With 8% the same placement routed with no overflow and no
-# violation in 14 iterations.
+# violation in 14 iterations, but run r9's placement, made with 8%, did not
+# route (6,654 overflow): the channel between banks 6 and 7 is marginal at
+# its west entrance whatever the derate.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.08

@@ -156,11 +156,33 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - not read
      - 12 drivers buffered, 2 sized in round 1; no core slew or
        capacitance pin over at the slow corner after round 3 (r7c: 5 and 2)
+   * - r8
+     - ``make signoff`` of 8b70740 from a clean clone (RTL of bc13724)
+     - detailed route, stopped by hand in its 18th iteration (761
+       violations; 256 after the 15th, 209 of them over bank 7)
+     - -0.554 (global route, flow's estimates)
+     - not read
+     - +0.021 (global route, flow's estimates)
+     - 0, with no derate on Metal4 to TopMetal2 (6,399 with 15%)
+     - not run
+     - not read
+     - 12 far-sink clock buffers; ``nclk`` test input at 3.602 ns against
+       a ``clk`` median of 3.629 ns
+   * - r9
+     - ``make signoff`` of cb02a1f from a clean clone (RTL of bc13724)
+     - global route, stopped with overflow
+     - -3.332 (clock tree, flow's estimates)
+     - not read
+     - -3.170 (clock tree, flow's estimates)
+     - 6,654 (6,199 on TopMetal2), with 8% derate on Metal4 to TopMetal2
+     - not run
+     - not read
+     - 11 far-sink clock buffers
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
 and r5 under "Clock tree and routing" and "First full sign-off, run r5", r6
 and r6b under "Correlated repair and ECO, run r6", r7a, r7, r7b and r7c under
-"Closure run r7 and the runs around it", r7d and r8 under "Closure run r8". The r5 row's +0.57 ns came
+"Closure run r7 and the runs around it", r7d, r8 and r9 under "Closure run r8". The r5 row's +0.57 ns came
 from placement estimates: that script extracted the wires but never read the
 SPEF back.

@@ -12,34 +12,48 @@ TAP.
 
 ![routed layout, run r7](runs/route_r7.png)
 
-The design is **not signed off**. Run r7 is one `make signoff` from a clean
-checkout of commit d443530 (`runs/r7_closure.rst`): the flow from synthesis
-through clock tree, routing and the ECO stage to the chip GDS with seal ring
-and fill, the hand-off views, the full `signoff` run and the project's own
-checks, all on one final database. It gave SIGNOFF FAIL with 24 checks
-passed and drc, slack, clocks and electrical failed. The DRC misses are all
-at the new core supply straps (too wide without a slit, and their cuts too
-close to the grid's at the ring). Setup at the slow corner missed by
-0.126 ns on 11 fill-line endpoints in func and mbist. At the slow corner 7
-slew and 8 capacitance pins are over their limits, and four BIST byte-mask
-inputs of bank 1 are over at the typical and fast corners. Two register
-clock pins see 247 ps of clock slew at the typical corner against 150. LVS,
-IR drop, antenna, crossings, equivalence, the gate-level MBIST through the
-TAP and every hold check passed. The misses, each with its cause, are in
-`signoff/pending`. The flow changes made for them after r7 have not yet
-been through a full run.
+The design is **not signed off**. The last full sign-off is run r7, one
+`make signoff` from a clean checkout of commit d443530
+(`runs/r7_closure.rst`): the flow from synthesis through clock tree, routing
+and the ECO stage to the chip GDS with seal ring and fill, the hand-off
+views, the full `signoff` run and the project's own checks, all on one final
+database. It gave SIGNOFF FAIL with 24 checks passed and drc, slack, clocks
+and electrical failed. The DRC misses are all at the core supply straps (too
+wide without a slit, and their cuts too close to the grid's at the ring).
+Setup at the slow corner missed by 0.126 ns on 11 fill-line endpoints in func
+and mbist. At the slow corner 7 slew and 8 capacitance pins are over their
+limits, and four BIST byte-mask inputs of bank 1 are over at the typical and
+fast corners. Two register clock pins see 247 ps of clock slew at the typical
+corner against 150. LVS, IR drop, antenna, crossings, equivalence, the
+gate-level MBIST through the TAP and every hold check passed. The misses, each
+with its cause, are in `signoff/pending`.
 
-The RTL is frozen at commit 0a8c9b6, which registered the write-back line
-selects per segment for the setup miss of run r6. An RTL change needs a
-reason from a report, a review or a failing test. The frozen core is a
-square of 2,086.56 um (4,353,733 um2) at 52.5% utilization, 53% rounded to
-the 30.24 um grid of rows and sites, and the die is 2,812.32 um square
+Since r7 the fill-line ones select and the read response's word select are
+registered per segment (RTL of bc13724), the host port keeps a write chunk
+whose push the crossing refuses at a `clk` reset alone (0a9c383, the bench's
+`alone` run now in the sign-off list), the supply straps are drawn as
+strips, the tree stage gives far registers their own clock buffer and hangs
+the `nclk` registers' test clock at the `clk` median, and the ECO sizes or
+buffers every slew and capacitance driver on the extracted wires. On the
+routed database of run r7c the new ECO left no core slew or capacitance pin
+at the slow corner and 0.021 ns of setup on one endpoint, on its own timing
+(run r7d). No full run has passed global and detailed routing with the new
+RTL yet: run r8 (8b70740) stopped in detailed routing near 250 shorts over
+bank 7 without the upper layers' global-route derate, and run r9 (cb02a1f,
+8% derate) stopped at global route with 6,654 overflow, most of it on
+TopMetal2, from congestion at the west entrance of the channel between banks
+6 and 7 (`runs/r8_closure.rst`). Routing that channel is the next step.
+
+The RTL is frozen at commit 0a9c383. An RTL change needs a reason from a
+report, a review or a failing test. The frozen core is a square of
+2,086.56 um (4,353,733 um2) at 52.5% utilization, 53% rounded to the
+30.24 um grid of rows and sites, and the die is 2,812.32 um square
 (7,909,144 um2).
 
 ## Targets and results
 
 Figures are from run r7 (commit d443530, RTL of 0a8c9b6) unless the row
-says otherwise. Timing is sign-off's, with parasitics extracted from the
+says otherwise; the RTL has changed since (bc13724, 0a9c383). Timing is sign-off's, with parasitics extracted from the
 routed wires, one corner at a time.
 
 | Target | Specification | Result | Source |
@@ -69,10 +83,10 @@ routed wires, one corner at a time.
 | Page fill or write-back | about 6,200 clk, at most 6,250 | 6,236 worst in the workload | r7, sign-off bench |
 | MBIST | under 6,000 cycles, every macro through the TAP | 5,129 clk cycles from start to done; all eleven pass on RTL and on the final netlist | r7 |
 | Placed cells | about 29,000 | 42,649 synthesized; 952,613 um2 of standard cells placed with the flow's buffers | r7 |
-| Coverage, mutants | 90% lines and branches | 98.9% and 97.7%; mutants 27 of 30 (survivors host_live, dirty_set_q[3], running, each reasoned in `tb/README.rst`) and 20 of 20 | CI on a clean clone of 47b9c65 |
+| Coverage, mutants | 90% lines and branches | 98.95% and 97.78%; mutants 28 of 30 (survivors dirty_set_q[3] and running, each reasoned in `tb/README.rst`) and 20 of 20 | `signoff` coverage and mutants on the RTL and bench of 0a9c383 |
 
 The runs and their records are in `runs/`. Open items stand in
-`signoff/pending`, and the bench's open finding in `tb/README.rst`.
+`signoff/pending`, and the bench's findings in `tb/README.rst`.
 
 ## Tools
 
@@ -88,7 +102,7 @@ The test command is
 
     make test
 
-which runs the lock, design and bench checks of `signoff` on the RTL (seven
+which runs the lock, design and bench checks of `signoff` on the RTL (eight
 bench runs) and the four-state reset check, and shows that check failing on a
 chip that is never reset. `.ci/run` calls it beside the flow through global
 placement with the early sign-off of every mode on the placed database and the
