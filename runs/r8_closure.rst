@@ -191,10 +191,19 @@ address nets of both banks turn in. The layer assignment then spilled onto
 TopMetal2, which has few tracks left between its keep-out bands.
 
 Global route on these placements is therefore marginal in that one channel,
-and a derate setting that routes one placement need not route the next. The
-next step is at the channel entrance itself (fewer cells placed in it, or
-the banks' nets brought in from both ends), judged at global route on more
-than one placement before a full run.
+and a derate setting that routes one placement need not route the next.
+Signals were then kept off TopMetal2, which carries only the grid and the
+``clk`` trunk, with 8% on Metal4 and TopMetal1. From r9's clock-tree
+database on 4 threads, global route ended with no overflow after 16 extra
+iterations and detailed route with no violation after 14 iterations
+(18 minutes)::
+
+    iteration   0      1      2    3    4    5    6    7   8   9  10  11  12  13
+    violations  18,753 4,521 4,057 370 210 147 117 100 73 64  14   9   9   0
+
+The flow routes signals on Metal2 to TopMetal1 since 31449b8. That setting
+has routed r9's placement only; a full run with it, whose own placement it
+steers, comes next.
 
 What was not run
 ================

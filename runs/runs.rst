@@ -177,7 +177,8 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - 6,654 (6,199 on TopMetal2), with 8% derate on Metal4 to TopMetal2
      - not run
      - not read
-     - 11 far-sink clock buffers
+     - 11 far-sink clock buffers; its clock-tree database routed with no
+       overflow and no violation with signals off TopMetal2 (31449b8)
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
