@@ -345,7 +345,7 @@ set tech_top [[[ord::get_db_tech] findRoutingLayer [[ord::get_db_tech] getRoutin
 set low $::env(MIN_ROUTING_LAYER)
 set high $::env(MAX_ROUTING_LAYER)
 verdict "routing layers" [expr {$low in {Metal1 Metal2} && $high eq "TopMetal2" && $tech_top eq "TopMetal2"}] \
-  "signals on $low to $high, Metal1 for pin access, top layer of the kit $tech_top"
+  "routing on $low to $high, Metal1 for pin access, top layer of the kit $tech_top"
 
 # chains
 # Each chain runs from u_core.scan_in[i] through the SCD pins and lockup
