@@ -85,7 +85,9 @@ set test_input [$mux findITerm A1]
 sta::worst_slack_cmd max
 set mux_out [source_latency [get_pins u_core.u_clkrst.u_nclk_mux.u_cell/X] nclk rise]
 set nclk_sinks {}
+set nclk_pins [dict create]
 foreach pin [get_pins [all_registers -clock nclk -clock_pins]] {
+  dict set nclk_pins [get_full_name $pin] 1
   if {[clocked_apart [get_full_name $pin]]} continue
   set latency [source_latency $pin nclk rise]
   if {$latency ne ""} {
@@ -131,7 +133,7 @@ lassign [$test_input getAvgXY] found mux_x mux_y
 set nearest ""
 foreach pin [get_pins [all_registers -rise_clock clk -clock_pins]] {
   set iterm [sta::sta_to_db_pin $pin]
-  if {[clocked_apart [get_full_name $pin]]} continue
+  if {[clocked_apart [get_full_name $pin]] || [dict exists $nclk_pins [get_full_name $pin]]} continue
   lassign [$iterm getAvgXY] found x y
   set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
   if {$nearest eq "" || $distance < [lindex $nearest 0]} {
@@ -141,9 +143,12 @@ foreach pin [get_pins [all_registers -rise_clock clk -clock_pins]] {
 set driver [driver_of [[lindex $nearest 1] getNet]]
 set best ""
 while {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-  set estimate [expr {[source_latency [sta_pin $driver] clk rise] + $mux_delay + $behind_mux}]
-  if {$best eq "" || abs($estimate - $median) < [lindex $best 0]} {
-    set best [list [expr {abs($estimate - $median)}] [$driver getNet] $estimate]
+  set latency [source_latency [sta_pin $driver] clk rise]
+  if {$latency ne ""} {
+    set estimate [expr {$latency + $mux_delay + $behind_mux}]
+    if {$best eq "" || abs($estimate - $median) < [lindex $best 0]} {
+      set best [list [expr {abs($estimate - $median)}] [$driver getNet] $estimate]
+    }
   }
   set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
 }
