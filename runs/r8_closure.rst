@@ -205,6 +205,15 @@ The flow routes signals on Metal2 to TopMetal1 since 31449b8. That setting
 has routed r9's placement only; a full run with it, whose own placement it
 steers, comes next.
 
+Run r10, ``make signoff`` of 4946b17 from a clean clone, placed and then
+stopped in the tree stage: the register nearest the ``nclk`` mux was an
+``nclk`` register (``wp_n``), whose tree has no ``clk`` arrival, so the walk
+up the ``clk`` tree found no net. Since 74230ef the walk starts from the
+nearest ``clk`` register outside the ``nclk`` tree; the tree stage then
+passed on r10's placement (``nclk`` registers at 3.612 ns against a ``clk``
+median of 3.615 ns). Its global route was started in the same work tree and
+had not ended when the session closed.
+
 What was not run
 ================
 

@@ -179,11 +179,22 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - not read
      - 11 far-sink clock buffers; its clock-tree database routed with no
        overflow and no violation with signals off TopMetal2 (31449b8)
+   * - r10
+     - ``make signoff`` of 4946b17 from a clean clone (RTL of 0a9c383)
+     - clock tree, stopped at the ``nclk`` test input (fixed in 74230ef,
+       then passed on the same placement)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``nclk`` registers at 3.612 ns against a ``clk`` median of 3.615 ns
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
 and r5 under "Clock tree and routing" and "First full sign-off, run r5", r6
 and r6b under "Correlated repair and ECO, run r6", r7a, r7, r7b and r7c under
-"Closure run r7 and the runs around it", r7d, r8 and r9 under "Closure run r8". The r5 row's +0.57 ns came
+"Closure run r7 and the runs around it", r7d, r8, r9 and r10 under "Closure run r8". The r5 row's +0.57 ns came
 from placement estimates: that script extracted the wires but never read the
 SPEF back.
