@@ -211,8 +211,9 @@ stopped in the tree stage: the register nearest the ``nclk`` mux was an
 up the ``clk`` tree found no net. Since 74230ef the walk starts from the
 nearest ``clk`` register outside the ``nclk`` tree; the tree stage then
 passed on r10's placement (``nclk`` registers at 3.612 ns against a ``clk``
-median of 3.615 ns). Its global route was started in the same work tree and
-had not ended when the session closed.
+median of 3.615 ns). Its global route, run next in the same work tree on
+r10's own placement, ended with no overflow after 11 extra iterations.
+Detailed routing and the rest of the run were not reached in the session.
 
 What was not run
 ================

@@ -182,11 +182,11 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
    * - r10
      - ``make signoff`` of 4946b17 from a clean clone (RTL of 0a9c383)
      - clock tree, stopped at the ``nclk`` test input (fixed in 74230ef,
-       then passed on the same placement)
+       then passed on the same placement); global route after the fix
      - not read
      - not read
      - not read
-     - not run
+     - 0, after 11 extra iterations (signals off TopMetal2)
      - not run
      - not read
      - ``nclk`` registers at 3.612 ns against a ``clk`` median of 3.615 ns

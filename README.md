@@ -44,7 +44,8 @@ bank 7 without the upper layers' global-route derate, and run r9 (cb02a1f,
 TopMetal2, from congestion at the west entrance of the channel between banks
 6 and 7 (`runs/r8_closure.rst`). With signals kept off TopMetal2 since
 31449b8, r9's placement routed with no overflow and no detailed-route
-violation; a full run with that setting is the next step.
+violation, and run r10's own placement routed globally with no overflow; a
+full run with that setting is the next step.
 
 The RTL is frozen at commit 0a9c383. An RTL change needs a reason from a
 report, a review or a failing test. The frozen core is a square of
