@@ -11,6 +11,7 @@
 
 set block [ord::get_db_block]
 set moved 0
+set medians [dict create]
 foreach clock_name {clk hclk rclk tck} {
   sta::worst_slack_cmd max
   set rising {}
@@ -25,6 +26,7 @@ foreach clock_name {clk hclk rclk tck} {
   }
   set rising [lsort -real $rising]
   set median [lindex $rising [expr {[llength $rising] / 2}]]
+  dict set medians $clock_name $median
 
   # the pins to move: each falling-edge sink, or the inverter that serves it alone
   set groups [dict create]
@@ -117,18 +119,8 @@ if {$mux_delay eq ""} {
   error "no delay for the nclk clock mux's test input"
 }
 
+set median [dict get $medians clk]
 sta::worst_slack_cmd max
-set rising {}
-foreach pin [get_pins [all_registers -rise_clock clk -clock_pins]] {
-  if {[clocked_apart [get_full_name $pin]]} continue
-  set latency [source_latency $pin clk rise]
-  if {$latency ne ""} {
-    lappend rising $latency
-  }
-}
-set rising [lsort -real $rising]
-set median [lindex $rising [expr {[llength $rising] / 2}]]
-
 lassign [$test_input getAvgXY] found mux_x mux_y
 set nearest ""
 foreach pin [get_pins [all_registers -rise_clock clk -clock_pins]] {
