@@ -218,6 +218,9 @@ Detailed routing and the rest of the run were not reached in the session.
 What was not run
 ================
 
+No run of this session reached a routed layout, so there is no new layout
+picture; the last is that of run r7 (``runs/route_r7.png``).
+
 No sign-off ran on r7d, r8 or r9, so the DRC of the strap strips, the
 clock-pin slew with the far-sink buffers, the ``nclk`` registers' skew in
 test mode and the slack and electrical items with the new RTL and ECO have

@@ -86,7 +86,7 @@ routed wires, one corner at a time.
 | Page fill or write-back | about 6,200 clk, at most 6,250 | 6,236 worst in the workload | r7, sign-off bench |
 | MBIST | under 6,000 cycles, every macro through the TAP | 5,129 clk cycles from start to done; all eleven pass on RTL and on the final netlist | r7 |
 | Placed cells | about 29,000 | 42,649 synthesized; 952,613 um2 of standard cells placed with the flow's buffers | r7 |
-| Coverage, mutants | 90% lines and branches | 98.95% and 97.78%; mutants 28 of 30 (survivors dirty_set_q[3] and running, each reasoned in `tb/README.rst`) and 20 of 20 | `signoff` coverage and mutants on the RTL and bench of 0a9c383 |
+| Coverage, mutants | 90% lines and branches | 98.95% and 97.78%; mutants 28 of 30 (survivors dirty_set_q[3] and running, each reasoned in `tb/README.rst`) and 20 of 20 | CI on a clean clone of 0a9c383 |
 
 The runs and their records are in `runs/`. Open items stand in
 `signoff/pending`, and the bench's findings in `tb/README.rst`.
