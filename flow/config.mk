@@ -73,4 +73,5 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_setup.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/detail_route_setup.tcl
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2

@@ -356,6 +356,7 @@ switch $eco_step {
     load_design $design.odb ../base/5_route.sdc
     set block [ord::get_db_block]
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+    source flow/detail_route_setup.tcl
 
     # Should the router still stop (DRT-1231, a pin without access point, on
     # a net that was not touched), every signal net loses its wires and is

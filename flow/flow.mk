@@ -35,7 +35,8 @@ PLACE_FILES     = flow/scan_stitch.tcl flow/place_repair.tcl flow/clock_procs.tc
 GROUTE_FILES    = flow/groute.tcl flow/fastroute.tcl
 CTS_FILES       = flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_procs.tcl flow/clock_edges.tcl flow/rc.tcl flow/flow.sdc constraints/func.sdc constraints/clocks.tcl
 GRT_FILES       = flow/fastroute.tcl flow/global_route_setup.tcl flow/rc.tcl flow/clock_layers.tcl flow/tm2_keepout.tcl
-ECO_FILES       = flow/eco.tcl flow/eco_timing.tcl flow/eco_clock.tcl flow/clock_procs.tcl flow/rc.tcl flow/fastroute.tcl flow/flow.sdc constraints/func.sdc \
+ROUTE_FILES     = flow/detail_route_setup.tcl
+ECO_FILES       = flow/eco.tcl flow/detail_route_setup.tcl flow/eco_timing.tcl flow/eco_clock.tcl flow/clock_procs.tcl flow/rc.tcl flow/fastroute.tcl flow/flow.sdc constraints/func.sdc \
                   constraints/clocks.tcl
 ECO_RESULTS     = $(FLOW_WORK)/results/ihp-sg13g2/archerfish/eco
 
@@ -68,7 +69,7 @@ grt: cts
 	  do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb)
 
 route: grt
-	$(call flow_stage,route,grt,design routing,, \
+	$(call flow_stage,route,grt,design routing,$(ROUTE_FILES), \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_route.odb)
 
 # final database, netlist, parasitics and the merged GDS
