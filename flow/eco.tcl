@@ -344,6 +344,7 @@ switch $eco_step {
     # ignores nets created before it starts, and started ahead of the repair
     # it stopped it with GRT-0703 (no segment connects to the pin position).
     source $::env(FASTROUTE_TCL)
+    source flow/pad_ring_keepout.tcl
     foreach net $rebuilt {
       grt::add_net_to_route $net
     }

@@ -17,6 +17,7 @@ report_clock_slacks placed
 
 # Thirty rounds of rip-up show whether the overflow converges; what is left
 # stays in the report rather than stopping the run.
+source flow/pad_ring_keepout.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/groute_congestion.rpt \
   -congestion_iterations 30 -allow_congestion -verbose
