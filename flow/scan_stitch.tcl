@@ -100,14 +100,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $order $start [expr {$start + $size - 1}]]
   incr start $size
 
-  # A chain must not end on the first stage of a synchronizer, so the last
-  # register that is none moves to the end.
-  set last [expr {$size - 1}]
-  while {$last > 0 && [string match *sync_meta* [[lindex $members $last 0] getName]]} {
-    incr last -1
-  }
-  if {$last < $size - 1} {
-    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+  # The first stage of a synchronizer must feed no other register than the
+  # next of its own domain, so it never ends a chain or its domain's run in a
+  # chain, where a lockup latch or the scan-out buffer would take its output
+  # (run r13: u_rclk_sync.sync_meta before scan_lockup_7_2). The nearest
+  # register of its run that is no first stage moves behind it.
+  for {set index 0} {$index < $size} {incr index} {
+    lassign [lindex $members $index] inst key
+    if {![string match *sync_meta* [$inst getName]]} continue
+    if {$index < $size - 1 && [lindex $members [expr {$index + 1}] 1] eq $key} continue
+    set other [expr {$index - 1}]
+    while {$other >= 0 && ([lindex $members $other 1] ne $key ||
+                           [string match *sync_meta* [[lindex $members $other 0] getName]])} {
+      incr other -1
+    }
+    if {$other < 0} {
+      error "scan: no register of its domain can follow [$inst getName] in chain $chain"
+    }
+    set moved [lindex $members $other]
+    set members [linsert [lreplace $members $other $other] $index $moved]
   }
 
   # stitch

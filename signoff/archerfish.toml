@@ -98,7 +98,7 @@ reason = "in test mode rst_n bypasses the reset synchronizers and reaches every 
 scheme = "other"
 modes = ["capture"]
 from = ["u_core.*"]
-to = ["host_ad", "u_core.u_host.host_ad_out", "u_core.u_host.host_wait", "u_core.u_host.push_data", "u_core.u_host.word_addr", "u_core.u_host_cdc.queue_entry"]
+to = ["host_ad", "u_core.u_host.host_ad_out", "u_core.u_host.host_wait", "u_core.u_host.push_data", "u_core.u_host.held_word", "u_core.u_host.word_addr", "u_core.u_host_cdc.queue_entry"]
 reason = "in test mode the last register of each chain drives host_ad[15:8], and the pads read that value back into the host registers; one tester pulse captures it"
 
 # clock-domain crossings
@@ -109,7 +109,7 @@ reason = "ready/busy levels of the dies, taken by a two-flop synchronizer on ncl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_host_cdc.write_gray", "u_core.u_host_cdc.read_gray", "u_core.u_host_cdc.consumed_gray", "u_core.u_host_cdc.returned_gray", "u_core.u_host_cdc.consumed_bin[2]", "u_core.u_host_cdc.returned_bin[2]", "u_core.u_freelist.write_gray", "u_core.u_freelist.read_gray"]
+from = ["u_core.u_host_cdc.write_gray", "u_core.u_host_cdc.read_gray", "u_core.u_host_cdc.consumed_gray", "u_core.u_host_cdc.returned_gray", "u_core.u_host_cdc.consumed_bin[2]", "u_core.u_host_cdc.returned_bin[2]", "u_core.u_host_cdc.read_bin[2]", "u_core.u_freelist.write_gray", "u_core.u_freelist.read_gray", "u_core.u_freelist.write_bin[8]"]
 reason = "Gray-coded FIFO and credit pointers; the top bit of a binary count equals that of its Gray code, so synthesis keeps one register for both"
 
 [[crossing]]
