@@ -190,11 +190,57 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - not run
      - not read
      - ``nclk`` registers at 3.612 ns against a ``clk`` median of 3.615 ns
+   * - r11
+     - ``make signoff`` of e4bbd48 from a clean clone (RTL of 0a9c383)
+     - detailed route, stopped before its first iteration (DRT-0155, 57
+       signal nets with TopMetal2 guides; fixed in 13aebc2)
+     - -1.080 (global route, flow's estimates)
+     - not read
+     - -0.208 (global route, flow's estimates)
+     - 0, after 11 extra iterations
+     - not run
+     - not read
+     - placement and clock tree the same as r10's (database checksums)
+   * - r12
+     - ``make signoff`` of 13aebc2 from a clean clone (RTL of 0a9c383)
+     - detailed route, stopped by hand in its 37th iteration (296
+       violations since the 27th, on three nets routed over the east pad
+       ring; fixed in 2462512)
+     - -1.080 (global route, flow's estimates)
+     - not read
+     - -0.208 (global route, flow's estimates)
+     - 0, after 11 extra iterations
+     - 296 (detailed route)
+     - not read
+     - placement and clock tree the same as r10's (database checksums)
+   * - r13
+     - ``make signoff`` of 3ad9875 from a clean clone (RTL of 0a9c383),
+       sign-off step with the pending list of af37c44
+     - sign-off: SIGNOFF FAIL, 27 checks passed, crossings failed (14 of
+       18); every own check run (``runs/r13_closure.rst``)
+     - +0.071 (sign-off, slow corner; -0.833 at the ECO's input)
+     - 0
+     - +0.039 (sign-off, fast corner)
+     - 0, after 11 extra iterations
+     - 0 (sign-off, 863 rules and density)
+     - 957,936 (cells, sign-off)
+     - 42,924 synthesized; layout picture ``route_r13.png``
+   * - r14
+     - ``make signoff`` of a29334b from a clean clone (RTL of 0a9c383)
+     - ECO, running when this row was written
+     - -0.993 (ECO's input, slow corner)
+     - not read
+     - -0.199 (ECO's input, slow corner)
+     - 0, after 12 extra iterations
+     - not run
+     - not read
+     - one scan net (``u_core.u_store.din_q[1][127]``) over the antenna
+       ratio on Metal2 after detailed routing and after each ECO reroute
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
 and r5 under "Clock tree and routing" and "First full sign-off, run r5", r6
 and r6b under "Correlated repair and ECO, run r6", r7a, r7, r7b and r7c under
-"Closure run r7 and the runs around it", r7d, r8, r9 and r10 under "Closure run r8". The r5 row's +0.57 ns came
+"Closure run r7 and the runs around it", r7d, r8, r9 and r10 under "Closure run r8", and r11 to r14 under "Closure runs r11 to r14". The r5 row's +0.57 ns came
 from placement estimates: that script extracted the wires but never read the
 SPEF back.

@@ -4,18 +4,18 @@ archerfish,bench_mbist_cycles,5296
 archerfish,bench_mbist_end_ns,111564
 archerfish,bench_mbist_start_ns,68244.4
 archerfish,bench_page_cycles,6236
-archerfish,cell_area_um2,952613
+archerfish,cell_area_um2,957936
 archerfish,core_area_um2,4.35373e+06
 archerfish,die_area_um2,7.90914e+06
-archerfish,excepted_endpoints,7504
+archerfish,excepted_endpoints,7676
 archerfish,exceptions,45
-archerfish,hold_slack_ns,0.056189
-archerfish,ir_drop_125_pct,0.54125
+archerfish,hold_slack_ns,0.038649
+archerfish,ir_drop_125_pct,0.640937
 archerfish,max_delays_ns,93.896
 archerfish,multicycles,6
 archerfish,period_ns,8.474
-archerfish,power_mw,164.125
-archerfish,setup_slack_ns,-0.125817
-archerfish,synth_cells,42649
-archerfish,timed_endpoints,76120
-archerfish,wire_length_um,4.92387e+06
+archerfish,power_mw,166.22
+archerfish,setup_slack_ns,0.070578
+archerfish,synth_cells,42924
+archerfish,timed_endpoints,77226
+archerfish,wire_length_um,4.68257e+06

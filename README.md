@@ -10,42 +10,29 @@ IHP SG13G2 with 74 pads and eleven SRAM macros, runs its core at 118 MHz, and ha
 full scan in eight chains, March C- memory BIST on every macro and an IEEE 1149.1
 TAP.
 
-![routed layout, run r7](runs/route_r7.png)
+![routed layout, run r13](runs/route_r13.png)
 
-The design is **not signed off**. The last full sign-off is run r7, one
-`make signoff` from a clean checkout of commit d443530
-(`runs/r7_closure.rst`): the flow from synthesis through clock tree, routing
-and the ECO stage to the chip GDS with seal ring and fill, the hand-off
-views, the full `signoff` run and the project's own checks, all on one final
-database. It gave SIGNOFF FAIL with 24 checks passed and drc, slack, clocks
-and electrical failed. The DRC misses are all at the core supply straps (too
-wide without a slit, and their cuts too close to the grid's at the ring).
-Setup at the slow corner missed by 0.126 ns on 11 fill-line endpoints in func
-and mbist. At the slow corner 7 slew and 8 capacitance pins are over their
-limits, and four BIST byte-mask inputs of bank 1 are over at the typical and
-fast corners. Two register clock pins see 247 ps of clock slew at the typical
-corner against 150. LVS, IR drop, antenna, crossings, equivalence, the
-gate-level MBIST through the TAP and every hold check passed. The misses, each
-with its cause, are in `signoff/pending`.
-
-Since r7 the fill-line ones select and the read response's word select are
-registered per segment (RTL of bc13724), the host port keeps a write chunk
-whose push the crossing refuses at a `clk` reset alone (0a9c383, the bench's
-`alone` run now in the sign-off list), the supply straps are drawn as
-strips, the tree stage gives far registers their own clock buffer and hangs
-the `nclk` registers' test clock at the `clk` median, and the ECO sizes or
-buffers every slew and capacitance driver on the extracted wires. On the
-routed database of run r7c the new ECO left no core slew or capacitance pin
-at the slow corner and 0.021 ns of setup on one endpoint, on its own timing
-(run r7d). No full run has passed global and detailed routing with the new
-RTL yet: run r8 (8b70740) stopped in detailed routing near 250 shorts over
-bank 7 without the upper layers' global-route derate, and run r9 (cb02a1f,
-8% derate) stopped at global route with 6,654 overflow, most of it on
-TopMetal2, from congestion at the west entrance of the channel between banks
-6 and 7 (`runs/r8_closure.rst`). With signals kept off TopMetal2 since
-31449b8, r9's placement routed with no overflow and no detailed-route
-violation, and run r10's own placement routed globally with no overflow; a
-full run with that setting is the next step.
+The design is **not signed off**. The last full sign-off is run r13, one
+`make signoff` from a clean checkout of commit 3ad9875 (`runs/r13_closure.rst`):
+the flow from synthesis through clock tree, routing and the ECO stage to the
+chip GDS with seal ring and fill, the hand-off views, the full `signoff` run
+and the project's own checks, all on one final database. Its sign-off step
+read the pending list of af37c44, which changes nothing else. It gave
+SIGNOFF FAIL with 27 checks passed and one failed, crossings. Two of its
+causes were in the sign-off configuration: two Gray pointer bits that
+synthesis kept under their binary names, and the held host beat register
+that reads the scan-out pads in capture mode, were not in the crossing
+list. The third is in the flow: the scan stitcher put the first stage of the
+`rclk` reset synchronizer last in its domain's run of chain 7, so it also fed
+a lockup latch. Both are fixed in a29334b, which no full run has passed yet
+(run r14 was started on it, see `runs/r13_closure.rst`). Every other check
+passed on r13: DRC with no marker, LVS, setup and hold in all four modes at
+every corner, slew, capacitance and fanout, clock-pin slew and port skew,
+static IR drop, antenna, equivalence, the gate-level MBIST through the TAP on
+the final netlist, and the bench, coverage and mutants. The project's own
+checks passed on the same database (four-state reset, scan shift, clock
+checks, TopMetal2 spacing, feed points and chain order), and each of their
+bad-input twins failed.
 
 The RTL is frozen at commit 0a9c383. An RTL change needs a reason from a
 report, a review or a failing test. The frozen core is a square of
@@ -55,38 +42,39 @@ report, a review or a failing test. The frozen core is a square of
 
 ## Targets and results
 
-Figures are from run r7 (commit d443530, RTL of 0a8c9b6) unless the row
-says otherwise; the RTL has changed since (bc13724, 0a9c383). Timing is sign-off's, with parasitics extracted from the
+Figures are from run r13 (commit 3ad9875, RTL of 0a9c383) unless the row
+says otherwise. Timing is sign-off's, with parasitics extracted from the
 routed wires, one corner at a time.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| clk setup | 118 MHz (8.474 ns), 3% uncertainty, 5% OCV | -0.126 ns in func and mbist at the slow corner (11 endpoints, fill line); met at typical and fast | r7, sign-off |
-| hclk, rclk, tck, nclk setup | 50, 25, 25 MHz, clk/3 | met at every corner | r7, sign-off |
-| Hold | 50 ps, every corner | met in every mode and corner | r7, sign-off |
-| Shift and capture | 25 MHz tester clocks | setup and hold met at every corner | r7, sign-off |
-| Port budgets | host, NAND, JTAG, ring | met in every mode (NAND input 5 to 12 ns) | r7, sign-off |
-| Static IR drop | 2% at 1.25 times MBIST power | 0.43% at VDD (5.20 mV), 0.42% at VSS (5.02 mV); 0.54% at 1.25 times the MBIST power (the goal), ten feed points | r7, sign-off |
-| DRC | clean | 4 rules fail, all at the new pad straps: Slt.c.TM1 (2) and Slt.c.TM2 (8), straps wider than 30 um without a slit; TV2.a (50) and TV2.b (339), where the straps' cuts meet the grid's cuts at the ring; every other rule passes | r7, sign-off |
-| LVS | clean | 27 of 27 items | r7, sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | slow corner: 7 slew and 8 capacitance pins over (worst 2.99 ns of 2.51, 351 fF of 300); typical and fast: 4 BIST byte-mask pins of bank 1 (tie cells placed far); run r7c, with tie cells beside their pins, passed every typical and fast item and left 5 slew and 2 capacitance pins at the slow corner | r7 and r7c, sign-off |
-| Clock-pin slew | 150 ps at typical | 247 ps at two read-capture registers (2 of 7,482 pins) | r7, sign-off |
-| BIST on the final netlist | every macro passing through the TAP | passes (gatesim 14 of 14) | r7, sign-off |
-| CLK insertion delay | at most 3.5 ns | 3.30 ns (slow), 2.21 ns (fast), the read capture registers latest | r7, `make clock-checks` |
-| Skew per domain | at most 0.7 ns, every sink's active edge | func and mbist: clk 0.511, hclk 0.493, rclk 0.177, tck 0.554 ns at the slow corner, within 0.7 at every corner; shift and capture: clk 0.923 ns at the slow corner (0.671 typical, 0.528 fast), the 21 nclk registers early through the test clock mux | r7, `make clock-checks` |
-| Hold buffers | under 8% of cell area | 3.09% (1,801 cells) | r7, `make clock-checks` |
-| Strobe pulses | 12 ns low, 10 ns high at both pads | 12.56 ns low, 10.40 ns high at worst (slow, 47%/53% duty) | r7, `make clock-checks` |
-| Core utilization | 53%, square | 52.57% of the core for netlist cells and macros | r7, `make clock-checks` |
-| Global route | no overflow | 0 | r7 |
-| Detailed route | no violation | 0, also after each ECO reroute | r7 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | met (own check); the straps break the slit rule, see DRC | r7, `make check-tm2` |
-| Core supply straps | every core supply pad on its own strap | ten straps, ten feed points | r7, `make power-sources` |
-| Scan | eight chains within one flop, shifting on the final netlist | 924 to 925 registers, 3 lockups; all chains shift at 25 MHz on the final netlist | r7, `make scan-shift` |
-| Read hit | at most 8 hclk | 7 hclk worst in the workload | r7, sign-off bench |
-| Page fill or write-back | about 6,200 clk, at most 6,250 | 6,236 worst in the workload | r7, sign-off bench |
-| MBIST | under 6,000 cycles, every macro through the TAP | 5,129 clk cycles from start to done; all eleven pass on RTL and on the final netlist | r7 |
-| Placed cells | about 29,000 | 42,649 synthesized; 952,613 um2 of standard cells placed with the flow's buffers | r7 |
-| Coverage, mutants | 90% lines and branches | 98.95% and 97.78%; mutants 28 of 30 (survivors dirty_set_q[3] and running, each reasoned in `tb/README.rst`) and 20 of 20 | CI on a clean clone of 0a9c383 |
+| clk setup | 118 MHz (8.474 ns), 3% uncertainty, 5% OCV | +0.071 ns in func and mbist at the slow corner; +1.32 ns at typical | r13, sign-off |
+| hclk, rclk, tck, nclk setup | 50, 25, 25 MHz, clk/3 | met at every corner | r13, sign-off |
+| Hold | 50 ps, every corner | met in every mode and corner, +0.039 ns worst (fast) | r13, sign-off |
+| Shift and capture | 25 MHz tester clocks | setup +1.16 ns and hold +0.039 ns worst | r13, sign-off |
+| Port budgets | host, NAND, JTAG, ring | met in every mode (NAND input 5 to 12 ns) | r13, sign-off |
+| Static IR drop | 2% at 1.25 times MBIST power | 0.51% at VDD (6.15 mV) and at VSS (6.11 mV); 0.64% at 1.25 times the MBIST power (the goal), ten feed points | r13, sign-off |
+| DRC | clean | no marker (863 rules and density); the strap strips of 92570ae pass Slt.c and TV2 | r13, sign-off |
+| LVS | clean | 27 of 27 items | r13, sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 items, every mode and corner | r13, sign-off |
+| Clock-pin slew | 150 ps at typical | 52 ps worst (7,592 pins) | r13, sign-off |
+| Clock-domain crossings | every crossing listed with its scheme | 14 of 18 items; the list and the stitcher fixed in a29334b, not yet in a full run | r13, sign-off |
+| BIST on the final netlist | every macro passing through the TAP | passes (gatesim 16 of 16) | r13, sign-off |
+| CLK insertion delay | at most 3.5 ns | 3.36 ns (slow), the read capture registers latest | r13, `make clock-checks` |
+| Skew per domain | at most 0.7 ns, every sink's active edge | clk 0.551, hclk 0.549, rclk 0.178, tck 0.546 ns at the slow corner in every mode (shift and capture included), `nclk` 0.008 ns; smaller at typical and fast | r13, `make clock-checks` |
+| Hold buffers | under 8% of cell area | 2.89% (1,697 cells) | r13, `make clock-checks` |
+| Strobe pulses | 12 ns low, 10 ns high at both pads | 12.54 ns low, 10.36 ns high at worst (slow, 47%/53% duty) | r13, `make clock-checks` |
+| Core utilization | 53%, square | 52.73% of the core for netlist cells and macros | r13, `make clock-checks` |
+| Global route | no overflow | 0, after 11 extra iterations | r13 |
+| Detailed route | no violation | 0 after 21 iterations, also after each ECO reroute | r13 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | met (own check and sign-off DRC) | r13, `make check-tm2` |
+| Core supply straps | every core supply pad on its own strap | ten straps, ten feed points | r13, `make power-sources` |
+| Scan | eight chains within one flop, shifting on the final netlist | 938 registers each, 3 lockups; all chains shift at 25 MHz on the final netlist | r13, `make scan-shift` |
+| Read hit | at most 8 hclk | 7 hclk worst in the workload | r13, sign-off bench |
+| Page fill or write-back | about 6,200 clk, at most 6,250 | 6,236 worst in the workload | r13, sign-off bench |
+| MBIST | under 6,000 cycles, every macro through the TAP | 5,296 clk cycles from start to done as the bench counts them; all eleven pass on RTL and on the final netlist | r13, sign-off bench |
+| Placed cells | about 29,000 | 42,924 synthesized; 957,936 um2 of standard cells placed with the flow's buffers | r13 |
+| Coverage, mutants | 90% lines and branches | 98.95% and 97.78%; mutants 28 of 30 (survivors dirty_set_q[3] and running, each reasoned in `tb/README.rst`) and 20 of 20 | r13, sign-off |
 
 The runs and their records are in `runs/`. Open items stand in
 `signoff/pending`, and the bench's findings in `tb/README.rst`.
