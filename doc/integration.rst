@@ -106,7 +106,7 @@ their board figures are given under Board below.
 
 ``write_timing_model`` also leaves out the 5% derates of the constraints, so
 the models hold nominal delays of their corner. Read on a board with the same
-port constraints, a model gives up to 0.76 ns more slack than flat timing at
+port constraints, a model gives up to 0.74 ns more slack than flat timing at
 the slow corner (see Readback). Board budgets that need sign-off's margins
 must be timed flat.
 
@@ -121,8 +121,8 @@ and the netlist with supply pins are read in OpenROAD against the kit's LEF,
 and the netlist's cells, ports and supply connections must equal the
 database's. A warning that an object or net was not found fails the step.
 
-The figures below are from the routed database of run r6b. Flat slack
-equals sign-off's of that run (+0.028 ns setup at the slow corner, +0.038 ns
+The figures below are from the routed database of run r13. Flat slack
+equals sign-off's of that run (+0.071 ns setup at the slow corner, +0.039 ns
 hold at the fast one).
 
 .. list-table::
@@ -133,20 +133,20 @@ hold at the fast one).
      - Setup (ns)
      - Hold (ns)
    * - ``func``, slow
-     - +0.028
-     - +0.176
+     - +0.071
+     - +0.178
    * - ``func``, typical
-     - +1.129
+     - +1.322
      - +0.097
    * - ``func``, fast
-     - +1.486
-     - +0.038
+     - +1.467
+     - +0.039
    * - ``mbist``, slow and fast
-     - +0.028, +1.486
-     - +0.176, +0.038
+     - +0.071, +1.467
+     - +0.178, +0.039
    * - ``shift`` and ``capture``, slow and fast
-     - +1.744, +1.180
-     - +0.176, +0.038
+     - +1.590, +1.159
+     - +0.178, +0.039
 
 .. list-table::
    :header-rows: 1
@@ -157,31 +157,31 @@ hold at the fast one).
      - Model
      - Difference
    * - host inputs to ``hclk``
-     - +0.314, +2.617
-     - +1.071, +2.922
-     - 0.757, 0.305
+     - +0.477, +2.418
+     - +1.218, +2.697
+     - 0.741, 0.279
    * - ``ring_in``, ``ring_ld``
-     - +13.750, +0.745
-     - +14.325, +0.964
-     - 0.575, 0.219
+     - +12.165, +0.780
+     - +12.837, +1.014
+     - 0.672, 0.234
    * - ``jtag_tms``, ``jtag_tdi``
-     - +16.255, +1.920
-     - +16.721, +2.201
-     - 0.466, 0.281
+     - +16.305, +1.791
+     - +16.779, +2.070
+     - 0.474, 0.279
    * - ``host_wait``
-     - +3.145, +7.000
-     - +3.555, +7.415
-     - 0.410, 0.415
+     - +3.301, +6.958
+     - +3.705, +7.368
+     - 0.404, 0.410
    * - ``ring_out``
-     - +15.635, +5.714
-     - +15.995, +6.078
-     - 0.360, 0.364
+     - +15.938, +5.835
+     - +16.282, +6.185
+     - 0.344, 0.350
    * - ``jtag_tdo``
-     - +15.294, +6.107
-     - +15.766, +6.401
-     - 0.472, 0.294
+     - +15.302, +6.041
+     - +15.775, +6.330
+     - 0.473, 0.289
 
-Every routed net of the netlist is annotated from the SPEF. The 1,177 drivers
+Every routed net of the netlist is annotated from the SPEF. The 1,292 drivers
 without parasitics are the clock tree's dummy loads, which drive no net, the
 unused port A outputs of the free-list macro, and the ports and pad pins on
 the nets between each pad and its bond pad, which have no routed wire.
@@ -329,8 +329,9 @@ The SDC of ``func`` and ``mbist`` gives ``nand_dq`` an input delay of 22.0 ns
 maximum and 5.0 ns minimum against the falling edge of the read strobe
 ``nclk_re``. Setup is checked at the fourth falling ``clk`` edge after the
 strobe, which is the capture edge, and hold at the same edge counted from the
-next strobe. Sign-off of run r6 read +0.39 ns of setup at the slow corner and
-+0.41 ns of hold at the fast one there.
+next strobe. Sign-off of run r13 read +0.16 ns of setup at the slow corner
+there. Its reports give no hold figure for these paths alone, and the last
+one, +0.41 ns at the fast corner, is from run r6.
 
 Every program writes ``FFh`` to columns 2048 and 2049, so the ONFI factory
 bad-block marker of a good block still reads as good after the chip has used
@@ -352,17 +353,17 @@ The feed points are the ten core supply pads, one on the strap of each pad.
      - Value
      - Run
    * - MBIST power at the typical corner
-     - 164.1 mW
-     - r7, sign-off
+     - 166.2 mW
+     - r13, sign-off
    * - IR drop at that power, VDD
-     - 0.43% (5.20 mV)
-     - r7, sign-off
+     - 0.51% (6.15 mV)
+     - r13, sign-off
    * - IR drop at that power, VSS
-     - 0.42% (5.02 mV)
-     - r7, sign-off
+     - 0.51% (6.11 mV)
+     - r13, sign-off
    * - IR drop at 1.25 times that power, worst rail
-     - 0.54%, against 2%
-     - r7, sign-off
+     - 0.64%, against 2%
+     - r13, sign-off
 
 Resets
 ======
@@ -440,9 +441,10 @@ data written since its page was last programmed is lost at a reset.
 What is not signed off
 ======================
 
-The design is not signed off. The items below are open in the sign-off of
-run r7, the handed-over build, and each stands in the pending list with its
-figure and cause.
+The design is not signed off. Sign-off of run r13 (commit 3ad9875, RTL of
+0a9c383), the latest full run, passed 27 checks and failed the crossing
+check with 14 of 18 items. The table gives the causes of its four failed
+items, of which none lies in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -451,25 +453,31 @@ figure and cause.
    * - Item
      - Figure
      - Cause
-   * - setup in ``func`` and ``mbist`` at the slow corner (slack)
-     - -0.126 ns on 11 endpoints
-     - the fill line's select reaches 512 flops from the page-map response
-   * - slew and capacitance (electrical)
-     - 7 slew and 8 capacitance pins at the slow corner; 4 BIST byte-mask
-       inputs of bank 1 at the typical and fast corners
-     - drivers judged by the ECO's own estimate, and tie cells placed far
-       from the macro pins they drive
-   * - clock-pin slew at the typical corner (clocks)
-     - 247 ps at two registers, 150 ps allowed
-     - two registers hung directly on a level-8 clock net 650 um away
-   * - DRC at the core supply straps (drc)
-     - Slt.c.TM1 (2), Slt.c.TM2 (8), TV2.a (50), TV2.b (339)
-     - straps wider than 30 um without a slit, and their cuts against the
-       grid's at the ring
-   * - ``clk`` skew in ``shift`` and ``capture`` at the slow corner
-     - 0.923 ns, 0.7 ns allowed
-     - the ``nclk`` registers take ``clk`` through the test clock mux from
-       an early tap
+   * - unlisted crossings in ``func`` and ``mbist``
+     - 2 crossings, ``u_core.u_freelist.write_bin[8]`` (``rclk``) and
+       ``u_core.u_host_cdc.read_bin[2]`` (``clk``) into their pointer
+       synchronizers
+     - the top bit of a binary count equals that of its Gray code, and
+       synthesis kept one register for both under the binary name
+   * - unlisted crossings in ``capture``
+     - 10 crossings into ``u_core.u_host.held_word`` (``hclk``)
+     - in test mode the last register of each chain drives
+       ``host_ad[15:8]``, which the held beat register reads
+   * - reset synchronizer (``reset/rst_n``)
+     - the first stage of the ``rclk`` reset synchronizer also feeds
+       ``scan_lockup_7_2``
+     - it was the last ``rclk`` register of scan chain 7
 
-Every other check of the sign-off passed on run r7, LVS, IR drop, antenna,
-crossings, equivalence and the gate-level MBIST through the TAP among them.
+Since a29334b the crossing list names the two pointer bits and the held beat
+register, and the stitcher keeps a synchronizer's first stage off the end of
+its domain's run in a chain. With that list the crossing check on r13's
+database passed 17 of 18 items, the reset item still failing, since that
+database was stitched before the fix. No full run has yet been made with
+a29334b, and the reset item stands in the pending list. The pending list
+also holds the missing arcs and derates of the timing models (see Timing
+models) and a reset of the ``clk`` domain that begins inside the setup and
+hold window of an ``hclk`` edge, which the simulations cannot show.
+
+Every other check of the sign-off passed on run r13, setup and hold in every
+mode and corner, slew and capacitance, clock-pin slew, DRC, LVS, IR drop,
+antenna, equivalence and the gate-level MBIST through the TAP among them.

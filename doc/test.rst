@@ -397,9 +397,11 @@ than the register before it, when the scan enable has more than one source,
 or when the order differs from the flow's stitch report. The listing of the
 handed-over build is the chain order of the hand-off and goes with this note.
 
-The tables below summarise the listing of run r7 (commit d443530, RTL of
-commit 0a8c9b6), the build that is handed over. Registers count from 0 at
-scan in and are named as in the netlist.
+The tables below summarise the listing of run r13 (commit 3ad9875, RTL of
+commit 0a9c383), the latest full ``make signoff`` run. The listing's header
+names af37c44, to which the checkout had moved before the trace and which
+changes no flow file. Registers count from 0 at scan in and are named as in
+the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -415,35 +417,28 @@ scan in and are named as in the netlist.
    * - 0
      - ``host_ad[0]``
      - ``host_ad[8]``
-     - 925
-     - 924
+     - 938
+     - 937
      - 0
-     - ``clk`` falling edge (9), ``clk`` (916)
-   * - 1
-     - ``host_ad[1]``
-     - ``host_ad[9]``
-     - 925
-     - 925
-     - 0
-     - ``clk``
-   * - 2 to 6
-     - ``host_ad[2]`` to ``host_ad[6]``
-     - ``host_ad[10]`` to ``host_ad[14]``
-     - 924 each
-     - 924
+     - ``clk`` falling edge (9), ``clk`` (929)
+   * - 1 to 6
+     - ``host_ad[1]`` to ``host_ad[6]``
+     - ``host_ad[9]`` to ``host_ad[14]``
+     - 938 each
+     - 938
      - 0
      - ``clk``
    * - 7
      - ``host_ad[7]``
      - ``host_ad[15]``
-     - 924
-     - 924
+     - 938
+     - 938
      - 3
-     - ``clk`` (120), ``hclk`` (554), ``rclk`` (229), ``nclk`` (21)
+     - ``clk`` (93), ``hclk`` (595), ``rclk`` (229), ``nclk`` (21)
    * - total
      -
      -
-     - 7,394
+     - 7,504
      -
      - 3
      -
@@ -456,28 +451,28 @@ scan in and are named as in the netlist.
      - Register 0 (scan in)
      - Last register (scan out)
    * - 0
-     - ``u_core.u_nand.read_byte[0]``
-     - ``u_core.u_nand.phy_byte[6]``
+     - ``u_core.u_nand.read_byte[1]``
+     - ``u_core.u_nand.fill_data[1][5]``
    * - 1
-     - ``u_core.u_clkrst.count[1]``
-     - ``u_core.u_ctrl.wb_send_line[4]``
+     - ``u_core.u_nand.fill_data[0][6]``
+     - ``u_core.u_ctrl.wb_full[0]``
    * - 2
      - ``u_core.u_ctrl.wb_send_line[5]``
-     - ``u_core.u_ctrl.u_wcb.data_q[0][103]``
+     - ``u_core.u_ctrl.u_wcb.mask_q[82]``
    * - 3
-     - ``u_core.u_ctrl.u_wcb.data_q[1][39]``
-     - ``u_core.u_ctrl.u_wcb.data_q[0][41]``
+     - ``u_core.u_ctrl.u_wcb.data_q[1][278]``
+     - ``u_core.u_ctrl.u_dir.lpn[70]``
    * - 4
-     - ``u_core.u_ctrl.u_wcb.data_q[0][43]``
-     - ``u_core.u_ctrl.u_dir.dirty_set_q[15]``
+     - ``u_core.u_ctrl.u_dir.lpn[67]``
+     - ``u_core.u_store.fill_line[72]``
    * - 5
-     - ``u_core.u_ctrl.u_dir.dirty[401]``
-     - ``u_core.u_ctrl.u_dir.dirty[242]``
+     - ``u_core.u_store.ovl_data_stage[0][75]``
+     - ``u_core.u_store.wb_line[1][97]``
    * - 6
-     - ``u_core.u_ctrl.u_dir.dirty[248]``
-     - ``u_core.u_store.din_q[0][72]``
+     - ``u_core.u_store.wb_line[1][100]``
+     - ``u_core.u_store.din_q[0][183]``
    * - 7
-     - ``u_core.u_store.capture[0][56]``
+     - ``u_core.u_store.capture[0][184]``
      - ``u_core.u_nand_phy.nand_dq_oe``
 
 Register names carry the suffix that synthesis gave them (for example
@@ -494,36 +489,44 @@ Register names carry the suffix that synthesis gave them (for example
      - Holds the bit from
    * - ``scan_lockup_7_0``
      - 7
-     - 119
+     - 92
      - ``clk``
      - ``clk`` into ``hclk``
    * - ``scan_lockup_7_1``
      - 7
-     - 673
+     - 687
      - ``hclk``
      - ``hclk`` into ``rclk``
    * - ``scan_lockup_7_2``
      - 7
-     - 902
+     - 916
      - ``rclk``
      - ``rclk`` into ``nclk``
+
+In this listing the last ``rclk`` register of chain 7 (register 916) is
+``u_core.u_clkrst.u_rclk_sync.sync_meta``, the first stage of the ``rclk``
+reset synchronizer, so it feeds ``scan_lockup_7_2`` as well as its second
+stage, and the crossing check of run r13's sign-off failed on it. Since
+a29334b the stitcher keeps a synchronizer's first stage off the end of its
+domain's run in a chain. No full run has yet been made with that order.
 
 The nine falling-edge flops (the NAND read capture byte and the divider's
 falling-edge phase register) lead chain 0. Shift clocks count the clocks from
 the cycle in which the tester drives a bit on scan in to the cycle in which it
 strobes the same bit on scan out. Chain 0 takes one clock fewer than it has
 registers, because its falling-edge head samples scan in at the falling edge
-of the cycle in which the bit was driven. A full load or unload takes 925
-shift clocks (37.0 us at 25 MHz), as many as the longest chain has
+of the cycle in which the bit was driven. A full load or unload takes 938
+shift clocks (37.52 us at 25 MHz), as many as the longest chain has
 registers, and the lockup latches add none. Every scan flop takes its scan
 enable from one net, ``test_mode`` and ``host_we_n`` combined.
 
 ``make chain-order-bad`` makes register 460 of chain 3 take its scan data from
 register 458 in a copy of the database held in memory, so that register 459
-drops out, and the trace must then fail. On run r7 it failed with three
-findings: register ``u_core.u_store.ovl_data_stage[0][161]`` on no chain,
-chain lengths that differ by more than one register, and chain 3 apart from
-the flow's report from register 459 on.
+drops out, and the trace must then fail. On run r13 it failed with two
+findings: register ``u_core.u_store.fill_line[70]`` on no chain, and chain 3
+apart from the flow's report from register 459 on. The shortened chain 3
+(937 registers) is within one register of the others, so the length rule
+did not fire.
 
 Procedure
 ---------
@@ -575,15 +578,15 @@ out, and the check must then fail on chain 3 alone.
    :header-rows: 1
    :widths: 40 60
 
-   * - Check on the final netlist of run r7
+   * - Check on the final netlist of run r13
      - Result
    * - chains 0 to 7
-     - pass, each at the shift clocks in the table above, with 1,437 or
-       1,438 bits compared per chain in 2,362 shift clocks
+     - pass, each at the shift clocks in the table above, with 1,450 or
+       1,451 bits compared per chain in 2,388 shift clocks
    * - ``nand_ce_n`` and ``nand_wp_n``
      - pass
    * - chain 3 broken at register 460
-     - fails, its scan out repeating scan in after 923 shift clocks, while the
+     - fails, its scan out repeating scan in after 937 shift clocks, while the
        other seven chains pass
 
 Final netlist
@@ -591,18 +594,24 @@ Final netlist
 
 MBIST through the TAP has been simulated on the final netlist by sign-off's
 gate-level simulation, which runs the testbench on the synthesized and the
-final netlists. Its check passed with 14 of 14 items in run r7 (and in runs
-r5, r6 and r6b before it), the ``mbist`` run on the final netlist among them,
-from four start states each. That run resets the TAP, loads MBIST, writes the
-start bit and reads the MBIST register until done, and fails on any fail
-flag, on done together with running, and on a start bit that does not read
-back, so every one of the eleven macros passed. It read done 5,296 ``clk``
-periods after Update-DR, the polling reads included.
+final netlists. Its check passed with 16 of 16 items in run r13 (and in runs
+r5, r6, r6b and r7 before it), the ``mbist`` run on the final netlist among
+them, from four start states each. That run resets the TAP, loads MBIST,
+writes the start bit and reads the MBIST register until done, and fails on
+any fail flag, on done together with running, and on a start bit that does
+not read back, so every one of the eleven macros passed. It read done 5,296
+``clk`` periods after Update-DR, the polling reads included.
 
 The scan shift through every chain has been simulated on the final netlist of
-run r7 by ``make scan-shift``, with the results above, and the chains of the
+run r13 by ``make scan-shift``, with the results above, and the chains of the
 same database have been traced by ``make chain-order`` into the listing.
-Sign-off of run r7 timed the ``shift`` and ``capture`` modes with extracted
-parasitics at every corner, and every setup and hold check passed there.
+Sign-off of run r13 timed the ``shift`` and ``capture`` modes with extracted
+parasitics at every corner, and every setup and hold check passed there
+(+1.159 ns setup and +0.039 ns hold at worst, both at the fast corner).
+
+Run r13 as a whole is not signed off. Its crossing check failed with 14 of
+18 items, the reset synchronizer at the end of the ``rclk`` run of chain 7
+among them (see Chains). The fixes of a29334b have not yet been through a
+full run.
 
 No ATPG patterns have been generated, so there is no fault coverage figure.
