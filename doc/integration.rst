@@ -106,7 +106,7 @@ their board figures are given under Board below.
 
 ``write_timing_model`` also leaves out the 5% derates of the constraints, so
 the models hold nominal delays of their corner. Read on a board with the same
-port constraints, a model gives up to 0.74 ns more slack than flat timing at
+port constraints, a model gives up to 0.76 ns more slack than flat timing at
 the slow corner (see Readback). Board budgets that need sign-off's margins
 must be timed flat.
 
@@ -121,9 +121,9 @@ and the netlist with supply pins are read in OpenROAD against the kit's LEF,
 and the netlist's cells, ports and supply connections must equal the
 database's. A warning that an object or net was not found fails the step.
 
-The figures below are from the routed database of run r13. Flat slack
-equals sign-off's of that run (+0.071 ns setup at the slow corner, +0.039 ns
-hold at the fast one).
+The figures below are from the routed database of run r14 (commit a29334b,
+RTL of 0a9c383). Flat slack equals the timing of that run's sign-off
+(+0.058 ns setup at the slow corner, +0.051 ns hold at the fast one).
 
 .. list-table::
    :header-rows: 1
@@ -133,20 +133,20 @@ hold at the fast one).
      - Setup (ns)
      - Hold (ns)
    * - ``func``, slow
-     - +0.071
-     - +0.178
+     - +0.058
+     - +0.187
    * - ``func``, typical
-     - +1.322
-     - +0.097
+     - +1.460
+     - +0.110
    * - ``func``, fast
-     - +1.467
-     - +0.039
+     - +1.636
+     - +0.051
    * - ``mbist``, slow and fast
-     - +0.071, +1.467
-     - +0.178, +0.039
+     - +0.058, +1.636
+     - +0.187, +0.051
    * - ``shift`` and ``capture``, slow and fast
-     - +1.590, +1.159
-     - +0.178, +0.039
+     - +1.767, +1.199
+     - +0.187, +0.051
 
 .. list-table::
    :header-rows: 1
@@ -157,31 +157,31 @@ hold at the fast one).
      - Model
      - Difference
    * - host inputs to ``hclk``
-     - +0.477, +2.418
-     - +1.218, +2.697
-     - 0.741, 0.279
+     - +0.503, +2.496
+     - +1.260, +2.775
+     - 0.757, 0.279
    * - ``ring_in``, ``ring_ld``
-     - +12.165, +0.780
-     - +12.837, +1.014
-     - 0.672, 0.234
+     - +12.122, +0.797
+     - +12.793, +1.028
+     - 0.671, 0.231
    * - ``jtag_tms``, ``jtag_tdi``
-     - +16.305, +1.791
-     - +16.779, +2.070
-     - 0.474, 0.279
+     - +16.318, +1.687
+     - +16.791, +1.958
+     - 0.473, 0.271
    * - ``host_wait``
-     - +3.301, +6.958
-     - +3.705, +7.368
-     - 0.404, 0.410
+     - +3.515, +6.753
+     - +3.908, +7.153
+     - 0.393, 0.400
    * - ``ring_out``
-     - +15.938, +5.835
-     - +16.282, +6.185
-     - 0.344, 0.350
+     - +15.923, +5.843
+     - +16.268, +6.194
+     - 0.345, 0.351
    * - ``jtag_tdo``
-     - +15.302, +6.041
-     - +15.775, +6.330
-     - 0.473, 0.289
+     - +15.341, +6.020
+     - +15.812, +6.308
+     - 0.471, 0.288
 
-Every routed net of the netlist is annotated from the SPEF. The 1,292 drivers
+Every routed net of the netlist is annotated from the SPEF. The 1,284 drivers
 without parasitics are the clock tree's dummy loads, which drive no net, the
 unused port A outputs of the free-list macro, and the ports and pad pins on
 the nets between each pad and its bond pad, which have no routed wire.
@@ -329,7 +329,7 @@ The SDC of ``func`` and ``mbist`` gives ``nand_dq`` an input delay of 22.0 ns
 maximum and 5.0 ns minimum against the falling edge of the read strobe
 ``nclk_re``. Setup is checked at the fourth falling ``clk`` edge after the
 strobe, which is the capture edge, and hold at the same edge counted from the
-next strobe. Sign-off of run r13 read +0.16 ns of setup at the slow corner
+next strobe. Sign-off of run r14 read +0.30 ns of setup at the slow corner
 there. Its reports give no hold figure for these paths alone, and the last
 one, +0.41 ns at the fast corner, is from run r6.
 
@@ -353,17 +353,17 @@ The feed points are the ten core supply pads, one on the strap of each pad.
      - Value
      - Run
    * - MBIST power at the typical corner
-     - 166.2 mW
-     - r13, sign-off
+     - 166.3 mW
+     - r14, sign-off
    * - IR drop at that power, VDD
-     - 0.51% (6.15 mV)
-     - r13, sign-off
+     - 0.47% (5.59 mV)
+     - r14, sign-off
    * - IR drop at that power, VSS
-     - 0.51% (6.11 mV)
-     - r13, sign-off
+     - 0.51% (6.10 mV)
+     - r14, sign-off
    * - IR drop at 1.25 times that power, worst rail
      - 0.64%, against 2%
-     - r13, sign-off
+     - r14, sign-off
 
 Resets
 ======
@@ -438,46 +438,16 @@ is not seen by the cache, whose next write-back of that page replaces it. The
 chip has no flush command, and a reset discards every cached page, so host
 data written since its page was last programmed is lost at a reset.
 
-What is not signed off
-======================
+Sign-off status
+===============
 
-The design is not signed off. Sign-off of run r13 (commit 3ad9875, RTL of
-0a9c383), the latest full run, passed 27 checks and failed the crossing
-check with 14 of 18 items. The table gives the causes of its four failed
-items, of which none lies in the RTL.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 30 44
-
-   * - Item
-     - Figure
-     - Cause
-   * - unlisted crossings in ``func`` and ``mbist``
-     - 2 crossings, ``u_core.u_freelist.write_bin[8]`` (``rclk``) and
-       ``u_core.u_host_cdc.read_bin[2]`` (``clk``) into their pointer
-       synchronizers
-     - the top bit of a binary count equals that of its Gray code, and
-       synthesis kept one register for both under the binary name
-   * - unlisted crossings in ``capture``
-     - 10 crossings into ``u_core.u_host.held_word`` (``hclk``)
-     - in test mode the last register of each chain drives
-       ``host_ad[15:8]``, which the held beat register reads
-   * - reset synchronizer (``reset/rst_n``)
-     - the first stage of the ``rclk`` reset synchronizer also feeds
-       ``scan_lockup_7_2``
-     - it was the last ``rclk`` register of scan chain 7
-
-Since a29334b the crossing list names the two pointer bits and the held beat
-register, and the stitcher keeps a synchronizer's first stage off the end of
-its domain's run in a chain. With that list the crossing check on r13's
-database passed 17 of 18 items, the reset item still failing, since that
-database was stitched before the fix. No full run has yet been made with
-a29334b, and the reset item stands in the pending list. The pending list
-also holds the missing arcs and derates of the timing models (see Timing
-models) and a reset of the ``clk`` domain that begins inside the setup and
-hold window of an ``hclk`` edge, which the simulations cannot show.
-
-Every other check of the sign-off passed on run r13, setup and hold in every
-mode and corner, slew and capacitance, clock-pin slew, DRC, LVS, IR drop,
+The design is signed off. Sign-off of run r14 (commit a29334b, RTL of
+0a9c383) gave SIGNOFF PASS, with every check passed on the final database of
+one ``make signoff`` from a clean checkout, setup and hold in every mode and
+corner, slew and capacitance, clock-pin slew, crossings, DRC, LVS, IR drop,
 antenna, equivalence and the gate-level MBIST through the TAP among them.
+Two items stay open outside sign-off, in the pending list: the timing models
+have no arcs for the bidirectional and NAND pins and no derates (see Timing
+models), and a reset of the ``clk`` domain that begins inside the setup and
+hold window of an ``hclk`` edge can be seen differently by the host port's
+registers, which the simulations cannot show.

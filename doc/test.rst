@@ -397,11 +397,9 @@ than the register before it, when the scan enable has more than one source,
 or when the order differs from the flow's stitch report. The listing of the
 handed-over build is the chain order of the hand-off and goes with this note.
 
-The tables below summarise the listing of run r13 (commit 3ad9875, RTL of
-commit 0a9c383), the latest full ``make signoff`` run. The listing's header
-names af37c44, to which the checkout had moved before the trace and which
-changes no flow file. Registers count from 0 at scan in and are named as in
-the netlist.
+The tables below summarise the listing of run r14 (commit a29334b, RTL of
+commit 0a9c383), the latest full ``make signoff`` run. Registers count from 0
+at scan in and are named as in the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -503,12 +501,12 @@ Register names carry the suffix that synthesis gave them (for example
      - ``rclk``
      - ``rclk`` into ``nclk``
 
-In this listing the last ``rclk`` register of chain 7 (register 916) is
-``u_core.u_clkrst.u_rclk_sync.sync_meta``, the first stage of the ``rclk``
-reset synchronizer, so it feeds ``scan_lockup_7_2`` as well as its second
-stage, and the crossing check of run r13's sign-off failed on it. Since
-a29334b the stitcher keeps a synchronizer's first stage off the end of its
-domain's run in a chain. No full run has yet been made with that order.
+The stitcher keeps the first stage of a synchronizer off the end of its
+domain's run in a chain, so that its output reaches no lockup latch or
+scan-out buffer. In this listing the first stage of the ``rclk`` reset
+synchronizer (``u_core.u_clkrst.u_rclk_sync.sync_meta``) is register 915 of
+chain 7, and the last ``rclk`` register, ahead of ``scan_lockup_7_2``, is
+``u_core.u_ring.creq_data[26]``.
 
 The nine falling-edge flops (the NAND read capture byte and the divider's
 falling-edge phase register) lead chain 0. Shift clocks count the clocks from
@@ -522,7 +520,7 @@ enable from one net, ``test_mode`` and ``host_we_n`` combined.
 
 ``make chain-order-bad`` makes register 460 of chain 3 take its scan data from
 register 458 in a copy of the database held in memory, so that register 459
-drops out, and the trace must then fail. On run r13 it failed with two
+drops out, and the trace must then fail. On run r14 it failed with two
 findings: register ``u_core.u_store.fill_line[70]`` on no chain, and chain 3
 apart from the flow's report from register 459 on. The shortened chain 3
 (937 registers) is within one register of the others, so the length rule
@@ -578,7 +576,7 @@ out, and the check must then fail on chain 3 alone.
    :header-rows: 1
    :widths: 40 60
 
-   * - Check on the final netlist of run r13
+   * - Check on the final netlist of run r14
      - Result
    * - chains 0 to 7
      - pass, each at the shift clocks in the table above, with 1,450 or
@@ -594,24 +592,23 @@ Final netlist
 
 MBIST through the TAP has been simulated on the final netlist by sign-off's
 gate-level simulation, which runs the testbench on the synthesized and the
-final netlists. Its check passed with 16 of 16 items in run r13 (and in runs
-r5, r6, r6b and r7 before it), the ``mbist`` run on the final netlist among
-them, from four start states each. That run resets the TAP, loads MBIST,
-writes the start bit and reads the MBIST register until done, and fails on
-any fail flag, on done together with running, and on a start bit that does
-not read back, so every one of the eleven macros passed. It read done 5,296
-``clk`` periods after Update-DR, the polling reads included.
+final netlists. Its check passed with 16 of 16 items in run r14 (and in runs
+r5, r6, r6b, r7 and r13 before it), the ``mbist`` run on the final netlist
+among them, from four start states each. That run resets the TAP, loads
+MBIST, writes the start bit and reads the MBIST register until done, and
+fails on any fail flag, on done together with running, and on a start bit
+that does not read back, so every one of the eleven macros passed. It read
+done 5,296 ``clk`` periods after Update-DR, the polling reads included.
 
 The scan shift through every chain has been simulated on the final netlist of
-run r13 by ``make scan-shift``, with the results above, and the chains of the
+run r14 by ``make scan-shift``, with the results above, and the chains of the
 same database have been traced by ``make chain-order`` into the listing.
-Sign-off of run r13 timed the ``shift`` and ``capture`` modes with extracted
+Sign-off of run r14 timed the ``shift`` and ``capture`` modes with extracted
 parasitics at every corner, and every setup and hold check passed there
-(+1.159 ns setup and +0.039 ns hold at worst, both at the fast corner).
+(+1.199 ns setup and +0.051 ns hold at worst, both at the fast corner).
 
-Run r13 as a whole is not signed off. Its crossing check failed with 14 of
-18 items, the reset synchronizer at the end of the ``rclk`` run of chain 7
-among them (see Chains). The fixes of a29334b have not yet been through a
-full run.
+The crossing check of run r14 passed with 18 of 18 items, the reset
+synchronizers (``reset/rst_n``) among them, where run r13 had failed with 14
+of 18. Run r14's sign-off gave SIGNOFF PASS.
 
 No ATPG patterns have been generated, so there is no fault coverage figure.

@@ -227,15 +227,15 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - 42,924 synthesized; layout picture ``route_r13.png``
    * - r14
      - ``make signoff`` of a29334b from a clean clone (RTL of 0a9c383)
-     - ECO, running when this row was written
-     - -0.993 (ECO's input, slow corner)
-     - not read
-     - -0.199 (ECO's input, slow corner)
+     - sign-off: SIGNOFF PASS, 28 checks passed; own checks run by hand on
+       its final database, all passed (``runs/r13_closure.rst``)
+     - +0.058 (sign-off, slow corner; -0.993 at the ECO's input)
+     - 0
+     - +0.051 (sign-off, fast corner)
      - 0, after 12 extra iterations
-     - not run
-     - not read
-     - one scan net (``u_core.u_store.din_q[1][127]``) over the antenna
-       ratio on Metal2 after detailed routing and after each ECO reroute
+     - 0 (sign-off)
+     - 961,013 (cells, sign-off)
+     - 42,924 synthesized; release 1.0; layout picture ``route_r14.png``
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4

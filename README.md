@@ -10,29 +10,29 @@ IHP SG13G2 with 74 pads and eleven SRAM macros, runs its core at 118 MHz, and ha
 full scan in eight chains, March C- memory BIST on every macro and an IEEE 1149.1
 TAP.
 
-![routed layout, run r13](runs/route_r13.png)
+![routed layout, run r14](runs/route_r14.png)
 
-The design is **not signed off**. The last full sign-off is run r13, one
-`make signoff` from a clean checkout of commit 3ad9875 (`runs/r13_closure.rst`):
-the flow from synthesis through clock tree, routing and the ECO stage to the
-chip GDS with seal ring and fill, the hand-off views, the full `signoff` run
-and the project's own checks, all on one final database. Its sign-off step
-read the pending list of af37c44, which changes nothing else. It gave
-SIGNOFF FAIL with 27 checks passed and one failed, crossings. Two of its
-causes were in the sign-off configuration: two Gray pointer bits that
-synthesis kept under their binary names, and the held host beat register
-that reads the scan-out pads in capture mode, were not in the crossing
-list. The third is in the flow: the scan stitcher put the first stage of the
-`rclk` reset synchronizer last in its domain's run of chain 7, so it also fed
-a lockup latch. Both are fixed in a29334b, which no full run has passed yet
-(run r14 was started on it, see `runs/r13_closure.rst`). Every other check
-passed on r13: DRC with no marker, LVS, setup and hold in all four modes at
-every corner, slew, capacitance and fanout, clock-pin slew and port skew,
-static IR drop, antenna, equivalence, the gate-level MBIST through the TAP on
-the final netlist, and the bench, coverage and mutants. The project's own
-checks passed on the same database (four-state reset, scan shift, clock
-checks, TopMetal2 spacing, feed points and chain order), and each of their
-bad-input twins failed.
+The design is **signed off**. Run r14, one `make signoff` from a clean
+checkout of commit a29334b (`runs/r13_closure.rst`), gave SIGNOFF PASS: the
+flow from synthesis through clock tree, routing and the ECO stage to the chip
+GDS with seal ring and fill, the hand-off views and the full `signoff` run,
+all on one final database, with 28 checks passed and none failed.
+The project's own checks (four-state reset, scan shift, clock checks,
+TopMetal2 spacing, feed points and chain order) passed on the same database,
+each bad-input twin failing. They were run by hand while the sign-off ran;
+`make signoff` runs them after the sign-off, and that run had not ended when
+this was written.
+
+**Release 1.0 is commit a29334b**, signed off by run r14. The hand-off
+views of that run (chip GDS with seal ring and fill, LEF abstract, Liberty
+per corner, netlist with and without supply pins, SPEF per corner and the
+SDC of each mode) are built by `make views` from its final database and
+described in `doc/integration.rst`. The commits after a29334b change only
+documents, records and the pending list. Two items stay open outside
+sign-off, in `signoff/pending`: the Liberty timing models have no arcs for
+the bidirectional and NAND pins (those are timed flat), and a `clk` reset
+that begins inside the setup and hold window of an `hclk` edge can be seen
+differently by the host port's registers.
 
 The RTL is frozen at commit 0a9c383. An RTL change needs a reason from a
 report, a review or a failing test. The frozen core is a square of
@@ -42,39 +42,39 @@ report, a review or a failing test. The frozen core is a square of
 
 ## Targets and results
 
-Figures are from run r13 (commit 3ad9875, RTL of 0a9c383) unless the row
-says otherwise. Timing is sign-off's, with parasitics extracted from the
-routed wires, one corner at a time.
+Figures are from run r14 (commit a29334b, RTL of 0a9c383). Timing is
+sign-off's, with parasitics extracted from the routed wires, one corner at a
+time.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| clk setup | 118 MHz (8.474 ns), 3% uncertainty, 5% OCV | +0.071 ns in func and mbist at the slow corner; +1.32 ns at typical | r13, sign-off |
-| hclk, rclk, tck, nclk setup | 50, 25, 25 MHz, clk/3 | met at every corner | r13, sign-off |
-| Hold | 50 ps, every corner | met in every mode and corner, +0.039 ns worst (fast) | r13, sign-off |
-| Shift and capture | 25 MHz tester clocks | setup +1.16 ns and hold +0.039 ns worst | r13, sign-off |
-| Port budgets | host, NAND, JTAG, ring | met in every mode (NAND input 5 to 12 ns) | r13, sign-off |
-| Static IR drop | 2% at 1.25 times MBIST power | 0.51% at VDD (6.15 mV) and at VSS (6.11 mV); 0.64% at 1.25 times the MBIST power (the goal), ten feed points | r13, sign-off |
-| DRC | clean | no marker (863 rules and density); the strap strips of 92570ae pass Slt.c and TV2 | r13, sign-off |
-| LVS | clean | 27 of 27 items | r13, sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 items, every mode and corner | r13, sign-off |
-| Clock-pin slew | 150 ps at typical | 52 ps worst (7,592 pins) | r13, sign-off |
-| Clock-domain crossings | every crossing listed with its scheme | 14 of 18 items; the list and the stitcher fixed in a29334b, not yet in a full run | r13, sign-off |
-| BIST on the final netlist | every macro passing through the TAP | passes (gatesim 16 of 16) | r13, sign-off |
-| CLK insertion delay | at most 3.5 ns | 3.36 ns (slow), the read capture registers latest | r13, `make clock-checks` |
-| Skew per domain | at most 0.7 ns, every sink's active edge | clk 0.551, hclk 0.549, rclk 0.178, tck 0.546 ns at the slow corner in every mode (shift and capture included), `nclk` 0.008 ns; smaller at typical and fast | r13, `make clock-checks` |
-| Hold buffers | under 8% of cell area | 2.89% (1,697 cells) | r13, `make clock-checks` |
-| Strobe pulses | 12 ns low, 10 ns high at both pads | 12.54 ns low, 10.36 ns high at worst (slow, 47%/53% duty) | r13, `make clock-checks` |
-| Core utilization | 53%, square | 52.73% of the core for netlist cells and macros | r13, `make clock-checks` |
-| Global route | no overflow | 0, after 11 extra iterations | r13 |
-| Detailed route | no violation | 0 after 21 iterations, also after each ECO reroute | r13 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | met (own check and sign-off DRC) | r13, `make check-tm2` |
-| Core supply straps | every core supply pad on its own strap | ten straps, ten feed points | r13, `make power-sources` |
-| Scan | eight chains within one flop, shifting on the final netlist | 938 registers each, 3 lockups; all chains shift at 25 MHz on the final netlist | r13, `make scan-shift` |
-| Read hit | at most 8 hclk | 7 hclk worst in the workload | r13, sign-off bench |
-| Page fill or write-back | about 6,200 clk, at most 6,250 | 6,236 worst in the workload | r13, sign-off bench |
-| MBIST | under 6,000 cycles, every macro through the TAP | 5,296 clk cycles from start to done as the bench counts them; all eleven pass on RTL and on the final netlist | r13, sign-off bench |
-| Placed cells | about 29,000 | 42,924 synthesized; 957,936 um2 of standard cells placed with the flow's buffers | r13 |
-| Coverage, mutants | 90% lines and branches | 98.95% and 97.78%; mutants 28 of 30 (survivors dirty_set_q[3] and running, each reasoned in `tb/README.rst`) and 20 of 20 | r13, sign-off |
+| clk setup | 118 MHz (8.474 ns), 3% uncertainty, 5% OCV | +0.058 ns in func and mbist at the slow corner; +1.46 ns at typical | r14, sign-off |
+| hclk, rclk, tck, nclk setup | 50, 25, 25 MHz, clk/3 | met at every corner | r14, sign-off |
+| Hold | 50 ps, every corner | met in every mode and corner, +0.051 ns worst (fast) | r14, sign-off |
+| Shift and capture | 25 MHz tester clocks | setup +1.20 ns and hold +0.051 ns worst | r14, sign-off |
+| Port budgets | host, NAND, JTAG, ring | met in every mode (NAND input 5 to 12 ns) | r14, sign-off |
+| Static IR drop | 2% at 1.25 times MBIST power | 0.47% at VDD (5.59 mV), 0.51% at VSS (6.10 mV); 0.64% at 1.25 times the MBIST power (the goal), ten feed points | r14, sign-off |
+| DRC | clean | no marker (863 rules and density) | r14, sign-off |
+| LVS | clean | 27 of 27 items | r14, sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 items, every mode and corner | r14, sign-off |
+| Clock-pin slew | 150 ps at typical | 72 ps worst (7,592 pins) | r14, sign-off |
+| Clock-domain crossings | every crossing listed with its scheme | 18 of 18 items | r14, sign-off |
+| BIST on the final netlist | every macro passing through the TAP | passes (gatesim 16 of 16) | r14, sign-off |
+| CLK insertion delay | at most 3.5 ns | 3.41 ns (slow), the read capture registers latest | r14, `make clock-checks` |
+| Skew per domain | at most 0.7 ns, every sink's active edge | clk 0.507, hclk 0.601, rclk 0.285, tck 0.553, `nclk` 0.010 ns at the slow corner in the worst mode; smaller at typical and fast | r14, `make clock-checks` |
+| Hold buffers | under 8% of cell area | 3.08% (1,814 cells) | r14, `make clock-checks` |
+| Strobe pulses | 12 ns low, 10 ns high at both pads | 12.47 ns low, 10.42 ns high at worst (slow, 47%/53% duty) | r14, `make clock-checks` |
+| Core utilization | 53%, square | 52.73% of the core for netlist cells and macros | r14, `make clock-checks` |
+| Global route | no overflow | 0, after 12 extra iterations | r14 |
+| Detailed route | no violation | 0 after 14 iterations, also after each ECO reroute | r14 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | met (own check and sign-off DRC) | r14, `make check-tm2` |
+| Core supply straps | every core supply pad on its own strap | ten straps, ten feed points | r14, `make power-sources` |
+| Scan | eight chains within one flop, shifting on the final netlist | 938 registers each, 3 lockups; all chains shift at 25 MHz on the final netlist | r14, `make scan-shift` |
+| Read hit | at most 8 hclk | 7 hclk worst in the workload | r14, sign-off bench |
+| Page fill or write-back | about 6,200 clk, at most 6,250 | 6,236 worst in the workload | r14, sign-off bench |
+| MBIST | under 6,000 cycles, every macro through the TAP | 5,296 clk cycles from start to done as the bench counts them; all eleven pass on RTL and on the final netlist | r14, sign-off bench |
+| Placed cells | about 29,000 | 42,924 synthesized; 961,013 um2 of standard cells placed with the flow's buffers | r14 |
+| Coverage, mutants | 90% lines and branches | 98.95% and 97.78%; mutants 28 of 30 (survivors dirty_set_q[3] and running, each reasoned in `tb/README.rst`) and 20 of 20 | r14, sign-off |
 
 The runs and their records are in `runs/`. Open items stand in
 `signoff/pending`, and the bench's findings in `tb/README.rst`.
