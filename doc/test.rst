@@ -388,8 +388,12 @@ The chain order therefore follows placement and changes with every build.
 ``make chain-order`` traces the chains in the final database, from each
 scan-out pad back through the scan-out mux, the scan data pins, lockup
 latches, buffers and delay cells to its scan-in pad, and writes the full
-listing to ``doc/scan_chains.txt``. Its first lines name the database, its
-checksum and the commit of the checkout. The trace fails when a chain does not
+listing into the build folder (``build/views/scan_chains.txt``). Its first
+lines name the database, its checksum and the commit of the checkout. The
+committed ``doc/scan_chains.txt`` is the listing of the released build, and
+``make chain-order`` fails when the build's listing differs from it below those
+header lines, so a build never rewrites a tracked file and a changed chain
+order is seen. The trace fails when a chain does not
 reach its own scan-in pad, when a scan flop is on no chain or on two, when
 the lengths differ by more than one, when a chain changes clock after a
 rising-edge register without a lockup latch or a latch opens on another clock

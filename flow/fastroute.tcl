@@ -1,7 +1,7 @@
 # Signals use Metal2 to TopMetal1; Metal1 serves only for pin access. The
-# clk trunk, the one net left marked as a clock at global route
-# (flow/clock_layers.tcl), runs on TopMetal1 and TopMetal2 over the macro
-# strips, which block Metal1 to Metal4. TopMetal2 carries no signal: its
+# nets of the clock trees run on TopMetal1 and TopMetal2 over the macro
+# strips, which block Metal1 to Metal4 (flow/clock_layers.tcl, which sets the
+# same ranges for global route after the tree). TopMetal2 carries no signal: its
 # keep-out bands beside the straps (flow/tm2_keepout.tcl) leave it few
 # tracks, and when the channel between banks 6 and 7 crowded at its west
 # entrance the layer assignment spilled onto it (runs r8 and r9: 5,989 and

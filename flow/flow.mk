@@ -101,3 +101,10 @@ check-floorplan-fails: place
 	else \
 	  grep "^FAIL" $(FLOW_WORK)/check/bad_floorplan.log; echo "check_floorplan failed the spoiled floorplan, as it must"; \
 	fi
+
+# worst setup and hold paths of a stage, with the features that sort them by
+# cause (make -f flow/flow.mk paths PATHS_STAGE=4_cts)
+PATHS_STAGE ?= 3_place
+.PHONY: paths
+paths:
+	PATHS_STAGE=$(PATHS_STAGE) $(FLOW_ORFS) run RUN_SCRIPT=scripts/path_causes.tcl RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE)

@@ -119,12 +119,17 @@ $(VIEWS_DIR)/readback.txt: $(VIEWS_CHECKS:%=$(VIEWS_DIR)/readback/%.log)
 	@cat $@
 
 # scan chains traced in the final database, listed for the test note
-CHAIN_LISTING ?= doc/scan_chains.txt
+CHAIN_LISTING ?= $(VIEWS_DIR)/scan_chains.txt
 CHAIN_REPORT   = $(subst /results/,/reports/,$(VIEWS_RESULTS))/scan_chains.txt
+CHAIN_RELEASED = doc/scan_chains.txt
 
+# The build writes its listing into the build folder, and the committed
+# listing, of the released build, must equal it below the header lines.
 chain-order:
+	@mkdir -p $(dir $(CHAIN_LISTING))
 	CHAIN_DB=$(VIEWS_DB) CHAIN_LISTING=$(CHAIN_LISTING) CHAIN_REPORT=$(CHAIN_REPORT) \
 	  $(VIEWS_OPENROAD) scripts/chain_order.tcl
+	scripts/chain_listing.sh $(CHAIN_RELEASED) $(CHAIN_LISTING)
 
 # The trace must fail on a copy with one register dropped from chain 3.
 chain-order-bad:
@@ -137,3 +142,10 @@ chain-order-bad:
 	@grep -q "^CHAIN FAIL: register .* is on no chain" $(VIEWS_DIR)/chain_order_bad/run.log || \
 	  { echo "chain-order failed the spoiled database without finding the dropped register"; exit 1; }
 	@echo "chain-order failed the spoiled database, as it must"
+	@awk '/^chain 3,/ {on = 1} on && /^ +460 / {held = $$0; next} {print} \
+	  on && held != "" && /^ +461 / {print held; held = ""; on = 0}' $(CHAIN_RELEASED) \
+	  > $(VIEWS_DIR)/chain_order_bad/swapped.txt
+	@if scripts/chain_listing.sh $(CHAIN_RELEASED) $(VIEWS_DIR)/chain_order_bad/swapped.txt; then \
+	  echo "the listing comparison passed registers 460 and 461 of chain 3 swapped"; exit 1; \
+	fi
+	@echo "the listing comparison failed registers 460 and 461 of chain 3 swapped, as it must"

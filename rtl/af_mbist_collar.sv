@@ -30,7 +30,9 @@ module af_mbist_collar #(
   logic              compare_data;
   logic [GROUPS-1:0] mismatch;
 
-  // macro inputs
+  // macro inputs. Every collar registers the same sequencer step, so keep stops synthesis
+  // from merging the eleven sets into one that would fan out across the chip.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en   <= 1'b0;
@@ -48,6 +50,7 @@ module af_mbist_collar #(
   end
 
   // read data is on the macro outputs one cycle after the read
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check    <= 1'b0;
@@ -62,6 +65,7 @@ module af_mbist_collar #(
   // their pins, which loads every cycle, so their check waits one more cycle.
   // A compare straight on the macro pins missed the slow corner by 2 ns once
   // placement had pulled the collar toward the sequencer.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_late    <= 1'b0;
