@@ -78,7 +78,7 @@ check-tm2-bad:
 	$(PYTHON_EXE) scripts/check_tm2_bad.py $(BUILD)/gdsfinish
 
 own-checks: xcheck xcheck-bad scan-shift scan-shift-bad clock-checks clock-checks-bad check-tm2 check-tm2-bad \
-  power-sources power-sources-bad chain-order chain-order-bad
+  power-sources power-sources-bad chain-order chain-order-bad model-check model-check-bad
 
 .PHONY: scan-shift scan-shift-bad clock-checks clock-checks-bad
 FLOW_FINAL := build/flow/results/ihp-sg13g2/archerfish/base/6_final

@@ -40,8 +40,8 @@ the final database changes, and the views are then read back (see Readback).
      - ``archerfish_chip_CORNER.spef``
      - flat timing with the netlist, one file for each corner
    * - timing models
-     - ``archerfish_chip_CORNER.lib``
-     - board timing of the host, ring and JTAG pins in functional use
+     - ``archerfish_chip_CORNER_min.lib``, ``archerfish_chip_CORNER_max.lib``
+     - board timing of every signal pin in functional use
    * - constraints
      - ``archerfish_chip_MODE.sdc``
      - flat timing in ``func``, ``shift``, ``capture`` and ``mbist``
@@ -80,35 +80,87 @@ edge into each bidirectional pad, and the loads below.
 Timing models
 -------------
 
-Each model is written by ``write_timing_model`` in a session with one corner
-loaded, with that corner's Liberty and parasitics and the ``func``
-constraints with propagated clocks. Two parts of the constraints are left out
-of that session.
+The timing model of a corner is a pair of Liberty libraries holding one cell,
+``archerfish_chip``. ``archerfish_chip_CORNER_min.lib`` holds the early values
+and ``archerfish_chip_CORNER_max.lib`` the late ones, and a timer reads them as
+the min and max library of one corner (``read_liberty -min`` and
+``read_liberty -max`` in OpenSTA). Both carry the same pins and arcs. They are
+written by ``flow/views/liberty.tcl`` in one OpenROAD session for each corner,
+from the final database with that corner's SPEF and the ``func`` constraints
+with propagated clocks, which is the flat timing of sign-off.
 
-* ``set_driving_cell``: the model would count the board's driver into every
-  input and clock arc (0.25 ns at the ``clk`` pad at the slow corner), and the
-  board adds its own. Inputs are therefore modelled with an ideal edge at the
-  pin.
-* The strobe clocks ``nclk_we`` and ``nclk_re``: they are generated clocks on
-  the output ports ``nand_we_n`` and ``nand_re_n``, and the model would give
-  those pins arcs related to themselves.
+Each value comes from the worst flat path of its arc. It includes the 5%
+derates of the constraints (late delays in the max library, early ones in the
+min library), the chip's clock insertion from its clock pins and the
+reconvergence credit inside the chip. It leaves out the clock uncertainty, so
+that the board's own uncertainty is counted once. A board must therefore not
+derate the model's instance. The head of each file says so.
 
-The models carry arcs for the pure inputs and outputs timed from a pad clock:
-setup and hold of the host address, byte enable and control inputs to
-``hclk``, of ``ring_in`` and ``ring_ld`` to ``rclk`` and of ``jtag_tms`` and
-``jtag_tdi`` to ``tck``, the outputs ``host_wait``, ``ring_out`` and
-``jtag_tdo`` against load, setup of ``rst_n`` and ``jtag_trst_n``, and the
-insertion delay of each clock pin. They have no arcs for ``host_ad`` and
-``nand_dq``, because ``write_timing_model`` leaves out bidirectional ports,
-nor for the other NAND pins, which are timed from ``nclk``, a clock generated
-inside the chip. Those pins are timed flat with the netlist, SPEF and SDC, and
-their board figures are given under Board below.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
 
-``write_timing_model`` also leaves out the 5% derates of the constraints, so
-the models hold nominal delays of their corner. Read on a board with the same
-port constraints, a model gives up to 0.76 ns more slack than flat timing at
-the slow corner (see Readback). Board budgets that need sign-off's margins
-must be timed flat.
+   * - Pins
+     - Arcs
+   * - ``host_a[21:16]``, ``host_be_n[1:0]``, ``host_ce_n``,
+       ``host_adv_n``, ``host_we_n``, ``host_oe_n``
+     - setup and hold to the rising edge of ``hclk``
+   * - ``host_ad[15:0]``
+     - setup and hold to rising ``hclk``, clock-to-output from rising
+       ``hclk``, and on ``host_ad[7:0]``, which carry scan in, setup to
+       ``clk`` under the 40 ns bound (to its falling edge on ``host_ad[0]``)
+   * - ``host_wait``
+     - clock-to-output from rising ``hclk``
+   * - ``nand_dq[7:0]``
+     - setup and hold to falling ``clk``, clock-to-output from rising ``clk``
+   * - ``nand_cle``, ``nand_ale``, ``nand_wp_n``, ``nand_ce_n[1:0]``
+     - clock-to-output from rising ``clk``
+   * - ``nand_we_n``, ``nand_re_n``
+     - clock-to-output from ``clk``, falling from its rising edge and rising
+       from its falling edge
+   * - ``nand_rb_n[1:0]``
+     - setup to rising ``clk`` under the 25.422 ns bound
+   * - ``ring_in``, ``ring_ld``; ``ring_out``
+     - setup and hold to rising ``rclk``; clock-to-output from rising ``rclk``
+   * - ``jtag_tms``, ``jtag_tdi``; ``jtag_tdo``
+     - setup and hold to rising ``tck``; clock-to-output from falling ``tck``
+   * - ``rst_n``
+     - recovery to rising ``clk``, ``hclk`` and ``rclk`` under the 8.474 ns
+       bound
+   * - ``jtag_trst_n``
+     - recovery to both edges of ``tck`` under the 40 ns bound
+   * - ``clk``, ``hclk``, ``rclk``, ``tck``
+     - clock pins, related pins of the arcs above
+
+Every signal pin has a timed path in ``func``. Paths that ``nclk`` launches or
+captures inside the chip are given against the ``clk`` pin, since ``nclk`` rises
+and falls with ``clk``. The clock pins have no insertion arcs of their own,
+because the insertion is inside every value. The values under a bound are
+taken as the constraints take them, without clock latency, so they hold only
+with the same ``set_max_delay -ignore_clock_latency`` on the board. Those
+inputs have no hold arcs, because the constraints cut hold there. The bounds
+of ``rst_n``, ``jtag_trst_n`` and ``nand_rb_n`` also end at the bond pads,
+which have no timing view, and the bound of ``rst_n`` at the test-mode reset
+bypass, which case analysis holds in ``func``. No board sees these ends, so the
+model leaves them out, and the session log lists them.
+
+Every value counts from the pad pin, behind the board's driver. Input and
+bidirectional pins carry their pad's input capacitance with its range, so
+that the driver of the constraints (``sg13g2_buf_4``) has the same delay on the
+board as in flat timing. Clock-to-output values and output transitions are
+single values at the board loads of the constraints (see Board loads), and a
+board with other loads must be timed flat.
+
+The board defines ``nclk_we`` and ``nclk_re`` as generated clocks on the
+model's ``nand_we_n`` and ``nand_re_n`` pins, from ``clk`` with edges 4, 7
+and 10, and their insertion then comes through the model's arcs. The chip
+launches the NAND outputs on ``nclk``, every third rising ``clk`` edge, which
+the model cannot carry. The board therefore moves the launch edge with
+``set_multicycle_path -setup -start 2`` and ``-hold -start 2`` from ``clk`` to
+``nclk_we``, which puts setup on the ``clk`` edge 1.5 periods before the
+strobe rises and hold on the one 1.5 periods after it. ``flow/views/board.sdc``
+holds the board constraints that match those of ``func`` at the chip's ports,
+these two exceptions included.
 
 Readback
 --------
@@ -116,10 +168,11 @@ Readback
 ``make views`` ends by reading every view back. The netlist is read in
 OpenSTA with each corner's SPEF and the written ``func`` SDC, and with the
 slow and fast SPEF and each other mode's SDC. Each timing model is read on a
-board netlist of its own with the functional port constraints. The abstract
-and the netlist with supply pins are read in OpenROAD against the kit's LEF,
-and the netlist's cells, ports and supply connections must equal the
-database's. A warning that an object or net was not found fails the step.
+board netlist of its own and held to flat timing of its corner (see below).
+The abstract and the netlist with supply pins are read in OpenROAD against
+the kit's LEF, and the netlist's cells, ports and supply connections must
+equal the database's. A warning that an object or net was not found fails the
+step.
 
 The figures below are from the routed database of run r14 (commit a29334b,
 RTL of 0a9c383). Flat slack equals the timing of that run's sign-off
@@ -148,43 +201,72 @@ RTL of 0a9c383). Flat slack equals the timing of that run's sign-off
      - +1.767, +1.199
      - +0.187, +0.051
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - Worst port slack at the slow corner, setup and hold (ns)
-     - Flat
-     - Model
-     - Difference
-   * - host inputs to ``hclk``
-     - +0.503, +2.496
-     - +1.260, +2.775
-     - 0.757, 0.279
-   * - ``ring_in``, ``ring_ld``
-     - +12.122, +0.797
-     - +12.793, +1.028
-     - 0.671, 0.231
-   * - ``jtag_tms``, ``jtag_tdi``
-     - +16.318, +1.687
-     - +16.791, +1.958
-     - 0.473, 0.271
-   * - ``host_wait``
-     - +3.515, +6.753
-     - +3.908, +7.153
-     - 0.393, 0.400
-   * - ``ring_out``
-     - +15.923, +5.843
-     - +16.268, +6.194
-     - 0.345, 0.351
-   * - ``jtag_tdo``
-     - +15.341, +6.020
-     - +15.812, +6.308
-     - 0.471, 0.288
-
 Every routed net of the netlist is annotated from the SPEF. The 1,284 drivers
 without parasitics are the clock tree's dummy loads, which drive no net, the
 unused port A outputs of the free-list macro, and the ports and pad pins on
 the nets between each pad and its bond pad, which have no routed wire.
+
+The model check compares every signal pin in flat timing and on a board
+around the model. The flat figures come from OpenSTA with the netlist, the
+corner's SPEF and the written ``func`` SDC. They are the worst setup and hold
+slack of the paths from each input and to each output (both for a
+bidirectional pin), with the check of the worst path, leaving out the ends
+without a capture clock as the model does. For ``nand_we_n`` and
+``nand_re_n`` they are the early and late insertion of the strobe clock at the
+pin, rising and falling. A second session reads the two libraries with
+``-min`` and ``-max``, builds a board netlist with one port for each pin and
+applies ``flow/views/board.sdc``. It must run apart from the first, because
+the board's instance of ``archerfish_chip`` would link to the flat netlist's
+module of that name.
+
+Each board figure must be within 5 ps of the flat one and come from the same
+check (setup, recovery or hold). A pin with a path in flat timing and none on
+the board fails, as does the reverse. The values are rounded to 0.1 ps, and
+the board computes only its drivers itself, from the same cell and pad
+capacitance as flat timing, so a difference above 5 ps, a tenth of the hold
+uncertainty, is an error of the model. ``make model-check`` prints the summary of every corner, and
+``make model-check-bad`` must see the check fail on two copies of the slow
+model, one without the setup arc of ``host_a[16]`` and one with the late
+clock-to-output of ``nand_cle`` 0.2 ns longer.
+
+The figures below are from the routed database of the development run (the
+``5_route`` stage, before the ECO and final stages), extracted as above.
+Every one of the 58 signal pins has arcs, 131 in each library, and both spoiled
+copies failed (``host_a[16]`` with no board path, ``nand_cle`` 0.1999 ns
+off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 15 15
+
+   * - Worst difference, board to flat (ps)
+     - Input setup and recovery
+     - Input hold
+     - Output setup
+     - Output hold
+     - Strobe insertion
+   * - slow
+     - 0.1
+     - 0.0
+     - 0.1
+     - 0.1
+     - 0.0
+   * - typical
+     - 0.1
+     - 0.1
+     - 0.1
+     - 0.1
+     - 0.0
+   * - fast
+     - 0.1
+     - 0.1
+     - 0.1
+     - 0.1
+     - 0.0
+
+With the board's derate left on the model's instance, the slow model of the
+same database was off by up to 0.98 ns (clock-to-output of ``nand_cle``), and
+the strobe insertion by up to 0.51 ns.
 
 Pads and supplies
 =================
@@ -446,8 +528,9 @@ The design is signed off. Sign-off of run r14 (commit a29334b, RTL of
 one ``make signoff`` from a clean checkout, setup and hold in every mode and
 corner, slew and capacitance, clock-pin slew, crossings, DRC, LVS, IR drop,
 antenna, equivalence and the gate-level MBIST through the TAP among them.
-Two items stay open outside sign-off, in the pending list: the timing models
-have no arcs for the bidirectional and NAND pins and no derates (see Timing
-models), and a reset of the ``clk`` domain that begins inside the setup and
-hold window of an ``hclk`` edge can be seen differently by the host port's
-registers, which the simulations cannot show.
+Release 1.0's timing models had no arcs for the bidirectional and NAND pins
+and no derates. The models described under Timing models replace them and
+have not yet been built from a signed-off final database. A reset of the
+``clk`` domain that begins inside the setup and hold window of an ``hclk``
+edge can be seen differently by the host port's registers, which the
+simulations cannot show; it stays open in the pending list.

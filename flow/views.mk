@@ -29,7 +29,7 @@ VIEWS_CAP_fast_1p32V_m40C = 0.88
 VIEWS_FILES = $(VIEWS_DIR)/$(VIEWS_DESIGN).gds $(VIEWS_DIR)/$(VIEWS_DESIGN).lef \
               $(VIEWS_DIR)/$(VIEWS_DESIGN).v $(VIEWS_DIR)/$(VIEWS_DESIGN)_pg.v \
               $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner).spef \
-                $(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner).lib) \
+                $(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner)_min.lib $(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner)_max.lib) \
               $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(mode).sdc)
 
 # $(call views_session,TOOL,SCRIPT,VARIABLES): one session a view, written
@@ -68,10 +68,19 @@ $(VIEWS_DIR)/$(VIEWS_DESIGN)_pg.v: $(VIEWS_DB) flow/views/netlist.tcl
 $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.spef: $(VIEWS_DB) flow/views/spef.tcl
 	$(call views_session,$(VIEWS_OPENROAD),flow/views/spef.tcl,VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) VIEWS_CAP_SCALE=$(VIEWS_CAP_$*))
 
-$(VIEWS_DIR)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.spef $(VIEWS_DB) flow/views/liberty.tcl \
-  constraints/func.sdc constraints/clocks.tcl
-	$(call views_session,$(VIEWS_OPENROAD),flow/views/liberty.tcl,VIEWS_LIBS="$(VIEWS_LIBS_$*)" \
-	  VIEWS_SPEF=$< VIEWS_SDC=constraints/func.sdc VIEWS_LIBRARY=$(VIEWS_DESIGN)_$*)
+# The timing model of a corner is a pair of libraries, early values in _min
+# and late ones in _max, both written by one session.
+$(VIEWS_DIR)/$(VIEWS_DESIGN)_%_min.lib $(VIEWS_DIR)/$(VIEWS_DESIGN)_%_max.lib: $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.spef \
+  $(VIEWS_DB) flow/views/liberty.tcl flow/views/model_paths.tcl constraints/func.sdc constraints/clocks.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	@start=$$(date +%s); \
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DESIGN=$(VIEWS_DESIGN) VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$< \
+	  VIEWS_SDC=constraints/func.sdc VIEWS_CORNER=$* VIEWS_LIBRARY=$(VIEWS_DESIGN)_$* VIEWS_MODEL=$(VIEWS_DIR)/$(VIEWS_DESIGN)_$* \
+	  $(VIEWS_OPENROAD) flow/views/liberty.tcl > $(VIEWS_DIR)/logs/$(VIEWS_DESIGN)_$*.lib.log 2>&1 || \
+	  { tail -20 $(VIEWS_DIR)/logs/$(VIEWS_DESIGN)_$*.lib.log; exit 1; }; \
+	for side in min max; do mv $(VIEWS_DIR)/$(VIEWS_DESIGN)_$*_$$side.lib.part $(VIEWS_DIR)/$(VIEWS_DESIGN)_$*_$$side.lib; done; \
+	grep -E "^(model:|untimed|.*: ends without)" $(VIEWS_DIR)/logs/$(VIEWS_DESIGN)_$*.lib.log; \
+	echo "$(VIEWS_DESIGN)_$*_min.lib, _max.lib: $$(( $$(date +%s) - start )) s"
 
 $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.sdc: constraints/%.sdc constraints/clocks.tcl $(VIEWS_DB) flow/views/sdc.tcl
 	$(call views_session,$(VIEWS_OPENROAD),flow/views/sdc.tcl,VIEWS_LIBS="$(VIEWS_LIBS_slow_1p08V_125C)" \
@@ -79,9 +88,9 @@ $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.sdc: constraints/%.sdc constraints/clocks.tcl $(V
 
 # Every view read back: the netlist with each corner's SPEF and the func SDC,
 # and with the slow and fast SPEF and every other mode's SDC, in sta; each
-# timing model on a board of its own; the abstract and the netlist with
-# supply pins against the kit's LEF in openroad. A warning that an object or
-# net was not found fails.
+# timing model on a board of its own, against flat timing of its corner (the
+# model check); the abstract and the netlist with supply pins against the
+# kit's LEF in openroad. A warning that an object or net was not found fails.
 VIEWS_CHECKS = $(foreach corner,$(VIEWS_CORNERS),func_$(corner) model_$(corner)) \
                $(foreach mode,shift capture mbist,$(mode)_slow_1p08V_125C $(mode)_fast_1p32V_m40C) layout
 VIEWS_LEFS   = $(VIEWS_PLATFORM)/lef/sg13g2_tech.lef $(VIEWS_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -103,9 +112,21 @@ $(VIEWS_DIR)/readback/layout.log: $(VIEWS_FILES) flow/views/readback_layout.tcl
 	$(call views_check,$(VIEWS_OPENROAD),flow/views/readback_layout.tcl,VIEWS_DB=$(VIEWS_DB) \
 	  VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_LEF=$(VIEWS_DIR)/$(VIEWS_DESIGN).lef VIEWS_NETLIST=$(VIEWS_DIR)/$(VIEWS_DESIGN)_pg.v)
 
-$(VIEWS_DIR)/readback/model_%.log: $(VIEWS_FILES) flow/views/readback_model.tcl flow/views/port_slack.tcl
-	$(call views_check,$(VIEWS_STA),flow/views/readback_model.tcl,VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_CORNER=$* \
-	  VIEWS_MODEL=$(VIEWS_DIR)/$(VIEWS_DESIGN)_$*.lib VIEWS_LIBRARY=$(VIEWS_DESIGN)_$* VIEWS_WORK=$(@D))
+# model check: slack at every signal pin, flat in one session and on the
+# board around the model in another, since the board's instance of the chip
+# would link to the flat netlist's module of the same name
+$(VIEWS_DIR)/readback/flat_%.log: $(VIEWS_DIR)/$(VIEWS_DESIGN).v $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.spef \
+  $(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc flow/views/model_flat.tcl flow/views/model_paths.tcl
+	$(call views_check,$(VIEWS_STA),flow/views/model_flat.tcl,VIEWS_LIBS="$(VIEWS_LIBS_$*)" \
+	  VIEWS_NETLIST=$(VIEWS_DIR)/$(VIEWS_DESIGN).v VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_DESIGN)_$*.spef \
+	  VIEWS_SDC=$(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc VIEWS_FIGURES=$(@D)/flat_$*.figures)
+
+.SECONDARY: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/readback/flat_%.log)
+$(VIEWS_DIR)/readback/model_%.log: $(VIEWS_DIR)/readback/flat_%.log $(VIEWS_DIR)/$(VIEWS_DESIGN)_%_min.lib \
+  $(VIEWS_DIR)/$(VIEWS_DESIGN)_%_max.lib flow/views/model_check.tcl flow/views/board.sdc
+	$(call views_check,$(VIEWS_STA),flow/views/model_check.tcl,VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_CORNER=$* \
+	  VIEWS_MODEL=$(VIEWS_DIR)/$(VIEWS_DESIGN)_$* VIEWS_LIBRARY=$(VIEWS_DESIGN)_$* VIEWS_WORK=$(@D) \
+	  VIEWS_FIGURES=$(@D)/flat_$*.figures)
 
 $(VIEWS_DIR)/readback/%.log: $(VIEWS_FILES) flow/views/readback.tcl flow/views/port_slack.tcl
 	$(call views_check,$(VIEWS_STA),flow/views/readback.tcl,VIEWS_LIBS="$(VIEWS_LIBS_$(views_corner))" \
@@ -117,6 +138,34 @@ $(VIEWS_DIR)/readback.txt: $(VIEWS_CHECKS:%=$(VIEWS_DIR)/readback/%.log)
 	  grep -E "^(PORTS|LAYOUT|model:|worst slack|tns|Found)" $(VIEWS_DIR)/readback/$$check.log | sed "s/^/$$check: /"; \
 	done > $@
 	@cat $@
+
+.PHONY: model-check model-check-bad
+model-check: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/readback/model_%.log)
+	@grep -h "^model:" $^
+
+# The model check must fail on a copy of the slow model without the setup arc
+# of host_a[16], and on one with the late clock-to-output of nand_cle 0.2 ns
+# longer.
+MODEL_BAD = $(VIEWS_DIR)/model_check_bad
+model-check-bad: $(VIEWS_DIR)/readback/flat_slow_1p08V_125C.log $(VIEWS_DIR)/$(VIEWS_DESIGN)_slow_1p08V_125C_min.lib \
+  $(VIEWS_DIR)/$(VIEWS_DESIGN)_slow_1p08V_125C_max.lib flow/views/model_spoil.tcl
+	@mkdir -p $(MODEL_BAD)
+	@for spoil in drop shift; do \
+	  VIEWS_SPOIL=$$spoil VIEWS_MODEL=$(VIEWS_DIR)/$(VIEWS_DESIGN)_slow_1p08V_125C \
+	    VIEWS_SPOILED=$(MODEL_BAD)/$(VIEWS_DESIGN)_slow_1p08V_125C_$$spoil $(VIEWS_STA) flow/views/model_spoil.tcl || exit 1; \
+	  if VIEWS_DESIGN=$(VIEWS_DESIGN) VIEWS_LIBS="$(VIEWS_LIBS_slow_1p08V_125C)" VIEWS_CORNER=slow_1p08V_125C \
+	    VIEWS_MODEL=$(MODEL_BAD)/$(VIEWS_DESIGN)_slow_1p08V_125C_$$spoil VIEWS_LIBRARY=$(VIEWS_DESIGN)_slow_1p08V_125C \
+	    VIEWS_WORK=$(MODEL_BAD) VIEWS_FIGURES=$(VIEWS_DIR)/readback/flat_slow_1p08V_125C.figures \
+	    $(VIEWS_STA) flow/views/model_check.tcl > $(MODEL_BAD)/$$spoil.log 2>&1; then \
+	    echo "model-check passed the $$spoil copy"; exit 1; \
+	  fi; \
+	done
+	@grep -E "FAIL" $(MODEL_BAD)/drop.log $(MODEL_BAD)/shift.log
+	@grep -qE "^host_a\[16\] +in +setup .* FAIL no board path" $(MODEL_BAD)/drop.log || \
+	  { echo "model-check failed the drop copy without finding the missing arc"; exit 1; }
+	@grep -qE "^nand_cle +out +setup .* FAIL 0\.(19|20)" $(MODEL_BAD)/shift.log || \
+	  { echo "model-check failed the shift copy without finding the shifted arc"; exit 1; }
+	@echo "model-check failed both spoiled models, as it must"
 
 # scan chains traced in the final database, listed for the test note
 CHAIN_LISTING ?= $(VIEWS_DIR)/scan_chains.txt

@@ -1,6 +1,5 @@
-# Worst setup and hold slack of the ports that the timing model covers. On
-# the board around the model, bus bits are ports of their own (host_a_16_).
-proc report_port_slack {label {board 0}} {
+# worst setup and hold slack of the host, ring and JTAG ports
+proc report_port_slack {label} {
   set groups [dict create \
     host_in {-from {host_a[*] host_be_n[*] host_ce_n host_adv_n host_we_n host_oe_n}} \
     ring_in {-from {ring_in ring_ld}} \
@@ -11,9 +10,6 @@ proc report_port_slack {label {board 0}} {
   set line $label
   dict for {group selection} $groups {
     lassign $selection direction names
-    if {$board} {
-      set names [string map {[ _ ] _} $names]
-    }
     set figures {}
     foreach side {max min} {
       set paths [find_timing_paths $direction [get_ports $names] -path_delay $side]
