@@ -336,8 +336,8 @@ was tried.
 Change after sign-off
 =====================
 
-The sign-off of the routed chip gave one case that the RTL had to meet by
-a change of its own. It was not put to a reviewer.
+The sign-off of the routed chip gave cases that the RTL had to meet by
+changes of their own. They were not put to a reviewer.
 
 .. list-table::
    :header-rows: 1
@@ -405,6 +405,22 @@ a change of its own. It was not put to a reviewer.
        registers that use ``host_live``.
      - Run ``alone`` (now in the sign-off list), seeds 1 to 10; every bench
        run; mutants (the ``host_live`` survivor is now caught); coverage.
+   * - 29
+     - The plan puts a collar with registered inputs at each macro, but
+       synthesis kept one set of macro-input, check and expected-data
+       registers for the collars, because every collar registers the same
+       sequencer step. That one set fanned out across the chip, and at the
+       ECO's input of run r13 the worst path ran from it to the mismatch
+       flags of bank 6's collar (-0.833 ns at the slow corner).
+     - medium
+     - Each collar keeps its own 17 registers (``keep``), so the plan and
+       the netlist agree: 164 more flops and 6,564 um2 more at synthesis,
+       about 0.15% of the core, within the utilization target. The
+       sequencer's step registers still drive the eleven collars, a whole
+       cycle away.
+     - Every bench run (14 of 14, the same figures) and coverage (98.95%
+       lines, 97.78% branches) on the new RTL; mutants, equivalence and the
+       MBIST run on the final netlist in the next full sign-off.
 
 Coverage on the routed layout
 =============================

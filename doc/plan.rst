@@ -165,8 +165,9 @@ beside the pad drives the trunk, one unbuffered net of about 2,000 um on
 TopMetal1 and TopMetal2 over the macro strips (which block Metal1 to Metal4) to
 the root buffers at the centre of the ``clk`` sinks, and the tree is built from
 there with 250 um between buffers and at most eight sinks on a leaf, the kit's
-fanout limit. The trunk is the only net that the global router keeps on the two
-top metals; the tree's own nets route as signals from buffers in the channels.
+fanout limit. The global router takes every net of the clock trees from the
+timing graph and routes it on the clock layers, TopMetal1 and TopMetal2, from
+buffers in the channels; signals use Metal2 to TopMetal1.
 Macro clock pins are taken off their nets before the tree is built, and each
 macro then gets a buffer of its own beside its pins, driven from the parent of
 the nearest register leaf, so that it sees the registers' latency. The two
@@ -1108,8 +1109,11 @@ MBIST
 
 One March C- sweep of 512 addresses drives all eleven macros at once through
 their BIST ports, through a collar per macro with registered inputs and a
-sticky comparator. The comparator checks one byte per flop and sets the flag
-one cycle later. The free-list macro takes part only at addresses below 256.
+sticky comparator. Every collar keeps its own input, check and expected-data
+registers, although all of them register the same sequencer step, so that
+each set can be placed beside its macro. Synthesis would otherwise merge the
+eleven sets into one, which fans out across the chip. The comparator checks
+one byte per flop and sets the flag one cycle later. The free-list macro takes part only at addresses below 256.
 It is written through port A's BIST port and read through port B's, because
 its Liberty times ``A_DOUT`` only from ``A_CLK`` (``rclk``). ``B_CLK`` and
 ``B_BIST_CLK`` share one ``clk`` net, as do ``A_CLK`` and ``A_BIST_CLK`` on every

@@ -70,8 +70,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 250
 export HOLD_SLACK_MARGIN = 0.1
+# The repair after the tree and at global route keeps the fanout limit. Its
+# buffer removal gave the drivers of removed buffers their loads, up to 51
+# (run r13), which only the ECO split again.
+export SKIP_BUFFER_REMOVAL = 1
+# Setup is repaired to 0.1 ns above zero, the margin allowed at the ECO's
+# input, for what detailed routing and extraction add to the estimates.
+export SETUP_SLACK_MARGIN = 0.1
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = flow/global_route_setup.tcl
-export PRE_DETAIL_ROUTE_TCL = flow/detail_route_setup.tcl
-export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+export PRE_GLOBAL_ROUTE_TCL  = flow/global_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/global_route_repair.tcl
+export PRE_DETAIL_ROUTE_TCL  = flow/detail_route_setup.tcl
+export POST_DETAIL_ROUTE_TCL = flow/detail_route_antenna.tcl
+# Rounds after the second only added a diode to nets that diodes did not
+# cure (r14: five on one net, r15: fifteen on u_core.bist_dout[54]), over
+# the fanout limit; flow/detail_route_antenna.tcl takes what is left.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2

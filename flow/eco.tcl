@@ -134,7 +134,18 @@ proc clear_changed_wires {block cells pins} {
       incr cleared
     }
   }
-  puts "eco: [llength $changed] cells changed, [dict size $touched] with neighbours,\
+  set added 0
+  set resized 0
+  foreach inst $changed {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      incr added
+    } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  puts "eco: [llength $changed] cells changed ($resized resized, $added added,\
+    [expr {[llength $changed] - $resized - $added}] moved), [dict size $touched] with neighbours,\
     [dict size $nets] nets to route again, $cleared of them with wires"
   return [dict keys $rebuilt]
 }
@@ -223,6 +234,17 @@ switch $eco_step {
     set timing [file join [file dirname $eco_script] eco_timing.tcl]
     set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
     set ::env(ECO_INPUT) ../base/5_route
+
+    # the ECO's input as sign-off reads it, in every mode at both corners
+    set ::env(ECO_TIMING_ODB) $::env(ECO_INPUT).odb
+    eco_session timing_input_slow timing slow $timing
+    eco_session timing_input_fast timing fast $timing
+    foreach mode {mbist shift capture} {
+      foreach corner {slow fast} {
+        set ::env(ECO_TIMING_MODE) $mode
+        eco_session timing_input_${mode}_$corner timing $corner [file join [file dirname $eco_script] eco_timing_modes.tcl]
+      }
+    }
 
     # The clk leaves are balanced first on the extracted routed tree, and the
     # moved leaves are routed again before the repair rounds time the result.

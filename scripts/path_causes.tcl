@@ -109,11 +109,9 @@ proc report_paths {side corner count} {
     set cells 0
     set fanout 0
     set longest 0
-    set previous ""
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      set inst [inst_of $pin]
-      if {$inst ne "" && $inst ne $previous && [get_property $pin direction] eq "output"} {
+      if {[inst_of $pin] ne "" && [get_property $pin direction] eq "output"} {
         incr cells
         set net [get_nets -quiet -of_objects $pin]
         if {$net ne ""} {
@@ -122,7 +120,6 @@ proc report_paths {side corner count} {
           set longest [expr {max($longest, [net_span $net])}]
         }
       }
-      set previous $inst
     }
     lappend rows [list [get_property $path slack] $cells $fanout $longest \
       [db_name [get_property $path startpoint]] [db_name [get_property $path endpoint]]]

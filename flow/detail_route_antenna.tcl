@@ -1,0 +1,87 @@
+# antenna pins left by the repair rounds
+# A diode beside a gate cures it only when the router joins the diode to the
+# gate's own piece of the layer in question. In run r14 the router took a
+# 2 um jog of u_core.u_store.din_q[1][127] on Metal3, which left 205 um of
+# Metal2 on the input of hold14631 alone (384 against 200), and joined each
+# of the five diodes that the rounds placed on Metal3 too. A pin still over
+# its ratio therefore gets a sg13g2_buf_8 beside it: the buffer's input,
+# with 6.6 times the gate area of a sg13g2_dlygate4sd3_1, takes the long
+# wire, and its output drives the pin over a few microns. The nets are then
+# routed again.
+source flow/clock_procs.tcl
+set block [ord::get_db_block]
+set report $::env(REPORTS_DIR)/drt_antennas_left.log
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+# pins below a violated ratio, as inst/pin names of the report
+proc antenna_pins {report} {
+  check_antennas -report_violating_nets -report_file $report
+  set pins {}
+  set pin ""
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return $pins
+}
+
+set pins [antenna_pins $report]
+puts "antenna pins left after the repair rounds: [llength $pins] $pins"
+set rebuilt {}
+set index 0
+foreach name $pins {
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  set pin [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  set net [$pin getNet]
+  while {[$block findInst antenna_buffer_$index] ne "NULL" || [$block findNet antenna_net_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $buffer_master antenna_buffer_$index]
+  set driven [odb::dbNet_create $block antenna_net_$index]
+  $pin disconnect
+  $pin connect $driven
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $driven
+  lassign [$pin getAvgXY] found x y
+  lassign [nearest_row_point $block $x $y] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend rebuilt $net $driven
+  puts "antenna: $name takes its input from [$buffer getName] beside it"
+}
+
+if {[llength $rebuilt]} {
+  # only the new buffers move while the placement is legalized
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_buffer_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  foreach net $rebuilt {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    grt::add_net_to_route $net
+  }
+  source $::env(FASTROUTE_TCL)
+  source flow/pad_ring_keepout.tcl
+  global_route -congestion_iterations 30 -verbose
+  source flow/detail_route_setup.tcl
+  detailed_route {*}$::all_args
+  set left [antenna_pins $report]
+  puts "antenna pins left after the buffers: [llength $left] $left"
+}
