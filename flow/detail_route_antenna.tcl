@@ -57,6 +57,7 @@ foreach name $pins {
 
 if {[llength $rebuilt]} {
   # only the new buffers move while the placement is legalized
+  remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_buffer_* [$inst getName]]} {
