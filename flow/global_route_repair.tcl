@@ -21,6 +21,17 @@ repair_design_helper
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna_repair.rpt
+
+# The changed nets take new routes, which can be longer than their estimate
+# in the repair: in run r16 the host response paths read -0.885 ns at the
+# end of the stage, and one more timing repair on those routes met them with
+# eight resized cells and two buffers. So the timing repair runs once more.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
 estimate_parasitics -global_routing
 
 report_worst_slack -max -digits 3
