@@ -78,8 +78,12 @@ if {[llength $rebuilt]} {
     }
     grt::add_net_to_route $net
   }
+  # The nets stay below the top metals: in run r16 one of them took a guide
+  # on TopMetal1 beside a VSS strap, and detailed routing ended on two
+  # spacing violations there.
   source $::env(FASTROUTE_TCL)
   source flow/pad_ring_keepout.tcl
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-Metal5 -clock TopMetal1-TopMetal2
   global_route -congestion_iterations 30 -verbose
   source flow/detail_route_setup.tcl
   detailed_route {*}$::all_args
