@@ -7,7 +7,8 @@
 # its ratio therefore gets a sg13g2_buf_8 beside it: the buffer's input,
 # with 6.6 times the gate area of a sg13g2_dlygate4sd3_1, takes the long
 # wire, and its output drives the pin over a few microns. The nets are then
-# routed again.
+# routed again, in up to three rounds, since a reroute can put another pin
+# over its ratio (one in r16's test of this step).
 source flow/clock_procs.tcl
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/drt_antennas_left.log
@@ -29,38 +30,65 @@ proc antenna_pins {report} {
   return $pins
 }
 
+# Diodes count as loads, and in run r16 the rounds' diodes put nine drivers
+# over the fanout limit of 8, with no repair after them. The diodes of such
+# a net are taken out again, and the pins that they protected get buffers
+# below, which leave the driver's load count as it was.
+set rebuilt {}
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set loads 0
+  set diodes {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    incr loads
+    if {[[[$pin getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      lappend diodes [$pin getInst]
+    }
+  }
+  if {$loads <= 8 || ![llength $diodes]} continue
+  foreach diode $diodes {
+    odb::dbInst_destroy $diode
+    incr removed
+  }
+  lappend rebuilt $net
+}
+puts "antenna: $removed diodes taken off [llength $rebuilt] nets over the fanout limit"
+
 set pins [antenna_pins $report]
 puts "antenna pins left after the repair rounds: [llength $pins] $pins"
-set rebuilt {}
 set index 0
-foreach name $pins {
-  set slash [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-  set pin [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-  set net [$pin getNet]
-  while {[$block findInst antenna_buffer_$index] ne "NULL" || [$block findNet antenna_net_$index] ne "NULL"} {
-    incr index
+for {set round 1} {$round <= 3 && ([llength $pins] || [llength $rebuilt])} {incr round} {
+  set buffers {}
+  foreach name $pins {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set pin [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set net [$pin getNet]
+    while {[$block findInst antenna_buffer_$index] ne "NULL" || [$block findNet antenna_net_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $buffer_master antenna_buffer_$index]
+    set driven [odb::dbNet_create $block antenna_net_$index]
+    $pin disconnect
+    $pin connect $driven
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    lassign [$pin getAvgXY] found x y
+    lassign [nearest_row_point $block $x $y] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    lappend rebuilt $net $driven
+    puts "antenna: $name takes its input from [$buffer getName] beside it"
   }
-  set buffer [odb::dbInst_create $block $buffer_master antenna_buffer_$index]
-  set driven [odb::dbNet_create $block antenna_net_$index]
-  $pin disconnect
-  $pin connect $driven
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $driven
-  lassign [$pin getAvgXY] found x y
-  lassign [nearest_row_point $block $x $y] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend rebuilt $net $driven
-  puts "antenna: $name takes its input from [$buffer getName] beside it"
-}
 
-if {[llength $rebuilt]} {
-  # only the new buffers move while the placement is legalized
+  # only this round's buffers move while the placement is legalized
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_buffer_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $buffers} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -87,6 +115,7 @@ if {[llength $rebuilt]} {
   global_route -congestion_iterations 30 -verbose
   source flow/detail_route_setup.tcl
   detailed_route {*}$::all_args
-  set left [antenna_pins $report]
-  puts "antenna pins left after the buffers: [llength $left] $left"
+  set rebuilt {}
+  set pins [antenna_pins $report]
+  puts "antenna pins left after buffer round $round: [llength $pins] $pins"
 }

@@ -236,11 +236,45 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - 0 (sign-off)
      - 961,013 (cells, sign-off)
      - 42,924 synthesized; release 1.0; layout picture ``route_r14.png``
+   * - r14 again
+     - flow of a5730d6 (release 1.0's flow inputs), to detailed route
+     - ECO input timed (``runs/r15_flow_closure.rst``)
+     - -0.930 (global route, both corners); -0.993 at the ECO's input
+     - -4.153 (ECO input)
+     - -0.168 (global route, fast); -0.199 at the ECO's input (slow)
+     - 0
+     - 0 (detailed route); one antenna pin left
+     - not read
+     - figures equal to r14's
+   * - r15
+     - worktree of 8f2f2a3 (collar registers kept) with the first repair
+       after the global-route antenna repair, to detailed route
+     - ECO input timed in every mode
+     - -0.687 at the ECO's input (``host_ad_out``)
+     - -2.790 (ECO input)
+     - +0.005 (ECO input, fast)
+     - 0
+     - 0 (detailed route), no antenna pin left
+     - 2,422,641 (placement)
+     - 29 slew, 17 capacitance, 9 fanout core pins at the ECO's input
+   * - r16
+     - flow of 2441dc9 and f58bc40 (correlated wire capacitance, antenna
+       buffers), from synthesis, to detailed route
+     - ECO input timed in every mode
+     - -0.885 (global route, slow); -0.993 at the ECO's input
+       (``host_ad_out``)
+     - -8.777 (ECO input)
+     - +0.048 (ECO input, fast)
+     - 0
+     - 2 (spacing on TopMetal1 after the antenna step's reroute)
+     - 2,418,630 (placement)
+     - 0 slew, 1 capacitance, 9 fanout core pins at the ECO's input
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
 and r5 under "Clock tree and routing" and "First full sign-off, run r5", r6
 and r6b under "Correlated repair and ECO, run r6", r7a, r7, r7b and r7c under
-"Closure run r7 and the runs around it", r7d, r8, r9 and r10 under "Closure run r8", and r11 to r14 under "Closure runs r11 to r14". The r5 row's +0.57 ns came
+"Closure run r7 and the runs around it", r7d, r8, r9 and r10 under "Closure run r8", r11 to r14 under "Closure runs r11 to r14", and r14 again, r15 to r17 in
+``runs/r15_flow_closure.rst``. The r5 row's +0.57 ns came
 from placement estimates: that script extracted the wires but never read the
 SPEF back.

@@ -27,14 +27,38 @@ this was written.
 views of that run (chip GDS with seal ring and fill, LEF abstract, Liberty
 per corner, netlist with and without supply pins, SPEF per corner and the
 SDC of each mode) are built by `make views` from its final database and
-described in `doc/integration.rst`. The commits after a29334b change only
-documents, records and the pending list. Two items stay open outside
-sign-off, in `signoff/pending`: the Liberty timing models have no arcs for
-the bidirectional and NAND pins (those are timed flat), and a `clk` reset
-that begins inside the setup and hold window of an `hclk` edge can be seen
-differently by the host port's registers.
+described in `doc/integration.rst`. `git checkout a29334b && make signoff`
+rebuilds it. Two items stayed open outside its sign-off: its Liberty timing
+models have no arcs for the bidirectional and NAND pins (those are timed
+flat), and a `clk` reset that begins inside the setup and hold window of an
+`hclk` edge can be seen differently by the host port's registers.
 
-The RTL is frozen at commit 0a9c383. An RTL change needs a reason from a
+Release 1.1 is in progress and not yet signed off; until it is, release
+1.0 above is the signed-off design. Its changes, each with its reason in
+`doc/design_review.rst` or `runs/r15_flow_closure.rst`: every MBIST collar
+keeps its own input, check and expected-data registers, as the plan places
+them (RTL, commit 8f2f2a3); the flow's wire capacitance follows sign-off's
+extraction layer by layer, and the global route stage repairs again after
+its antenna repair, so that the flow and not the ECO closes timing; a pin
+still over its antenna ratio after detailed routing gets a buffer beside it;
+the timing models carry arcs for all 58 signal pins with the derates in, held
+to flat timing by `make model-check`; the scan chain listing of a build is
+written into `build/` and compared with the released one. No `make signoff`
+of release 1.1 has run yet. The flow's targets at the ECO's input, on
+sign-off's extraction, against the best run so far (r17, flow of commit
+ef01091 to detailed route, `runs/r15_flow_closure.rst`):
+
+| Target at the ECO's input | r14 (release 1.0) | r17 |
+| --- | --- | --- |
+| setup at the slow corner within 0.1 ns of zero, every mode | -0.993 ns | -0.151 ns (6 endpoints) |
+| hold at the fast corner within 0.05 ns of zero | not read | +0.017 ns |
+| no core pin over its slew, capacitance or fanout limit | 6 / 9 / 41 | 0 / 1 / 14 |
+
+The misses stand in `signoff/pending` with their causes; the antenna step
+that removes r17's fanout pins has not yet been through a full run.
+
+The RTL was frozen at commit 0a9c383 for release 1.0 and changed once since,
+at 8f2f2a3 (the collar registers). An RTL change needs a reason from a
 report, a review or a failing test. The frozen core is a square of
 2,086.56 um (4,353,733 um2) at 52.5% utilization, 53% rounded to the
 30.24 um grid of rows and sites, and the die is 2,812.32 um square
@@ -109,6 +133,9 @@ the mutants beside the coverage.
 | `make chip-gds` | seal ring and fill on the routed GDS (`7_chip.gds`) |
 | `make signoff` | the flow to the chip GDS, the full `signoff` run and the project's own checks |
 | `make scan-shift`, `make clock-checks`, `make check-tm2`, `make power-sources` | the project's own checks on the final layout, each with a `-bad` twin that must fail |
+| `make views` | the hand-off views of the final database, read back, with the timing models held to flat timing (`make model-check`, and `make model-check-bad`, which must fail) |
+| `make chain-order` | the scan chains traced in the final database, listed in `build/views/` and compared with `doc/scan_chains.txt` |
+| `make -f flow/flow.mk paths PATHS_STAGE=4_cts` | the worst setup and hold paths of a stage with the features that sort them by cause |
 | `make early` | `signoff --early` on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, orientation, chains and layers |
 
