@@ -390,7 +390,7 @@ scan-out pad back through the scan-out mux, the scan data pins, lockup
 latches, buffers and delay cells to its scan-in pad, and writes the full
 listing into the build folder (``build/views/scan_chains.txt``). Its first
 lines name the database, its checksum and the commit of the checkout. The
-committed ``doc/scan_chains.txt`` is the listing of the released build, and
+committed ``doc/scan_chains.txt`` is the listing of the build to be released, and
 ``make chain-order`` fails when the build's listing differs from it below those
 header lines, so a build never rewrites a tracked file and a changed chain
 order is seen. The trace fails when a chain does not
@@ -401,9 +401,13 @@ than the register before it, when the scan enable has more than one source,
 or when the order differs from the flow's stitch report. The listing of the
 handed-over build is the chain order of the hand-off and goes with this note.
 
-The tables below summarise the listing of run r14 (commit a29334b, RTL of
-commit 0a9c383), the latest full ``make signoff`` run. Registers count from 0
-at scan in and are named as in the netlist.
+The committed listing is now that of release 1.1's flow, traced in the
+routed database of run r17 (flow of commit ef01091, RTL of 8f2f2a3, before
+the ECO): 8 chains of 958 and 959 registers with 3 lockup latches. The
+release's own ``make signoff`` must reproduce it. The tables below summarise
+the listing of run r14 (commit a29334b, RTL of commit 0a9c383), the latest
+full ``make signoff`` run and release 1.0. Registers count from 0 at scan in
+and are named as in the netlist.
 
 .. list-table::
    :header-rows: 1
