@@ -322,3 +322,66 @@ The NAND paths (``read_byte``, the strobe gate enables and ``nclk``
 registers) are left out of the global-route rows, because the flow's
 two-corner sessions give the generated clocks mixed latencies; at the ECO's
 input, one corner a session, they read as sign-off reads them.
+
+The ECO on r17
+--------------
+
+The ECO stage of the same flow ran on r17's routed database (started at the
+end of the session, so the final stage, sign-off and the own checks did not
+run on it). Each round's changes, as ``flow/eco.tcl`` now logs them, beside
+sign-off's slack at the slow corner (setup) and the fast corner (hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells changed
+     - Nets routed again
+     - Setup after (ns)
+     - Hold after (ns)
+     - Core fanout pins
+   * - input
+     -
+     -
+     - -0.151 (6 endpoints)
+     - +0.017
+     - 14
+   * - clock balance, two passes
+     - 0 (4 nets only)
+     - 4, then 0
+     - -0.151
+     - +0.044 (slow)
+     - 14
+   * - round 1: setup, then hold
+     - 5 resized, 24 added; 2 hold buffers added
+     - 113 and 12
+     - -0.190 (4 endpoints)
+     - +0.062
+     - 1
+   * - round 2
+     - 1 added; none for hold
+     - 4
+     - -0.190 (4 endpoints)
+     - +0.062
+     - 0
+
+Rounds 1 and 2 mended the fanout pins, ``fill_index`` and the bank read
+capture, and the write strobe gate's capacitance (a sg13g2_buf_4 beside it),
+but not the four NAND read capture registers (``read_byte[7]`` -0.190 ns).
+Their data path is short (the pad, one sg13g2_buf_16 and two gates, 1.6 ns);
+the byte is captured on a ``clk`` edge whose latency at those registers was
+3.08 ns, against 8.97 ns of read strobe latency at the pad, so the slack is
+set by the tree. The flow's repair cannot see these paths as they are, since
+its two-corner sessions read them about 1 ns low. This is the cause that the
+next fix must take at the tree stage, ahead of the release run.
+
+What was not checked
+--------------------
+
+No ``make signoff`` of any release 1.1 commit ran. The final stage, the chip
+GDS, the views, the full sign-off (DRC, LVS, IR drop, equivalence, gate-level
+MBIST on the new RTL) and the own checks have not run on r15, r16 or r17. The
+new antenna step with diode removal was run on r16's routed database, not in
+a flow run. The timing models and their check ran on a routed database
+(r14's flow, run again), not on a final one. The paths by cause at placement
+and after the tree were read for r14 and r16 only.
