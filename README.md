@@ -43,7 +43,7 @@ its antenna repair, so that the flow and not the ECO closes timing; a pin
 still over its antenna ratio after detailed routing gets a buffer beside it;
 the timing models carry arcs for all 58 signal pins with the derates in, held
 to flat timing by `make model-check`; the scan chain listing of a build is
-written into `build/` and compared with the released one. No `make signoff`
+written into `build/` and compared with the committed one. No `make signoff`
 of release 1.1 has run yet. The flow's targets at the ECO's input, on
 sign-off's extraction, against the best run so far (r17, flow of commit
 ef01091 to detailed route, `runs/r15_flow_closure.rst`):
@@ -55,7 +55,10 @@ ef01091 to detailed route, `runs/r15_flow_closure.rst`):
 | no core pin over its slew, capacitance or fanout limit | 6 / 9 / 41 | 0 / 1 / 14 |
 
 The misses stand in `signoff/pending` with their causes; the antenna step
-that removes r17's fanout pins has not yet been through a full run.
+that removes r17's fanout pins has not yet been through a full run. The ECO
+on r17 left four NAND read capture registers at -0.190 ns, a limit of the
+clock tree (capture latency against the read strobe's), which must be taken
+at the tree stage before release 1.1's `make signoff`.
 
 The RTL was frozen at commit 0a9c383 for release 1.0 and changed once since,
 at 8f2f2a3 (the collar registers). An RTL change needs a reason from a
