@@ -323,6 +323,12 @@ registers) are left out of the global-route rows, because the flow's
 two-corner sessions give the generated clocks mixed latencies; at the ECO's
 input, one corner a session, they read as sign-off reads them.
 
+.. image:: route_r17.png
+
+The picture is r17's routed database before the ECO
+(``scripts/layout_png_def.py`` on its DEF, cells and macros as LEF
+abstracts).
+
 The ECO on r17
 --------------
 

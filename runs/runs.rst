@@ -269,6 +269,21 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - 2 (spacing on TopMetal1 after the antenna step's reroute)
      - 2,418,630 (placement)
      - 0 slew, 1 capacitance, 9 fanout core pins at the ECO's input
+   * - r17
+     - flow of ef01091 (second timing repair at global route, antenna step
+       below the top metals), from r16's tree database, to detailed route,
+       then two ECO rounds
+     - ECO input timed in every mode; ECO rounds 1 and 2, stopped in round
+       3 at the end of the session
+     - -0.001 (global route, slow, outside the NAND paths); -0.151 at the
+       ECO's input; -0.190 after two ECO rounds (NAND read capture)
+     - -0.438 (ECO input)
+     - +0.017 (ECO input, fast); +0.062 after two rounds
+     - 0
+     - 0 (detailed route), no antenna pin left
+     - as r16 (placement)
+     - 0 slew, 1 capacitance, 14 fanout core pins at the ECO's input;
+       layout picture ``route_r17.png`` (routed, before the ECO)
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
