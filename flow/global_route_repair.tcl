@@ -3,16 +3,11 @@
 # repair (run r14: 580 diodes and 434 jumpers). The diodes count as loads, so
 # every one of r14's 31 core fanout pins over the limit at the end of the
 # stage drove one, and hold at the fast corner fell from +0.051 ns after the
-# hold repair to -0.168 ns. Antennas are therefore repaired once more with a
-# third of each ratio in hand, since detailed routing runs the nets longer
-# than their guides (r14: 122 violations in the first round after detailed
-# routing, whose diodes no repair follows), and then the electrical limits,
-# setup and hold are repaired on the final routes and the changed nets routed
-# again. The electrical repair runs after the timing repair too, because the
-# timing repair's load splitting left sg13g2_buf_1 drivers on 0.6 pF at the
-# ECO's input of run r15.
-repair_antennas -ratio_margin 30 -iterations 3
-check_placement -verbose
+# hold repair to -0.168 ns. The electrical limits, setup and hold are
+# therefore repaired on the final routes and the changed nets routed again.
+# The electrical repair runs after the timing repair too, because the timing
+# repair's load splitting left sg13g2_buf_1 drivers on 0.6 pF at the ECO's
+# input of run r15.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper

@@ -136,8 +136,10 @@ Two causes were found in r15's database.
   on ``u_core.bist_dout[54]`` (21 loads) and five on r14's
   ``din_q[1][127]``, where they did not cure the pin. The repair after the
   antenna repair now runs the electrical repair after the timing repair as
-  well, the global route's antennas are repaired with 30% of each ratio in
-  hand before it, and detailed routing keeps two diode rounds.
+  well, and detailed routing keeps two diode rounds. A second antenna repair
+  at global route with 30% of each ratio in hand, run in r16 and r17, found
+  no violation there (detailed routing still found 120 and 125 pins), and was
+  taken out again.
 
 The antenna pin that r14 left to the ECO (``hold14631/A`` on
 ``din_q[1][127]``, 384 against 200 on Metal2) was traced in r14's routed
