@@ -254,8 +254,11 @@ switch $eco_step {
     # one pass took the rising-edge spread from 1.15 to 0.87 ns).
     set passes [expr {[info exists ::env(ECO_CLOCK_PASSES)] ? $::env(ECO_CLOCK_PASSES) : 2}]
     for {set pass 1} {$pass <= $passes} {incr pass} {
+      # the first pass works on the input's extraction, made above
       set ::env(ECO_TIMING_ODB) $::env(ECO_INPUT).odb
-      eco_session timing_clock${pass}_input_slow timing slow $timing
+      if {$pass > 1} {
+        eco_session timing_clock${pass}_input_slow timing slow $timing
+      }
       eco_session clock$pass clock slow $eco_script
       set ::env(ECO_ROUTE_INPUT) 5_4_eco_clock
       eco_session route_clock$pass route slow $eco_script
