@@ -1019,6 +1019,18 @@ levels early and the gate and inverter beside the pad, sign-off of run r6
 reads +0.39 ns of setup at the slow corner and 0.41 ns of hold at the fast
 corner.
 
+Later trees took the margin away again. In run r17 the read capture missed
+setup by 0.13 ns at the slow corner on the extracted layout, and 1.15 ns of
+the strobe's latency lay between the nclk clock mux and the read strobe gate,
+where the mux drove 430 um of wire to the root of the nclk tree and three tree
+levels followed. The capture registers cannot be clocked later instead,
+because they are already the last ``clk`` sinks, 0.79 ns after the median and
+within 0.1 ns of the 3.5 ns insertion limit. The tree stage therefore places
+two strong buffers beside the mux, one for the nclk tree and one that drives
+the read strobe gate alone on the clock layers, with a buffer at the gate's
+end of that wire. The gate is then clocked ahead of the nclk registers, which
+only the read strobe sees, and its enable keeps over 2 ns of setup slack.
+
 The capture needs one timing exception. In ``func`` and ``mbist``
 ``nand_dq`` has an input delay against the falling edge of ``nclk_re`` of
 22.0 ns maximum (tREA and the board) and 5.0 ns minimum (tRLOH). A multicycle

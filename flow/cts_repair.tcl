@@ -130,6 +130,38 @@ foreach inst [list $gate $inverter] {
 }
 puts "read strobe: [$gate getName] and [$inverter getName] moved beside u_pad_nand_re_n"
 
+# In run r17 the read capture still missed setup by 0.13 ns at the slow
+# corner. Of the read strobe's latency, 1.15 ns lay between the nclk mux and
+# the strobe gate: the mux2_2 drove 430 um of wire to the root of the nclk
+# tree on its own, and three tree levels followed. The mux now drives two
+# strong buffers beside it, one for the nclk tree and one for the read strobe
+# gate alone, whose far end gets a buffer of its own below. The gate is then
+# clocked about half a nanosecond ahead of the other nclk sinks. Its enable
+# comes from clk registers with over 2 ns of setup slack.
+set strong_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set mux_out [[$block findInst u_core.u_clkrst.u_nclk_mux.u_cell] findITerm X]
+set nclk_net [$mux_out getNet]
+lassign [$mux_out getAvgXY] found mux_x mux_y
+lassign [nearest_row_point $block $mux_x $mux_y] x y
+set loads {}
+foreach pin [$nclk_net getITerms] {
+  if {$pin ne $mux_out} { lappend loads $pin }
+}
+buffer_clock_pins $block $strong_buffer $nclk_net $loads clkbuf_nclk_root clk_nclk_root
+[$block findInst clkbuf_nclk_root] setLocation $x $y
+
+set gate_clock [$gate findITerm CLK]
+set leaf_net [$gate_clock getNet]
+buffer_clock_pins $block $strong_buffer $nclk_net [list $gate_clock] clkbuf_read_strobe clk_read_strobe
+[$block findInst clkbuf_read_strobe] setLocation $x $y
+if {[llength [$leaf_net getITerms]] == 1} {
+  set leaf [clock_source $leaf_net]
+  puts "read strobe: [$leaf getName] drove only the gate and is removed"
+  odb::dbInst_destroy $leaf
+  odb::dbNet_destroy $leaf_net
+}
+puts "read strobe: [$gate getName] clocked from the nclk mux through clkbuf_read_strobe"
+
 # far register sinks
 # The tree builder can hang a register straight on a net whose driver stands
 # far away: in run r7 two registers sat 473 and 650 um from the buffer of a
