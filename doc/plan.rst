@@ -1020,16 +1020,16 @@ reads +0.39 ns of setup at the slow corner and 0.41 ns of hold at the fast
 corner.
 
 Later trees took the margin away again. In run r17 the read capture missed
-setup by 0.13 ns at the slow corner on the extracted layout, and 1.15 ns of
-the strobe's latency lay between the nclk clock mux and the read strobe gate,
-where the mux drove 430 um of wire to the root of the nclk tree and three tree
-levels followed. The capture registers cannot be clocked later instead,
-because they are already the last ``clk`` sinks, 0.79 ns after the median and
-within 0.1 ns of the 3.5 ns insertion limit. The tree stage therefore places
-two strong buffers beside the mux, one for the nclk tree and one that drives
-the read strobe gate alone on the clock layers, with a buffer at the gate's
-end of that wire. The gate is then clocked ahead of the nclk registers, which
-only the read strobe sees, and its enable keeps over 2 ns of setup slack.
+setup by 0.13 ns at the slow corner on the extracted layout. The placer had
+left the nclk clock mux 440 um from the OR gate and the phase registers, so
+nclk crossed that distance twice, to the mux and back to the root of the nclk
+tree, and the OR gate and the mux took 0.98 ns. The capture registers cannot
+be clocked later instead, because they are already the last ``clk`` sinks,
+0.79 ns after the median and within 0.1 ns of the 3.5 ns insertion limit. The
+tree stage therefore moves the mux and the root buffers that it drives beside
+the OR gate. Every nclk sink, both strobes included, then gets its clock
+earlier by the same amount, so the NAND outputs keep their timing against the
+write strobe.
 
 The capture needs one timing exception. In ``func`` and ``mbist``
 ``nand_dq`` has an input delay against the falling edge of ``nclk_re`` of

@@ -119,6 +119,28 @@ foreach {name master} {u_core.u_clkrst.u_nclk_gate.u_cell sg13g2_or2_2 u_core.u_
   [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
 }
 
+# In run r17 the read capture still missed setup by 0.13 ns at the slow
+# corner. The placer had left the nclk mux 440 um west of the OR gate and the
+# phase registers, so nclk crossed that distance twice, out to the mux and
+# back to the root of the nclk tree beside the OR gate, and the OR gate and
+# the mux took 0.98 ns. The mux and the root buffers that it drives now stand
+# beside the OR gate.
+set mux [$block findInst u_core.u_clkrst.u_nclk_mux.u_cell]
+lassign [[[$block findInst u_core.u_clkrst.u_nclk_gate.u_cell] findITerm X] getAvgXY] found x y
+lassign [nearest_row_point $block $x $y] x y
+set nclk_cells [list $mux]
+foreach pin [[[$mux findITerm X] getNet] getITerms] {
+  if {[string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+    lappend nclk_cells [$pin getInst]
+  }
+}
+foreach inst $nclk_cells {
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "read strobe: [$inst getName] moved [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]] um to the OR gate"
+}
+
 set pad_pin [[$block findInst u_pad_nand_re_n] findITerm c2p]
 set inverter [clock_source [$pad_pin getNet]]
 set gate [clock_source [[$inverter findITerm A] getNet]]
@@ -129,38 +151,6 @@ foreach inst [list $gate $inverter] {
   $inst setPlacementStatus PLACED
 }
 puts "read strobe: [$gate getName] and [$inverter getName] moved beside u_pad_nand_re_n"
-
-# In run r17 the read capture still missed setup by 0.13 ns at the slow
-# corner. Of the read strobe's latency, 1.15 ns lay between the nclk mux and
-# the strobe gate: the mux2_2 drove 430 um of wire to the root of the nclk
-# tree on its own, and three tree levels followed. The mux now drives two
-# strong buffers beside it, one for the nclk tree and one for the read strobe
-# gate alone, whose far end gets a buffer of its own below. The gate is then
-# clocked about half a nanosecond ahead of the other nclk sinks. Its enable
-# comes from clk registers with over 2 ns of setup slack.
-set strong_buffer [[ord::get_db] findMaster sg13g2_buf_16]
-set mux_out [[$block findInst u_core.u_clkrst.u_nclk_mux.u_cell] findITerm X]
-set nclk_net [$mux_out getNet]
-lassign [$mux_out getAvgXY] found mux_x mux_y
-lassign [nearest_row_point $block $mux_x $mux_y] x y
-set loads {}
-foreach pin [$nclk_net getITerms] {
-  if {$pin ne $mux_out} { lappend loads $pin }
-}
-buffer_clock_pins $block $strong_buffer $nclk_net $loads clkbuf_nclk_root clk_nclk_root
-[$block findInst clkbuf_nclk_root] setLocation $x $y
-
-set gate_clock [$gate findITerm CLK]
-set leaf_net [$gate_clock getNet]
-buffer_clock_pins $block $strong_buffer $nclk_net [list $gate_clock] clkbuf_read_strobe clk_read_strobe
-[$block findInst clkbuf_read_strobe] setLocation $x $y
-if {[llength [$leaf_net getITerms]] == 1} {
-  set leaf [clock_source $leaf_net]
-  puts "read strobe: [$leaf getName] drove only the gate and is removed"
-  odb::dbInst_destroy $leaf
-  odb::dbNet_destroy $leaf_net
-}
-puts "read strobe: [$gate getName] clocked from the nclk mux through clkbuf_read_strobe"
 
 # far register sinks
 # The tree builder can hang a register straight on a net whose driver stands
