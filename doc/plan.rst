@@ -166,8 +166,10 @@ TopMetal1 and TopMetal2 over the macro strips (which block Metal1 to Metal4) to
 the root buffers at the centre of the ``clk`` sinks, and the tree is built from
 there with 250 um between buffers and at most eight sinks on a leaf, the kit's
 fanout limit. The global router takes every net of the clock trees from the
-timing graph and routes it on the clock layers, TopMetal1 and TopMetal2, from
-buffers in the channels; signals use Metal2 to TopMetal1.
+timing graph and is given TopMetal1 and TopMetal2 for them, but it does not
+keep to that range. In run r17 43 of the 230 mm of clock wire lay on those two
+layers, and most of the rest on Metal2 and Metal3 near the register pins.
+Signals use Metal2 to TopMetal1.
 Macro clock pins are taken off their nets before the tree is built, and each
 macro then gets a buffer of its own beside its pins, driven from the parent of
 the nearest register leaf, so that it sees the registers' latency. The two

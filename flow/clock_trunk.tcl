@@ -47,8 +47,8 @@ puts "clock tree: [llength $::macro_clock_pins] macro clock pins held back"
 # The tree builder puts the root buffer of each tree at the centre of its
 # sinks and leaves the net from the clock source to it unbuffered. For clk
 # that net runs from the south-west pad to the middle of the core, and is the
-# trunk: the global router keeps it on TopMetal1 and TopMetal2 over the macro
-# strips (flow/fastroute.tcl), so clock nets are not repaired here, which
+# trunk: it takes the clock layers' range over the macro strips
+# (flow/fastroute.tcl), and clock nets are not repaired here, which
 # would cut it into buffered pieces in the channels. The builder's default
 # wide rule for the upper tree nets took up to 300 tracks a gcell at global
 # route (run r5), so the tree routes without one.

@@ -4,7 +4,7 @@ source flow/clock_procs.tcl
 # The net from the clk pad to the root buffers of the tree is the trunk. The
 # pad's own output is slow into that much wire, so a strong buffer beside the
 # pad drives it. The trunk is marked as a clock net, so that the global
-# router keeps it on the clock layers.
+# router gives it the clock layers' range.
 set block [ord::get_db_block]
 set pad_pin [[$block findInst u_pad_clk] findITerm p2c]
 set trunk [$pad_pin getNet]

@@ -1,7 +1,8 @@
 # Signals use Metal2 to TopMetal1; Metal1 serves only for pin access. The
-# nets of the clock trees run on TopMetal1 and TopMetal2 over the macro
-# strips, which block Metal1 to Metal4 (flow/clock_layers.tcl, which sets the
-# same ranges for global route after the tree). TopMetal2 carries no signal: its
+# nets of the clock trees are given TopMetal1 and TopMetal2 for the macro
+# strips, which block Metal1 to Metal4, though the router puts most clock
+# wire lower (flow/clock_layers.tcl, which sets the same ranges for global
+# route after the tree). TopMetal2 carries no signal: its
 # keep-out bands beside the straps (flow/tm2_keepout.tcl) leave it few
 # tracks, and when the channel between banks 6 and 7 crowded at its west
 # entrance the layer assignment spilled onto it (runs r8 and r9: 5,989 and
