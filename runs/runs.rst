@@ -284,12 +284,59 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - as r16 (placement)
      - 0 slew, 1 capacitance, 14 fanout core pins at the ECO's input;
        layout picture ``route_r17.png`` (routed, before the ECO)
+   * - r18a
+     - tree stage of r17's flow with a delay cell on each NAND read capture
+       clock pin, on r16's placement
+     - tree (``runs/r18_read_capture.rst``)
+     - -0.68 (read capture, after the tree, slow corner alone)
+     - not read
+     - not read
+     - not run
+     - not run
+     - as r16 (placement)
+     - dropped: the capture registers are the last clk sinks
+   * - r18b
+     - flow of f317435 (own buffer for the read strobe gate) on r16's
+       placement, to global route
+     - global route
+     - -0.47 (read capture, global route, slow corner alone)
+     - not read
+     - not read
+     - 0
+     - not run
+     - as r16 (placement)
+     - dropped: read strobe 0.05 ns earlier only
+   * - r18c
+     - flow of 3be4bb4 (nclk mux beside the OR gate) on r16's placement, to
+       global route
+     - global route
+     - -0.12 (read capture); -0.51 (``capture[0][245]``, a global-route
+       detour), global route, slow corner alone
+     - not read
+     - +0.10 (global route, fast corner alone)
+     - 0
+     - not run
+     - as r16 (placement)
+     - read strobe 0.63 ns earlier after the tree
+   * - r19
+     - ``make signoff`` of 9c64ea3 from a clean clone (release 1.1
+       candidate)
+     - ECO stage when recorded (``runs/r19_release_1_1.rst``)
+     - -0.321 at the ECO's input (bank read capture after a global-route
+       detour); NAND read capture +0.63
+     - -0.572 (ECO input)
+     - +0.023 (ECO input, fast, every mode)
+     - 0
+     - 0 (detailed route), no antenna pin left
+     - as r16 (placement)
+     - 0 slew, 0 capacitance, 0 fanout core pins at the ECO's input
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
 and r5 under "Clock tree and routing" and "First full sign-off, run r5", r6
 and r6b under "Correlated repair and ECO, run r6", r7a, r7, r7b and r7c under
-"Closure run r7 and the runs around it", r7d, r8, r9 and r10 under "Closure run r8", r11 to r14 under "Closure runs r11 to r14", and r14 again, r15 to r17 in
-``runs/r15_flow_closure.rst``. The r5 row's +0.57 ns came
+"Closure run r7 and the runs around it", r7d, r8, r9 and r10 under "Closure run r8", r11 to r14 under "Closure runs r11 to r14", r14 again, r15 to r17 in
+``runs/r15_flow_closure.rst``, r18a to r18c in ``runs/r18_read_capture.rst``, and r19 in
+``runs/r19_release_1_1.rst``. The r5 row's +0.57 ns came
 from placement estimates: that script extracted the wires but never read the
 SPEF back.

@@ -1,0 +1,119 @@
+Release 1.1 candidate: run r19
+==============================
+
+Run r19 is one ``make signoff`` of commit 9c64ea3 from a clean clone of main
+with an empty ``build/``, started at 06:36 UTC on 2026-12-27 on 8 threads
+(the flow's pinned count). Commit 9c64ea3 is the flow of release 1.1: the
+RTL of 8f2f2a3, the correlated wire capacitance and the repairs of
+``runs/r15_flow_closure.rst``, the antenna step after detailed routing, the
+nclk mux beside the OR gate (``runs/r18_read_capture.rst``) and the clock
+layers' comments. A CI run on a clean clone of the same commit with an empty
+HOME ran beside it: ``.ci/run`` 4 passed, 0 failed, in 23.5 minutes.
+
+Its placement database equals run r16's byte for byte (the same sha256 of
+``3_place.odb``), and its tree database equals trial r18c's, so the scan
+chains are r17's and the committed listing applies.
+
+Flow stages
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - synthesis to placement
+     - about 1,000
+     - as r16
+   * - tree
+     - 259
+     - nclk mux and its two root buffers moved 516, 514 and 122 um to the
+       OR gate
+   * - global route and its repair
+     - 968
+     - no overflow; 2 core pins over a limit at the end (two-corner session)
+   * - detailed route and antenna step
+     - 4,148
+     - no violation; 61 diodes taken off 14 nets over the fanout limit,
+       then 4, 5 and 1 pins buffered in three rounds, no antenna pin left
+       (the step took 1,313 s)
+
+The antenna step needed all three of its buffer rounds: each round's reroute
+put new pins over their ratio (4 pins, then 5, then 1, then none). A run
+whose third round leaves a pin would end the route stage with an antenna
+violation.
+
+ECO input
+---------
+
+Timed by ``flow/eco_timing.tcl`` and ``flow/eco_timing_modes.tcl`` on the
+routed database, one corner a session, with sign-off's cut resistances and
+capacitance scale::
+
+    eco timing of 5_route at the slow corner:
+    worst slack max -0.321
+    worst slack min 0.198
+    tns max -0.572
+    setup and recovery endpoints over: 4
+    hold and removal endpoints over: 0
+    pins over max slew pads: 34
+    pins over max capacitance pads: 34
+
+    u_core.u_store.capture[0][245]$_DFF_P_/D   -0.32 (VIOLATED)
+    u_core.u_store.capture[0][244]$_DFF_P_/D   -0.12 (VIOLATED)
+    u_core.u_store.din_q[1][237]$_DFF_P_/D     -0.09 (VIOLATED)
+    u_core.u_store.din_q[1][234]$_DFF_P_/D     -0.05 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target at the ECO's input
+     - r14 (release 1.0)
+     - r17
+     - r19
+   * - setup at the slow corner within 0.1 ns of zero, every mode
+     - -0.993 ns
+     - -0.151 ns (6 endpoints)
+     - -0.321 ns in func and mbist (4 endpoints); +1.681 ns in shift and
+       capture
+   * - hold at the fast corner within 0.05 ns of zero
+     - not read
+     - +0.017 ns
+     - +0.023 ns in every mode
+   * - no core pin over its slew, capacitance or fanout limit
+     - 6 / 9 / 41
+     - 0 / 1 / 14
+     - 0 / 0 / 0
+   * - NAND read capture, setup at the slow corner
+     - not read
+     - -0.129 ns
+     - +0.63 ns
+
+The pad pins (34) drive the board's 10 pF beyond their own Liberty limits and
+are counted apart; sign-off holds them to their tables' range under
+``[[timing.macro_pin]]``.
+
+Hold and the electrical limits met their targets, and the NAND read capture,
+the class that the ECO could not mend in r17, has 0.63 ns to spare. Setup
+missed by 0.22 ns on two bank read capture registers. ``capture[0][245]``
+takes ``g_bank[3]`` ``A_DOUT[53]`` from 380 um away. At the start of the
+global route stage its net was routed 1.7 mm long, west to x = 837 um and
+back, the stage's repair buffered that detour with seven cells, and the path
+read -0.51 ns at the end of the stage, where r17's global route of the same
+placement had routed the net directly (+0.548 ns). The stage's steps,
+repeated on the same tree database with the net traced after each step,
+showed the detour in the first route already (1,721 um of guides, -0.317 ns),
+then -0.854 ns after the first electrical repair and -1.349 ns after the
+first legalization. A global route of the same database by a script of its
+own (one corner loaded, clocks propagated before routing, 8 threads) routed
+the net in 583 um, with or without ``-critical_nets_percentage 10``. What
+makes the stage's first route take the detour was not found. ``din_q[1][237]`` and ``[234]`` are within the 0.1 ns
+of the target.
+
+What went unchecked
+-------------------
+
+This record was written while r19 was in its ECO stage. Its ECO rounds, the
+final database, the chip GDS, the views, the full sign-off and the own
+checks had not ended, and are not claimed here.

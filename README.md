@@ -35,30 +35,33 @@ flat), and a `clk` reset that begins inside the setup and hold window of an
 
 Release 1.1 is in progress and not yet signed off; until it is, release
 1.0 above is the signed-off design. Its changes, each with its reason in
-`doc/design_review.rst` or `runs/r15_flow_closure.rst`: every MBIST collar
-keeps its own input, check and expected-data registers, as the plan places
-them (RTL, commit 8f2f2a3); the flow's wire capacitance follows sign-off's
-extraction layer by layer, and the global route stage repairs again after
-its antenna repair, so that the flow and not the ECO closes timing; a pin
-still over its antenna ratio after detailed routing gets a buffer beside it;
-the timing models carry arcs for all 58 signal pins with the derates in, held
-to flat timing by `make model-check`; the scan chain listing of a build is
-written into `build/` and compared with the committed one. No `make signoff`
-of release 1.1 has run yet. The flow's targets at the ECO's input, on
-sign-off's extraction, against the best run so far (r17, flow of commit
-ef01091 to detailed route, `runs/r15_flow_closure.rst`):
+`doc/design_review.rst`, `runs/r15_flow_closure.rst` or
+`runs/r18_read_capture.rst`: every MBIST collar keeps its own input, check and
+expected-data registers, as the plan places them (RTL, commit 8f2f2a3); the
+flow's wire capacitance follows sign-off's extraction layer by layer, and the
+global route stage repairs again after its antenna repair, so that the flow
+and not the ECO closes timing; a pin still over its antenna ratio after
+detailed routing gets a buffer beside it; the tree stage moves the nclk mux
+beside its OR gate, which takes 0.6 ns off the read strobe's latency; the
+timing models carry arcs for all 58 signal pins with the derates in, held to
+flat timing by `make model-check`; the scan chain listing of a build is
+written into `build/` and compared with the committed one.
 
-| Target at the ECO's input | r14 (release 1.0) | r17 |
-| --- | --- | --- |
-| setup at the slow corner within 0.1 ns of zero, every mode | -0.993 ns | -0.151 ns (6 endpoints) |
-| hold at the fast corner within 0.05 ns of zero | not read | +0.017 ns |
-| no core pin over its slew, capacitance or fanout limit | 6 / 9 / 41 | 0 / 1 / 14 |
+The release candidate is commit 9c64ea3. Its `make signoff` from a clean
+clone (run r19, `runs/r19_release_1_1.rst`) started at 06:36 UTC on
+2026-12-27 and had reached the ECO stage when this was written; its verdict
+is not yet recorded. The flow's targets at the ECO's input, on sign-off's
+extraction:
 
-The misses stand in `signoff/pending` with their causes; the antenna step
-that removes r17's fanout pins has not yet been through a full run. The ECO
-on r17 left four NAND read capture registers at -0.190 ns, a limit of the
-clock tree (capture latency against the read strobe's), which must be taken
-at the tree stage before release 1.1's `make signoff`.
+| Target at the ECO's input | r14 (release 1.0) | r17 | r19 (candidate) |
+| --- | --- | --- | --- |
+| setup at the slow corner within 0.1 ns of zero, every mode | -0.993 ns | -0.151 ns (6 endpoints) | -0.321 ns (4 endpoints) |
+| hold at the fast corner within 0.05 ns of zero | not read | +0.017 ns | +0.023 ns |
+| no core pin over its slew, capacitance or fanout limit | 6 / 9 / 41 | 0 / 1 / 14 | 0 / 0 / 0 |
+
+The setup miss stands in `signoff/pending` with its cause: in r19 one bank
+read capture net took a 1.7 mm detour in the global route stage's first route,
+while the NAND read capture, r17's limit, read +0.63 ns.
 
 The RTL was frozen at commit 0a9c383 for release 1.0 and changed once since,
 at 8f2f2a3 (the collar registers). An RTL change needs a reason from a
