@@ -182,7 +182,9 @@ Each pad passes its falling edge about 0.6 ns after its rising edge, and a
 falling-edge register sees an inverter more. The lockup latches and the TAP's
 falling-edge registers therefore take their clock from a buffer of their own,
 driven from the tree net whose arrival brings their falling edge to the median
-of the domain's rising-edge registers. In ``shift`` and ``capture`` the
+of the domain's rising-edge registers. The NAND read capture registers are
+taken up the tree the same way, to 0.5 ns after that median (see Read
+capture). In ``shift`` and ``capture`` the
 ``nclk`` clock mux passes ``clk`` to the ``nclk`` registers, and its test input
 is taken from the tree net whose arrival, with the mux and the ``nclk`` tree
 behind it, brings them to the median of the ``clk`` domain. A register more
@@ -1031,7 +1033,12 @@ be clocked later instead, because they are already the last ``clk`` sinks,
 tree stage therefore moves the mux and the root buffers that it drives beside
 the OR gate. Every nclk sink, both strobes included, then gets its clock
 earlier by the same amount, so the NAND outputs keep their timing against the
-write strobe.
+write strobe. In run r19 this left the read capture +0.63 ns of setup at the
+slow corner, with the capture registers 0.90 to 1.02 ns after the median and
+up to 3.64 ns after the ``clk`` port, over the 1.0 ns bound and the insertion
+limit. The tree stage now also takes their clock up the tree to the net that
+brings them nearest 0.5 ns after the median, which moved them 0.34 ns earlier
+on the same tree.
 
 The capture needs one timing exception. In ``func`` and ``mbist``
 ``nand_dq`` has an input delay against the falling edge of ``nclk_re`` of

@@ -5,12 +5,19 @@
 # 0.95 ns of skew, 0.32 ns among its rising-edge sinks). Each such sink now
 # takes its clock from a buffer driven from the tree net whose arrival brings
 # its falling edge to the median of the domain's rising-edge sinks. The nclk
-# phase registers and the NAND read capture registers are clocked apart on
-# purpose and stay where they are. Needs the constraints read and the tree's
-# parasitics estimated.
+# phase registers are clocked apart on purpose and stay where they are.
+# The NAND read capture registers are clocked apart too, after the median,
+# so that the byte from the dies is taken inside its data window. They were
+# the latest clk sinks, 0.90 to 1.02 ns after the median and 3.64 ns after
+# the clk port at the slow corner in run r19's routed tree, over the 1.0 ns
+# bound and the 3.5 ns insertion limit, while their setup had 0.63 ns to
+# spare. They are therefore taken up the tree like the others, to the net
+# that brings them nearest read_capture_offset after the median. Needs the
+# constraints read and the tree's parasitics estimated.
 
 set block [ord::get_db_block]
 set moved 0
+set read_capture_offset 0.5e-9
 set medians [dict create]
 foreach clock_name {clk hclk rclk tck} {
   sta::worst_slack_cmd max
@@ -32,7 +39,12 @@ foreach clock_name {clk hclk rclk tck} {
   set groups [dict create]
   foreach pin [get_pins [all_registers -fall_clock $clock_name -clock_pins]] {
     set name [get_full_name $pin]
-    if {[clocked_apart $name]} continue
+    set target $median
+    if {[string match u_core.u_nand.read_byte* $name]} {
+      set target [expr {$median + $read_capture_offset}]
+    } elseif {[clocked_apart $name]} {
+      continue
+    }
     set latency [source_latency $pin $clock_name fall]
     if {$latency eq ""} {
       error "no falling edge of $clock_name at $name"
@@ -49,19 +61,20 @@ foreach clock_name {clk hclk rclk tck} {
     set driver [driver_of $net]
     set leaf_out [source_latency [sta_pin $driver] $clock_name fall]
     set leaf_delay [expr {$leaf_out - [source_latency [sta_pin [[$driver getInst] findITerm A]] $clock_name fall]}]
-    set best [list [expr {abs($latency - $median)}] $net]
+    set best [list [expr {abs($latency - $target)}] $net]
     while {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
       set net [[[$driver getInst] findITerm A] getNet]
       set driver [driver_of $net]
       if {$driver eq ""} break
       set estimate [expr {$latency - $leaf_out + [source_latency [sta_pin $driver] $clock_name fall] + $leaf_delay}]
-      if {abs($estimate - $median) < [lindex $best 0]} {
-        set best [list [expr {abs($estimate - $median)}] $net]
+      if {abs($estimate - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($estimate - $target)}] $net]
       }
     }
     dict lappend groups [[lindex $best 1] getName] $iterm
     puts "falling edge: $name at [format %.3f [sta::time_sta_ui $latency]] ns, $clock_name median\
-      [format %.3f [sta::time_sta_ui $median]] ns, to be clocked from [[lindex $best 1] getName]"
+      [format %.3f [sta::time_sta_ui $median]] ns, target [format %.3f [sta::time_sta_ui $target]] ns,\
+      to be clocked from [[lindex $best 1] getName]"
   }
 
   dict for {net_name iterms} $groups {
