@@ -111,6 +111,28 @@ the net in 583 um, with or without ``-critical_nets_percentage 10``. What
 makes the stage's first route take the detour was not found. ``din_q[1][237]`` and ``[234]`` are within the 0.1 ns
 of the target.
 
+Clock checks on the routed tree
+-------------------------------
+
+``scripts/clock_report.tcl`` (the clock part of ``make clock-checks``) was run
+on r19's routed database before the ECO, at the slow corner in every mode.
+It fails two items that the final database will carry too, since the ECO's
+clock balance leaves the registers clocked apart where they are::
+
+    FAIL u_core.u_nand.read_byte[1]$_DFFE_NP_/CLK: +1.021 ns from the clk median of 2.620 ns (fall edge), bound 1.0 ns
+    FAIL clk insertion delay: 3.641 ns from the clk port to u_core.u_nand.read_byte[1]$_DFFE_NP_/CLK (limit 3.5 ns)
+
+The other capture registers lay 0.90 ns after the median, and ``clk`` skew,
+``nclk`` skew (0.163 ns) and the hold-buffer share passed. Run r17's routed
+tree, checked the same way, had failed the insertion limit as well (3.531 ns,
+``read_byte[1]`` +0.924 ns), so the miss predates the nclk mux move; r14 had
+read 3.41 ns. With 0.63 ns of setup to spare, the capture registers can be
+clocked earlier, and commit d3a2466 takes them up the tree at the tree stage
+to the net nearest 0.5 ns after the median (``flow/clock_edges.tcl``). On
+r19's tree that moved them from +0.84 to +0.50 ns on placement estimates.
+r19 therefore cannot give every own check a pass, and release 1.1 needs a
+run of a later commit.
+
 What went unchecked
 -------------------
 

@@ -61,7 +61,11 @@ extraction:
 
 The setup miss stands in `signoff/pending` with its cause: in r19 one bank
 read capture net took a 1.7 mm detour in the global route stage's first route,
-while the NAND read capture, r17's limit, read +0.63 ns.
+while the NAND read capture, r17's limit, read +0.63 ns. r19 cannot be the
+release: the clock report on its routed tree puts the NAND read capture
+registers up to 3.64 ns after the `clk` port, over the 3.5 ns insertion limit,
+and commit d3a2466 clocks them earlier at the tree stage. Release 1.1 needs a
+`make signoff` of that flow.
 
 The RTL was frozen at commit 0a9c383 for release 1.0 and changed once since,
 at 8f2f2a3 (the collar registers). An RTL change needs a reason from a
