@@ -229,8 +229,9 @@ uncertainty, is an error of the model. ``make model-check`` prints the summary o
 model, one without the setup arc of ``host_a[16]`` and one with the late
 clock-to-output of ``nand_cle`` 0.2 ns longer.
 
-The figures below are from the routed database of the development run (the
-``5_route`` stage, before the ECO and final stages), extracted as above.
+The figures below are from the routed database of run r14 again (release
+1.0's flow run again to the ``5_route`` stage, before the ECO and final
+stages), extracted as above.
 Every one of the 58 signal pins has arcs, 131 in each library, and both spoiled
 copies failed (``host_a[16]`` with no board path, ``nand_cle`` 0.1999 ns
 off).

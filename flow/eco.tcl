@@ -397,11 +397,13 @@ switch $eco_step {
       detailed_route {*}$route_args
     }
 
-    set rounds 0
-    while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-      repair_antennas
-      detailed_route {*}$route_args
-      incr rounds
+    # A pin over its antenna ratio after the reroute gets a buffer beside it,
+    # as after the route stage. repair_antennas stopped this session with a
+    # segmentation fault (in dbInst::getBBox) in run r19, on the one pin of
+    # round 1.
+    if {[check_antennas]} {
+      set ::all_args $route_args
+      source flow/detail_route_antenna.tcl
     }
     check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
     if {![design_is_routed]} {

@@ -133,9 +133,45 @@ r19's tree that moved them from +0.84 to +0.50 ns on placement estimates.
 r19 therefore cannot give every own check a pass, and release 1.1 needs a
 run of a later commit.
 
+The ECO and the end of the run
+------------------------------
+
+The ECO's two clock passes moved 5 and 7 ``clk`` leaf buffers up the tree
+(no cell changed, 10 and 12 nets routed again). The latest rising-edge sink
+read 3.136 ns before the first pass and 3.262 ns before the second, so the
+first pass's moves made the spread wider, not narrower; this was not
+followed further. Round 1 then repaired setup on the extraction, from -0.321 to
+-0.016 ns (5 cells resized, 2 buffers added, 46 nets to route again), and
+hold at the fast corner, which the setup repair had taken to -0.246 ns on
+14 endpoints, to +0.058 ns on estimates (32 buffers added, 136 nets to route
+again). The reroute of round 1 ended with no routing violation, then found
+one antenna pin, and ``repair_antennas`` stopped the session with a
+segmentation fault::
+
+    [INFO GRT-0012] Found 1 antenna violations.
+    Signal 11 received
+     2# odb::dbInst::getBBox() in /usr/local/bin/openroad.bin
+    Error: eco.tcl, 427 child killed: segmentation violation
+
+``make signoff`` exited with status 2 at 08:46:43 UTC, 2 h 10 min after it
+started, and the checkout was left unmodified (``git status --porcelain``
+empty). No final database, chip GDS, views, sign-off verdict or own-check
+result exists for r19. The ECO's reroute had not called ``repair_antennas``
+in earlier runs, since no pin was over its ratio after them. The route
+session now gives such a pin the buffer step of the route stage
+(``flow/detail_route_antenna.tcl``) instead. That session, run again on r19's
+round-1 database with the change, rerouted it with no violation, found the
+one pin (``u_core.u_store.din_q[1][115]$_DFF_P_/D``), buffered it, routed
+again with no violation and ended with no antenna pin and exit status 0::
+
+    antenna pins left after the repair rounds: 1 {u_core.u_store.din_q\[1\]\[115\]$_DFF_P_/D}
+    [INFO DRT-0199]   Number of violations = 0.
+    antenna pins left after buffer round 1: 0
+
 What went unchecked
 -------------------
 
-This record was written while r19 was in its ECO stage. Its ECO rounds, the
-final database, the chip GDS, the views, the full sign-off and the own
-checks had not ended, and are not claimed here.
+The final stage, the chip GDS, the views and their model check, the full
+sign-off (DRC, LVS, IR drop, equivalence, gate-level MBIST) and the own
+checks did not run for r19. The clock checks above ran on the routed
+database before the ECO, by hand.

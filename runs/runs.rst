@@ -321,7 +321,8 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
    * - r19
      - ``make signoff`` of 9c64ea3 from a clean clone (release 1.1
        candidate)
-     - ECO stage when recorded (``runs/r19_release_1_1.rst``)
+     - ECO round 1, where ``make signoff`` exited with status 2
+       (``repair_antennas`` segmentation fault; ``runs/r19_release_1_1.rst``)
      - -0.321 at the ECO's input (bank read capture after a global-route
        detour); NAND read capture +0.63
      - -0.572 (ECO input)

@@ -47,11 +47,12 @@ timing models carry arcs for all 58 signal pins with the derates in, held to
 flat timing by `make model-check`; the scan chain listing of a build is
 written into `build/` and compared with the committed one.
 
-The release candidate is commit 9c64ea3. Its `make signoff` from a clean
-clone (run r19, `runs/r19_release_1_1.rst`) started at 06:36 UTC on
-2026-12-27 and had reached the ECO stage when this was written; its verdict
-is not yet recorded. The flow's targets at the ECO's input, on sign-off's
-extraction:
+The first release candidate was commit 9c64ea3. Its `make signoff` from a
+clean clone (run r19, `runs/r19_release_1_1.rst`) started at 06:36 UTC on
+2026-12-27 and exited with status 2 at 08:46:43 UTC, when `repair_antennas`
+stopped the ECO's first reroute with a segmentation fault; the checkout was
+left unmodified. It gave no sign-off verdict. The flow's targets at the ECO's
+input, on sign-off's extraction:
 
 | Target at the ECO's input | r14 (release 1.0) | r17 | r19 (candidate) |
 | --- | --- | --- | --- |
@@ -61,11 +62,12 @@ extraction:
 
 The setup miss stands in `signoff/pending` with its cause: in r19 one bank
 read capture net took a 1.7 mm detour in the global route stage's first route,
-while the NAND read capture, r17's limit, read +0.63 ns. r19 cannot be the
-release: the clock report on its routed tree puts the NAND read capture
-registers up to 3.64 ns after the `clk` port, over the 3.5 ns insertion limit,
-and commit d3a2466 clocks them earlier at the tree stage. Release 1.1 needs a
-`make signoff` of that flow.
+while the NAND read capture, r17's limit, read +0.63 ns. The clock report on
+r19's routed tree also put the NAND read capture registers up to 3.64 ns after
+the `clk` port, over the 3.5 ns insertion limit. Commit d3a2466 clocks them
+earlier at the tree stage, and the ECO's reroute gives a pin over its antenna
+ratio the route stage's buffer step instead of `repair_antennas`. Release 1.1
+needs a `make signoff` of that flow.
 
 The RTL was frozen at commit 0a9c383 for release 1.0 and changed once since,
 at 8f2f2a3 (the collar registers). An RTL change needs a reason from a
