@@ -168,6 +168,68 @@ again with no violation and ended with no antenna pin and exit status 0::
     [INFO DRT-0199]   Number of violations = 0.
     antenna pins left after buffer round 1: 0
 
+Run r20: the flow of d3a2466 on the same placement
+--------------------------------------------------
+
+Run r20 took the tree, global route and detailed route of commit d3a2466's
+flow (capture registers taken up the tree to 0.5 ns after the median) from
+r16's placement, which equals r19's, in a build folder of its own on 8
+threads, and then the ECO stage with the antenna change of b2a6367. The tree
+stage chose ``clknet_4_10_0_core_clk_regs`` and ``clknet_4_11_0_core_clk_regs``
+for the capture registers' inverters. Global route ended with no overflow
+(779 s) and without r19's detour; detailed routing with no violation, and the
+antenna step with no pin left after two buffer rounds (4, then 1, then 0),
+in 3,233 s.
+
+At the ECO's input, on sign-off's extraction::
+
+    eco timing of 5_route at the slow corner:
+    worst slack max 0.026
+    worst slack min 0.247
+    tns max 0.000
+    setup and recovery endpoints over: 0
+    hold and removal endpoints over: 0
+    pins over max slew core: 9
+    pins over max capacitance core: 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target at the ECO's input
+     - r19
+     - r20
+   * - setup at the slow corner within 0.1 ns of zero, every mode
+     - -0.321 ns
+     - +0.026 ns in func and mbist; +1.532 ns in shift and capture
+   * - hold at the fast corner within 0.05 ns of zero
+     - +0.023 ns
+     - +0.059 ns in every mode
+   * - no core pin over its slew, capacitance or fanout limit
+     - 0 / 0 / 0
+     - 9 / 1 / 0, all on one net
+   * - NAND read capture, setup at the slow corner
+     - +0.63 ns
+     - +0.31 ns
+
+The one net is driven by ``fanout15524``, a ``sg13g2_buf_1`` that the repairs
+left on 0.42 pF (limit 0.30 pF) with four antenna diodes of the route stage
+among its eight loads, whose slew reads 2.61 to 2.65 ns against 2.51 ns. The
+ECO's electrical step sizes such a driver up.
+
+The clock report on r20's routed tree, before the ECO, at the slow corner in
+every mode::
+
+    clk  6837 sinks  2.226 to 2.948 ns  skew 0.722 ns  FAIL  u_core.u_store.addr_q[1][30]$_DFFE_PP_/CLK
+    PASS u_core.u_nand.read_byte[1]$_DFFE_NP_/CLK: +0.536 ns from the clk median of 2.483 ns (fall edge), bound 1.0 ns
+    PASS clk insertion delay: 3.025 ns from the clk port to u_core.u_nand.read_byte[2]$_DFFE_NP_/CLK (limit 3.5 ns)
+
+The capture registers now lie 0.54 ns after the median and the insertion
+delay has 0.47 ns to spare. The ``clk`` skew reads 0.722 ns against 0.7 ns
+before the ECO's clock balance (r19: 0.661 ns, r17: 0.693 ns): the earliest
+registers in ``u_ctrl`` arrive 0.13 ns earlier than in r19, while the latest
+arrive 0.07 ns earlier. ``hclk``, ``rclk``, ``tck`` and ``nclk`` skew and the
+hold-buffer share (3.28%) pass.
+
 What went unchecked
 -------------------
 

@@ -331,13 +331,26 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - 0 (detailed route), no antenna pin left
      - as r16 (placement)
      - 0 slew, 0 capacitance, 0 fanout core pins at the ECO's input
+   * - r20
+     - flow of d3a2466 (capture registers clocked earlier) with the ECO of
+       b2a6367, from r16's placement
+     - ECO input timed in every mode; ECO running when recorded
+       (``runs/r19_release_1_1.rst``)
+     - +0.026 at the ECO's input; NAND read capture +0.31
+     - 0.000 (ECO input)
+     - +0.059 (ECO input, fast, every mode)
+     - 0
+     - 0 (detailed route), no antenna pin left
+     - as r16 (placement)
+     - 9 slew, 1 capacitance, 0 fanout core pins at the ECO's input (one
+       net); clk skew 0.722 ns before the ECO
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
 and r5 under "Clock tree and routing" and "First full sign-off, run r5", r6
 and r6b under "Correlated repair and ECO, run r6", r7a, r7, r7b and r7c under
 "Closure run r7 and the runs around it", r7d, r8, r9 and r10 under "Closure run r8", r11 to r14 under "Closure runs r11 to r14", r14 again, r15 to r17 in
-``runs/r15_flow_closure.rst``, r18a to r18c in ``runs/r18_read_capture.rst``, and r19 in
+``runs/r15_flow_closure.rst``, r18a to r18c in ``runs/r18_read_capture.rst``, and r19 and r20 in
 ``runs/r19_release_1_1.rst``. The r5 row's +0.57 ns came
 from placement estimates: that script extracted the wires but never read the
 SPEF back.

@@ -54,11 +54,11 @@ stopped the ECO's first reroute with a segmentation fault; the checkout was
 left unmodified. It gave no sign-off verdict. The flow's targets at the ECO's
 input, on sign-off's extraction:
 
-| Target at the ECO's input | r14 (release 1.0) | r17 | r19 (candidate) |
-| --- | --- | --- | --- |
-| setup at the slow corner within 0.1 ns of zero, every mode | -0.993 ns | -0.151 ns (6 endpoints) | -0.321 ns (4 endpoints) |
-| hold at the fast corner within 0.05 ns of zero | not read | +0.017 ns | +0.023 ns |
-| no core pin over its slew, capacitance or fanout limit | 6 / 9 / 41 | 0 / 1 / 14 | 0 / 0 / 0 |
+| Target at the ECO's input | r14 (release 1.0) | r17 | r19 (candidate) | r20 (d3a2466) |
+| --- | --- | --- | --- | --- |
+| setup at the slow corner within 0.1 ns of zero, every mode | -0.993 ns | -0.151 ns (6 endpoints) | -0.321 ns (4 endpoints) | +0.026 ns |
+| hold at the fast corner within 0.05 ns of zero | not read | +0.017 ns | +0.023 ns | +0.059 ns |
+| no core pin over its slew, capacitance or fanout limit | 6 / 9 / 41 | 0 / 1 / 14 | 0 / 0 / 0 | 9 / 1 / 0 (one net) |
 
 The setup miss stands in `signoff/pending` with its cause: in r19 one bank
 read capture net took a 1.7 mm detour in the global route stage's first route,
@@ -66,7 +66,12 @@ while the NAND read capture, r17's limit, read +0.63 ns. The clock report on
 r19's routed tree also put the NAND read capture registers up to 3.64 ns after
 the `clk` port, over the 3.5 ns insertion limit. Commit d3a2466 clocks them
 earlier at the tree stage, and the ECO's reroute gives a pin over its antenna
-ratio the route stage's buffer step instead of `repair_antennas`. Release 1.1
+ratio the route stage's buffer step instead of `repair_antennas` (commit
+b2a6367). Run r20, that flow from the same placement in a build folder of its
+own, met the setup and hold targets at the ECO's input, with the capture
+registers 0.54 ns after the median and 3.03 ns of insertion delay; one net
+over its slew and capacitance limits and 0.722 ns of `clk` skew before the
+ECO's clock balance remain to be seen at the final database. Release 1.1
 needs a `make signoff` of that flow.
 
 The RTL was frozen at commit 0a9c383 for release 1.0 and changed once since,
