@@ -66,6 +66,15 @@ for {set round 1} {$round <= 3 && ([llength $pins] || [llength $rebuilt])} {incr
     set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
     set pin [$inst findITerm [string range $name [expr {$slash + 1}] end]]
     set net [$pin getNet]
+
+    # A clock pin is left as it is. In run r20's ECO the pin was a clock
+    # leaf buffer's input after the clock balance: a buffer in front only
+    # moved the violation to its own input and put it into the tree, and
+    # the global route of the clock net stopped with GRT-0228 or crashed.
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "antenna: $name is on clock net [$net getName] and is left over its ratio"
+      continue
+    }
     while {[$block findInst antenna_buffer_$index] ne "NULL" || [$block findNet antenna_net_$index] ne "NULL"} {
       incr index
     }
@@ -82,6 +91,10 @@ for {set round 1} {$round <= 3 && ([llength $pins] || [llength $rebuilt])} {incr
     lappend buffers $buffer
     lappend rebuilt $net $driven
     puts "antenna: $name takes its input from [$buffer getName] beside it"
+  }
+
+  if {![llength $buffers] && ![llength $rebuilt]} {
+    break
   }
 
   # only this round's buffers move while the placement is legalized

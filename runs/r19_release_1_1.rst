@@ -230,6 +230,28 @@ registers in ``u_ctrl`` arrive 0.13 ns earlier than in r19, while the latest
 arrive 0.07 ns earlier. ``hclk``, ``rclk``, ``tck`` and ``nclk`` skew and the
 hold-buffer share (3.28%) pass.
 
+r20's ECO stopped in its first reroute. The first clock pass moved 7
+``clk`` leaf buffers up the tree (rising-edge sinks 2.287 to 3.059 ns on the
+ECO's extraction, median 2.558 ns), and the reroute of their nets ended with
+no routing violation but with one antenna pin, ``clkbuf_leaf_760_core_clk_regs/A``,
+the input of a moved leaf. The buffer step's global route of that clock net
+stopped the session at 10:13:40 UTC::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (253, 145) usage=65535 limit=3500
+
+Run again on the same database, with the clock net given the signal layers
+the router crashed (``malloc(): unsorted double linked list corrupted``), and
+with the session's clocks deleted it routed, but the new buffer's input was
+then over its ratio in turn. The buffer step therefore now leaves a pin on a
+clock net as it is and reports it; run again on r20's clock-pass database,
+the route session then ended with exit status 0 and that one pin left::
+
+    antenna: clkbuf_leaf_760_core_clk_regs/A is on clock net clknet_4_8_0_core_clk_regs and is left over its ratio
+ A run of this flow that meets r20's case
+ends its ECO with that pin over its antenna ratio, which sign-off's antenna
+check fails; the clock balance's moves that leave a long wire on a leaf's
+input are the cause to take next.
+
 What went unchecked
 -------------------
 

@@ -334,8 +334,8 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
    * - r20
      - flow of d3a2466 (capture registers clocked earlier) with the ECO of
        b2a6367, from r16's placement
-     - ECO input timed in every mode; ECO running when recorded
-       (``runs/r19_release_1_1.rst``)
+     - ECO input timed in every mode; ECO stopped in its first reroute on
+       a clock pin over its antenna ratio (``runs/r19_release_1_1.rst``)
      - +0.026 at the ECO's input; NAND read capture +0.31
      - 0.000 (ECO input)
      - +0.059 (ECO input, fast, every mode)

@@ -71,8 +71,12 @@ b2a6367). Run r20, that flow from the same placement in a build folder of its
 own, met the setup and hold targets at the ECO's input, with the capture
 registers 0.54 ns after the median and 3.03 ns of insertion delay; one net
 over its slew and capacitance limits and 0.722 ns of `clk` skew before the
-ECO's clock balance remain to be seen at the final database. Release 1.1
-needs a `make signoff` of that flow.
+ECO's clock balance remain to be seen at the final database. r20's ECO
+stopped in its first reroute, where a `clk` leaf buffer that the clock balance
+had moved up the tree was left over its antenna ratio; the antenna step now
+leaves such a clock pin and reports it, and the clock balance's long wires
+are the next cause to take (`signoff/pending`). Release 1.1 needs a
+`make signoff` of the flow once that is done.
 
 The RTL was frozen at commit 0a9c383 for release 1.0 and changed once since,
 at 8f2f2a3 (the collar registers). An RTL change needs a reason from a
