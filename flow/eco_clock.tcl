@@ -14,6 +14,7 @@
 source flow/clock_procs.tcl
 
 set leaf_window 0.3e-9
+set leaf_reach [ord::microns_to_dbu 200]
 set clock_name clk
 set block [ord::get_db_block]
 sta::worst_slack_cmd max
@@ -86,6 +87,21 @@ dict for {leaf_name latency} $leaves {
     set name [$net getName]
     set taken [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
     if {[llength [$net getITerms]] >= 8 || $taken >= 1} continue
+
+    # In run r20 a leaf taken three levels up hung on a net whose nearest
+    # pin stood 337 um away, and its new input wire went over its antenna
+    # ratio, which the ECO's reroute cannot mend on a clock net. A net with
+    # no pin within leaf_reach of the leaf is passed over.
+    lassign [$input getAvgXY] found input_x input_y
+    set nearest ""
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found x y
+      set distance [expr {abs($x - $input_x) + abs($y - $input_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $leaf_reach} continue
     set estimate [expr {$latency - $parent_out + [source_latency [sta_pin $driver] $clock_name rise]}]
     if {$estimate < $median - $leaf_window} continue
     if {$best eq "" || abs($estimate - $median) < [lindex $best 0]} {

@@ -249,8 +249,15 @@ the route session then ended with exit status 0 and that one pin left::
     antenna: clkbuf_leaf_760_core_clk_regs/A is on clock net clknet_4_8_0_core_clk_regs and is left over its ratio
  A run of this flow that meets r20's case
 ends its ECO with that pin over its antenna ratio, which sign-off's antenna
-check fails; the clock balance's moves that leave a long wire on a leaf's
-input are the cause to take next.
+check fails. The clock balance now passes over a net with no pin within
+200 um of the leaf. Its first pass, run again on r20's routed database with
+that limit, moved 2 leaves instead of 7 (``clkbuf_leaf_781`` from 3.003 to
+about 2.540 ns, ``clkbuf_leaf_764`` from 2.890 to about 2.527 ns), the
+reroute ended with no routing violation and no antenna pin, and the clock
+report on the result read::
+
+    clk  6837 sinks  2.226 to 2.888 ns  skew 0.661 ns  PASS
+    PASS clk insertion delay: 3.025 ns from the clk port to u_core.u_nand.read_byte[2]$_DFFE_NP_/CLK (limit 3.5 ns)
 
 What went unchecked
 -------------------

@@ -74,9 +74,10 @@ over its slew and capacitance limits and 0.722 ns of `clk` skew before the
 ECO's clock balance remain to be seen at the final database. r20's ECO
 stopped in its first reroute, where a `clk` leaf buffer that the clock balance
 had moved up the tree was left over its antenna ratio; the antenna step now
-leaves such a clock pin and reports it, and the clock balance's long wires
-are the next cause to take (`signoff/pending`). Release 1.1 needs a
-`make signoff` of the flow once that is done.
+leaves such a clock pin and reports it, and the clock balance passes over a
+net with no pin within 200 um of the leaf; run again on r20's database with
+that limit, the first clock pass left no antenna pin and 0.661 ns of `clk`
+skew (`signoff/pending`). Release 1.1 needs a `make signoff` of this flow.
 
 The RTL was frozen at commit 0a9c383 for release 1.0 and changed once since,
 at 8f2f2a3 (the collar registers). An RTL change needs a reason from a
