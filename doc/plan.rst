@@ -192,7 +192,8 @@ than 150 um from the buffer of its clock net gets a buffer of its own. After
 detailed routing, the ECO stage times the extracted tree once more and moves
 each ``clk`` leaf buffer whose latest register lies more than 0.3 ns after
 that median up by one to three levels, as a sibling of its former parent, at
-most one to a net and within the fanout limit.
+most one to a net, within the fanout limit and onto a net with a pin within
+200 um of the leaf, so that its new input wire stays short.
 
 The insertion delay from the ``clk`` pad is at most 3.5 ns, and the skew at
 most 0.7 ns in each domain at every corner and mode. Skew is the spread of the
