@@ -397,8 +397,9 @@ switch $eco_step {
       detailed_route {*}$route_args
     }
 
-    # A pin over its antenna ratio after the reroute gets a buffer beside it,
-    # as after the route stage. repair_antennas stopped this session with a
+    # A signal pin over its antenna ratio after the reroute gets a buffer
+    # beside it, as after the route stage; a clock pin is reported and left
+    # (flow/detail_route_antenna.tcl). repair_antennas stopped this session with a
     # segmentation fault (in dbInst::getBBox) in run r19, on the one pin of
     # round 1.
     if {[check_antennas]} {

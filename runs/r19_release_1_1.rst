@@ -259,6 +259,12 @@ report on the result read::
     clk  6837 sinks  2.226 to 2.888 ns  skew 0.661 ns  PASS
     PASS clk insertion delay: 3.025 ns from the clk port to u_core.u_nand.read_byte[2]$_DFFE_NP_/CLK (limit 3.5 ns)
 
+.. image:: route_r20.png
+
+The picture is r20's routed database before the ECO
+(``scripts/layout_png_def.py`` on its DEF, cells and macros as LEF
+abstracts). r19 has none, since its make ended before the final GDS.
+
 What went unchecked
 -------------------
 

@@ -343,7 +343,8 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - 0 (detailed route), no antenna pin left
      - as r16 (placement)
      - 9 slew, 1 capacitance, 0 fanout core pins at the ECO's input (one
-       net); clk skew 0.722 ns before the ECO
+       net); clk skew 0.722 ns before the ECO; layout picture
+       ``route_r20.png`` (routed, before the ECO)
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
