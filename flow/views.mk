@@ -115,20 +115,24 @@ $(VIEWS_DIR)/readback/layout.log: $(VIEWS_FILES) flow/views/readback_layout.tcl
 # model check: slack at every signal pin, flat in one session and on the
 # board around the model in another, since the board's instance of the chip
 # would link to the flat netlist's module of the same name
-$(VIEWS_DIR)/readback/flat_%.log: $(VIEWS_DIR)/$(VIEWS_DESIGN).v $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.spef \
+VIEWS_FLAT_LOGS  = $(VIEWS_CORNERS:%=$(VIEWS_DIR)/readback/flat_%.log)
+VIEWS_MODEL_LOGS = $(VIEWS_CORNERS:%=$(VIEWS_DIR)/readback/model_%.log)
+VIEWS_OTHER_LOGS = $(filter-out $(VIEWS_MODEL_LOGS),$(VIEWS_CHECKS:%=$(VIEWS_DIR)/readback/%.log))
+
+$(VIEWS_FLAT_LOGS): $(VIEWS_DIR)/readback/flat_%.log: $(VIEWS_DIR)/$(VIEWS_DESIGN).v $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.spef \
   $(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc flow/views/model_flat.tcl flow/views/model_paths.tcl
 	$(call views_check,$(VIEWS_STA),flow/views/model_flat.tcl,VIEWS_LIBS="$(VIEWS_LIBS_$*)" \
 	  VIEWS_NETLIST=$(VIEWS_DIR)/$(VIEWS_DESIGN).v VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_DESIGN)_$*.spef \
 	  VIEWS_SDC=$(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc VIEWS_FIGURES=$(@D)/flat_$*.figures)
 
-.SECONDARY: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/readback/flat_%.log)
-$(VIEWS_DIR)/readback/model_%.log: $(VIEWS_DIR)/readback/flat_%.log $(VIEWS_DIR)/$(VIEWS_DESIGN)_%_min.lib \
+$(VIEWS_MODEL_LOGS): $(VIEWS_DIR)/readback/model_%.log: $(VIEWS_DIR)/readback/flat_%.log $(VIEWS_DIR)/$(VIEWS_DESIGN)_%_min.lib \
   $(VIEWS_DIR)/$(VIEWS_DESIGN)_%_max.lib flow/views/model_check.tcl flow/views/board.sdc
 	$(call views_check,$(VIEWS_STA),flow/views/model_check.tcl,VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_CORNER=$* \
 	  VIEWS_MODEL=$(VIEWS_DIR)/$(VIEWS_DESIGN)_$* VIEWS_LIBRARY=$(VIEWS_DESIGN)_$* VIEWS_WORK=$(@D) \
 	  VIEWS_FIGURES=$(@D)/flat_$*.figures)
 
-$(VIEWS_DIR)/readback/%.log: $(VIEWS_FILES) flow/views/readback.tcl flow/views/port_slack.tcl
+$(filter-out $(VIEWS_DIR)/readback/layout.log,$(VIEWS_OTHER_LOGS)): $(VIEWS_DIR)/readback/%.log: $(VIEWS_FILES) \
+  flow/views/readback.tcl flow/views/port_slack.tcl
 	$(call views_check,$(VIEWS_STA),flow/views/readback.tcl,VIEWS_LIBS="$(VIEWS_LIBS_$(views_corner))" \
 	  VIEWS_MODE=$(views_mode) VIEWS_CORNER=$(views_corner) VIEWS_NETLIST=$(VIEWS_DIR)/$(VIEWS_DESIGN).v \
 	  VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(views_corner).spef VIEWS_SDC=$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(views_mode).sdc)
@@ -140,7 +144,7 @@ $(VIEWS_DIR)/readback.txt: $(VIEWS_CHECKS:%=$(VIEWS_DIR)/readback/%.log)
 	@cat $@
 
 .PHONY: model-check model-check-bad
-model-check: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/readback/model_%.log)
+model-check: $(VIEWS_MODEL_LOGS)
 	@grep -h "^model:" $^
 
 # The model check must fail on a copy of the slow model without the setup arc
