@@ -109,7 +109,7 @@ reason = "ready/busy levels of the dies, taken by a two-flop synchronizer on ncl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_host_cdc.write_gray", "u_core.u_host_cdc.read_gray", "u_core.u_host_cdc.consumed_gray", "u_core.u_host_cdc.returned_gray", "u_core.u_host_cdc.consumed_bin[2]", "u_core.u_host_cdc.returned_bin[2]", "u_core.u_host_cdc.read_bin[2]", "u_core.u_freelist.write_gray", "u_core.u_freelist.read_gray", "u_core.u_freelist.write_bin[8]"]
+from = ["u_core.u_host_cdc.write_gray", "u_core.u_host_cdc.read_gray", "u_core.u_host_cdc.consumed_gray", "u_core.u_host_cdc.returned_gray", "u_core.u_host_cdc.write_bin[2]", "u_core.u_host_cdc.consumed_bin[2]", "u_core.u_host_cdc.returned_bin[2]", "u_core.u_host_cdc.read_bin[2]", "u_core.u_freelist.write_gray", "u_core.u_freelist.read_gray", "u_core.u_freelist.write_bin[8]"]
 reason = "Gray-coded FIFO and credit pointers; the top bit of a binary count equals that of its Gray code, so synthesis keeps one register for both"
 
 [[crossing]]
