@@ -48,10 +48,13 @@ early: place
 	$(SIGNOFF) run $(CONFIG) -j 8 --early $(FLOW_PLACED) --out $(BUILD)/signoff/early
 
 # full sign-off: the flow to the chip GDS, the command, and the project's own checks
+# The run compares its figures with runs/signoff.csv and does not rewrite it,
+# so that it leaves the checkout as it found it. After a change that moves
+# them, `signoff run signoff/archerfish.toml --record` renews the file.
 .PHONY: own-checks
 signoff: chip-gds views
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 8 --record --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
