@@ -345,13 +345,41 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - 9 slew, 1 capacitance, 0 fanout core pins at the ECO's input (one
        net); clk skew 0.722 ns before the ECO; layout picture
        ``route_r20.png`` (routed, before the ECO)
+   * - r21
+     - ``make signoff`` of ac439a4 from a clean clone (release 1.1
+       candidate); continued in the same clone at 13d10fc after it stopped
+     - views, where ``make signoff`` exited with status 2 (model check log
+       built by the wrong make rule); continued to the full sign-off and own
+       checks, SIGNOFF FAIL with 27 passed and crossings 15 of 18
+       (``runs/r21_release_1_1.rst``)
+     - +0.026 at the ECO's input; +0.054 at sign-off
+     - 0.000 (ECO input and sign-off)
+     - +0.059 (ECO input and sign-off, fast, every mode)
+     - 0
+     - 0 (detailed route and every ECO reroute); sign-off DRC no marker
+     - 971,479 (standard cells)
+     - 9 slew, 1 capacitance, 0 fanout core pins at the ECO's input (one
+       net); every own check passed; layout picture ``route_r21.png``
+   * - r22a
+     - r21's tree with the global route stage sizing up drivers left over
+       their limit (trial, not on main), 4 threads
+     - ECO round 2, stopped by a segmentation fault of OpenROAD's setup
+       repair
+     - -0.039 at the ECO's input
+     - not read
+     - +0.050 (ECO input, fast)
+     - 0
+     - 0 (detailed route)
+     - as r21
+     - 0 slew, 2 capacitance (0.30 of 0.30 pF), 0 fanout core pins at the
+       ECO's input
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
 and r5 under "Clock tree and routing" and "First full sign-off, run r5", r6
 and r6b under "Correlated repair and ECO, run r6", r7a, r7, r7b and r7c under
 "Closure run r7 and the runs around it", r7d, r8, r9 and r10 under "Closure run r8", r11 to r14 under "Closure runs r11 to r14", r14 again, r15 to r17 in
-``runs/r15_flow_closure.rst``, r18a to r18c in ``runs/r18_read_capture.rst``, and r19 and r20 in
-``runs/r19_release_1_1.rst``. The r5 row's +0.57 ns came
+``runs/r15_flow_closure.rst``, r18a to r18c in ``runs/r18_read_capture.rst``, r19 and r20 in
+``runs/r19_release_1_1.rst``, and r21 and r22a in ``runs/r21_release_1_1.rst``. The r5 row's +0.57 ns came
 from placement estimates: that script extracted the wires but never read the
 SPEF back.

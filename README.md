@@ -47,37 +47,43 @@ timing models carry arcs for all 58 signal pins with the derates in, held to
 flat timing by `make model-check`; the scan chain listing of a build is
 written into `build/` and compared with the committed one.
 
-The first release candidate was commit 9c64ea3. Its `make signoff` from a
-clean clone (run r19, `runs/r19_release_1_1.rst`) started at 06:36 UTC on
-2026-12-27 and exited with status 2 at 08:46:43 UTC, when `repair_antennas`
-stopped the ECO's first reroute with a segmentation fault; the checkout was
-left unmodified. It gave no sign-off verdict. The flow's targets at the ECO's
-input, on sign-off's extraction:
+The first release candidate, commit 9c64ea3 (run r19,
+`runs/r19_release_1_1.rst`), stopped in the ECO with a segmentation fault of
+`repair_antennas`. The second, commit ac439a4, ran as run r21
+(`runs/r21_release_1_1.rst`): one `make signoff` from a clean clone with an
+empty `build/`, started at 11:37:53 UTC on 2026-12-27. It met the setup and
+hold targets at the ECO's input, ended the ECO with no pin over a limit, and
+exited with status 2 at 14:09:23 UTC in the views, where GNU make built the
+model check's log by the wrong rule. The checkout was left unmodified.
 
-| Target at the ECO's input | r14 (release 1.0) | r17 | r19 (candidate) | r20 (d3a2466) |
+The same clone, checked out at the rule's fix (13d10fc), ran `make signoff`
+again from its kept stages and exited with status 2 at 16:40:46 UTC:
+SIGNOFF FAIL with 27 checks passed and crossings failed (15 of 18), DRC with
+no marker, LVS 27 of 27, setup +0.054 ns (slow, func and mbist), hold
++0.059 ns (fast), IR drop 0.64% at 1.25 times the MBIST power. Synthesis had
+kept the host queue's merged write pointer bit as `write_bin[2]`, a name the
+crossing list did not give. With it listed (b930e0e), `signoff run --only
+crossings` on the same final database passes 18 of 18. Every own check passed
+in that make, each bad twin failing, and the model check held all 131 arcs of
+the 58 signal pins within 0.1 ps of flat timing at the slow, typical and fast
+corners. That make also rewrote `runs/signoff.csv` through `--record`, which
+left the checkout modified; `make signoff` now compares its figures with the
+file instead (8408f2a). Release 1.1 still needs one clean `make signoff` of a
+commit with these fixes.
+
+| Target at the ECO's input | r14 (release 1.0) | r17 | r19 | r21 |
 | --- | --- | --- | --- | --- |
 | setup at the slow corner within 0.1 ns of zero, every mode | -0.993 ns | -0.151 ns (6 endpoints) | -0.321 ns (4 endpoints) | +0.026 ns |
 | hold at the fast corner within 0.05 ns of zero | not read | +0.017 ns | +0.023 ns | +0.059 ns |
 | no core pin over its slew, capacitance or fanout limit | 6 / 9 / 41 | 0 / 1 / 14 | 0 / 0 / 0 | 9 / 1 / 0 (one net) |
 
-The setup miss stands in `signoff/pending` with its cause: in r19 one bank
-read capture net took a 1.7 mm detour in the global route stage's first route,
-while the NAND read capture, r17's limit, read +0.63 ns. The clock report on
-r19's routed tree also put the NAND read capture registers up to 3.64 ns after
-the `clk` port, over the 3.5 ns insertion limit. Commit d3a2466 clocks them
-earlier at the tree stage, and the ECO's reroute gives a pin over its antenna
-ratio the route stage's buffer step instead of `repair_antennas` (commit
-b2a6367). Run r20, that flow from the same placement in a build folder of its
-own, met the setup and hold targets at the ECO's input, with the capture
-registers 0.54 ns after the median and 3.03 ns of insertion delay; one net
-over its slew and capacitance limits and 0.722 ns of `clk` skew before the
-ECO's clock balance remain to be seen at the final database. r20's ECO
-stopped in its first reroute, where a `clk` leaf buffer that the clock balance
-had moved up the tree was left over its antenna ratio; the antenna step now
-leaves such a clock pin and reports it, and the clock balance passes over a
-net with no pin within 200 um of the leaf; run again on r20's database with
-that limit, the first clock pass left no antenna pin and 0.661 ns of `clk`
-skew (`signoff/pending`). Release 1.1 needs a `make signoff` of this flow.
+The electrical target is missed by one net in r21 and stands in
+`signoff/pending` with its cause: the global route stage left a
+`sg13g2_buf_1` on about 1 mm of wire, which its own estimate already read
+over its limit and which its last `repair_design` left unchanged. The ECO's
+first round sized it up. A trial of the stage sizing up such drivers
+(run r22a) left two drivers at 0.30 pF of 0.30 pF at the ECO's input, and its
+ECO stopped in round 2 with a segmentation fault of OpenROAD's setup repair.
 
 The RTL was frozen at commit 0a9c383 for release 1.0 and changed once since,
 at 8f2f2a3 (the collar registers). An RTL change needs a reason from a
