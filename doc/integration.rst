@@ -229,12 +229,11 @@ uncertainty, is an error of the model. ``make model-check`` prints the summary o
 model, one without the setup arc of ``host_a[16]`` and one with the late
 clock-to-output of ``nand_cle`` 0.2 ns longer.
 
-The figures below are from the routed database of run r14 again (release
-1.0's flow run again to the ``5_route`` stage, before the ECO and final
-stages), extracted as above.
-Every one of the 58 signal pins has arcs, 131 in each library, and both spoiled
-copies failed (``host_a[16]`` with no board path, ``nand_cle`` 0.1999 ns
-off).
+The figures below are from the final database of run r21, the release 1.1
+candidate (``make signoff`` of ac439a4, continued at 13d10fc), extracted as
+above. Every one of the 58 signal pins has arcs, 131 in each library, and
+both spoiled copies failed (``host_a[16]`` with no board path, ``nand_cle``
+0.2000 ns off).
 
 .. list-table::
    :header-rows: 1
@@ -248,8 +247,8 @@ off).
      - Strobe insertion
    * - slow
      - 0.1
-     - 0.0
      - 0.1
+     - 0.0
      - 0.1
      - 0.0
    * - typical
@@ -262,11 +261,12 @@ off).
      - 0.1
      - 0.1
      - 0.1
-     - 0.1
+     - 0.0
      - 0.0
 
-With the board's derate left on the model's instance, the slow model of the
-same database was off by up to 0.98 ns (clock-to-output of ``nand_cle``), and
+With the board's derate left on the model's instance, the slow model of
+release 1.0's routed database (its flow run again to the ``5_route`` stage)
+was off by up to 0.98 ns (clock-to-output of ``nand_cle``), and
 the strobe insertion by up to 0.51 ns.
 
 Pads and supplies

@@ -1367,7 +1367,9 @@ of banks 1 to 3, the farthest from the store's registers, is driven by a
 slew limit (0.476 ns at the typical corner) is met at the end of a short wire. The flow's repair
 leaves out the NAND outputs, whose strobe latency its session with both
 corners loaded misreads, and sign-off times them one corner at a time. After
-detailed routing the ECO stage takes the routed database through two rounds
-of repair on freshly extracted parasitics, one corner per session (slew and
-setup at the slow corner, hold at the fast one), and routes again only the
-nets that changed. Its timing of the result equals sign-off's.
+detailed routing the ECO stage balances the ``clk`` leaves twice and then
+takes the routed database through three rounds of repair on freshly
+extracted parasitics, one corner per session (slew and setup at the slow
+corner, hold at the fast one), and routes again only the nets that changed.
+Its timing of the result equals sign-off's (run r21: +0.054 ns setup, +0.059
+ns hold).
