@@ -1364,7 +1364,10 @@ the store, which drive the line bus and the bank inputs, take the stronger
 scan flop (``sg13g2_sdfrbpq_2``, 0.6 pF), and every data and byte-mask input
 of banks 1 to 3, the farthest from the store's registers, is driven by a
 ``sg13g2_buf_2`` in the first row beside its pin, so that the macro's input
-slew limit (0.476 ns at the typical corner) is met at the end of a short wire. The flow's repair
+slew limit (0.476 ns at the typical corner) is met at the end of a short wire. The global route stage ends by giving the driver of each pin
+over its slew or capacitance limit, or within the 25% margin of it, the next
+size of its cell, until no driver changes, because its last ``repair_design``
+left such drivers unchanged (run r21). The flow's repair
 leaves out the NAND outputs, whose strobe latency its session with both
 corners loaded misreads, and sign-off times them one corner at a time. After
 detailed routing the ECO stage balances the ``clk`` leaves twice and then

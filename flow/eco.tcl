@@ -11,6 +11,7 @@
 # again the same way.
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/clock_procs.tcl
+source flow/repair_procs.tcl
 set eco_script [file normalize [info script]]
 set eco_step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "all"}]
 
@@ -148,66 +149,6 @@ proc clear_changed_wires {block cells pins} {
     [expr {[llength $changed] - $resized - $added}] moved), [dict size $touched] with neighbours,\
     [dict size $nets] nets to route again, $cleared of them with wires"
   return [dict keys $rebuilt]
-}
-
-# repair_design judges a net by its own estimate, and run r7a kept a few
-# drivers over their capacitance limit on the extracted wires (an inv_1 at
-# 350 fF of 300). The driver of each pin over its capacitance or slew limit
-# takes the next size of its cell. Where the library has none, as for the
-# nand3_1 and a22oi_1 that drove 360 to 490 um of wire in run r7c, a
-# sg13g2_buf_4 beside the driver takes the wire over.
-proc upsize_limit_violators {block} {
-  with_output_to_variable report {
-    report_check_types -max_slew -max_capacitance -violators -no_line_splits -max_count 100000
-  }
-  set drivers [dict create]
-  foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name $driver] [sta::sta_to_db_pin $driver]
-    }
-  }
-  set resized 0
-  set buffered 0
-  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-  dict for {name driver} $drivers {
-    set inst [$driver getInst]
-    if {![regexp {^(sg13g2_\w+?)_(\d+)$} [[$inst getMaster] getName] -> family size]} continue
-    set bigger_master ""
-    foreach bigger {2 4 8 16} {
-      set master [[ord::get_db] findMaster ${family}_$bigger]
-      if {$bigger > $size && $master ne "NULL"} {
-        set bigger_master $master
-        break
-      }
-    }
-    if {$bigger_master ne ""} {
-      $inst swapMaster $bigger_master
-      puts "eco: $name over its limit, [$inst getName] now [$bigger_master getName]"
-      incr resized
-      continue
-    }
-    set index 0
-    while {[$block findInst eco_limit_buffer_$index] ne "NULL" || [$block findNet eco_limit_net_$index] ne "NULL"} {
-      incr index
-    }
-    set net [$driver getNet]
-    set buffer [odb::dbInst_create $block $buffer_master eco_limit_buffer_$index]
-    set driven [odb::dbNet_create $block eco_limit_net_$index]
-    $driver disconnect
-    $driver connect $driven
-    [$buffer findITerm A] connect $driven
-    [$buffer findITerm X] connect $net
-    lassign [$driver getAvgXY] found x y
-    lassign [nearest_row_point $block $x $y] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "eco: $name over its limit, [$buffer getName] beside it drives [$net getName]"
-    incr buffered
-  }
-  puts "eco: $resized drivers over their limit sized up, $buffered buffered"
 }
 
 # Cells resized in the database leave the resizer's parasitics inconsistent
@@ -348,12 +289,12 @@ switch $eco_step {
       # it with estimates: in run r7c the repair found 5 slew and 11
       # capacitance pins, buffered one net, and then judged the rest met,
       # and sign-off found the same 5 slew and 2 capacitance pins.
-      upsize_limit_violators $block
+      upsize_limit_violators $block eco
       reload_parasitics $design $corner
       repair_design -slew_margin 10 -cap_margin 10 -verbose
       repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
     } elseif {$eco_step eq "electrical"} {
-      upsize_limit_violators $block
+      upsize_limit_violators $block eco
       reload_parasitics $design $corner
       repair_design -slew_margin 10 -cap_margin 10 -verbose
     } else {

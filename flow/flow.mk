@@ -34,10 +34,11 @@ FLOORPLAN_FILES = flow/core_side.mk flow/scan_replace.tcl flow/pad_ring.tcl flow
 PLACE_FILES     = flow/scan_stitch.tcl flow/place_repair.tcl flow/clock_procs.tcl flow/rc.tcl
 GROUTE_FILES    = flow/groute.tcl flow/fastroute.tcl flow/pad_ring_keepout.tcl
 CTS_FILES       = flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_procs.tcl flow/clock_edges.tcl flow/rc.tcl flow/flow.sdc constraints/func.sdc constraints/clocks.tcl
-GRT_FILES       = flow/fastroute.tcl flow/global_route_setup.tcl flow/global_route_repair.tcl flow/pad_ring_keepout.tcl flow/rc.tcl flow/clock_layers.tcl flow/tm2_keepout.tcl
+GRT_FILES       = flow/fastroute.tcl flow/global_route_setup.tcl flow/global_route_repair.tcl flow/pad_ring_keepout.tcl flow/rc.tcl flow/clock_layers.tcl flow/tm2_keepout.tcl \
+                  flow/clock_procs.tcl flow/repair_procs.tcl
 ROUTE_FILES     = flow/detail_route_setup.tcl flow/detail_route_antenna.tcl flow/clock_procs.tcl flow/fastroute.tcl \
                   flow/pad_ring_keepout.tcl
-ECO_FILES       = flow/eco.tcl flow/eco_timing_modes.tcl flow/detail_route_setup.tcl flow/detail_route_antenna.tcl flow/pad_ring_keepout.tcl flow/eco_timing.tcl flow/eco_clock.tcl flow/clock_procs.tcl flow/rc.tcl flow/fastroute.tcl flow/flow.sdc constraints/func.sdc \
+ECO_FILES       = flow/eco.tcl flow/eco_timing_modes.tcl flow/detail_route_setup.tcl flow/detail_route_antenna.tcl flow/pad_ring_keepout.tcl flow/eco_timing.tcl flow/eco_clock.tcl flow/clock_procs.tcl flow/repair_procs.tcl flow/rc.tcl flow/fastroute.tcl flow/flow.sdc constraints/func.sdc \
                   constraints/clocks.tcl
 ECO_RESULTS     = $(FLOW_WORK)/results/ihp-sg13g2/archerfish/eco
 

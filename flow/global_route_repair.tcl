@@ -29,6 +29,30 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
 estimate_parasitics -global_routing
 
+# drivers left over their limits
+# The last repair_design of run r21 found 12 slew and capacitance pins and
+# changed no cell, and one sg13g2_buf_1 that it left on 1 mm of wire read
+# 0.42 pF of 0.30 pF at the ECO's input. Each driver of a pin over its limit,
+# or within the stage's repair margin of it, takes the next size, and the
+# step repeats, since a bigger cell loads its own driver more. Without the
+# margin two drivers still read 0.30 pF at the ECO's input (trial r22a). No
+# buffer is added beside a driver of the largest size, since it would
+# shorten no wire (the bank 5 data inputs, 450 um from their sg13g2_buf_16
+# wire buffers, read over their slew limit on this estimate only).
+source flow/clock_procs.tcl
+source flow/repair_procs.tcl
+global_route -start_incremental
+for {set pass 1} {$pass <= 4} {incr pass} {
+  if {[upsize_limit_violators [ord::get_db_block] grt 0 $::env(SLEW_MARGIN) $::env(CAP_MARGIN)] == 0} {
+    break
+  }
+  estimate_parasitics -global_routing
+}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_limit_repair.rpt
+estimate_parasitics -global_routing
+
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 with_output_to_variable electrical {

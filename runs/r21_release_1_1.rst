@@ -227,9 +227,56 @@ and with every net's global route guides cleared after loading. Round 1's
 session made the same kind of moves on another database without fault, and
 r21's rounds 2 and 3 tried none. The cause was not found, so an ECO round
 that repairs setup on a routed database of its own can stop the make. This
-is listed as a weakness of the ECO; a further trial (r22b), which also sizes
-up drivers within the stage's 25% repair margin and repeats until no driver
-changes, was started at the end of the session.
+is listed as a weakness of the ECO.
+
+Trial r22b: the same step with the stage's repair margin
+--------------------------------------------------------
+
+Trial r22b repeated r22a with the step that ``flow/global_route_repair.tcl``
+now carries: the driver of each pin over its limit or within the stage's 25%
+repair margin of it (``SLEW_MARGIN``, ``CAP_MARGIN``) takes the next size,
+clock nets are left out, no buffer is added beside a driver of the largest
+size, and the step repeats until no driver changes. On r21's tree database,
+on 4 threads, it sized up 16 drivers in its first pass (seven wire buffers
+to ``sg13g2_buf_16``, nine ``sg13g2_buf_1`` to ``sg13g2_buf_2``, among them
+``fanout15524``, ``fanout15555`` and ``fanout15563``) and none in its second;
+the stage took 667 s and ended with 4 pins over on its estimate, the bank 5
+data inputs. Detailed routing ended with no violation and the antenna step
+with no pin left (62 diodes taken off 10 nets, 10 pins buffered in one
+round), in 3,643 s. At the ECO's input every target was met::
+
+    eco timing of 5_route at the slow corner:
+    worst slack max 0.100
+    worst slack min 0.254
+    pins over max slew pads: 34
+    pins over max capacitance pads: 34
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target at the ECO's input
+     - r14
+     - r21
+     - r22b
+   * - setup at the slow corner within 0.1 ns of zero, every mode
+     - -0.993 ns
+     - +0.026 ns
+     - +0.100 ns in func and mbist, +1.570 ns in shift and capture
+   * - hold at the fast corner within 0.05 ns of zero
+     - not read
+     - +0.059 ns
+     - +0.054 ns in every mode
+   * - slew / capacitance / fanout core pins
+     - 6 / 9 / 41
+     - 9 / 1 / 0
+     - 0 / 0 / 0
+
+The step's report was read with its full length only after this trial
+(the trial listed the 5,000 pins nearest their limits). The stage run again
+with the full list, on 4 threads, sized the same 16 drivers, and the sorted
+list of its instances, masters, locations and connections equalled the
+trial's; detailed routing was not run again on it. r22b's ECO ran on 8
+threads in its build folder (ECO_RESULT).
 
 End of the make
 ---------------

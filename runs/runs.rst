@@ -373,6 +373,18 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - as r21
      - 0 slew, 2 capacitance (0.30 of 0.30 pF), 0 fanout core pins at the
        ECO's input
+   * - r22b
+     - r21's tree with the global route stage sizing up drivers over their
+       limit or within its 25% repair margin (commit of this row), 4
+       threads
+     - ECO (ECO_ROW)
+     - +0.100 at the ECO's input
+     - 0.000 (ECO input)
+     - +0.054 (ECO input, fast, every mode)
+     - 0
+     - 0 (detailed route), no antenna pin left
+     - as r21
+     - 0 slew, 0 capacitance, 0 fanout core pins at the ECO's input
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
@@ -380,6 +392,6 @@ and r5 under "Clock tree and routing" and "First full sign-off, run r5", r6
 and r6b under "Correlated repair and ECO, run r6", r7a, r7, r7b and r7c under
 "Closure run r7 and the runs around it", r7d, r8, r9 and r10 under "Closure run r8", r11 to r14 under "Closure runs r11 to r14", r14 again, r15 to r17 in
 ``runs/r15_flow_closure.rst``, r18a to r18c in ``runs/r18_read_capture.rst``, r19 and r20 in
-``runs/r19_release_1_1.rst``, and r21 and r22a in ``runs/r21_release_1_1.rst``. The r5 row's +0.57 ns came
+``runs/r19_release_1_1.rst``, and r21, r22a and r22b in ``runs/r21_release_1_1.rst``. The r5 row's +0.57 ns came
 from placement estimates: that script extracted the wires but never read the
 SPEF back.

@@ -83,7 +83,12 @@ The electrical target is missed by one net in r21 and stands in
 over its limit and which its last `repair_design` left unchanged. The ECO's
 first round sized it up. A trial of the stage sizing up such drivers
 (run r22a) left two drivers at 0.30 pF of 0.30 pF at the ECO's input, and its
-ECO stopped in round 2 with a segmentation fault of OpenROAD's setup repair.
+ECO stopped in round 2 with a segmentation fault of OpenROAD's setup repair,
+a fault whose cause was not found. With the stage's 25% repair margin and the
+step repeated until no driver changes (run r22b, now in
+`flow/global_route_repair.tcl`), the same tree met every target at the ECO's
+input: setup +0.100 ns, hold +0.054 ns, no core pin over a limit. No
+`make signoff` has run that flow yet.
 
 The RTL was frozen at commit 0a9c383 for release 1.0 and changed once since,
 at 8f2f2a3 (the collar registers). An RTL change needs a reason from a
