@@ -276,7 +276,16 @@ The step's report was read with its full length only after this trial
 with the full list, on 4 threads, sized the same 16 drivers, and the sorted
 list of its instances, masters, locations and connections equalled the
 trial's; detailed routing was not run again on it. r22b's ECO ran on 8
-threads in its build folder (ECO_RESULT).
+threads in its build folder in 2,152 s: the clock passes moved the same three
+leaves as r21's, round 1 added 2 buffers and resized 1 cell in the setup
+session (setup +0.100 ns) and added 1 hold buffer (+0.054 ns), and rounds 2
+and 3 and the electrical step changed nothing, so the setup repair that
+stopped r22a tried no move. The clock report on its result, at the slow
+corner in every mode, passed 7 of 7: ``clk`` skew 0.598 ns, ``hclk`` 0.381,
+``rclk`` 0.201, ``tck`` 0.374, ``nclk`` 0.172 ns, insertion 3.066 ns at
+``read_byte[2]``, the capture registers +0.56 ns from the median, hold
+buffers 3.28% and utilization 52.95%. The final stage, the views, the full
+sign-off and the other own checks did not run on r22b.
 
 End of the make
 ---------------
@@ -388,4 +397,7 @@ continued at 13d10fc, with the crossing list of b930e0e tried on the
 crossings check alone. The record check was not applicable in that run
 (``--record``), and the comparison that ``make signoff`` now makes has not
 run. The views' readback and the model check ran on r21's final database
-only.
+only. The global route step of r22b, now on main, has been run to the ECO's
+end and the clock report only; no final database, sign-off or own check of
+that flow exists. The OpenROAD fault that stopped r22a's ECO was not
+explained, and an ECO round whose setup repair tries a move can meet it.

@@ -377,7 +377,8 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - r21's tree with the global route stage sizing up drivers over their
        limit or within its 25% repair margin (commit of this row), 4
        threads
-     - ECO (ECO_ROW)
+     - ECO ended (setup +0.100, hold +0.054); clock report at the slow
+       corner 7 of 7 (clk skew 0.598 ns, insertion 3.066 ns)
      - +0.100 at the ECO's input
      - 0.000 (ECO input)
      - +0.054 (ECO input, fast, every mode)
