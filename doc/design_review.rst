@@ -419,8 +419,9 @@ changes of their own. They were not put to a reviewer.
        sequencer's step registers still drive the eleven collars, a whole
        cycle away.
      - Every bench run (14 of 14, the same figures) and coverage (98.95%
-       lines, 97.78% branches) on the new RTL; mutants, equivalence and the
-       MBIST run on the final netlist in the next full sign-off.
+       lines, 97.78% branches) on the new RTL; in run r23's full sign-off,
+       mutants 28 of 30 and 20 of 20, equivalence 6 of 6 and the MBIST run
+       through the TAP on the final netlist (16 of 16).
 
 Coverage on the routed layout
 =============================

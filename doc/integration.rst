@@ -174,9 +174,9 @@ the kit's LEF, and the netlist's cells, ports and supply connections must
 equal the database's. A warning that an object or net was not found fails the
 step.
 
-The figures below are from the routed database of run r14 (commit a29334b,
-RTL of 0a9c383). Flat slack equals the timing of that run's sign-off
-(+0.058 ns setup at the slow corner, +0.051 ns hold at the fast one).
+The figures below are from the final database of run r23 (commit 4072076,
+RTL of 8f2f2a3). Flat slack equals the timing of that run's sign-off
+(+0.100 ns setup at the slow corner, +0.054 ns hold at the fast one).
 
 .. list-table::
    :header-rows: 1
@@ -186,22 +186,22 @@ RTL of 0a9c383). Flat slack equals the timing of that run's sign-off
      - Setup (ns)
      - Hold (ns)
    * - ``func``, slow
-     - +0.058
-     - +0.187
+     - +0.100
+     - +0.185
    * - ``func``, typical
-     - +1.460
-     - +0.110
+     - +1.432
+     - +0.128
    * - ``func``, fast
-     - +1.636
-     - +0.051
+     - +1.531
+     - +0.054
    * - ``mbist``, slow and fast
-     - +0.058, +1.636
-     - +0.187, +0.051
+     - +0.100, +1.531
+     - +0.185, +0.054
    * - ``shift`` and ``capture``, slow and fast
-     - +1.767, +1.199
-     - +0.187, +0.051
+     - +1.570, +1.086
+     - +0.185, +0.054
 
-Every routed net of the netlist is annotated from the SPEF. The 1,284 drivers
+Every routed net of the netlist is annotated from the SPEF. The 1,293 drivers
 without parasitics are the clock tree's dummy loads, which drive no net, the
 unused port A outputs of the free-list macro, and the ports and pad pins on
 the nets between each pad and its bond pad, which have no routed wire.
@@ -229,9 +229,8 @@ uncertainty, is an error of the model. ``make model-check`` prints the summary o
 model, one without the setup arc of ``host_a[16]`` and one with the late
 clock-to-output of ``nand_cle`` 0.2 ns longer.
 
-The figures below are from the final database of run r21, the release 1.1
-candidate (``make signoff`` of ac439a4, continued at 13d10fc), extracted as
-above. Every one of the 58 signal pins has arcs, 131 in each library, and
+The figures below are from the final database of run r23, release 1.1
+(``make signoff`` of 4072076), extracted as above. Every one of the 58 signal pins has arcs, 131 in each library, and
 both spoiled copies failed (``host_a[16]`` with no board path, ``nand_cle``
 0.2000 ns off).
 
@@ -261,7 +260,7 @@ both spoiled copies failed (``host_a[16]`` with no board path, ``nand_cle``
      - 0.1
      - 0.1
      - 0.1
-     - 0.0
+     - 0.1
      - 0.0
 
 With the board's derate left on the model's instance, the slow model of
@@ -412,9 +411,9 @@ The SDC of ``func`` and ``mbist`` gives ``nand_dq`` an input delay of 22.0 ns
 maximum and 5.0 ns minimum against the falling edge of the read strobe
 ``nclk_re``. Setup is checked at the fourth falling ``clk`` edge after the
 strobe, which is the capture edge, and hold at the same edge counted from the
-next strobe. Sign-off of run r14 read +0.30 ns of setup at the slow corner
-there. Its reports give no hold figure for these paths alone, and the last
-one, +0.41 ns at the fast corner, is from run r6.
+next strobe. Flat timing of run r23's final database, as the model check
+reads it, gives these inputs at least +0.35 ns of setup at the slow corner
+(``nand_dq[6]``) and +2.70 ns of hold at the fast corner (``nand_dq[1]``).
 
 Every program writes ``FFh`` to columns 2048 and 2049, so the ONFI factory
 bad-block marker of a good block still reads as good after the chip has used
@@ -436,17 +435,17 @@ The feed points are the ten core supply pads, one on the strap of each pad.
      - Value
      - Run
    * - MBIST power at the typical corner
-     - 166.3 mW
-     - r14, sign-off
+     - 167.6 mW
+     - r23, sign-off
    * - IR drop at that power, VDD
-     - 0.47% (5.59 mV)
-     - r14, sign-off
+     - 0.47% (5.68 mV)
+     - r23, sign-off
    * - IR drop at that power, VSS
-     - 0.51% (6.10 mV)
-     - r14, sign-off
+     - 0.51% (6.17 mV)
+     - r23, sign-off
    * - IR drop at 1.25 times that power, worst rail
      - 0.64%, against 2%
-     - r14, sign-off
+     - r23, sign-off
 
 Resets
 ======
@@ -524,14 +523,15 @@ data written since its page was last programmed is lost at a reset.
 Sign-off status
 ===============
 
-The design is signed off. Sign-off of run r14 (commit a29334b, RTL of
-0a9c383) gave SIGNOFF PASS, with every check passed on the final database of
-one ``make signoff`` from a clean checkout, setup and hold in every mode and
-corner, slew and capacitance, clock-pin slew, crossings, DRC, LVS, IR drop,
-antenna, equivalence and the gate-level MBIST through the TAP among them.
-Release 1.0's timing models had no arcs for the bidirectional and NAND pins
-and no derates. The models described under Timing models replace them and
-have not yet been built from a signed-off final database. A reset of the
+The design is signed off as release 1.1. Sign-off of run r23 (commit
+4072076, RTL of 8f2f2a3) gave SIGNOFF PASS, with every check passed on the
+final database of one ``make signoff`` from a clean checkout, setup and hold
+in every mode and corner, slew and capacitance, clock-pin slew, crossings,
+DRC, LVS, IR drop, antenna, equivalence and the gate-level MBIST through the
+TAP among them, and the same make built the timing models described under
+Timing models and held them to flat timing. Release 1.0 (run r14, commit
+a29334b) was signed off the same way, but its timing models had no arcs for
+the bidirectional and NAND pins and no derates. A reset of the
 ``clk`` domain that begins inside the setup and hold window of an ``hclk``
 edge can be seen differently by the host port's registers, which the
 simulations cannot show; it stays open in the pending list.

@@ -1374,5 +1374,5 @@ detailed routing the ECO stage balances the ``clk`` leaves twice and then
 takes the routed database through three rounds of repair on freshly
 extracted parasitics, one corner per session (slew and setup at the slow
 corner, hold at the fast one), and routes again only the nets that changed.
-Its timing of the result equals sign-off's (run r21: +0.054 ns setup, +0.059
+Its timing of the result equals sign-off's (run r23: +0.100 ns setup, +0.054
 ns hold).

@@ -386,6 +386,19 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - 0 (detailed route), no antenna pin left
      - as r21
      - 0 slew, 0 capacitance, 0 fanout core pins at the ECO's input
+   * - r23
+     - ``make signoff`` of 4072076 from a clean clone (release 1.1)
+     - full sign-off and own checks, ``make signoff`` exit 0 at 22:11:57 UTC:
+       SIGNOFF PASS with 29 checks, every own check passed
+       (``runs/r23_release_1_1.rst``)
+     - +0.100 at the ECO's input and at sign-off
+     - 0.000 (ECO input and sign-off)
+     - +0.054 (ECO input and sign-off, fast, every mode)
+     - 0
+     - 0 (detailed route and every ECO reroute); sign-off DRC no marker
+     - 971,760 (standard cells)
+     - 0 slew, 0 capacitance, 0 fanout core pins at the ECO's input; every
+       own check passed; layout picture ``route_r23.png``
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
@@ -393,6 +406,6 @@ and r5 under "Clock tree and routing" and "First full sign-off, run r5", r6
 and r6b under "Correlated repair and ECO, run r6", r7a, r7, r7b and r7c under
 "Closure run r7 and the runs around it", r7d, r8, r9 and r10 under "Closure run r8", r11 to r14 under "Closure runs r11 to r14", r14 again, r15 to r17 in
 ``runs/r15_flow_closure.rst``, r18a to r18c in ``runs/r18_read_capture.rst``, r19 and r20 in
-``runs/r19_release_1_1.rst``, and r21, r22a and r22b in ``runs/r21_release_1_1.rst``. The r5 row's +0.57 ns came
+``runs/r19_release_1_1.rst``, r21, r22a and r22b in ``runs/r21_release_1_1.rst``, and r23 in ``runs/r23_release_1_1.rst``. The r5 row's +0.57 ns came
 from placement estimates: that script extracted the wires but never read the
 SPEF back.
