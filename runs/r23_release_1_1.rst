@@ -6,8 +6,8 @@ with an empty ``build/``, started at 18:26:13 UTC on 2026-12-27 on 8
 threads. It carries r21's flow with the global route stage's sizing step of
 ce0719d (trial r22b in ``runs/r21_release_1_1.rst``), the views' make rules
 of 13d10fc, the crossing list of b930e0e and the record comparison of
-8408f2a. It exited with status 0 at 22:11:57 UTC, 3 h 46 min after it started, and ``git status
---porcelain`` in the clone was empty afterwards.
+8408f2a. It exited with status 0 at 22:11:57 UTC, 3 h 46 min after it
+started, and ``git status --porcelain`` in the clone was empty afterwards.
 
 ::
 
@@ -17,9 +17,11 @@ Its tree database equals r21's (sha256 of ``4_cts.odb`` c5eaa8631c0aaf31),
 and its routed and final databases equal those of trial r22b (``5_route.odb``
 c5d8092dbaf9da4c, ``6_final.odb`` ece267eaecc9d6dc), whose ECO had run on the
 same 8 threads. The full sign-off and the own checks were also run on
-r22b's final database in a build folder of their own while r23 ran its
-flow, on the same commit, and gave the same verdict and figures; they are
-not counted here.
+r22b's final database, on the same commit, in a build folder of its own
+while r23 ran its flow. The sign-off gave the same verdict and figures; the
+own checks passed but for the scan shift pair, which found no chain report
+in that folder, since its placement stage had been copied in and not run.
+None of that is counted here.
 
 Flow stages
 -----------
@@ -32,7 +34,7 @@ Flow stages
      - Result
    * - synthesis, floorplan, placement
      - 25, 50, 294
-     - 42,926 cells synthesized, as r21
+     - 42,926 cells synthesized
    * - tree
      - 164
      - as r21
@@ -235,8 +237,10 @@ run's figures with ``runs/signoff.csv``, which holds r21's, and passed 22 of
      - 98.95% and 97.78%; 28 of 30 (the same two survivors) and 20 of 20
 
 The clock-pin slew rose from r21's 82 ps to 110.7 ps at
-``u_core.u_ctrl.u_wcb.store_data[14]``; its cause was not looked into, and
-the figure is within its 150 ps limit.
+``u_core.u_ctrl.u_wcb.store_data[14]``, one of 6 sinks of
+``clknet_8_93__leaf_core_clk_regs``, which a ``sg13g2_buf_16`` drives. Its
+cause was not looked into further, and the figure is within its 150 ps
+limit.
 
 Own checks
 ----------
@@ -279,7 +283,7 @@ What went unchecked
 The OpenROAD fault that stopped r22a's ECO in its second round was not
 explained; r23's second and third rounds tried no move, so an ECO round
 whose setup repair tries a move on a routed database can still meet it. The
-cause of the higher clock-pin slew was not looked into. The global route
+cause of the higher clock-pin slew was not found. The global route
 figures come from the flow's own estimate, which misreads the NAND paths,
 and those paths were judged at the ECO's input and at sign-off only. The
 record check compared with r21's figures, not with r23's own, since
