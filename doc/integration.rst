@@ -201,10 +201,12 @@ RTL of 8f2f2a3). Flat slack equals the timing of that run's sign-off
      - +1.570, +1.086
      - +0.185, +0.054
 
-Every routed net of the netlist is annotated from the SPEF. The 1,293 drivers
-without parasitics are the clock tree's dummy loads, which drive no net, the
-unused port A outputs of the free-list macro, and the ports and pad pins on
-the nets between each pad and its bond pad, which have no routed wire.
+Every routed net of the netlist is annotated from the SPEF. Of the 1,293
+drivers without parasitics, 1,178 are the clock tree's dummy loads, which
+drive no net, 32 are the unused port A outputs of the free-list macro, and
+82 are the ports and pad pins on the nets between each pad and its bond pad,
+which have no routed wire. The last is a clock tree buffer whose output has
+no load (``clkbuf_1_0__f_core_clk``), open in the pending list.
 
 The model check compares every signal pin in flat timing and on a board
 around the model. The flat figures come from OpenSTA with the netlist, the
@@ -230,7 +232,8 @@ model, one without the setup arc of ``host_a[16]`` and one with the late
 clock-to-output of ``nand_cle`` 0.2 ns longer.
 
 The figures below are from the final database of run r23, release 1.1
-(``make signoff`` of 4072076), extracted as above. Every one of the 58 signal pins has arcs, 131 in each library, and
+(``make signoff`` of 4072076), extracted as above. Every one of the 58
+signal pins has arcs, 131 in each library, and
 both spoiled copies failed (``host_a[16]`` with no board path, ``nand_cle``
 0.2000 ns off).
 
@@ -534,4 +537,6 @@ a29334b) was signed off the same way, but its timing models had no arcs for
 the bidirectional and NAND pins and no derates. A reset of the
 ``clk`` domain that begins inside the setup and hold window of an ``hclk``
 edge can be seen differently by the host port's registers, which the
-simulations cannot show; it stays open in the pending list.
+simulations cannot show; it stays open in the pending list. Two buffers of
+the ``core_clk`` tree that drive no register or macro stay open there as
+well.

@@ -280,6 +280,20 @@ layout-png``).
 What went unchecked
 -------------------
 
+Reading the drivers that the views' readback found without parasitics
+(1,293 at the slow corner) showed two buffers of the clock tree that drive
+no register or macro: ``clkbuf_0_core_clk`` (``sg13g2_buf_16`` at
+(2,013.6, 619.9) um, fed by the ``clk`` trunk) and ``clkbuf_1_0__f_core_clk``
+behind it, whose output net has no load. They are already so in the tree
+stage's ``4_1_cts.odb``. The tree builder makes a tree for the one macro
+clock sink of ``core_clk``, and the macro clock step of
+``flow/cts_repair.tcl`` then drives every macro's clock pins from the
+parent of a register leaf, leaving that tree without load. Sign-off has no
+check for it, and it is listed in ``signoff/pending``; the fix (the step
+removing the buffers it leaves without load) needs a new run from the tree
+stage. The other 1,291 drivers are 1,178 dummy loads of the tree, 32 unused
+port A outputs of the free-list macro, 48 ports and 34 pad pins.
+
 The OpenROAD fault that stopped r22a's ECO in its second round was not
 explained; r23's second and third rounds tried no move, so an ECO round
 whose setup repair tries a move on a routed database can still meet it. The

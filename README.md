@@ -63,9 +63,14 @@ The timing models of r23's final database held all 131 arcs of the 58 signal
 pins within 0.1 ps of flat timing at the slow, typical and fast corners, and
 both spoiled models failed the check.
 
-One item stays open, in `signoff/pending`: a `clk` reset that begins inside
+Two items stay open, in `signoff/pending`. A `clk` reset that begins inside
 the setup and hold window of an `hclk` edge can be seen differently by the
-host port's registers (`tb/README.rst`, Findings).
+host port's registers (`tb/README.rst`, Findings). And two `sg13g2_buf_16`
+of the clock tree drive no register or macro in r23's final database,
+against the rule that every cell serves the function: the tree stage's macro
+clock step moves the one macro sink of the `core_clk` tree to a register
+leaf's parent and leaves that tree's buffers, which the `clk` trunk still
+reaches, without load. Removing them needs a new run from the tree stage.
 
 The RTL was frozen at commit 0a9c383 for release 1.0 and changed once since,
 at 8f2f2a3 (the collar registers). An RTL change needs a reason from a
