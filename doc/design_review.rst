@@ -423,6 +423,123 @@ changes of their own. They were not put to a reviewer.
        mutants 28 of 30 and 20 of 20, equivalence 6 of 6 and the MBIST run
        through the TAP on the final netlist (16 of 16).
 
+Review of the release 1.2 change
+================================
+
+Release 1.2 is a functional ECO on release 1.1's final database. Its change
+was reviewed by a reviewer who had no part in it, given the requirements, the
+plan and the change, working cases edge by edge with the clock periods and
+the reset path delays that static timing gave on release 1.1's database.
+Findings 31 to 37 are that review's. Finding 30 is the fault that the change
+answers, found on release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 30
+     - Both stages of every live and ready synchronizer were cleared by the
+       other domain's reset, so a ``clk`` reset changed ``host_live``,
+       ``push_ready``, ``rsp_valid``, ``credit_avail`` and ``core_ready`` at
+       the host port asynchronously to ``hclk``. A reset that began inside
+       the setup and hold window of an ``hclk`` edge could be seen at that
+       edge by some of the 856 registers that read these synchronizers and
+       not by others, for example a chunk counted as pushed while its beat
+       is also held. The ``clk`` side and both sides of the free list had
+       the same structure.
+     - high
+     - The other side's reset clears the first stage alone
+       (``af_sync_link``), and the second stage, which only the own reset
+       clears, takes the change at one edge F of the own clock, seen there
+       by every register. A port now closes one edge later, and the table of
+       Archerfish-NFC interface, section One domain alone, gives what
+       crosses up to F.
+     - The reset-domain crossing check of the final netlist, which fails on
+       release 1.1's and passes on release 1.2's (``make signoff``); runs
+       ``alone`` and ``window``; the timed simulation of the final netlist.
+   * - 31
+     - A write chunk or read pushed at F survived a one-period ``clk``
+       reset: F can fall 28.5 ns after the reset at the slow corner, and the
+       ``clk`` side had stopped following the write pointer 42 ns after it,
+       before the push had crossed. The core later ran the stale write and
+       returned a credit that the host port had not counted, so the port's
+       credit count wrapped and every later write waited.
+     - high
+     - The ``clk`` side waits six cycles instead of two after seeing the
+       other side up (four more settle registers in the request FIFO and in
+       the free list), so it follows the write pointer for at least 76 ns
+       after the shortest reset, and a push at F is always dropped.
+     - Runs ``alone`` and ``window``; the timed simulation of the final
+       netlist at the slow and fast corners.
+   * - 32
+     - The core's answer data was cleared by a ``clk`` reset. A reset within
+       about 120 ns after an answer let the ring report done with data 0 (a
+       failed erase read as passed, a map read as page 0), and where the
+       cleared answer toggle equalled the request toggle, a request that was
+       never answered was reported and never run.
+     - high
+     - The answer toggle and data are cleared only by ``rst_n``, so a
+       ``clk`` reset alone leaves them as they are. A request answered
+       before the reset is not run again, and one not yet answered runs
+       after the sweep.
+     - The reset-domain crossing check; runs ``alone``, ``resets`` and
+       ``crossing``.
+   * - 33
+     - An ``rclk`` reset alone (a short MBIST hold caught only by an
+       ``rclk`` edge) that began inside the setup and hold window of the
+       ``clk`` edge at which the core loads a request could load a mix of old
+       and cleared request fields, so the core could run any operation with
+       partly cleared fields.
+     - medium
+     - The request toggle and fields are cleared only by ``rst_n``, whose
+       release reaches them from the ``clk`` domain's base synchronizer
+       while the ring is still in reset, so an ``rclk`` reset alone never
+       changes what the core reads.
+     - The reset-domain crossing check; sign-off crossings (the release is a
+       listed crossing with its reason); runs ``resets`` and ``crossing``.
+   * - 34
+     - The new rule that a transfer accepted after another domain's reset
+       has begun is never lost does not hold for a ring push that the free
+       list takes at F: it is reported done and lost with the list.
+     - medium
+     - The push was accepted at its load edge, before the reset began, so
+       the rule holds as stated. The specification says that such a push
+       is lost and that the driver pushes its free pages again after every
+       ``clk`` reset.
+     - Runs ``alone`` (push in the reset refused) and ``window``.
+   * - 35
+     - The specification claimed settling time for the second stage that
+       nothing measured, and static timing on release 1.1's database gave
+       less for ``u_host_up_sync`` (2.25 ns) than the 3 ns claimed.
+     - low
+     - The specification gives the slack of the paths from the five second
+       stages as sign-off measures it on release 1.2's database.
+     - Sign-off setup of release 1.2 at the slow corner.
+   * - 36
+     - The controller can take the head of the free list at F + 1 as well as
+       at F, since ``fl_valid`` is not gated by the live flag.
+     - low
+     - The specification says F or F + 1. The entry taken is complete and
+       correct either way.
+     - Runs ``resets`` and ``crossing``.
+   * - 37
+     - The plan still said that a port closes at once, and the new text said
+       that every register closes at one edge although the host port's live
+       and ready flags have separate first stages and can close one edge
+       apart, that a response crossing at F is given, and that every read
+       pushed up to F is lost.
+     - low
+     - The plan and the interface text are corrected. The live and ready
+       flags closing one edge apart is harmless, since the port reads each
+       at one edge, and a response crossing at F is dropped and the read is
+       requested again.
+     - Runs ``alone`` and ``window``.
+
 Coverage on the routed layout
 =============================
 

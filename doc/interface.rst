@@ -737,7 +737,29 @@ From the pins, ``rst_n`` and the MBIST hold reset the four functional domains
 together, but the domains enter and leave a reset at different times, so each
 can be in reset while the others run. ``jtag_trst_n`` resets the TAP alone.
 Each case is given here as the design behaves. No port accepts a transfer
-while the logic behind it is in reset.
+while the logic behind it is in reset. A transfer that a port accepts after a
+reset of another domain has begun is never lost to that reset, unless it
+completed at the very edge in whose setup and hold window the reset began.
+The logic behind the host port is its own pending chunk and held beat, and
+behind a ring push it is the free list's write side.
+
+Each crossing learns of the other side's reset through the live (and, at the
+host port, ready) synchronizer of its own domain. The other side's reset
+clears the first stage of that synchronizer, and the second stage, which only
+the own domain's reset clears, takes the change at the next rising edge of
+the own clock. That edge is called F below. It is the first edge after the
+reset begins, or the second when the reset begins within the setup and hold
+window of the first (about 0.1 ns at the slow corner). Every register of the
+domain still sees the other side live when it is clocked at F, and every one
+sees it down from the edge after F on. The host port's live and ready flags
+have first stages of their own and may fall one edge apart, which is
+harmless, since each is read at one edge. The other side's pointers and
+toggles reach the domain through two-stage synchronizers, so a pointer that
+the reset has cleared is seen two edges after it changes at the earliest,
+after the port has closed. A second stage that samples the cleared first
+stage inside its window settles within the setup slack of the paths that
+start at it, given in the run record of release 1.2, and a reset event is
+rare, so the failure rate of this stage is negligible.
 
 .. list-table::
    :header-rows: 1
@@ -750,28 +772,34 @@ while the logic behind it is in reset.
        list, the sequence number and map restored are lost, and the divider
        goes back to ``clk``/12. The NAND operation under way is cut, and the
        sequencer restarts with init, which waits for ready before RESET.
-       ``core_ready`` falls at once at the host port, so ``host_wait`` = 1 in
-       every data phase, and the request FIFO and the free list are emptied.
-       Pushes are refused with error until the free list is live again, and
-       core requests wait in the ring until the sweep has ended. The host port
-       keeps its pending write chunk and pushes it once ``core_ready`` and a
-       credit are back. A read burst that is still open when ``core_ready``
-       returns has its chunk requested again and then completes. The ring
-       still holds the fields of its last core request while the acknowledge
-       toggle is cleared, so a request that had already been answered is
-       executed once more after the sweep and its result is not reported. A
-       repeated map restored raises ``core_ready`` without a new restore.
+       The request FIFO and the free list are emptied. ``core_ready`` falls
+       at the host port at the ``hclk`` edge F, so ``host_wait`` = 1 in every
+       data phase from the second edge after F on. Pushes are refused with
+       error from the ``rclk`` edge after F until the free list is live
+       again, and core requests wait in the ring until the sweep has ended.
+       The host port keeps its pending write chunk and pushes it once
+       ``core_ready`` and a credit are back. A read burst that is still open
+       when ``core_ready`` returns has its chunk requested again and then
+       completes. The core's answer toggle and answer data keep their values,
+       since only ``rst_n`` clears them. A core request that was answered
+       before the reset is therefore not executed again, and one that was
+       not yet answered is executed after the sweep and answered as usual.
+       The driver sets map restored again after the reset.
    * - ``hclk``
      - ``host_wait`` = 1 and ``host_ad`` is not driven. The pending write
-       chunk is lost. The request FIFO is emptied, and the credits of writes
-       dropped from it come back. A request that the core had already popped
-       completes there, and its response is dropped.
+       chunk is lost. The core can still pop a request from the FIFO at the
+       ``clk`` edge F, and the rest of the FIFO is emptied from the edge after
+       it. A request that the core has popped completes there, and its
+       response is dropped. The credits of writes dropped from the FIFO come
+       back.
    * - ``rclk``
      - The ring register is cleared, ``ring_out`` = 0 and nothing is shifted.
-       The free list is emptied. A core request under way completes in the
-       core and its result is lost. The request toggle returns to 0, and where
-       that is a change the core reads it as a status request and answers it,
-       so commands are refused with busy until that answer has arrived.
+       The controller can still take the head of the free list at the
+       ``clk`` edge F or F + 1, and the list is emptied from the edge after
+       that. The request toggle and fields keep their values, since only
+       ``rst_n`` clears them, so a core request under way completes in the
+       core and its result is not reported. Commands are refused with busy
+       until its answer has crossed.
    * - ``nclk``
      - The NAND pins go to their reset state and ready/busy reads busy. The
        sequencer is not told, so an operation under way is cut. This happens
@@ -784,6 +812,79 @@ while the logic behind it is in reset.
        of their own clocks later and restart with the map sweep. During a
        run the engine's running flag keeps them in reset until the run ends,
        and the run goes on to its end.
+
+The table below gives, for a reset of the ``clk`` domain alone that begins
+between two edges of the other clock, what becomes of each transfer by the
+edge at which it crosses. Edges are counted from F. A transfer that the list
+calls lost is lost without a report to the host. Where a reset begins inside
+the window of an edge, F is that edge or the next, and both rows can apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Transfer
+     - Edge
+     - Outcome
+   * - write chunk pushed into the request FIFO
+     - F or earlier
+     - lost with the FIFO, and its credit comes back. Its beats all
+       completed before F.
+   * - write chunk due to be pushed
+     - after F
+     - refused, so the chunk stays pending and is pushed once ``core_ready``
+       and a credit are back
+   * - write beat
+     - F or F + 1
+     - completes. It joins the pending chunk, or, where it starts a new chunk
+       that cannot be pushed, is held beside it. Both are kept.
+   * - write beat
+     - F + 2 and later
+     - ``host_wait`` = 1, the host holds the beat until ``core_ready``
+   * - read request pushed into the FIFO and not yet answered
+     - F or earlier
+     - lost, and requested again once ``core_ready`` returns if its burst is
+       still open
+   * - read response whose toggle crossed before F
+     - before F
+     - given to the host
+   * - read response whose toggle crosses at F or later
+     - F or later
+     - dropped. The read is requested again as above.
+   * - write credit returned by the core
+     - any
+     - every credit comes back, by the return or by the FIFO's drop, once
+       both sides are live
+   * - free-list push taken by the list (the ``rclk`` cycle after its load
+       edge)
+     - F or earlier
+     - reported done, and lost with the list. The push was accepted at its
+       load edge, before the reset began. The driver pushes its free pages
+       again after every ``clk`` reset.
+   * - free-list push
+     - after F
+     - refused with error until the list is live again
+   * - ring core request and its answer
+     - any
+     - as in the first table. The request and answer toggles and their
+       fields are cleared only by ``rst_n``, so neither side's reset alone
+       changes what the other side reads.
+
+After its own reset the ``clk`` side of the request FIFO and of the free list
+follows the write pointer for six more ``clk`` cycles than it takes to see the
+other side up, at least 76 ns from the start of the shortest reset (one
+``clk`` period). A push at F reaches it within 28.5 ns (request FIFO) or
+48 ns (free list) at the slow corner, so it is always dropped with the rest.
+
+For a reset of the ``hclk`` or the ``rclk`` domain alone the ``clk`` side
+sees it at its own edge F in the same way. The core pops at most one request
+from the FIFO at F, or takes the head of the free list at F or F + 1, and
+both are complete and correct, since the storage of the FIFO and of the list
+is not cleared by either reset.
+
+Release 1.1 cleared both stages of each live and ready synchronizer with the
+other side's reset, so that the port closed within the reset's own delay.
+Registers of the port could then see that change at different edges.
 
 Where requests meet
 ===================
@@ -848,4 +949,5 @@ held. The cases below give the outcome, or state that the order is free.
    * - Ring command while a push or core request is not done
      - refused, busy in the next response
    * - Host burst while the ``clk`` domain is in reset or in the sweep
-     - ``host_wait`` = 1, nothing is pushed
+     - ``host_wait`` = 1, nothing is pushed, from the second ``hclk`` edge
+       after the port has seen the reset (One domain alone)

@@ -314,14 +314,22 @@ least 40 ns (one ``tck`` period), and the TAP can also be reset by five
 ``tck`` edges with ``jtag_tms`` = 1.
 
 Every crossing is built so that either end can be reset while the other runs.
-The peer's state reaches each side through a synchronizer that a reset of
-either domain clears, so a reset on one side closes the other side's port at
-once. After both sides are out of reset, each waits until it has seen the
-other side up, and two more cycles, before it takes part. Until then the read
-pointer of the request FIFO and of the free list follows the write pointer,
-which empties them. What each domain does when it is reset alone, as happens
-while the domains enter and leave a reset at different times, is given in the
-interface document for every port.
+The peer's state reaches each side through a live (or ready) synchronizer
+whose first stage a reset of either domain clears and whose second stage only
+the own domain's reset clears, so a reset on one side closes the other side's
+port at the next edge of its own clock, at which every register of that side
+sees the change. After both sides are out of reset, each waits until it has
+seen the other side up, and two more cycles, before it takes part. The
+``clk`` side of the request FIFO and of the free list waits six. Until then
+the read pointer of the request FIFO and of the free list follows the write
+pointer, which empties them. The registers that one side holds for the other
+to read at any time, the ring's request toggle and fields and the core's
+answer toggle and data, are cleared only by ``rst_n``. What each domain does
+when it is reset alone, as happens while the domains enter and leave a reset
+at different times, is given in the interface document for every port.
+Release 1.1 cleared both stages of each live and ready synchronizer with the
+other side's reset, so the port closed at once, but its registers could see
+that change at different edges.
 
 Any reset of the ``clk`` domain discards every frame, clean or dirty. Host data
 written since its page was last programmed is lost, because the cache has no

@@ -1,0 +1,626 @@
+# Functional ECO of release 1.2 on release 1.1's final database. Runs in the
+# eco1 variant of the patched copy, starts from 6_start.odb (release 1.1's
+# 6_final.odb) and writes 6_1_fill.odb, which the final stage reports and
+# streams. Each step is an openroad session of its own (ECO1_STEP) with one
+# corner loaded, as in flow/eco.tcl.
+source $::env(SCRIPTS_DIR)/load.tcl
+source flow/repair_procs.tcl
+set eco_script [file normalize [info script]]
+set eco_step [expr {[info exists ::env(ECO1_STEP)] ? $::env(ECO1_STEP) : "all"}]
+
+proc eco_session {name step corner script} {
+  set ::env(ECO1_STEP) $step
+  set ::env(CORNERS) $corner
+  set log $::env(LOG_DIR)/5_5_eco1_$name.log
+  set start [clock seconds]
+  puts "eco1: $name at the $corner corner, log [file tail $log]"
+  exec {*}$::env(OPENROAD_CMD) -no_splash $script |& tee $log >@ stdout
+  puts "eco1: $name done in [expr {[clock seconds] - $start}] s"
+  return $log
+}
+
+proc cell_record {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+proc net_pins {net} {
+  set pins [lmap pin [$net getITerms] { string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }]
+  lsort [concat $pins [lmap port [$net getBTerms] { $port getName }]]
+}
+
+proc snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [cell_record $inst]
+  }
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  list $cells $pins
+}
+
+# cells added, removed, resized and moved against a snapshot, and the nets
+# whose pins changed
+proc changes {block before} {
+  lassign $before cells pins
+  set result [dict create added {} removed {} resized {} moved {} nets {}]
+  set seen [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set seen $name 1
+    if {![dict exists $cells $name]} {
+      dict lappend result added $name
+      continue
+    }
+    set old [dict get $cells $name]
+    set new [cell_record $inst]
+    if {[lindex $old 0] ne [lindex $new 0]} {
+      dict lappend result resized $name
+    } elseif {$old ne $new} {
+      dict lappend result moved $name
+    }
+  }
+  dict for {name record} $cells {
+    if {![dict exists $seen $name]} {
+      dict lappend result removed $name
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+      dict lappend result nets $net
+    }
+  }
+  return $result
+}
+
+proc report_changes {label result} {
+  set fillers 0
+  foreach name [dict get $result added] {
+    if {[string match FILLER* $name]} { incr fillers }
+  }
+  puts "eco1: $label: [llength [dict get $result added]] cells added ($fillers fillers),\
+    [llength [dict get $result removed]] removed, [llength [dict get $result resized]] resized,\
+    [llength [dict get $result moved]] moved, [llength [dict get $result nets]] nets with changed pins"
+  foreach kind {removed resized moved} {
+    foreach name [dict get $result $kind] {
+      puts "eco1:   $kind $name"
+    }
+  }
+  foreach name [dict get $result added] {
+    if {![string match FILLER* $name]} { puts "eco1:   added $name" }
+  }
+}
+
+# Nets whose pins changed lose their wires and get new guides; the rest keep
+# their wires and guides.
+proc route_globally {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  source $::env(FASTROUTE_TCL)
+  source flow/pad_ring_keepout.tcl
+  foreach net $nets {
+    grt::add_net_to_route $net
+  }
+  global_route -congestion_iterations 30 -verbose
+}
+
+# A logic cell whose output nets reach no pin, clock buffers included. The
+# tree's dummy loads (clkload*) have no output net at all, and they stay,
+# since they balance the tree.
+proc dead_cells {block} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match *FILL* [$master getName]]} continue
+    if {[regexp {sg13g2_(s?dfr|dll|dlh|dfrb|sdfrb|lgcp|slgcp|tie|antenna|decap|fill)} [$master getName]]} continue
+    set outputs 0
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      incr outputs
+      if {[llength [$net getBTerms]] > 0} { incr used; continue }
+      foreach other [$net getITerms] {
+        if {$other ne $iterm && [$other isInputSignal]} { incr used; break }
+      }
+    }
+    if {$outputs > 0 && $used == 0} {
+      lappend dead $inst
+    }
+  }
+  return $dead
+}
+
+proc connect_pin {block name pin net} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco1: no instance $name in the database"
+  }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# the database net of a source of the change list
+proc source_net {block source user} {
+  switch [lindex $source 0] {
+    net {
+      set net [$block findNet [lindex $source 1]]
+    }
+    pin {
+      set inst [$block findInst [lindex $source 1]]
+      if {$inst eq "NULL"} {
+        error "eco1: no instance [lindex $source 1] in the database"
+      }
+      set iterm [$inst findITerm [lindex $source 2]]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block eco1_net_[incr ::eco_nets]]
+        $iterm connect $net
+      }
+    }
+    const {
+      set master [expr {[lindex $source 1] ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+      set pin [expr {[lindex $source 1] ? "L_HI" : "L_LO"}]
+      set tie [odb::dbInst_create $block [$::db findMaster $master] eco1_tie_[incr ::eco_ties]]
+      lappend ::added $tie
+      set net [odb::dbNet_create $block eco1_tie_$::eco_ties]
+      [$tie findITerm $pin] connect $net
+    }
+  }
+  if {$net eq "NULL"} {
+    error "eco1: no net for $source of $user"
+  }
+  return $net
+}
+
+proc load_count {net} {
+  llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]
+}
+
+proc nearest {inst candidates} {
+  lassign [$inst getLocation] x y
+  lsort -integer -index 0 [lmap candidate $candidates {
+    lassign [$candidate getLocation] cx cy
+    list [expr {abs($cx - $x) + abs($cy - $y)}] $candidate
+  }]
+}
+
+proc anchor_net {block name pin anchors} {
+  set inst [$block findInst $name]
+  set candidates [lmap anchor $anchors {
+    set found [$block findInst $anchor]
+    expr {$found eq "NULL" ? [continue] : $found}
+  }]
+  set first ""
+  foreach pair [nearest $inst $candidates] {
+    set net [[[lindex $pair 1] findITerm $pin] getNet]
+    if {$first eq ""} {
+      set first $net
+    }
+    if {[$net getSigType] ne "CLOCK" || [load_count $net] < 8} {
+      puts "eco1: $name/$pin on [$net getName], the net of [[lindex $pair 1] getName]\
+        [format %.1f [ord::dbu_to_microns [lindex $pair 0]]] um away"
+      return $net
+    }
+  }
+  if {$first eq ""} {
+    error "eco1: no anchor of $name/$pin in the database"
+  }
+  return $first
+}
+
+proc nearest_scan_register {block inst} {
+  set candidates [lmap other [$block getInsts] {
+    expr {$other ne $inst && [$other findITerm SCE] ne "NULL" && [[$other findITerm SCE] getNet] ne "NULL" ? $other : [continue]}
+  }]
+  lindex [nearest $inst $candidates] 0 1
+}
+
+# Each new register goes into the shortest chain, between two registers of
+# its own clock and edge next to it, so that no lockup latch is needed.
+proc stitch_scan {block registers chains} {
+  # registers whose clock runs through few chains go first
+  set choices {}
+  foreach inst $registers {
+    set clock [clock_of [$inst findITerm CLK]]
+    set count 0
+    foreach entry $chains {
+      if {[lsearch -exact [dict get $entry clocks] $clock] >= 0} {
+        incr count
+      }
+    }
+    lappend choices [list $count $inst]
+  }
+  foreach pair [lsort -integer -index 0 $choices] {
+    set inst [lindex $pair 1]
+    set clock [clock_of [$inst findITerm CLK]]
+    set order [lsort -integer -index 1 [lmap entry $chains { list [dict get $entry chain] [llength [dict get $entry members]] }]]
+    set placed 0
+    foreach pair $order {
+      set index [lsearch -exact [lmap entry $chains { dict get $entry chain }] [lindex $pair 0]]
+      set entry [lindex $chains $index]
+      set members [dict get $entry members]
+      set clocks [dict get $entry clocks]
+      set candidates {}
+      for {set position 0} {$position < [llength $members] - 1} {incr position} {
+        if {[lindex $clocks $position] eq $clock && [lindex $clocks [expr {$position + 1}]] eq $clock
+            && ![dict exists [dict get $entry after] $position]} {
+          lappend candidates [lindex $members $position]
+        }
+      }
+      if {[llength $candidates] == 0} continue
+      set previous [lindex [nearest $inst $candidates] 0 1]
+      set position [lsearch -exact $members $previous]
+      set next [lindex $members [expr {$position + 1}]]
+      set net [[$next findITerm SCD] getNet]
+      [$next findITerm SCD] disconnect
+      [$inst findITerm SCD] connect $net
+      set output [[$inst findITerm Q] getNet]
+      [$next findITerm SCD] connect $output
+      dict set entry members [linsert $members [expr {$position + 1}] $inst]
+      dict set entry clocks [linsert $clocks [expr {$position + 1}] $clock]
+      set after {}
+      dict for {key latch} [dict get $entry after] {
+        dict set after [expr {$key > $position ? $key + 1 : $key}] $latch
+      }
+      dict set entry after $after
+      lset chains $index $entry
+      puts "eco1: [$inst getName] into chain [lindex $pair 0] after [$previous getName]"
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      error "eco1: no place in a scan chain for [$inst getName] ([join $clock])"
+    }
+  }
+
+  # the chains traced again, which stops the session on any fault
+  set ::env(CHAIN_LISTING) $::env(RESULTS_DIR)/5_5_eco1_chains_after.txt
+  uplevel #0 source scripts/chain_order.tcl
+}
+
+proc remove_fillers_near {block cells margin} {
+  set near [dict create]
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    dict set near [expr {$x / $margin}],[expr {$y / $margin}] 1
+  }
+  set removed 0
+  foreach other [$block getInsts] {
+    if {![string match FILLER* [$other getName]]} continue
+    lassign [$other getLocation] ox oy
+    set column [expr {$ox / $margin}]
+    set row [expr {$oy / $margin}]
+    if {[dict exists $near $column,$row]} {
+      odb::dbInst_destroy $other
+      incr removed
+    }
+  }
+  puts "eco1: $removed fillers taken out within [ord::dbu_to_microns $margin] um squares"
+}
+
+proc worst {log pattern} {
+  set value ""
+  set channel [open $log]
+  while {[gets $channel line] >= 0} {
+    if {[regexp $pattern $line -> number]} {
+      set value $number
+    }
+  }
+  close $channel
+  return $value
+}
+
+switch $eco_step {
+  all {
+    set timing flow/eco_timing.tcl
+    set modes flow/eco_timing_modes.tcl
+    set ::env(ECO_TIMING_SDC) 6_start.sdc
+    set ::env(ECO1_INPUT) 6_start
+    eco_session edit edit slow $eco_script
+    set ::env(ECO1_INPUT) 5_5_eco1_edit
+    eco_session route_edit route slow $eco_script
+
+    # Each round times the routed result at both corners in every mode, and
+    # repairs setup at the slow corner and hold at the fast one where they
+    # miss. The loop ends after a round whose repair changes nothing.
+    set rounds [expr {[info exists ::env(ECO1_ROUNDS)] ? $::env(ECO1_ROUNDS) : 3}]
+    for {set round 1} {$round <= $rounds + 1} {incr round} {
+      set ::env(ECO_TIMING_ODB) 6_1_fill.odb
+      set misses 0
+      foreach corner {slow fast} {
+        set log [eco_session timing_round${round}_$corner timing $corner $timing]
+        foreach {label pattern} {
+          setup {setup and recovery endpoints over: (\d+)}
+          hold {hold and removal endpoints over: (\d+)}
+          electrical {pins over max \S+ core: (\d+)}
+        } {
+          set count [worst $log $pattern]
+          if {$count ne "" && $count > 0 && ($label ne "hold" || $corner eq "fast")
+              && ($label ne "setup" || $corner eq "slow")} {
+            incr misses $count
+          }
+        }
+        foreach mode {mbist shift capture} {
+          set ::env(ECO_TIMING_MODE) $mode
+          set log [eco_session timing_round${round}_${mode}_$corner timing $corner $modes]
+          set slack [worst $log [expr {$corner eq "slow" ? {^worst slack max ([-0-9.]+)} : {^worst slack min ([-0-9.]+)}}]]
+          if {$slack eq "" } {
+            error "eco1: no worst slack in [file tail $log]"
+          }
+          if {$slack < 0} {
+            incr misses
+          }
+        }
+      }
+      puts "eco1: round $round input has $misses endpoints or pins over a limit"
+      if {$misses == 0 || $round > $rounds} break
+
+      set ::env(ECO1_INPUT) 6_1_fill
+      set setup_log [eco_session setup_round$round repair slow $eco_script]
+      set ::env(ECO_TIMING_ODB) 5_5_eco1_repair.odb
+      eco_session timing_round${round}_setup_fast timing fast $timing
+      set ::env(ECO1_INPUT) 5_5_eco1_repair
+      set hold_log [eco_session hold_round$round repair fast $eco_script]
+      set changed 0
+      foreach log [list $setup_log $hold_log] {
+        set count [worst $log {^eco1: repair changed (\d+) cells}]
+        if {$count eq ""} {
+          error "eco1: no count of changed cells in [file tail $log]"
+        }
+        incr changed $count
+      }
+      if {$changed == 0} {
+        puts "eco1: round $round changed nothing, so the loop ends"
+        break
+      }
+      eco_session route_round$round route slow $eco_script
+    }
+  }
+
+  edit {
+    load_design $::env(ECO1_INPUT).odb 6_start.sdc
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set before [snapshot $block]
+    source $::env(ECO1_CHANGES)
+    set added {}
+    set eco_nets 0
+    set eco_ties 0
+
+    # the scan chains as they stand, for the new registers' places
+    set ::env(CHAIN_DB) $::env(RESULTS_DIR)/$::env(ECO1_INPUT).odb
+    set ::env(CHAIN_LISTING) $::env(RESULTS_DIR)/5_5_eco1_chains_before.txt
+    source scripts/chain_order.tcl
+    set chains_before $traced
+
+    # new registers as scan flops, and the copied gates with their output nets
+    foreach entry $new_registers {
+      lassign $entry name master
+      set scan_master [string map {sg13g2_dfrbpq sg13g2_sdfrbpq} $master]
+      lappend added [odb::dbInst_create $block [$db findMaster $scan_master] $name]
+    }
+    foreach entry $new_gates {
+      lassign $entry name master pins
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      lappend added $inst
+      foreach {pin source} $pins {
+        if {[lindex $source 0] eq "net"} {
+          set net [$block findNet [lindex $source 1]]
+          if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block [lindex $source 1]]
+          }
+          [$inst findITerm $pin] connect $net
+        }
+      }
+    }
+
+    # every other pin of a copied gate, and the pins that the patch moves
+    set pending {}
+    foreach entry $new_gates {
+      lassign $entry name master pins
+      foreach {pin source} $pins {
+        if {[lindex $source 0] ne "net" || [[[$block findInst $name] findITerm $pin] getNet] eq "NULL"} {
+          lappend pending [list $name $pin $source]
+        }
+      }
+    }
+    set pending [concat $pending $connections]
+    set anchored {}
+    foreach entry $pending {
+      lassign $entry name pin source
+      if {[lindex $source 0] eq "anchor"} {
+        lappend anchored $entry
+      } else {
+        connect_pin $block $name $pin [source_net $block $source $name]
+      }
+    }
+
+    # New cells go to the middle of the pins that they share nets with,
+    # which places chains of new cells after a few passes.
+    for {set pass 0} {$pass < 4} {incr pass} {
+      foreach inst $added {
+        set points {}
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+          foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer ne $inst && [$peer getPlacementStatus] ne "NONE"} {
+              lappend points [$peer getLocation]
+            }
+          }
+        }
+        if {[llength $points] > 0} {
+          set x [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points]))}]
+          set y [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+        }
+      }
+    }
+
+    # Pins take the net of the nearest register with the same reset or clock,
+    # a clock leaf only where it has room under the fanout limit of 8. A reset
+    # net that goes over the limit is buffered by the repair round.
+    foreach entry $anchored {
+      lassign $entry name pin source
+      connect_pin $block $name $pin [anchor_net $block $name [lindex $source 1] [lindex $source 2]]
+    }
+    foreach inst $added {
+      if {[$inst findITerm SCE] ne "NULL"} {
+        set near [nearest_scan_register $block $inst]
+        [$inst findITerm SCE] connect [[$near findITerm SCE] getNet]
+      }
+    }
+
+    # dead gates, swept until none is left, and their output nets
+    set swept 0
+    while {[llength [set dead [dead_cells $block]]] > 0} {
+      foreach inst $dead {
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend outputs [$iterm getNet]
+          }
+        }
+        puts "eco1: dead [[$inst getMaster] getName] [$inst getName] at\
+          [lmap value [$inst getLocation] { format %.2f [ord::dbu_to_microns $value] }]"
+        odb::dbInst_destroy $inst
+        incr swept
+        foreach net $outputs {
+          if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+          }
+        }
+      }
+    }
+    puts "eco1: $swept dead cells removed"
+
+    # New cells are legalized with every other cell locked, in room made by
+    # taking out the fillers around them, in a wider square each time the
+    # legalizer finds too little.
+    if {[llength $added] > 0} {
+      set locked {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      set legal 0
+      foreach microns {10 20 40 80} {
+        remove_fillers_near $block $added [ord::microns_to_dbu $microns]
+        if {![catch {detailed_placement} message]} {
+          set legal 1
+          break
+        }
+        puts "eco1: fillers taken out within $microns um were not enough: $message"
+      }
+      if {!$legal} {
+        error "eco1: the new cells found no legal place"
+      }
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      check_placement -verbose
+    }
+
+    # new registers into the shortest scan chains
+    set scan_added [lmap inst $added { expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]} }]
+    if {[llength $scan_added] > 0} {
+      stitch_scan $block $scan_added $chains_before
+    }
+
+    set result [changes $block $before]
+    report_changes "edit" $result
+    route_globally [dict get $result nets]
+    write_db $::env(RESULTS_DIR)/5_5_eco1_edit.odb
+  }
+
+  repair {
+    load_design $::env(ECO1_INPUT).odb 6_start.sdc
+    set block [ord::get_db_block]
+    set_dont_use $::env(DONT_USE_CELLS)
+    read_sdc $::env(PROJECT_SDC)
+    set_propagated_clock [all_clocks]
+    sta::set_recovery_removal_checks_enabled 1
+    set corner $::env(CORNERS)
+    if {$corner eq "slow"} {
+      source flow/rc.tcl
+    }
+    remove_fillers
+    estimate_parasitics -placement
+    read_spef -corner $corner $::env(OBJECTS_DIR)/[file tail $::env(ECO1_INPUT)]_$corner.spef
+    set before [snapshot $block]
+    if {$corner eq "slow"} {
+      upsize_limit_violators $block eco1
+      repair_design -slew_margin 10 -cap_margin 10 -verbose
+      repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+    } else {
+      repair_timing -hold -hold_margin 0.05 -verbose
+    }
+
+    # only new and resized cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists [lindex $before 0] $name]
+          && [lindex [dict get [lindex $before 0] $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set result [changes $block $before]
+    report_changes "repair at the $corner corner" $result
+    puts "eco1: repair changed [expr {[llength [dict get $result added]] + [llength [dict get $result resized]]\
+      + [llength [dict get $result moved]] + [llength [dict get $result removed]]}] cells"
+    route_globally [dict get $result nets]
+    write_db $::env(RESULTS_DIR)/5_5_eco1_repair.odb
+  }
+
+  route {
+    load_design $::env(ECO1_INPUT).odb 6_start.sdc
+    set block [ord::get_db_block]
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco1_drc.rpt -verbose 1]
+    source flow/detail_route_setup.tcl
+    detailed_route {*}$route_args
+    if {[check_antennas]} {
+      set ::all_args $route_args
+      source flow/detail_route_antenna.tcl
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco1_antennas.log
+    if {![design_is_routed]} {
+      error "eco1: unrouted nets remain"
+    }
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  }
+
+  default {
+    error "eco1: unknown step $eco_step"
+  }
+}
