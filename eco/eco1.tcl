@@ -229,28 +229,22 @@ proc nearest_scan_register {block inst} {
   lindex [nearest $inst $candidates] 0 1
 }
 
-# Each new register goes into the shortest chain, between two registers of
-# its own clock and edge next to it, so that no lockup latch is needed.
+# Each new register goes next to the nearest register of its own clock and
+# edge whose successor shares them, so that no lockup latch is needed. The
+# chains may end at most one register apart: a chain takes new registers up
+# to the longest length that allows, and every chain that would fall short
+# of the shortest allowed length takes one first.
 proc stitch_scan {block registers chains} {
-  # registers whose clock runs through few chains go first
-  set choices {}
+  set lengths [lmap entry $chains { llength [dict get $entry members] }]
+  set total [expr {[tcl::mathop::+ {*}$lengths] + [llength $registers]}]
+  set shortest [expr {$total / [llength $chains]}]
+  set longest [expr {$shortest + ($total % [llength $chains] ? 1 : 0)}]
+
+  # the nearest insertion point of each register in each chain
+  set options {}
   foreach inst $registers {
     set clock [clock_of [$inst findITerm CLK]]
-    set count 0
-    foreach entry $chains {
-      if {[lsearch -exact [dict get $entry clocks] $clock] >= 0} {
-        incr count
-      }
-    }
-    lappend choices [list $count $inst]
-  }
-  foreach pair [lsort -integer -index 0 $choices] {
-    set inst [lindex $pair 1]
-    set clock [clock_of [$inst findITerm CLK]]
-    set order [lsort -integer -index 1 [lmap entry $chains { list [dict get $entry chain] [llength [dict get $entry members]] }]]
-    set placed 0
-    foreach pair $order {
-      set index [lsearch -exact [lmap entry $chains { dict get $entry chain }] [lindex $pair 0]]
+    for {set index 0} {$index < [llength $chains]} {incr index} {
       set entry [lindex $chains $index]
       set members [dict get $entry members]
       set clocks [dict get $entry clocks]
@@ -261,30 +255,64 @@ proc stitch_scan {block registers chains} {
           lappend candidates [lindex $members $position]
         }
       }
-      if {[llength $candidates] == 0} continue
-      set previous [lindex [nearest $inst $candidates] 0 1]
-      set position [lsearch -exact $members $previous]
-      set next [lindex $members [expr {$position + 1}]]
-      set net [[$next findITerm SCD] getNet]
-      [$next findITerm SCD] disconnect
-      [$inst findITerm SCD] connect $net
-      set output [[$inst findITerm Q] getNet]
-      [$next findITerm SCD] connect $output
-      dict set entry members [linsert $members [expr {$position + 1}] $inst]
-      dict set entry clocks [linsert $clocks [expr {$position + 1}] $clock]
-      set after {}
-      dict for {key latch} [dict get $entry after] {
-        dict set after [expr {$key > $position ? $key + 1 : $key}] $latch
+      if {[llength $candidates] > 0} {
+        lassign [lindex [nearest $inst $candidates] 0] distance previous
+        lappend options [list $distance $inst $index $previous $clock]
       }
-      dict set entry after $after
-      lset chains $index $entry
-      puts "eco1: [$inst getName] into chain [lindex $pair 0] after [$previous getName]"
-      set placed 1
-      break
     }
-    if {!$placed} {
-      error "eco1: no place in a scan chain for [$inst getName] ([join $clock])"
+  }
+
+  # registers with fewer chains to go to choose first
+  set choices [dict create]
+  foreach option $options {
+    dict incr choices [lindex $option 1]
+  }
+  set options [lmap option $options { linsert $option end [dict get $choices [lindex $option 1]] }]
+  set options [lsort -integer -index 5 [lsort -integer -index 0 $options]]
+
+  set taken [dict create]
+  set counts [lmap length $lengths { expr {0} }]
+  foreach option $options {
+    lassign $option distance inst index previous clock count
+    if {[dict exists $taken $inst]} continue
+    set length [expr {[lindex $lengths $index] + [lindex $counts $index]}]
+    if {$length >= $longest} continue
+    set short 0
+    for {set other 0} {$other < [llength $chains]} {incr other} {
+      if {$other != $index && [lindex $lengths $other] + [lindex $counts $other] < $shortest} {
+        incr short [expr {$shortest - [lindex $lengths $other] - [lindex $counts $other]}]
+      }
     }
+    set left [expr {[llength $registers] - [dict size $taken] - 1}]
+    if {$short > $left} continue
+    dict set taken $inst [list $index $previous $clock]
+    lset counts $index [expr {[lindex $counts $index] + 1}]
+  }
+
+  foreach inst $registers {
+    if {![dict exists $taken $inst]} {
+      error "eco1: no place in a scan chain for [$inst getName]"
+    }
+    lassign [dict get $taken $inst] index previous clock
+    set entry [lindex $chains $index]
+    set members [dict get $entry members]
+    set position [lsearch -exact $members $previous]
+    set next [lindex $members [expr {$position + 1}]]
+    set net [[$next findITerm SCD] getNet]
+    [$next findITerm SCD] disconnect
+    [$inst findITerm SCD] connect $net
+    [$next findITerm SCD] connect [[$inst findITerm Q] getNet]
+    dict set entry members [linsert $members [expr {$position + 1}] $inst]
+    dict set entry clocks [linsert [dict get $entry clocks] [expr {$position + 1}] $clock]
+    set after {}
+    dict for {key latch} [dict get $entry after] {
+      dict set after [expr {$key > $position ? $key + 1 : $key}] $latch
+    }
+    dict set entry after $after
+    lset chains $index $entry
+    lassign [nearest $inst [list $previous]] pair
+    puts "eco1: [$inst getName] into chain [dict get $entry chain] after [$previous getName],\
+      [format %.1f [ord::dbu_to_microns [lindex $pair 0]]] um away"
   }
 
   # the chains traced again, which stops the session on any fault
