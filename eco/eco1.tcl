@@ -270,13 +270,20 @@ proc stitch_scan {block registers chains} {
   set options [lmap option $options { linsert $option end [dict get $choices [lindex $option 1]] }]
   set options [lsort -integer -index 5 [lsort -integer -index 0 $options]]
 
+  # A chain that would end short takes its nearest registers first, then
+  # every register goes to its nearest chain with room.
   set taken [dict create]
   set counts [lmap length $lengths { expr {0} }]
-  foreach option $options {
+  set short_first [lmap option $options {
+    expr {[lindex $lengths [lindex $option 2]] < $shortest ? $option : [continue]}
+  }]
+  set pass 0
+  foreach option [concat $short_first $options] {
+    incr pass
     lassign $option distance inst index previous clock count
     if {[dict exists $taken $inst]} continue
     set length [expr {[lindex $lengths $index] + [lindex $counts $index]}]
-    if {$length >= $longest} continue
+    if {$length >= $longest || ($pass <= [llength $short_first] && $length >= $shortest)} continue
     set short 0
     for {set other 0} {$other < [llength $chains]} {incr other} {
       if {$other != $index && [lindex $lengths $other] + [lindex $counts $other] < $shortest} {
@@ -573,9 +580,40 @@ switch $eco_step {
       stitch_scan $block $scan_added $chains_before
     }
 
+    # A net that only lost pins of removed cells keeps its wires: rerouted,
+    # the clk trunk put a tree buffer's input over its antenna ratio. The
+    # stub left at a removed pin is part of the same net.
     set result [changes $block $before]
     report_changes "edit" $result
-    route_globally [dict get $result nets]
+    set removed [dict create]
+    foreach name [dict get $result removed] {
+      dict set removed $name 1
+    }
+    set reroute {}
+    foreach net [dict get $result nets] {
+      set name [$net getName]
+      set now [net_pins $net]
+      set kept 0
+      if {[dict exists [lindex $before 1] $name] && [$net getWire] ne "NULL"} {
+        set kept 1
+        foreach pin [dict get [lindex $before 1] $name] {
+          if {$pin ni $now && ![dict exists $removed [lindex [split $pin /] 0]]} {
+            set kept 0
+          }
+        }
+        foreach pin $now {
+          if {$pin ni [dict get [lindex $before 1] $name]} {
+            set kept 0
+          }
+        }
+      }
+      if {$kept} {
+        puts "eco1: $name keeps its wires, having lost only pins of removed cells"
+      } else {
+        lappend reroute $net
+      }
+    }
+    route_globally $reroute
     write_db $::env(RESULTS_DIR)/5_5_eco1_edit.odb
   }
 

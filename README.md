@@ -72,6 +72,30 @@ clock step moves the one macro sink of the `core_clk` tree to a register
 leaf's parent and leaves that tree's buffers, which the `clk` trunk still
 reaches, without load. Removing them needs a new run from the tree stage.
 
+**Release 1.2 is in progress and not signed off.** It is a functional ECO
+on release 1.1's final database that closes both items: the live and ready
+synchronizers of the host port and the free list take the other domain's
+reset in their first stage only, the `clk` side of both crossings waits six
+cycles instead of two before it takes part, the ring's request and the
+core's answer keep their values through a reset of their own domain alone,
+and the two clock buffers without load are removed (`doc/design_review.rst`,
+findings 30 to 37; Archerfish-NFC interface, section One domain alone). The
+frozen design's RTL, bench and flow scripts are unchanged, so `make` still
+rebuilds release 1.1's database. The RTL and bench changes are patches in
+`eco/`, which `make` applies to a copy of the checkout in `build/eco1/src`.
+There `eco/netlist_diff.py` compares release 1.1's and the patched RTL's
+synthesized netlists register by register, and `eco/eco1.tcl` adds the new
+registers and the copied logic to release 1.1's final database, moves the
+changed reset pins, sweeps the gates left without load, stitches the new
+registers into the scan chains, places, routes and repairs the change. The
+result is signed off by `signoff/archerfish_eco1.toml`, with the same locked
+limits and a `[frozen]` table that starts at release 1.1's database. A
+reset-domain crossing check of the final netlist (`make check-rdc`,
+`scripts/check_rdc.py` with the reasons in `scripts/rdc_reasons.toml`)
+lists every register whose data input depends on a register that another
+reset clears. It fails on release 1.1's netlist at 951 registers and passes
+on the patched RTL's synthesized netlist.
+
 The RTL was frozen at commit 0a9c383 for release 1.0 and changed once since,
 at 8f2f2a3 (the collar registers). An RTL change needs a reason from a
 report, a review or a failing test. The frozen core is a square of
@@ -137,8 +161,9 @@ which runs the lock, design and bench checks of `signoff` on the RTL (eight
 bench runs) and the four-state reset check, and shows that check failing on a
 chip that is never reset. `.ci/run` calls it beside the flow through global
 placement with the early sign-off of every mode on the placed database and the
-floorplan and scan check (and that check on a spoiled floorplan), then runs
-the mutants beside the coverage.
+floorplan and scan check (and that check on a spoiled floorplan), and beside
+the lock, design and bench checks of release 1.2's configuration on its
+patched copy, then runs the mutants beside the coverage.
 
 | Target | What it does |
 | --- | --- |
@@ -147,7 +172,8 @@ the mutants beside the coverage.
 | `make model` | the Murphi models of the protocol and the lookup pipeline (outside CI) |
 | `make synth floorplan place cts grt route eco final` | the flow stages, into `build/flow` |
 | `make chip-gds` | seal ring and fill on the routed GDS (`7_chip.gds`) |
-| `make signoff` | the flow to the chip GDS, the full `signoff` run and the project's own checks |
+| `make signoff` | the flow to the chip GDS, the full `signoff` run and the project's own checks, for release 1.1 and, beside it, for release 1.2 (output in `build/eco1.log`) |
+| `make eco1`, `make eco1-signoff`, `make eco1-own-checks` | release 1.2: the patched copy, the ECO on release 1.1's database with its chip GDS and views, its `signoff` run, and the own checks on it with the reset-domain crossing check of both releases |
 | `make scan-shift`, `make clock-checks`, `make check-tm2`, `make power-sources` | the project's own checks on the final layout, each with a `-bad` twin that must fail |
 | `make views` | the hand-off views of the final database, read back, with the timing models held to flat timing (`make model-check`, and `make model-check-bad`, which must fail) |
 | `make chain-order` | the scan chains traced in the final database, listed in `build/views/` and compared with `doc/scan_chains.txt` |
@@ -169,5 +195,6 @@ and is never committed; a clean checkout makes its own.
 | `flow/` | ORFS configuration and the project's floorplan, pad, grid and scan scripts |
 | `signoff/` | sign-off configuration and the locked limits |
 | `scripts/` | the project's own checks |
+| `eco/` | release 1.2: the RTL and bench patches, the netlist comparison and the ECO stage |
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | run table, records and pictures |
