@@ -13,7 +13,7 @@ ECO1_RESULTS  = build/flow/results/ihp-sg13g2/archerfish/eco1
 ECO1_THREADS ?= 7
 
 .PHONY: eco1-src eco1 eco1-signoff eco1-own-checks eco1-stage eco1-final eco1-chip-gds eco1-views \
-  check-rdc check-rdc-release11
+  eco1-scan-shift eco1-scan-shift-bad check-rdc check-rdc-release11
 
 # The copy is a worktree of the commit checked out here, so that scripts
 # which name their commit see it, with the patches applied on top. It is
@@ -41,8 +41,12 @@ eco1-signoff: eco1
 
 # the own checks on release 1.2's database, with the reset-domain crossing
 # check of both releases' final netlists
+ECO1_CHECKS = xcheck xcheck-bad eco1-scan-shift eco1-scan-shift-bad clock-checks clock-checks-bad check-tm2 \
+              check-tm2-bad power-sources power-sources-bad chain-order chain-order-bad model-check model-check-bad \
+              check-rdc check-rdc-release11
+
 eco1-own-checks: eco1
-	$(ECO1_MAKE) -k own-checks check-rdc check-rdc-release11 CONFIG=signoff/archerfish_eco1.toml \
+	$(ECO1_MAKE) -k $(ECO1_CHECKS) CONFIG=signoff/archerfish_eco1.toml \
 	  FLOW_FINAL=$(ECO1_RESULTS)/6_final FLOW_RESULTS=$(ECO1_RESULTS) VIEWS_RESULTS=$(ECO1_RESULTS) \
 	  CHAIN_RELEASED=eco/scan_chains.txt ECO1_BASE=$(ECO1_BASE)
 
@@ -83,6 +87,13 @@ eco1-chip-gds: eco1-final
 
 eco1-views: eco1-chip-gds
 	@$(MAKE) --no-print-directory -j1 -f flow/views.mk views-files VIEWS_RESULTS=$(ECO1_RESULTS) VIEWS_DIR=build/views
+
+# scan shift against the ECO's stitch report
+eco1-scan-shift:
+	scripts/scan_shift.sh $(FLOW_FINAL).v $(BUILD)/scan/final $(subst /results/,/reports/,$(ECO1_RESULTS))/scan_chains.txt
+
+eco1-scan-shift-bad:
+	scripts/scan_shift_bad.sh $(FLOW_FINAL).v $(BUILD)/scan/bad $(subst /results/,/reports/,$(ECO1_RESULTS))/scan_chains.txt
 
 # The reset-domain crossing check must pass on release 1.2's final netlist
 # and fail on release 1.1's.

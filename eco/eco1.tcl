@@ -198,7 +198,7 @@ proc nearest {inst candidates} {
   }]
 }
 
-proc anchor_net {block name pin anchors} {
+proc anchor_net {block name pin anchors {room 0}} {
   set inst [$block findInst $name]
   set candidates [lmap anchor $anchors {
     set found [$block findInst $anchor]
@@ -210,7 +210,7 @@ proc anchor_net {block name pin anchors} {
     if {$first eq ""} {
       set first $net
     }
-    if {[$net getSigType] ne "CLOCK" || [load_count $net] < 8} {
+    if {([$net getSigType] ne "CLOCK" && !$room) || [load_count $net] < 8} {
       puts "eco1: $name/$pin on [$net getName], the net of [[lindex $pair 1] getName]\
         [format %.1f [ord::dbu_to_microns [lindex $pair 0]]] um away"
       return $net
@@ -322,8 +322,21 @@ proc stitch_scan {block registers chains} {
       [format %.1f [ord::dbu_to_microns [lindex $pair 0]]] um away"
   }
 
-  # the chains traced again, which stops the session on any fault
+  # the stitch report of the changed chains, in the flow's form, and the
+  # chains traced again against it, which stops the session on any fault
+  set report $::env(REPORTS_DIR)/scan_chains.txt
+  set out [open $report w]
+  foreach entry $chains {
+    set members [dict get $entry members]
+    puts $out "chain [dict get $entry chain]: [llength $members] registers, [dict size [dict get $entry after]] lockup\
+      latches, [[lindex $members 0] getName] to [[lindex $members end] getName]"
+    foreach inst $members {
+      puts $out "  [$inst getName]"
+    }
+  }
+  close $out
   set ::env(CHAIN_LISTING) $::env(RESULTS_DIR)/5_5_eco1_chains_after.txt
+  set ::env(CHAIN_REPORT) $report
   uplevel #0 source scripts/chain_order.tcl
 }
 
@@ -435,6 +448,7 @@ switch $eco_step {
     set added {}
     set eco_nets 0
     set eco_ties 0
+    set eco_buffers 0
 
     # the scan chains as they stand, for the new registers' places
     set ::env(CHAIN_DB) $::env(RESULTS_DIR)/$::env(ECO1_INPUT).odb
@@ -508,12 +522,39 @@ switch $eco_step {
       }
     }
 
-    # Pins take the net of the nearest register with the same reset or clock,
-    # a clock leaf only where it has room under the fanout limit of 8. A reset
-    # net that goes over the limit is buffered by the repair round.
+    # A clock pin takes the nearest leaf with room. Reset pins that move to
+    # a reset of another domain go in groups of up to eight, near each other,
+    # behind a new buffer on the nearest net of that reset with room.
+    set groups [dict create]
     foreach entry $anchored {
       lassign $entry name pin source
-      connect_pin $block $name $pin [anchor_net $block $name [lindex $source 1] [lindex $source 2]]
+      if {$pin eq "CLK"} {
+        connect_pin $block $name $pin [anchor_net $block $name $pin [lindex $source 2]]
+      } else {
+        dict lappend groups [list $pin [lindex $source 2]] $name
+      }
+    }
+    set buffer_master [$db findMaster sg13g2_buf_4]
+    dict for {key names} $groups {
+      lassign $key pin anchors
+      set left [lmap name $names { $block findInst $name }]
+      while {[llength $left] > 0} {
+        set seed [lindex [lsort -integer -index 0 [lmap inst $left { list [lindex [$inst getLocation] 0] $inst }]] 0 1]
+        set members [lmap pair [lrange [nearest $seed $left] 0 7] { [lindex $pair 1] getName }]
+        set left [lmap inst $left { expr {[$inst getName] in $members ? [continue] : $inst} }]
+        set buffer [odb::dbInst_create $block $buffer_master eco1_reset_buffer_[incr ::eco_buffers]]
+        lappend added $buffer
+        set x [expr {round([tcl::mathop::+ {*}[lmap name $members { lindex [[$block findInst $name] getLocation] 0 }]] / double([llength $members]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap name $members { lindex [[$block findInst $name] getLocation] 1 }]] / double([llength $members]))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block eco1_reset_[incr ::eco_nets]]
+        [$buffer findITerm X] connect $net
+        foreach name $members {
+          connect_pin $block $name $pin $net
+        }
+        [$buffer findITerm A] connect [anchor_net $block [$buffer getName] $pin $anchors 1]
+      }
     }
     foreach inst $added {
       if {[$inst findITerm SCE] ne "NULL"} {
@@ -574,11 +615,9 @@ switch $eco_step {
       check_placement -verbose
     }
 
-    # new registers into the shortest scan chains
+    # new registers into the scan chains
     set scan_added [lmap inst $added { expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]} }]
-    if {[llength $scan_added] > 0} {
-      stitch_scan $block $scan_added $chains_before
-    }
+    stitch_scan $block $scan_added $chains_before
 
     # A net that only lost pins of removed cells keeps its wires: rerouted,
     # the clk trunk put a tree buffer's input over its antenna ratio. The
