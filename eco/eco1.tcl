@@ -81,7 +81,7 @@ proc changes {block before} {
 proc report_changes {label result} {
   set fillers 0
   foreach name [dict get $result added] {
-    if {[string match FILLER* $name]} { incr fillers }
+    if {[string match *FILLER_* $name]} { incr fillers }
   }
   puts "eco1: $label: [llength [dict get $result added]] cells added ($fillers fillers),\
     [llength [dict get $result removed]] removed, [llength [dict get $result resized]] resized,\
@@ -92,7 +92,7 @@ proc report_changes {label result} {
     }
   }
   foreach name [dict get $result added] {
-    if {![string match FILLER* $name]} { puts "eco1:   added $name" }
+    if {![string match *FILLER_* $name]} { puts "eco1:   added $name" }
   }
 }
 
@@ -348,7 +348,7 @@ proc remove_fillers_near {block cells margin} {
   }
   set removed 0
   foreach other [$block getInsts] {
-    if {![string match FILLER* [$other getName]]} continue
+    if {![string match *FILLER_* [$other getName]]} continue
     lassign [$other getLocation] ox oy
     set column [expr {$ox / $margin}]
     set row [expr {$oy / $margin}]
@@ -718,7 +718,10 @@ switch $eco_step {
       error "eco1: unrouted nets remain"
     }
 
-    filler_placement $::env(FILL_CELLS)
+    # The new fillers take a prefix of their own, since filler_placement
+    # searches a free name for each one among the start's FILLER_ cells,
+    # which took over twenty minutes.
+    filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
