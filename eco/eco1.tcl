@@ -353,11 +353,86 @@ proc remove_fillers_near {block cells margin} {
     set column [expr {$ox / $margin}]
     set row [expr {$oy / $margin}]
     if {[dict exists $near $column,$row]} {
+      lappend ::taken_fillers [list [$other getName] [[$other getMaster] getName] {*}[$other getLocation] \
+        [$other getOrient] [$other getPlacementStatus]]
       odb::dbInst_destroy $other
       incr removed
     }
   }
   puts "eco1: $removed fillers taken out within [ord::dbu_to_microns $margin] um squares"
+}
+
+# spans of new cells in a row that overlap an interval of it
+proc overlapping {covered left right y} {
+  set result {}
+  if {[dict exists $covered $y]} {
+    foreach span [dict get $covered $y] {
+      if {[lindex $span 0] < $right && [lindex $span 1] > $left} {
+        lappend result $span
+      }
+    }
+  }
+  return $result
+}
+
+# Fillers taken out go back under their own names where no new cell covers
+# them. Where one does, and where a removed cell stood, the rest of the row
+# is filled with fillers of eco1_fill_ names. filler_placement served the
+# same after the start's 372,000 fillers, but took over twenty minutes.
+proc refill {block cells} {
+  set db [ord::get_db]
+  set masters [lsort -integer -decreasing -index 0 [lmap name $::env(FILL_CELLS) {
+    set master [$db findMaster $name]
+    list [$master getWidth] $master
+  }]]
+  set covered [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set restored 0
+  set filled 0
+  set spans {}
+  foreach record $::taken_fillers {
+    lassign $record name master_name x y orient status
+    set master [$db findMaster $master_name]
+    set right [expr {$x + [$master getWidth]}]
+    set overlaps [overlapping $covered $x $right $y]
+    if {[llength $overlaps] == 0} {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus $status
+      incr restored
+    } else {
+      lappend spans [list $x $right $y $orient $overlaps]
+    }
+  }
+  foreach box $::freed_boxes {
+    lassign $box x y right orient
+    lappend spans [list $x $right $y $orient [overlapping $covered $x $right $y]]
+  }
+  foreach span $spans {
+    lassign $span x right y orient overlaps
+    set position $x
+    foreach block_span [concat [lsort -integer -index 0 $overlaps] [list [list $right $right]]] {
+      lassign $block_span start end
+      while {$position < $start} {
+        foreach pair $masters {
+          lassign $pair width master
+          if {$position + $width <= $start} break
+        }
+        set inst [odb::dbInst_create $block $master eco1_fill_[incr ::eco_fills]]
+        $inst setOrient $orient
+        $inst setLocation $position $y
+        $inst setPlacementStatus PLACED
+        incr filled
+        incr position $width
+      }
+      set position [expr {max($position, $end)}]
+    }
+  }
+  puts "eco1: $restored fillers put back, $filled new fillers in the rest"
 }
 
 proc worst {log pattern} {
@@ -449,6 +524,9 @@ switch $eco_step {
     set eco_nets 0
     set eco_ties 0
     set eco_buffers 0
+    set eco_fills 0
+    set taken_fillers {}
+    set freed_boxes {}
 
     # the scan chains as they stand, for the new registers' places
     set ::env(CHAIN_DB) $::env(RESULTS_DIR)/$::env(ECO1_INPUT).odb
@@ -575,6 +653,8 @@ switch $eco_step {
         }
         puts "eco1: dead [[$inst getMaster] getName] [$inst getName] at\
           [lmap value [$inst getLocation] { format %.2f [ord::dbu_to_microns $value] }]"
+        set box [$inst getBBox]
+        lappend freed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$inst getOrient]]
         odb::dbInst_destroy $inst
         incr swept
         foreach net $outputs {
@@ -612,8 +692,9 @@ switch $eco_step {
       foreach inst $locked {
         $inst setPlacementStatus PLACED
       }
-      check_placement -verbose
     }
+    refill $block $added
+    check_placement -verbose
 
     # new registers into the scan chains
     set scan_added [lmap inst $added { expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]} }]
@@ -718,10 +799,11 @@ switch $eco_step {
       error "eco1: unrouted nets remain"
     }
 
-    # The new fillers take a prefix of their own, since filler_placement
-    # searches a free name for each one among the start's FILLER_ cells,
-    # which took over twenty minutes.
-    filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
+    # A repair round takes every filler out, and only then are they placed
+    # anew; the edit step puts back its own.
+    if {[llength [lmap inst [$block getInsts] { expr {[string match *FILLER_* [$inst getName]] ? 1 : [continue]} }]] == 0} {
+      filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
+    }
     global_connect
     check_placement -verbose
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
