@@ -81,7 +81,7 @@ proc changes {block before} {
 proc report_changes {label result} {
   set fillers 0
   foreach name [dict get $result added] {
-    if {[string match *FILLER_* $name]} { incr fillers }
+    if {[string match *fill* [[[ord::get_db_block] findInst $name] getMaster] getName]]} { incr fillers }
   }
   puts "eco1: $label: [llength [dict get $result added]] cells added ($fillers fillers),\
     [llength [dict get $result removed]] removed, [llength [dict get $result resized]] resized,\
@@ -92,7 +92,7 @@ proc report_changes {label result} {
     }
   }
   foreach name [dict get $result added] {
-    if {![string match *FILLER_* $name]} { puts "eco1:   added $name" }
+    if {![string match *fill* [[[ord::get_db_block] findInst $name] getMaster] getName]]} { puts "eco1:   added $name" }
   }
 }
 
@@ -340,99 +340,128 @@ proc stitch_scan {block registers chains} {
   uplevel #0 source scripts/chain_order.tcl
 }
 
-proc remove_fillers_near {block cells margin} {
-  set near [dict create]
-  foreach inst $cells {
-    lassign [$inst getLocation] x y
-    dict set near [expr {$x / $margin}],[expr {$y / $margin}] 1
-  }
-  set removed 0
-  foreach other [$block getInsts] {
-    if {![string match *FILLER_* [$other getName]]} continue
-    lassign [$other getLocation] ox oy
-    set column [expr {$ox / $margin}]
-    set row [expr {$oy / $margin}]
-    if {[dict exists $near $column,$row]} {
-      lappend ::taken_fillers [list [$other getName] [[$other getMaster] getName] {*}[$other getLocation] \
-        [$other getOrient] [$other getPlacementStatus]]
-      odb::dbInst_destroy $other
-      incr removed
-    }
-  }
-  puts "eco1: $removed fillers taken out within [ord::dbu_to_microns $margin] um squares"
-}
-
-# spans of new cells in a row that overlap an interval of it
-proc overlapping {covered left right y} {
-  set result {}
-  if {[dict exists $covered $y]} {
-    foreach span [dict get $covered $y] {
-      if {[lindex $span 0] < $right && [lindex $span 1] > $left} {
-        lappend result $span
-      }
-    }
-  }
-  return $result
-}
-
-# Fillers taken out go back under their own names where no new cell covers
-# them. Where one does, and where a removed cell stood, the rest of the row
-# is filled with fillers of eco1_fill_ names. filler_placement served the
-# same after the start's 372,000 fillers, but took over twenty minutes.
-proc refill {block cells} {
-  set db [ord::get_db]
-  set masters [lsort -integer -decreasing -index 0 [lmap name $::env(FILL_CELLS) {
-    set master [$db findMaster $name]
-    list [$master getWidth] $master
-  }]]
-  set covered [dict create]
-  foreach inst $cells {
+# Runs of abutting fillers in each row, as {start end} in database units,
+# with the fillers of each run.
+proc filler_rows {block} {
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
-  set restored 0
-  set filled 0
-  set spans {}
-  foreach record $::taken_fillers {
-    lassign $record name master_name x y orient status
-    set master [$db findMaster $master_name]
-    set right [expr {$x + [$master getWidth]}]
-    set overlaps [overlapping $covered $x $right $y]
-    if {[llength $overlaps] == 0} {
-      set inst [odb::dbInst_create $block $master $name]
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      $inst setPlacementStatus $status
-      incr restored
-    } else {
-      lappend spans [list $x $right $y $orient $overlaps]
-    }
-  }
-  foreach box $::freed_boxes {
-    lassign $box x y right orient
-    lappend spans [list $x $right $y $orient [overlapping $covered $x $right $y]]
-  }
-  foreach span $spans {
-    lassign $span x right y orient overlaps
-    set position $x
-    foreach block_span [concat [lsort -integer -index 0 $overlaps] [list [list $right $right]]] {
-      lassign $block_span start end
-      while {$position < $start} {
-        foreach pair $masters {
-          lassign $pair width master
-          if {$position + $width <= $start} break
-        }
-        set inst [odb::dbInst_create $block $master eco1_fill_[incr ::eco_fills]]
-        $inst setOrient $orient
-        $inst setLocation $position $y
-        $inst setPlacementStatus PLACED
-        incr filled
-        incr position $width
+  set runs [dict create]
+  dict for {y fillers} $rows {
+    set list {}
+    foreach filler [lsort -integer -index 0 $fillers] {
+      lassign $filler x right inst
+      if {[llength $list] && [lindex $list end 1] == $x} {
+        lset list end 1 $right
+        lset list end 2 [concat [lindex $list end 2] [list $inst]]
+      } else {
+        lappend list [list $x $right [list $inst]]
       }
-      set position [expr {max($position, $end)}]
+    }
+    dict set runs $y $list
+  }
+  return $runs
+}
+
+proc place_in_fillers {block cells} {
+  set db [ord::get_db]
+  set runs [filler_rows $block]
+  set ys [lsort -integer [dict keys $runs]]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set fill [$db findMaster sg13g2_fill_1]
+  set taken 0
+  set filled 0
+  foreach inst $cells {
+    lassign [$inst getLocation] tx ty
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach y [lsort -integer -command [list apply {{ty a b} { expr {abs($a - $ty) - abs($b - $ty)} }} $ty] $ys] {
+      if {$best ne "" && abs($y - $ty) >= [lindex $best 0]} break
+      set index 0
+      foreach run [dict get $runs $y] {
+        lassign $run x right
+        if {$right - $x >= $width} {
+          set px [expr {min(max($tx, $x), $right - $width)}]
+          set px [expr {$x + (($px - $x) / $site) * $site}]
+          set cost [expr {abs($px - $tx) + abs($y - $ty)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $y $index $px]
+          }
+        }
+        incr index
+      }
+    }
+    if {$best eq ""} {
+      error "eco1: no run of fillers holds [$inst getName]"
+    }
+    lassign $best cost y index px
+    set run [lindex [dict get $runs $y] $index]
+    set orient [[lindex $run 2 0] getOrient]
+    set right [expr {$px + $width}]
+
+    # fillers under the cell go, and the part of a filler that it cuts is
+    # filled again with one-site fillers
+    set kept {}
+    foreach filler [lindex $run 2] {
+      set box [$filler getBBox]
+      if {[$box xMax] <= $px || [$box xMin] >= $right} {
+        lappend kept $filler
+        continue
+      }
+      set edges [list [$box xMin] [$box xMax]]
+      odb::dbInst_destroy $filler
+      incr taken
+      foreach {from to} [list [lindex $edges 0] $px $right [lindex $edges 1]] {
+        for {set position $from} {$position + $site <= $to} {incr position $site} {
+          set piece [odb::dbInst_create $block $fill eco1_fill_[incr ::eco_fills]]
+          $piece setOrient $orient
+          $piece setLocation $position $y
+          $piece setPlacementStatus PLACED
+          lappend kept $piece
+          incr filled
+        }
+      }
+    }
+    $inst setOrient $orient
+    $inst setLocation $px $y
+    $inst setPlacementStatus PLACED
+
+    # the run splits in two at the cell
+    set pieces {}
+    if {$px > [lindex $run 0]} {
+      lappend pieces [list [lindex $run 0] $px [lmap filler $kept {
+        expr {[[$filler getBBox] xMax] <= $px ? $filler : [continue]} }]]
+    }
+    if {$right < [lindex $run 1]} {
+      lappend pieces [list $right [lindex $run 1] [lmap filler $kept {
+        expr {[[$filler getBBox] xMin] >= $right ? $filler : [continue]} }]]
+    }
+    dict set runs $y [lreplace [dict get $runs $y] $index $index {*}$pieces]
+    puts "eco1: [$inst getName] placed at [format %.2f [ord::dbu_to_microns $px]]\
+      [format %.2f [ord::dbu_to_microns $y]] um, [format %.1f [ord::dbu_to_microns $cost]] um from its aim"
+  }
+  puts "eco1: $taken fillers taken out for [llength $cells] new cells, $filled one-site fillers put in the rest"
+}
+
+# The sites of removed cells are filled with one-site fillers.
+proc fill_freed {block boxes} {
+  set fill [[ord::get_db] findMaster sg13g2_fill_1]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set filled 0
+  foreach box $boxes {
+    lassign $box x y right orient
+    for {set position $x} {$position + $site <= $right} {incr position $site} {
+      set piece [odb::dbInst_create $block $fill eco1_fill_[incr ::eco_fills]]
+      $piece setOrient $orient
+      $piece setLocation $position $y
+      $piece setPlacementStatus PLACED
+      incr filled
     }
   }
-  puts "eco1: $restored fillers put back, $filled new fillers in the rest"
+  puts "eco1: $filled one-site fillers in the sites of removed cells"
 }
 
 proc worst {log pattern} {
@@ -525,7 +554,6 @@ switch $eco_step {
     set eco_ties 0
     set eco_buffers 0
     set eco_fills 0
-    set taken_fillers {}
     set freed_boxes {}
 
     # the scan chains as they stand, for the new registers' places
@@ -665,35 +693,12 @@ switch $eco_step {
       }
     }
     puts "eco1: $swept dead cells removed"
+    fill_freed $block $freed_boxes
 
-    # New cells are legalized with every other cell locked, in room made by
-    # taking out the fillers around them, in a wider square each time the
-    # legalizer finds too little.
-    if {[llength $added] > 0} {
-      set locked {}
-      foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
-          $inst setPlacementStatus LOCKED
-          lappend locked $inst
-        }
-      }
-      set legal 0
-      foreach microns {10 20 40 80} {
-        remove_fillers_near $block $added [ord::microns_to_dbu $microns]
-        if {![catch {detailed_placement} message]} {
-          set legal 1
-          break
-        }
-        puts "eco1: fillers taken out within $microns um were not enough: $message"
-      }
-      if {!$legal} {
-        error "eco1: the new cells found no legal place"
-      }
-      foreach inst $locked {
-        $inst setPlacementStatus PLACED
-      }
-    }
-    refill $block $added
+    # Each new cell goes into the nearest run of fillers in a row that is
+    # wide enough, and fills the rest of a filler it cuts. Every other cell
+    # stays where it was.
+    place_in_fillers $block $added
     check_placement -verbose
 
     # new registers into the scan chains
