@@ -81,7 +81,7 @@ proc changes {block before} {
 proc report_changes {label result} {
   set fillers 0
   foreach name [dict get $result added] {
-    if {[string match *fill* [[[ord::get_db_block] findInst $name] getMaster] getName]]} { incr fillers }
+    if {[string match *fill* [[[[ord::get_db_block] findInst $name] getMaster] getName]]} { incr fillers }
   }
   puts "eco1: $label: [llength [dict get $result added]] cells added ($fillers fillers),\
     [llength [dict get $result removed]] removed, [llength [dict get $result resized]] resized,\
@@ -92,7 +92,7 @@ proc report_changes {label result} {
     }
   }
   foreach name [dict get $result added] {
-    if {![string match *fill* [[[ord::get_db_block] findInst $name] getMaster] getName]]} { puts "eco1:   added $name" }
+    if {![string match *fill* [[[[ord::get_db_block] findInst $name] getMaster] getName]]} { puts "eco1:   added $name" }
   }
 }
 
