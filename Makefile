@@ -54,9 +54,10 @@ early: place
 # Release 1.1's sign-off runs beside release 1.2's ECO, its sign-off and its
 # own checks (eco/eco1.mk), whose output goes to build/eco1.log.
 .PHONY: own-checks
-signoff: chip-gds views
+signoff: chip-gds
 	@status=0; \
 	( $(MAKE) --no-print-directory -k eco1-signoff eco1-own-checks > $(BUILD)/eco1.log 2>&1 ) & eco1=$$!; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j 7 --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	wait $$eco1 || status=1; \

@@ -517,9 +517,11 @@ answers, found on release 1.1.
        nothing measured, and static timing on release 1.1's database gave
        less for ``u_host_up_sync`` (2.25 ns) than the 3 ns claimed.
      - low
-     - The specification gives the slack of the paths from the five second
-       stages as sign-off measures it on release 1.2's database.
-     - Sign-off setup of release 1.2 at the slow corner.
+     - The specification gives the setup slack of the paths from the five
+       second stages on release 1.2's database (2.19 ns the least, at
+       ``u_host_up_sync``, run r24).
+     - ``eco/sync_slack.tcl`` on the ECO's database; sign-off setup of
+       release 1.2 at the slow corner.
    * - 36
      - The controller can take the head of the free list at F + 1 as well as
        at F, since ``fl_valid`` is not gated by the live flag.

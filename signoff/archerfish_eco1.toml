@@ -10,14 +10,24 @@ synth = "build/flow/results/ihp-sg13g2/archerfish/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/archerfish/eco1/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/archerfish/eco1/7_chip.gds"
 
-# The ECO moves the reset pin of the five live and ready synchronizers'
-# second stages and removes the two clock buffers that drove nothing. The
-# reroute adds fillers in the removed buffers' sites.
+# The ECO adds nine registers, moves the reset pin of 101, changes the data
+# input of three, stitches the new registers into the scan chains and
+# removes two clock buffers without load and two gates left without load.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/archerfish/eco1/6_start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["u_core.u_host_cdc.u_core_live_sync.q$_DFF_PN0_", "u_core.u_host_cdc.u_ready_sync.q$_DFF_PN0_", "u_core.u_host_cdc.u_host_up_sync.q$_DFF_PN0_", "u_core.u_freelist.u_read_live_sync.q$_DFF_PN0_", "u_core.u_freelist.u_write_up_sync.q$_DFF_PN0_", "clkbuf_0_core_clk", "clkbuf_1_0__f_core_clk"]
-reason = "the reset pin of the second stage of u_core_live_sync, u_ready_sync, u_host_up_sync, u_read_live_sync and u_write_up_sync moves from the link reset to the own domain's reset (the patch's only logic change), and clkbuf_0_core_clk and clkbuf_1_0__f_core_clk, which drove no register or macro, are removed"
+except = [
+  "u_core.u_host_cdc.u_core_live_sync.q*", "u_core.u_host_cdc.u_ready_sync.q*", "u_core.u_host_cdc.u_host_up_sync.q*",
+  "u_core.u_freelist.u_read_live_sync.q*", "u_core.u_freelist.u_write_up_sync.q*",
+  "u_core.u_host_cdc.host_up_delay*", "u_core.u_freelist.write_up_delay*",
+  "u_core.u_host_cdc.host_up_settle[0]*", "u_core.u_freelist.write_up_settle[0]*",
+  "u_core.u_ring.creq_*", "u_core.u_ctrl.cack_*", "u_core.u_ctrl.ring_op[0]*",
+  "u_core.u_store.din_q[0][229]*", "u_core.u_store.wb_line[1][389]*", "u_core.u_store.din_q[1][232]*",
+  "u_core.u_nand.wb_taken[6]*", "u_core.u_ctrl.u_wcb.entry_line[32]*", "u_core.u_ctrl.u_dir.lpn[26]*",
+  "u_core.u_host_cdc.host_up_settle[1]*", "u_core.u_host_cdc.head_valid*", "u_core.u_ring.push_page[4]*",
+  "clkbuf_0_core_clk", "clkbuf_1_0__f_core_clk", "_45990_", "_45991_",
+]
+reason = "the patch's own registers: the second stages of u_core_live_sync, u_ready_sync, u_host_up_sync, u_read_live_sync and u_write_up_sync take the own domain's reset; the new delay registers in front of host_up_settle and write_up_settle, which then read them; the ring's request toggle and fields and the core's answer toggle and data take rst_n alone (creq_op[0], no longer merged with last_op[0], is a register of its own, and ring_op[0] reads it); the registers that follow the new ones in the scan chains (din_q[0][229] to push_page[4]) take their scan data from them; clkbuf_0_core_clk and clkbuf_1_0__f_core_clk drove nothing, and _45990_ and _45991_ drove only the old data input of ring_op[0]"
 
 # goals of the patch, on the frozen figures
 [[goal]]
@@ -189,8 +199,8 @@ reason = "read response word, held until the response toggle has crossed"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_ring.creq_op", "u_core.u_ring.last_op[0]", "u_core.u_ring.creq_lpn", "u_core.u_ring.creq_data"]
-reason = "ring command, held until the request toggle has crossed and the core has answered"
+from = ["u_core.u_ring.creq_op", "u_core.u_ring.creq_lpn", "u_core.u_ring.creq_data"]
+reason = "ring command, held until the request toggle has crossed and the core has answered; creq_op[0] is a register of its own since its reset differs from last_op[0]'s"
 
 [[crossing]]
 scheme = "qualified"
