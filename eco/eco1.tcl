@@ -378,7 +378,18 @@ proc place_in_fillers {block cells} {
     lassign [$inst getLocation] tx ty
     set width [[$inst getMaster] getWidth]
     set best ""
-    foreach y [lsort -integer -command [list apply {{ty a b} { expr {abs($a - $ty) - abs($b - $ty)} }} $ty] $ys] {
+    set below [lsearch -integer -sorted -bisect $ys $ty]
+    set above [expr {$below + 1}]
+    while {$below >= 0 || $above < [llength $ys]} {
+      set up [expr {$above < [llength $ys] ? abs([lindex $ys $above] - $ty) : inf}]
+      set down [expr {$below >= 0 ? abs([lindex $ys $below] - $ty) : inf}]
+      if {$down <= $up} {
+        set y [lindex $ys $below]
+        incr below -1
+      } else {
+        set y [lindex $ys $above]
+        incr above
+      }
       if {$best ne "" && abs($y - $ty) >= [lindex $best 0]} break
       set index 0
       foreach run [dict get $runs $y] {

@@ -232,28 +232,9 @@ class Design:
         return result
 
 
-# Synthesis recodes the controller's state machines one-hot (REGISTER_state[k],
-# one of them reset to 1), and two syntheses may fill the unused codes
-# differently. A data pin that differs on random values is compared again
-# with every such group holding one valid code.
-def one_hot_groups(design):
-    groups = {}
-    for name in design.registers:
-        match = re.match(r"(.*_state)\[(\d+)\]\$_DFF_PN([01])_$", name)
-        if match:
-            groups.setdefault(match.group(1), []).append((name, match.group(3)))
-    return [[name for name, _ in members] for members in groups.values()
-            if [value for _, value in members].count("1") == 1 and len(members) > 2]
-
-
-def simulate(design, cells, seed, groups=()):
+def simulate(design, cells, seed):
     values = {}
     cache = {}
-    for members in groups:
-        generator = random.Random(f"{seed}/{sorted(members)[0]}")
-        hot = [generator.randrange(len(members)) for bit in range(64)]
-        for index, name in enumerate(sorted(members)):
-            cache[f"{name}/Q"] = sum(1 << bit for bit in range(64) if hot[bit] == index)
 
     def source_value(key):
         if key not in cache:
@@ -455,20 +436,6 @@ def main():
         for key in common:
             if key not in differs and old_value(old_points[key]) != new_value(new_points[key]):
                 differs.add(key)
-    groups = one_hot_groups(old)
-    if groups != one_hot_groups(new):
-        sys.exit("netlist_diff: the state machines are encoded differently in the two netlists")
-    equal_on_codes = set()
-    for seed in range(WORDS):
-        old_value = simulate(old, cells, seed, groups)
-        new_value = simulate(new, cells, seed, groups)
-        for key in differs:
-            if old_value(old_points[key]) != new_value(new_points[key]):
-                equal_on_codes.add(key)
-    equal_on_codes = differs - equal_on_codes
-    for key in sorted(equal_on_codes):
-        lines.append(f"data of {key[0]}/{key[1]} equal on valid state codes")
-    differs -= equal_on_codes
     for key in sorted(set(old_points) ^ set(new_points)):
         if key[0] not in old.registers and key[0] not in new.registers:
             sys.exit(f"netlist_diff: pin {key[0]}/{key[1]} is in one netlist only")
