@@ -401,6 +401,14 @@ than the register before it, when the scan enable has more than one source,
 or when the order differs from the flow's stitch report. The listing of the
 handed-over build is the chain order of the hand-off and goes with this note.
 
+Release 1.2's ECO stitches its nine new registers into the chains of
+release 1.1's database: each goes next to the nearest register of its own
+clock and edge whose successor shares them, so that no lockup latch is
+added, and the lengths stay within one register (959 and 960, with the same
+3 lockup latches, in run r24). The ECO writes its own stitch report, and
+``eco/scan_chains.txt`` is the listing of release 1.2, against which the
+release's ``make signoff`` compares its trace.
+
 The committed listing is now that of release 1.1's flow, traced in the
 routed database of run r17 (flow of commit ef01091, RTL of 8f2f2a3, before
 the ECO): 8 chains of 958 and 959 registers with 3 lockup latches. The

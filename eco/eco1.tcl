@@ -4,6 +4,7 @@
 # streams. Each step is an openroad session of its own (ECO1_STEP) with one
 # corner loaded, as in flow/eco.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/clock_procs.tcl
 source flow/repair_procs.tcl
 set eco_script [file normalize [info script]]
 set eco_step [expr {[info exists ::env(ECO1_STEP)] ? $::env(ECO1_STEP) : "all"}]
@@ -492,10 +493,13 @@ switch $eco_step {
     set timing flow/eco_timing.tcl
     set modes flow/eco_timing_modes.tcl
     set ::env(ECO_TIMING_SDC) 6_start.sdc
-    set ::env(ECO1_INPUT) 6_start
-    eco_session edit edit slow $eco_script
-    set ::env(ECO1_INPUT) 5_5_eco1_edit
-    eco_session route_edit route slow $eco_script
+    # ECO1_RESUME = 1 starts from the routed edit of an earlier run
+    if {![info exists ::env(ECO1_RESUME)]} {
+      set ::env(ECO1_INPUT) 6_start
+      eco_session edit edit slow $eco_script
+      set ::env(ECO1_INPUT) 5_5_eco1_edit
+      eco_session route_edit route slow $eco_script
+    }
 
     # Each round times the routed result at both corners in every mode, and
     # repairs setup at the slow corner and hold at the fast one where they
@@ -769,7 +773,11 @@ switch $eco_step {
     read_spef -corner $corner $::env(OBJECTS_DIR)/[file tail $::env(ECO1_INPUT)]_$corner.spef
     set before [snapshot $block]
     if {$corner eq "slow"} {
+      # drivers sized on the extraction, which is then read again, since
+      # resized cells leave the resizer's parasitics inconsistent (EST-0104)
       upsize_limit_violators $block eco1
+      estimate_parasitics -placement
+      read_spef -corner $corner $::env(OBJECTS_DIR)/[file tail $::env(ECO1_INPUT)]_$corner.spef
       repair_design -slew_margin 10 -cap_margin 10 -verbose
       repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
     } else {
