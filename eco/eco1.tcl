@@ -779,7 +779,13 @@ switch $eco_step {
       estimate_parasitics -placement
       read_spef -corner $corner $::env(OBJECTS_DIR)/[file tail $::env(ECO1_INPUT)]_$corner.spef
       repair_design -slew_margin 10 -cap_margin 10 -verbose
-      repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+      if {[info exists ::env(ECO1_DEBUG)]} {
+        set_debug_level RSZ repair_setup $::env(ECO1_DEBUG)
+      }
+      # Pin swaps stay off: in run r24 the swap of _63570_ (sg13g2_nand3_1, on
+      # the worst path to fill_full) stopped the session with a segmentation
+      # fault in the global router's dirty-net callback of dbITerm::disconnect.
+      repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -verbose
     } else {
       repair_timing -hold -hold_margin 0.05 -verbose
     }
@@ -800,11 +806,25 @@ switch $eco_step {
     }
     check_placement -verbose
 
+    # A resized, added or moved cell changes its pins' shapes, so every net
+    # on it is routed again, as are the nets whose pins changed.
     set result [changes $block $before]
     report_changes "repair at the $corner corner" $result
     puts "eco1: repair changed [expr {[llength [dict get $result added]] + [llength [dict get $result resized]]\
       + [llength [dict get $result moved]] + [llength [dict get $result removed]]}] cells"
-    route_globally [dict get $result nets]
+    set nets [dict create]
+    foreach net [dict get $result nets] {
+      dict set nets $net 1
+    }
+    foreach name [concat [dict get $result added] [dict get $result resized] [dict get $result moved]] {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets $net 1
+        }
+      }
+    }
+    route_globally [dict keys $nets]
     write_db $::env(RESULTS_DIR)/5_5_eco1_repair.odb
   }
 
@@ -813,7 +833,19 @@ switch $eco_step {
     set block [ord::get_db_block]
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco1_drc.rpt -verbose 1]
     source flow/detail_route_setup.tcl
-    detailed_route {*}$route_args
+
+    # Should the router stop (a pin whose access a new cell changed, or a
+    # net left open), every signal net loses its wires and is routed again
+    # on its guides, which costs about half an hour.
+    if {[catch {detailed_route {*}$route_args} message]} {
+      puts "eco1: detailed_route stopped with $message, so every signal net is routed again"
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      detailed_route {*}$route_args
+    }
     if {[check_antennas]} {
       set ::all_args $route_args
       source flow/detail_route_antenna.tcl

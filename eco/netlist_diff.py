@@ -1,14 +1,8 @@
 #!/usr/bin/env python3
-"""Register-level difference of two synthesized netlists of the chip.
-
-Registers, macros and ports are matched by name. For every register the
-script compares the origins of its clock and of its asynchronous reset (the
-registers and ports that reach the pin through any logic) and the function of
-its data input, and for every macro input and output port that function. A
-function is compared by simulating both netlists' logic on the same random
-values of every register, macro output and input port. The result is a Tcl
-file for eco/eco1.tcl and a report.
-"""
+# Registers, macros and ports are matched by name between release 1.1's and
+# the patched RTL's synthesized netlists. A data function is compared by
+# simulating both netlists' logic on the same random values of every
+# register, macro output and input port, 512 patterns in all.
 import argparse
 import random
 import re
