@@ -768,13 +768,22 @@ switch $eco_step {
     if {$corner eq "slow"} {
       source flow/rc.tcl
     }
+    # The repair reads the extraction and runs inside an incremental global
+    # route. Without the global route the resizer's moves asked the global
+    # router, which had not run in the session, for the routes of the
+    # database's guides, and in run r24 stopped with segmentation faults in
+    # GlobalRouter::addDirtyNet and GlobalRouter::getPinGridPositions. With
+    # placement estimates alone it judged paths wrongly (-0.545 ns after).
     remove_fillers
     estimate_parasitics -placement
     read_spef -corner $corner $::env(OBJECTS_DIR)/[file tail $::env(ECO1_INPUT)]_$corner.spef
+    source $::env(FASTROUTE_TCL)
+    source flow/pad_ring_keepout.tcl
+    global_route -start_incremental
     set before [snapshot $block]
     if {$corner eq "slow"} {
-      # drivers sized on the extraction, which is then read again, since
-      # resized cells leave the resizer's parasitics inconsistent (EST-0104)
+      # resized cells leave the resizer's parasitics inconsistent (EST-0104),
+      # so they are estimated and read again
       upsize_limit_violators $block eco1
       estimate_parasitics -placement
       read_spef -corner $corner $::env(OBJECTS_DIR)/[file tail $::env(ECO1_INPUT)]_$corner.spef
@@ -824,7 +833,12 @@ switch $eco_step {
         }
       }
     }
-    route_globally [dict keys $nets]
+    foreach net [dict keys $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_iterations 30
     write_db $::env(RESULTS_DIR)/5_5_eco1_repair.odb
   }
 

@@ -400,12 +400,28 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - 0 slew, 0 capacitance, 0 fanout core pins at the ECO's input; every
        own check passed; layout picture ``route_r23.png``
 
+   * - r24
+     - release 1.2's ECO (work branch before the release commit, patched
+       RTL as in ``eco/rtl.patch``) on a copy of r23's build
+     - ECO stage: edit, route and two repair rounds; the second round's
+       setup repair stopped with a segmentation fault in the global router
+       (``runs/r24_release_1_2_trial.rst``)
+     - -0.358 after the first repair round (-1.330 after the edit); +0.100
+       in the first passes without the copied cones
+     - not read
+     - +0.053 (fast, every mode)
+     - 0
+     - 0 (detailed route of the edit and of repair round 1)
+     - not read
+     - 9 new registers, 680 copied gates, 17 reset buffers, 407 cells
+       swept; chains of 959 and 960 registers
+
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
 and r5 under "Clock tree and routing" and "First full sign-off, run r5", r6
 and r6b under "Correlated repair and ECO, run r6", r7a, r7, r7b and r7c under
 "Closure run r7 and the runs around it", r7d, r8, r9 and r10 under "Closure run r8", r11 to r14 under "Closure runs r11 to r14", r14 again, r15 to r17 in
 ``runs/r15_flow_closure.rst``, r18a to r18c in ``runs/r18_read_capture.rst``, r19 and r20 in
-``runs/r19_release_1_1.rst``, r21, r22a and r22b in ``runs/r21_release_1_1.rst``, and r23 in ``runs/r23_release_1_1.rst``. The r5 row's +0.57 ns came
+``runs/r19_release_1_1.rst``, r21, r22a and r22b in ``runs/r21_release_1_1.rst``, r23 in ``runs/r23_release_1_1.rst``, and r24 in ``runs/r24_release_1_2_trial.rst``. The r5 row's +0.57 ns came
 from placement estimates: that script extracted the wires but never read the
 SPEF back.

@@ -25,7 +25,7 @@ except = [
   "u_core.u_ring.creq_*", "u_core.u_ctrl.cack_*", "u_core.u_ctrl.ring_op[0]*",
   "u_core.u_store.din_q[0][229]*", "u_core.u_store.wb_line[1][389]*", "u_core.u_store.din_q[1][232]*",
   "u_core.u_nand.wb_taken[6]*", "u_core.u_ctrl.u_wcb.entry_line[32]*", "u_core.u_ctrl.u_dir.lpn[26]*",
-  "u_core.u_host_cdc.host_up_settle[1]*", "u_core.u_host_cdc.head_valid*", "u_core.u_ring.push_page[4]*",
+  "u_core.u_host_cdc.host_up_settle[1]*", "u_core.u_host_cdc.head_valid*", "u_core.u_ring.push_page[3]*",
   # cells that the sweep removed, written by eco/frozen_except.py from the
   # ECO's edit log of run r24: the two clock buffers without load and the
   # gates of the old data inputs of cack_data and ring_op[0]
@@ -98,7 +98,7 @@ except = [
   "_45600_", "fanout6427", "fanout12796", "fanout12788", "_45433_", "fanout12797",
   "fanout12789", "_45429_", "_45432_", "_45431_", "_45430_",
 ]
-reason = "the patch's own registers: the second stages of u_core_live_sync, u_ready_sync, u_host_up_sync, u_read_live_sync and u_write_up_sync take the own domain's reset; the new delay registers in front of host_up_settle and write_up_settle, which then read them; the ring's request toggle and fields and the core's answer toggle and data take rst_n alone (creq_op[0], no longer merged with last_op[0], is a register of its own, and ring_op[0] reads it); the registers that follow the new ones in the scan chains (din_q[0][229] to push_page[4]) take their scan data from them; clkbuf_0_core_clk and clkbuf_1_0__f_core_clk drove nothing, and the removed gates drove only the old data inputs of cack_data and ring_op[0], whose cones the patched netlist's replace (the two syntheses fill the unused codes of the ring agent's one-hot state differently, so sign-off's equivalence needs the new cones)"
+reason = "the patch's own registers: the second stages of u_core_live_sync, u_ready_sync, u_host_up_sync, u_read_live_sync and u_write_up_sync take the own domain's reset; the new delay registers in front of host_up_settle and write_up_settle, which then read them; the ring's request toggle and fields and the core's answer toggle and data take rst_n alone (creq_op[0], no longer merged with last_op[0], is a register of its own, and ring_op[0] reads it); the registers that follow the new ones in the scan chains (din_q[0][229] to push_page[3]) take their scan data from them; clkbuf_0_core_clk and clkbuf_1_0__f_core_clk drove nothing, and the removed gates drove only the old data inputs of cack_data and ring_op[0], whose cones the patched netlist's replace (the two syntheses fill the unused codes of the ring agent's one-hot state differently, so sign-off's equivalence needs the new cones)"
 
 # Goals of the patch, on the frozen figures. The patch adds 9 registers,
 # copies 26 gates of the patched netlist and puts the 101 moved reset pins

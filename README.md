@@ -94,7 +94,11 @@ reset-domain crossing check of the final netlist (`make check-rdc`,
 `scripts/check_rdc.py` with the reasons in `scripts/rdc_reasons.toml`)
 lists every register whose data input depends on a register that another
 reset clears. It fails on release 1.1's netlist at 951 registers and passes
-on the patched RTL's synthesized netlist.
+on the patched RTL's synthesized netlist. In trial run r24
+(`runs/r24_release_1_2_trial.rst`) the ECO built its change, routed it and
+repaired it once (setup -0.358 ns left at the fill paths, hold +0.053 ns);
+the second repair round stopped in OpenROAD's global router in each of the
+three ways tried, so release 1.2 has no final database yet.
 
 The RTL was frozen at commit 0a9c383 for release 1.0 and changed once since,
 at 8f2f2a3 (the collar registers). An RTL change needs a reason from a
