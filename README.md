@@ -87,13 +87,13 @@ There `eco/netlist_diff.py` compares release 1.1's and the patched RTL's
 synthesized netlists register by register, and `eco/eco1.tcl` adds the new
 registers and the copied logic to release 1.1's final database, moves the
 changed reset pins, sweeps the gates left without load, stitches the new
-registers into the scan chains, places, routes and repairs the change. The
-result is signed off by `signoff/archerfish_eco1.toml`, with the same locked
-limits and a `[frozen]` table that starts at release 1.1's database. A
-reset-domain crossing check of the final netlist (`make check-rdc`,
-`scripts/check_rdc.py` with the reasons in `scripts/rdc_reasons.toml`)
-lists every register whose data input depends on a register that another
-reset clears. It fails on release 1.1's netlist at 951 registers and passes
+registers into the scan chains, places, routes and repairs the change. Its
+sign-off configuration is `signoff/archerfish_eco1.toml`, with the same
+locked limits and a `[frozen]` table that starts at release 1.1's database.
+A reset-domain crossing check of the final netlist (`scripts/check_rdc.py`
+with the reasons in `scripts/rdc_reasons.toml`, run on both releases' final
+netlists by `make eco1-own-checks`) lists every register whose data input
+depends on a register that another reset clears. It fails on release 1.1's netlist at 951 registers and passes
 on the patched RTL's synthesized netlist. In trial run r24
 (`runs/r24_release_1_2_trial.rst`) the ECO built its change, routed it and
 repaired it once (setup -0.358 ns left at the fill paths, hold +0.053 ns);
