@@ -748,12 +748,17 @@ host port, ready) synchronizer of its own domain. The other side's reset
 clears the first stage of that synchronizer, and the second stage, which only
 the own domain's reset clears, takes the change at the next rising edge of
 the own clock. That edge is called F below. It is the first edge after the
-reset begins, or the second when the reset begins within the setup and hold
-window of the first (about 0.1 ns at the slow corner). Every register of the
+reset clears the first stage, or the second when the clear falls within the
+setup and hold window of the first (about 0.1 ns at the slow corner). The
+clear reaches the first stage some nanoseconds after the reset's own clock
+edge (6.7 to 7.1 ns at the slow corner and 2.6 to 2.8 ns at the fast one at
+the host port, in the timed simulation of release 1.1's final database), so
+F is counted from the clear and not from that edge. Every register of the
 domain still sees the other side live when it is clocked at F, and every one
 sees it down from the edge after F on. The host port's live and ready flags
-have first stages of their own and may fall one edge apart, which is
-harmless, since each is read at one edge. The other side's pointers and
+have first stages of their own and may fall one edge apart. Each is read at
+one edge. ``core_ready`` at the host port falls with the earlier of the two,
+and pushes follow the live flag's F. The other side's pointers and
 toggles reach the domain through two-stage synchronizers, so a pointer that
 the reset has cleared is seen two edges after it changes at the earliest,
 after the port has closed. A second stage that samples the cleared first
@@ -797,9 +802,9 @@ failure rate of this stage is negligible.
        back.
    * - ``rclk``
      - The ring register is cleared, ``ring_out`` = 0 and nothing is shifted.
-       The controller can still take the head of the free list at the
-       ``clk`` edge F or F + 1, and the list is emptied from the edge after
-       that. The request toggle and fields keep their values, since only
+       The controller can still pop the head of the free list at the
+       ``clk`` edge F or F + 1. From the edge after that the list, the
+       prefetched head included, is emptied. The request toggle and fields keep their values, since only
        ``rst_n`` clears them, so a core request under way completes in the
        core and its result is not reported. Commands are refused with busy
        until its answer has crossed.
@@ -858,8 +863,8 @@ the window of an edge, F is that edge or the next, and both rows can apply.
      - any
      - every credit comes back, by the return or by the FIFO's drop, once
        both sides are live
-   * - free-list push taken by the list (the ``rclk`` cycle after its load
-       edge)
+   * - free-list push taken by the list (at the ``rclk`` edge after its
+       load edge)
      - F or earlier
      - reported done, and lost with the list. The push was accepted at its
        load edge, before the reset began. The driver pushes its free pages

@@ -223,23 +223,75 @@ The settling time of the five second stages, measured by
 Timed simulation
 ================
 
-The bench patch adds a timed simulation of a final netlist
-(``scripts/timed_reset_window.sh`` with ``tb/timed_window_tb.sv``): the
-netlist with the database's SDF at the slow or fast corner in Icarus, one
-reset alone stepped in 0.25 ns steps across an edge of the other clock in
-six windows (the ``clk`` reset at a write beat, before a write and across a
-free-list push and head, the ``hclk`` and ``rclk`` resets forced at their
-synchronizers), each beat and entry checked against the rules of
-Archerfish-NFC interface, section One domain alone. On release 1.1's final
-netlist at the slow corner five windows failed and one passed, in 12 to 60
-minutes each (one window ended at its one-hour limit), for example::
+The bench patch adds a timed simulation of a final netlist,
+``scripts/timed_reset_window.sh NETLIST ODB [OUT [SPEF_DIR]]``. It writes
+the database's SDF with OpenROAD at the slow or the fast corner, moves wire
+delays of 5 ps or more into the netlist (Icarus took hours over the SDF's
+117,000 interconnect entries), and runs ``tb/timed_window_tb.sv`` in Icarus,
+one window a process, four at a time. The bench is its own, since Icarus
+cannot read ``tb_archerfish``, its models or the reference model. In each
+window one reset alone is stepped in 16 steps of 0.25 ns across an edge of
+the other clock, centred where a calibration step measures the clear's
+arrival, and every beat and entry is checked. A data failure breaks what
+holds whatever the edge F (a chunk kept or lost whole, no stray write, the
+list empty with nothing rejected). A rule failure disagrees with release
+1.2's rules for F, which release 1.1, closing its ports at once, is expected
+to break. Icarus checks no setup or hold, the macros keep their model's
+1 ns read delay, and the ``hclk`` and ``rclk`` resets alone are forced at
+their synchronizers' outputs, since no pin resets either alone.
 
-  TIMED FAIL rule hclk_before step 11 at 56692.300 ns: first chunk lost, due to be popped at the clk edge of 54188.722 ns with F an edge later from the step's edge
+On release 1.1's final netlist (run r23), data failures / rule failures:
 
-These failures show release 1.1 closing the port at once, against release
-1.2's rules, and were not analysed further for a register that saw the
-reset at another edge than its neighbours. The fast corner and release
-1.2's netlist were not run, the latter for want of a final database.
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Slow
+     - Fast
+   * - ``clk`` reset before a beat into the next chunk
+     - 0 / 15
+     - 0 / 17
+   * - ``clk`` reset at that beat
+     - 14 / 16, stopped at the one-hour limit after 3 steps
+     - 4 / 13
+   * - ``clk`` reset at a push's load edge
+     - 0 / 5
+     - 0 / 5
+   * - ``clk`` reset when the list takes a push
+     - 0 / 1
+     - 0 / 6
+   * - ``hclk`` reset before a pop
+     - 0 / 5
+     - 0 / 5
+   * - ``hclk`` reset at a pop
+     - 14 / 9
+     - 10 / 10
+   * - ``rclk`` reset at the list's head
+     - 0 / 0
+     - 0 / 0
+
+The data failures are the hazard that release 1.2 removes. At the fast
+corner a ``clk`` reset whose clear reached the host port 1.0 to 1.75 ns
+before the beat into the next chunk left that chunk half written and wrote
+a word outside the burst::
+
+  TIMED FAIL data write_at step 1 at 60032.300 ns: first chunk reads 6dff ffff, 6d38 91a0 or ffff ffff expected
+  TIMED FAIL data write_at step 1 at 60672.300 ns: read of word 001c8440 (burst and its neighbours) gave b608, expected ffff
+
+An ``hclk`` reset 2.0 and 1.75 ns before the ``clk`` edge of a pop raised
+the consumed count to 4 while the returned count stayed at 4, so the host
+port kept no write credit and every later write stalled at its first chunk
+(slow and fast)::
+
+  TIMED FAIL data hclk_pop step 2 at 28572.300 ns: write burst before the hclk reset stopped after 4 beats
+
+At the slow corner, after the first such reset, map restored was refused
+busy every time and the port never reopened. The same RTL without delays
+gives only rule failures, and release 1.2's RTL passes all seven windows in
+Icarus without delays. The timed runs took 12 to 60 minutes a window, about
+45 (fast) to 55 (slow) minutes a corner with four in parallel. Release 1.2's
+netlist was not run, for want of a final database, and free-list pops (a
+write-back takes about 6,200 ``clk`` cycles) were not reached.
 
 What failed or went unchecked
 =============================
@@ -250,7 +302,7 @@ What failed or went unchecked
 - The global router's faults under the resizer were located (the cell and
   the calls above) but not explained inside OpenROAD.
 - Full sign-off of release 1.2 and its own checks past the reset check.
-- The timed simulation at the fast corner and on release 1.2.
+- The timed simulation on release 1.2, and of free-list pops.
 - The copied gates sit at the middle of the pins they share nets with, which
   put long wires on the sources that they share with the fill paths. The
   placement of copied cones needs a better rule than that, or the sources

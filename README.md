@@ -98,7 +98,10 @@ on the patched RTL's synthesized netlist. In trial run r24
 (`runs/r24_release_1_2_trial.rst`) the ECO built its change, routed it and
 repaired it once (setup -0.358 ns left at the fill paths, hold +0.053 ns);
 the second repair round stopped in OpenROAD's global router in each of the
-three ways tried, so release 1.2 has no final database yet.
+three ways tried, so release 1.2 has no final database yet. A timed
+simulation of release 1.1's final netlist with its SDF showed the hazard at
+both corners: resets stepped in 0.25 ns across a port edge half-wrote a
+write chunk and left the host port without write credit.
 
 The RTL was frozen at commit 0a9c383 for release 1.0 and changed once since,
 at 8f2f2a3 (the collar registers). An RTL change needs a reason from a
