@@ -159,7 +159,10 @@ the script now stands, the repair stopped at its first buffer move::
   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_core.u_map.lane_stage\[0\]$_DFF_PN0_/Q' and net 'u_core.u_map.lane_stage\[0\]' at grid (954000, 630000): found route to 1 pins, expected 2
 
 ``lane_stage[0]`` is a source that the copied cones of ``cack_data`` share
-with the fill paths, so its pins changed in the edit. The ECO has no
+with the fill paths, so its pins changed in the edit. A full global route in
+the repair session, in place of the incremental one, stopped with the same
+error on the same net, so the net's routes and not stale guides are the
+cause. The ECO has no
 converged result yet, and release 1.2 has no final database.
 
 Sign-off and own checks of the first passes
