@@ -763,7 +763,7 @@ toggles reach the domain through two-stage synchronizers, so a pointer that
 the reset has cleared is seen two edges after it changes at the earliest,
 after the port has closed. A second stage that samples the cleared first
 stage inside its window settles within the setup slack of the paths that
-start at it. At the slow corner in run r24 that was 10.15 ns for
+start at it. At the slow corner in run r24 (first passes, commit 6a14068) that was 10.15 ns for
 ``u_core_live_sync`` and 11.07 ns for ``u_ready_sync`` at ``hclk``, 35.4 ns
 for ``u_read_live_sync`` at ``rclk``, and 2.19 ns for ``u_host_up_sync`` and
 4.82 ns for ``u_write_up_sync`` at ``clk``. A reset event is rare, so the

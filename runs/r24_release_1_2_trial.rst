@@ -12,6 +12,15 @@ ring and fill, and wrote the hand-off views. ``ECO1_PATCHES`` was set to the
 RTL patch alone for the first passes and to both patches for the last; the
 bench patch changes no layout.
 
+The first passes, which moved reset pins but copied no cone, ran the ECO
+scripts of commit 6a14068 through to the chip GDS and views. The pass with
+the copied cones ran the edit and its route from commit 4089282, and its
+repair rounds were resumed from the routed edit (``ECO1_RESUME``) with the
+scripts as they stood in commits 845133f to 84d8424, each fix described
+below. The picture is the first passes' chip GDS.
+
+.. image:: route_r24.png
+
 The change
 ==========
 

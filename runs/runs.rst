@@ -401,8 +401,9 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
        own check passed; layout picture ``route_r23.png``
 
    * - r24
-     - release 1.2's ECO (work branch before the release commit, patched
-       RTL as in ``eco/rtl.patch``) on a copy of r23's build
+     - release 1.2's ECO (scripts of commits 6a14068, then 4089282 to
+       84d8424, patched RTL as in ``eco/rtl.patch``) on a copy of r23's
+       build
      - ECO stage: edit, route and two repair rounds; the second round's
        setup repair stopped with a segmentation fault in the global router
        (``runs/r24_release_1_2_trial.rst``)

@@ -93,13 +93,16 @@ locked limits and a `[frozen]` table that starts at release 1.1's database.
 A reset-domain crossing check of the final netlist (`scripts/check_rdc.py`
 with the reasons in `scripts/rdc_reasons.toml`, run on both releases' final
 netlists by `make eco1-own-checks`) lists every register whose data input
-depends on a register that another reset clears. It fails on release 1.1's netlist at 951 registers and passes
-on the patched RTL's synthesized netlist. In trial run r24
-(`runs/r24_release_1_2_trial.rst`) the ECO built its change, routed it and
+depends on a register that another reset clears. It fails on release 1.1's
+final netlist (run r23) at 951 registers and passes on the patched RTL's
+synthesized netlist and on run r24's first final netlist. In trial run r24
+(`runs/r24_release_1_2_trial.rst`, ECO scripts of commits 4089282 to
+84d8424 on run r23's database) the ECO built its change, routed it and
 repaired it once (setup -0.358 ns left at the fill paths, hold +0.053 ns);
 the second repair round stopped in OpenROAD's global router in each of the
-three ways tried, so release 1.2 has no final database yet. A timed
-simulation of release 1.1's final netlist with its SDF showed the hazard at
+three ways tried, so release 1.2 has no final database yet (pending row
+`eco1_repair`). A timed simulation of release 1.1's final netlist (run r23)
+with its SDF showed the hazard at
 both corners: resets stepped in 0.25 ns across a port edge half-wrote a
 write chunk and left the host port without write credit.
 
