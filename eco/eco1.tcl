@@ -121,7 +121,7 @@ proc dead_cells {block} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [string match *FILL* [$master getName]]} continue
-    if {[regexp {sg13g2_(s?dfr|dll|dlh|dfrb|sdfrb|lgcp|slgcp|tie|antenna|decap|fill)} [$master getName]]} continue
+    if {[regexp {sg13g2_(s?dfr|dll|dlh|s?lgcp|tie|antenna|decap|fill)} [$master getName]]} continue
     set outputs 0
     set used 0
     foreach iterm [$inst getITerms] {
