@@ -426,12 +426,13 @@ changes of their own. They were not put to a reviewer.
 Review of the release 1.2 change
 ================================
 
-Release 1.2 is a functional ECO on release 1.1's final database. Its change
-was reviewed by a reviewer who had no part in it, given the requirements, the
-plan and the change, working cases edge by edge with the clock periods and
-the reset path delays that static timing gave on release 1.1's database.
-Findings 31 to 37 are that review's. Finding 30 is the fault that the change
-answers, found on release 1.1.
+Release 1.2 is release 1.1's RTL with the change of this section and the
+repairs of the next, laid out from synthesis. The change was reviewed by a
+reviewer who had no part in it, given the requirements, the plan and the
+change, working cases edge by edge with the clock periods and the reset path
+delays that static timing gave on release 1.1's database. Findings 31 to 37
+are that review's. Finding 30 is the fault that the change answers, found on
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -541,6 +542,96 @@ answers, found on release 1.1.
        at one edge, and a response crossing at F is dropped and the read is
        requested again.
      - Runs ``alone`` and ``window``.
+
+Repairs in release 1.2
+======================
+
+Findings 38 to 45 were found in release 1.2's RTL and constraints after the
+change above, each with the failing case given. The repairs go into the same
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 38
+     - A fill's map read in the cycle in which a write-back that had passed
+       its program asked for its map write was served instead, and the
+       write-back took it as its own, so the map kept the old page for the
+       written-back logical page. In the cycle of the write-back's map read
+       the write-back waited for the fill's response for good, and with all
+       four slots stuck no dirty frame was written back again.
+     - high
+     - The write-back moves on only when its own request is served. Once its
+       map read has been served, the fill and the ring are held off the map
+       until its map write has been served.
+     - Run ``map_races`` (``writeback_map``).
+   * - 39
+     - The init's closing busy was judged in every ``clk`` cycle, and so
+       read a ready level sampled before tWB had passed. With ready/busy
+       falling 197 ns after the last SET FEATURES byte, the chip enable rose
+       and the bus went to ``clk``/3 while the die was busy and still in
+       timing mode 0.
+     - high
+     - A guarded finish is judged at a period start, as every issued step is.
+     - Run ``nand_init`` (``init_busy``).
+   * - 40
+     - The sequencer accepted a command before the period start at which the
+       ended operation's chip enable rises. After init a read spare or erase
+       of die 1 that waited for init done was accepted two cycles later, and
+       its select period had no falling chip enable.
+     - high
+     - A command is accepted only once the chip enable has risen.
+     - Run ``nand_init`` (``init_select``).
+   * - 41
+     - A map restored that the ring accepted as the MBIST hold began
+       survived the ``clk`` reset and, executed after the sweep, opened the
+       host port with an empty map. Host reads of mapped pages returned
+       ``FFh``, and writes filled pages as unmapped.
+     - high
+     - A request pending when a ``clk`` reset ends is marked. A map restored
+       so marked is answered but leaves the bit at 0, so the port opens only
+       on one that the driver sends after the reset.
+     - Run ``map_races`` (``hold_restore``).
+   * - 42
+     - The MBIST engine raised done one ``clk`` period after the last edge at
+       which a fail flag can change, and the TAP synchronizes both through
+       one synchronizer bounded by one ``clk`` period without clock latency,
+       so a capture could show done = 1 with a fail flag still 0.
+     - medium
+     - Done rises five periods after that edge. The order then holds while
+       a collar's clock latency exceeds the engine's by less than four
+       periods (33.9 ns), and sign-off's clock latency figure bounds both.
+     - Run ``mbist``; sign-off clocks (latency) and crossings.
+   * - 43
+     - ``jtag_tdo`` was timed against the next falling ``tck`` edge, where an
+       IEEE 1149.1 receiver samples it on the rising edge half a period after
+       it changes, which leaves the chip 4 ns instead of 24 ns.
+     - medium
+     - Every mode times it against the rising edge. The test note keeps the
+       falling-edge strobe for testing at 25 MHz.
+     - Sign-off setup of every mode; the README's JTAG row.
+   * - 44
+     - The skew figure left out the ``nclk`` phase registers and the NAND
+       read capture registers, which are clocked apart on purpose.
+     - low
+     - The clock report gives the skew over every sink as well, and the
+       limit binds it.
+     - ``make clock-checks``; the README's skew row.
+   * - 45
+     - The scan enable (``test_mode`` and ``host_we_n``) was held constant
+       in every mode, so its change between the last shift edge and the
+       capture edge was timed in none.
+     - medium
+     - The capture mode has no case analysis on ``host_we_n``, which is timed
+       as an input with the tester's budget, setup to the capture edge and
+       hold after the shift edge at every scan register.
+     - Sign-off setup and hold of the capture mode.
 
 Coverage on the routed layout
 =============================

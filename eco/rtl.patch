@@ -31,7 +31,7 @@ index 9391a34..dd1f1de 100644
      .req_pop        (req_pop),
      .req_write      (req_write),
 diff --git a/rtl/af_ctrl.sv b/rtl/af_ctrl.sv
-index c33e732..bf14aec 100644
+index c33e732..4279d14 100644
 --- a/rtl/af_ctrl.sv
 +++ b/rtl/af_ctrl.sv
 @@ -1,6 +1,7 @@
@@ -42,7 +42,74 @@ index c33e732..bf14aec 100644
  
    // request head from the host crossing
    input  logic         req_valid,
-@@ -834,8 +835,6 @@ module af_ctrl (
+@@ -234,6 +235,7 @@ module af_ctrl (
+   logic        map_fill;
+   logic        map_wb;
+   logic        map_ring;
++  logic        map_wb_hold;
+   logic        map_accept;
+ 
+   // retired pages
+@@ -253,6 +255,8 @@ module af_ctrl (
+   logic [11:0] ring_lpn;
+   logic [31:0] ring_data;
+   logic        map_restored;
++  logic [2:0]  request_settle;
++  logic        request_stale;
+   logic        erase_fail;
+   logic [47:0] status_word;
+ 
+@@ -615,7 +619,7 @@ module af_ctrl (
+           end
+         end
+         WB_MAP_READ: begin
+-          if (map_accept && map_wb) begin
++          if (map_accept && map_wb && !map_fill) begin
+             wb_state <= WB_MAP_WAIT;
+           end
+         end
+@@ -734,9 +738,12 @@ module af_ctrl (
+   assign cmd_spare = {sequence_number, 4'hA, wb_lpn};
+ 
+   // page map order is fill, write-back, ring
+-  assign map_fill = fill_state == FILL_MAP;
++  // Once the write-back's map read is taken, the map is its own until the
++  // write, so that no other operation comes between the two.
++  assign map_wb_hold = (wb_state == WB_MAP_WAIT) | (wb_state == WB_MAP_WRITE);
++  assign map_fill = (fill_state == FILL_MAP) & ~map_wb_hold;
+   assign map_wb = (wb_state == WB_MAP_READ) | (wb_state == WB_MAP_WRITE);
+-  assign map_ring = ring_state == RING_MAP;
++  assign map_ring = (ring_state == RING_MAP) & ~map_wb_hold;
+   assign map_req_valid = map_fill | map_wb | map_ring;
+   assign map_accept = map_req_valid & map_req_ready;
+ 
+@@ -815,6 +822,25 @@ module af_ctrl (
+     .q     (creq_seen)
+   );
+ 
++  // A request that the ring took before a reset of this domain is still
++  // executed after the sweep, but a map restored among them vouches for a map
++  // that the sweep has cleared, so it leaves the bit at 0. The toggle is read
++  // once its synchronizer has refilled, which is long before the ring can take
++  // a new request.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      request_settle <= 3'b000;
++      request_stale <= 1'b0;
++    end else begin
++      request_settle <= {request_settle[1:0], 1'b1};
++      if (request_settle == 3'b011) begin
++        request_stale <= creq_seen != cack_toggle;
++      end else if (ring_state == RING_ACK) begin
++        request_stale <= 1'b0;
++      end
++    end
++  end
++
+   assign core_ready = map_sweep_done & map_restored;
+ 
+   always_comb begin
+@@ -834,8 +860,6 @@ module af_ctrl (
        ring_op <= 3'd0;
        ring_lpn <= 12'd0;
        ring_data <= 32'd0;
@@ -51,10 +118,11 @@ index c33e732..bf14aec 100644
        map_restored <= 1'b0;
        erase_fail <= 1'b0;
      end else begin
-@@ -858,19 +857,9 @@ module af_ctrl (
+@@ -857,20 +881,10 @@ module af_ctrl (
+               ring_state <= RING_NAND;
              end
              3'd5: begin
-               map_restored <= 1'b1;
+-              map_restored <= 1'b1;
 -              cack_data <= 48'd0;
 -              ring_state <= RING_ACK;
 -            end
@@ -64,6 +132,7 @@ index c33e732..bf14aec 100644
 -            end
 -            3'd7: begin
 -              cack_data <= {31'd0, retired_any, retired_mem[retired_rd]};
++              map_restored <= map_restored | ~request_stale;
                ring_state <= RING_ACK;
              end
              default: begin
@@ -71,7 +140,7 @@ index c33e732..bf14aec 100644
                ring_state <= RING_ACK;
              end
            endcase
-@@ -878,7 +867,6 @@ module af_ctrl (
+@@ -878,7 +892,6 @@ module af_ctrl (
          RING_MAP: begin
            if (map_accept && !map_fill && !map_wb) begin
              if (ring_op == 3'd1) begin
@@ -79,7 +148,7 @@ index c33e732..bf14aec 100644
                ring_state <= RING_ACK;
              end else begin
                ring_state <= RING_MAP_WAIT;
-@@ -887,7 +875,6 @@ module af_ctrl (
+@@ -887,7 +900,6 @@ module af_ctrl (
          end
          RING_MAP_WAIT: begin
            if (map_rsp_valid && map_owner == OWNER_RING) begin
@@ -87,7 +156,7 @@ index c33e732..bf14aec 100644
              ring_state <= RING_ACK;
            end
          end
-@@ -900,15 +887,11 @@ module af_ctrl (
+@@ -900,15 +912,11 @@ module af_ctrl (
            if (done_ring) begin
              if (ring_op == 3'd2) begin
                erase_fail <= fail;
@@ -103,7 +172,7 @@ index c33e732..bf14aec 100644
            ring_state <= RING_IDLE;
          end
          default: begin
-@@ -918,6 +901,55 @@ module af_ctrl (
+@@ -918,6 +926,55 @@ module af_ctrl (
      end
    end
  
@@ -338,6 +407,44 @@ index f3d03e8..4e1e7f3 100644
    );
  
    assign core_ready_h = host_live & core_ready_sync;
+diff --git a/rtl/af_mbist.sv b/rtl/af_mbist.sv
+index 55c9e12..f057e20 100644
+--- a/rtl/af_mbist.sv
++++ b/rtl/af_mbist.sv
+@@ -24,7 +24,10 @@ module af_mbist (
+     DRAIN
+   } state_t;
+ 
+-  localparam logic [8:0] DRAIN_LAST = 9'd4;
++  // Done rises five clk periods after the last edge at which a fail flag can
++  // change, so that the flag reaches the TAP's synchronizer first, whatever
++  // the clock latencies of the collar and the engine.
++  localparam logic [8:0] DRAIN_LAST = 9'd8;
+ 
+   state_t     state;
+   logic [2:0] element;
+diff --git a/rtl/af_nand.sv b/rtl/af_nand.sv
+index 4e6433f..bb10278 100644
+--- a/rtl/af_nand.sv
++++ b/rtl/af_nand.sv
+@@ -224,10 +224,15 @@ module af_nand (
+ 
+   assign issue   = period_start && active && entry.action != FINISH && (guard_ok || !first) && room_ok && quiet_ok;
+   assign drained = read_pipe == 2'b00 && fill_count == 3'd0;
+-  assign finish  = active && entry.action == FINISH && guard_ok && drained;
++  // a guarded finish is judged at a period start, as an issued step is, so
++  // that ready/busy is read only once the tWB count has passed
++  assign finish  = active && entry.action == FINISH && guard_ok && drained
++                && (period_start || entry.guard == GUARD_NONE);
+ 
+   // command intake
+-  assign cmd_ready = !active && init_done;
++  // a command waits until the chip enable of the operation before has risen,
++  // so that its select period has a falling edge
++  assign cmd_ready = !active && init_done && phy_ce_n == 2'b11;
+   assign accept    = cmd_valid && cmd_ready;
+   assign column    = (cmd_op == JOB_SPARE[1:0]) ? 16'd2050 : 16'd0;
+ 
 diff --git a/rtl/af_ring.sv b/rtl/af_ring.sv
 index 893bdb8..a307cab 100644
 --- a/rtl/af_ring.sv
