@@ -414,15 +414,17 @@ exchange *n* + 2. A core request (codes 2 to 9) crosses to ``clk`` and is done
 once the core's acknowledge has passed the ring's synchronizer. That takes a
 few ``rclk`` cycles, and for erase and read spare the NAND operation as well.
 Its result is in the first frame loaded after that, so the driver polls with
-nop frames, which leave done, error and data as they are.
+nop frames, which leave done, error and data as they are apart from the free
+count.
 
 At the load edge that accepts a push or a core request, done and error are
 cleared, and so are the data of a core request. While a push or core request
 is not done, or its acknowledge has not yet reached the response, every
 command other than a nop or a reserved code is refused, and busy is set in the
-next frame. busy is rewritten at every load edge. The data of a push are the
-free count at each load edge, and the free count in a status word is likewise
-taken at the load edge. A push is refused (error = 1) when the list is full,
+next frame. A command decoded at the load edge that loads the first frame with
+done = 1 is accepted. busy is rewritten at every load edge. The free count in
+the data of a push or status is taken again at every load edge, nop frames
+included. A push is refused (error = 1) when the list is full,
 when the page is ``16'hFFFF``, or while the free list is not live, which is the
 case while its ``clk`` side is in reset and for about eight ``rclk`` cycles
 after both sides have left reset. A refused push changes nothing.
@@ -460,7 +462,8 @@ that wants the NAND at the same time.
 
 The free list holds 256 entries. An entry whose complement check fails, or
 that reads ``16'hFFFF``, is dropped at the pop and counted. The retired list
-holds eight pages, and a retired pop of an empty list returns valid = 0 with
+holds eight pages, which retired pops return in the order in which they were
+retired. A retired pop of an empty list returns valid = 0 with
 a meaningless page. A set sequence applies to the programs that the sequencer
 accepts after it has been served, and a program accepted in the same cycle
 keeps the old number. Map restored sets a bit that stays set until the next
@@ -520,7 +523,9 @@ kinds. Outputs change at the rising edge of ``nclk`` that starts the period.
 
 Every operation starts with a select period, an idle period in which the chip
 enable of the addressed die falls. The chip enable rises at the start of the
-first period after the operation has ended. At most one chip enable is low.
+first period after the operation has ended. After the closing D that is the
+second period, since the last kept byte is taken in the first, and after init
+the first period after its closing busy. At most one chip enable is low.
 ``nand_wp_n`` is 0 in reset and 1 from the first ``nclk`` period after it.
 Ready/busy is synchronized by two ``nclk`` flops and is not looked at until
 the tWB count has passed. No data are read from a die in mode 0.
@@ -553,9 +558,10 @@ Sequences
 In this table S is the select period, C a command period, A an address
 period, W a data-out period, R a data-in period whose byte is kept and D a
 data-in period whose byte is dropped. "Busy" is the tWB count of idle periods
-followed by idle periods until the die is ready. Column address bytes come
-first (low, high), then three row bytes ``page[7:0]``, ``{1'b0, page[14:8]}``
-and ``00h``.
+followed by idle periods until the die is ready. tRHW also counts from the
+closing D of the operation before, so one idle period can follow S. Column
+address bytes come first (low, high), then three row bytes ``page[7:0]``,
+``{1'b0, page[14:8]}`` and ``00h``.
 
 .. list-table::
    :header-rows: 1
@@ -653,11 +659,12 @@ manufacturer code of 0 in ``[11:1]`` and 1 in ``[0]``.
 
 Macros 0 to 7 are banks 0 to 7, 8 and 9 the page map (``lpn[11]`` = 0 and 1),
 10 the free list. Every instruction load and Test-Logic-Reset clear the start
-bit. A run starts when the start bit changes from 0 to 1, takes 5,129 ``clk``
-cycles from the first ``clk`` edge that samples it to done (43.46 us at
+bit. A run starts when the start bit changes from 0 to 1, takes 5,133 ``clk``
+cycles from the first ``clk`` edge that samples it to done (43.50 us at
 118 MHz), and always runs to its end. Done and fail then hold until the next
-run starts or ``rst_n`` resets the engine. Done, running and fail reach the
-register through a two-flop synchronizer on ``tck``.
+run starts or ``rst_n`` resets the engine. With MBIST loaded and the start
+bit at 1, a new run starts when ``rst_n`` releases the engine. Done, running
+and fail reach the register through a two-flop synchronizer on ``tck``.
 
 The TAP's hold follows the instruction. It rises at the rising ``tck`` edge
 that ends Update-IR of MBIST and falls at the rising edge that ends Update-IR
@@ -689,7 +696,9 @@ Resets
    * - ``rst_n``
      - Low for at least 80 ns with ``clk``, ``hclk`` and ``rclk`` running.
        Asynchronous assertion, release on the second rising edge of each
-       domain's own clock. ``nclk`` is stopped while ``rst_n`` is low, and its
+       domain's own clock, and the registers first act at the third (the
+       ring's first shift is the third ``rclk`` edge after ``rst_n`` rises).
+       ``nclk`` is stopped while ``rst_n`` is low, and its
        domain is released about 15 ``clk`` cycles after ``rst_n`` rises.
    * - ``jtag_trst_n``
      - Low for at least 40 ns. Resets the TAP alone. Hold ``jtag_tms`` = 1
@@ -700,7 +709,7 @@ Resets
        runs. The instruction takes effect at the second edge of each
        domain's clock after the TAP's hold rises, a run at once. A domain
        leaves reset at the second edge of its own clock after both have
-       ended.
+       ended, and its registers first act at the third.
 
 .. list-table::
    :header-rows: 1
@@ -791,8 +800,10 @@ failure rate of this stage is negligible.
        completes. The core's answer toggle and answer data keep their values,
        since only ``rst_n`` clears them. A core request that was answered
        before the reset is therefore not executed again, and one that was
-       not yet answered is executed after the sweep and answered as usual.
-       The driver sets map restored again after the reset.
+       not yet answered is executed after the sweep and answered as usual,
+       except that a map restored among them leaves the bit at 0. The host
+       port opens only on a map restored that the driver sends after the
+       reset, once it has restored the map.
    * - ``hclk``
      - ``host_wait`` = 1 and ``host_ad`` is not driven. The pending write
        chunk is lost. The core can still pop a request from the FIFO at the
@@ -877,6 +888,11 @@ the window of an edge, F is that edge or the next, and both rows can apply.
      - as in the first table. The request and answer toggles and their
        fields are cleared only by ``rst_n``, so neither side's reset alone
        changes what the other side reads.
+   * - map restored accepted by the ring and not yet answered
+     - any
+     - executed after the sweep and reported done, but status bit 1 and
+       ``core_ready`` stay 0 until the driver sends map restored again after
+       restoring the map
 
 After its own reset the ``clk`` side of the request FIFO and of the free list
 follows the write pointer for six more ``clk`` cycles than it takes to see the
@@ -889,10 +905,6 @@ sees it at its own edge F in the same way. The core pops at most one request
 from the FIFO at F, or takes the head of the free list at F or F + 1, and
 both are complete and correct, since the storage of the FIFO and of the list
 is not cleared by either reset.
-
-Release 1.1 cleared both stages of each live and ready synchronizer with the
-other side's reset, so that the port closed within the reset's own delay.
-Registers of the port could then see that change at different edges.
 
 Where requests meet
 ===================
@@ -938,6 +950,11 @@ held. The cases below give the outcome, or state that the order is free.
      - the read goes first, the line write waits one cycle, no visible effect
    * - Two misses to one page
      - one fill, both requests served from it
+   * - Fill map read and a write-back's map read or map write
+     - the map serves the fill, then the write-back, then the ring. Once the
+       write-back's map read has been taken, the fill and the ring wait until
+       its map write has been taken, so no map operation falls between the
+       two, and the write-back moves on only when its own request is taken.
    * - Ring map write and a write-back of the same logical page
      - applied in ``clk`` order, the later one holds. A ring map write never
        falls between the write-back's map read and map write. A map write to

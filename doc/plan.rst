@@ -382,7 +382,8 @@ operation is accepted before that. After the sweep the map serves one
 operation at a time: a read returns its entry 3 cycles after it is accepted,
 and a write takes one cycle.
 
-The free list holds 256 entries. The ``clk`` side prefetches the head into a
+The free list holds 256 entries, which leave it in the order in which they
+were pushed. The ``clk`` side prefetches the head into a
 register, checks it and counts rejected entries (saturating at 255). The head
 entry still counts in the list and its macro word is not reused until it has
 been popped or rejected.
@@ -636,10 +637,13 @@ or a read spare. The rest is the die's tWB before ready/busy falls, the ready
 synchronizer after it rises, the wait for the first ``nclk`` edge after the
 command is accepted and the done pulse. With them the sequencer as built
 takes 6,197 to 6,200 cycles for a fill and 6,235 to 6,240 for a write-back in
-unit simulation. The goal is 6,250 cycles. The testbench measures ``FIGURE
-page_cycles`` at the die, from the falling chip enable to the end of the
-discarded read period with the busy time taken out. The write-back keeps
-10 cycles of margin, so no period may be added to its sequence.
+unit simulation. Behind another operation a transfer can have one idle period
+after the select period, because tRHW counts from that operation's discarded
+read period. A write-back behind a fill then has 2,073 periods (6,219 cycles)
+and takes up to 6,243 cycles. The goal is 6,250 cycles. The testbench measures
+``FIGURE page_cycles`` at the die, from the falling chip enable to the end of
+the discarded read period with the busy time taken out. The write-back keeps
+7 cycles of margin, so no other period may be added to its sequence.
 
 Protocol models
 ===============
@@ -1175,15 +1179,16 @@ its Liberty times ``A_DOUT`` only from ``A_CLK`` (``rclk``). ``B_CLK`` and
    * - trail cycle, ``bist_en`` dropped after it
      -
      - 1
-   * - collar pipeline (input register, read, byte compare, flag) and done
+   * - collar pipeline (input register, read, byte compare, flag), four
+       periods in which the fail flags reach the TAP ahead of done, and done
      -
-     - 5
+     - 9
    * - total
      -
-     - 5,129
+     - 5,133
 
 The count runs from the first ``clk`` edge that samples the start bit to the
-edge that sets done, 43.46 us at 118 MHz, under the 6,000 cycles allowed. A
+edge that sets done, 43.50 us at 118 MHz, under the 6,000 cycles allowed. A
 run starts at each change of the start bit from 0 to 1 as seen in ``clk``,
 clears the fail flags and always runs to its end. Done and fail then hold
 until the next run starts or ``rst_n`` resets the engine.
@@ -1307,8 +1312,10 @@ MBIST load is mostly in the macros.
 Power grid
 ==========
 
-The grid has Metal1 rails, Metal5 straps, and TopMetal1 and TopMetal2 straps
-with a core ring on the two top metals, fed only from the ten core supply pads.
+The grid has Metal1 rails and TopMetal1 and TopMetal2 straps with a core ring
+on the two top metals, fed only from the ten core supply pads. The rails reach
+the TopMetal1 straps through via stacks. Metal5 straps are placed only over
+the unturned macros.
 Each core supply pad has a strap of its own from its ring to the pad's own
 supply pin, and no other pad is joined to the ring. VDD is the outer ring, so
 a VDD strap runs on TopMetal2 straight to the TopMetal2 pin of its pad. A VSS
@@ -1321,8 +1328,8 @@ as strips of at most 28 um 5 um apart, because a top-metal line wider than
 30 um needs a slit. Its cuts keep 1.6 um from the grid's own cuts. The static
 IR analysis is fed at ten points, one on each strap over its pad's pin.
 Each macro's supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4
-stripes. On unturned banks they run north to south and Metal5 straps cross
-them. On the turned banks they run east to west, parallel to Metal5, so
+stripes. On the unturned macros they run north to south and Metal5 straps
+cross them. On the turned banks they run east to west, parallel to Metal5, so
 TopMetal1 straps reach them with stacked vias. TopMetal2 straps wider than 5 um
 keep 5 um from a neighbour that runs beside them for more than 50 um (TM2.bR),
 in the ring as well. Routing obstructions of 5 um line both long sides of
@@ -1349,15 +1356,17 @@ and is replaced by the sign-off figure.
      - 159 mW, 133 mA at 1.2 V
 
 Each VDD pad carries about 27 mA. Of the 21.6 mV allowed (2% of 1.08 V), the
-budget is 4 mV for pads and ring, 10 mV for the top-metal mesh and 7.6 mV for
-Metal5, the vias and the rails. For a square mesh fed on all edges with a
-uniform load the peak drop is about 0.074 *I* *R*\ :sub:`eff`, so the mesh needs
-*R*\ :sub:`eff` below 1.0 ohm per square. TopMetal1 (0.021 ohm per square)
-straps of 10 um at a pitch of 200 um per net give 0.42 ohm per square, about
-4 mV, which leaves room for the load being concentrated in the macro blocks.
-A macro draws about 11 mA per net. The kit's LEF gives 20 ohm per Via4 cut, so
-each macro needs at least 80 cuts per net from its Metal4 stripes upward to stay
-within 3 mV.
+budget is 4 mV for pads and ring, 10 mV for the top-metal mesh and 7.6 mV
+below it. Below the mesh the standard cells draw through the via stacks and
+the Metal1 rails, and a macro through the cuts down to its Metal4 stripes, by
+way of the Metal5 straps on an unturned macro. For a square mesh fed on all
+edges with a uniform load the peak drop is about 0.074 *I* *R*\ :sub:`eff`, so
+the mesh needs *R*\ :sub:`eff` below 1.0 ohm per square. TopMetal1 (0.021 ohm
+per square) straps of 6 um at a pitch of 60 um per net give 0.21 ohm per
+square, about 2 mV, which leaves room for the load being concentrated in the
+macro blocks. A macro draws about 11 mA per net. The kit's LEF gives 20 ohm
+per Via4 cut, so each macro needs at least 80 cuts per net from its Metal4
+stripes upward to stay within 3 mV.
 
 Timing closure
 ==============

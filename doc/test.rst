@@ -142,10 +142,15 @@ a sticky comparator. The elements are up (w0), up (r0, w1), up (r1, w0), down
 addresses below 256, written through port A's BIST port and read through port
 B's. A run starts at each change of the start bit from 0 to 1 as seen in
 ``clk``, clears the fail flags and always runs to its end. Done and the fail
-flags then hold until the next run starts or ``rst_n`` resets the engine.
+flags then hold until the next run starts or ``rst_n`` resets the engine. With
+MBIST loaded and the start bit at 1, a new run starts when ``rst_n`` releases
+the engine.
 
-Done rises 5,129 ``clk`` periods after the first ``clk`` edge that samples the
-start bit, 43.46 us at 118 MHz.
+Done rises 5,133 ``clk`` periods after the first ``clk`` edge that samples the
+start bit, 43.50 us at 118 MHz. It rises five periods after the last edge at
+which a fail flag can change, so a fail flag reaches the status synchronizer
+on ``tck`` ahead of done, and a capture that shows done = 1 shows every fail
+flag of the run.
 
 .. list-table::
    :header-rows: 1
@@ -167,10 +172,11 @@ start bit, 43.46 us at 118 MHz.
      - 512
    * - trail cycle
      - 1
-   * - drain, in which the collars compare the last reads, done set at its end
-     - 5
+   * - drain, in which the collars compare the last reads and the fail flags
+       reach the TAP, done set at its end
+     - 9
    * - total
-     - 5,129
+     - 5,133
 
 Sequence
 --------
@@ -251,7 +257,7 @@ any TAP state, data registers shifting LSB first.
      - 0
      - any
      - Run-Test/Idle
-     - the run, for *W* of at least 1,088 at 25 MHz (see below)
+     - the run, for *W* of at least 1,089 at 25 MHz (see below)
    * - 11
      - 3
      - 1, 0, 0
@@ -279,7 +285,7 @@ any TAP state, data registers shifting LSB first.
      -
 
 Steps 1 to 14 take 53 + *W* ``tck`` cycles, 1,141 cycles (45.64 us) at 25 MHz
-with *W* = 1,088. A pass reads ``14'h0003``: start 1, done 1, running 0 and
+with *W* = 1,089. A pass reads ``14'h0003``: start 1, done 1, running 0 and
 every fail flag 0. A fail flag at 1 names its macro in the table under TAP.
 Done at 0 with running at 1 means that the wait was too short, and steps 11 to
 14 may be repeated until done reads 1. Done and running both at 0 mean that no
@@ -287,13 +293,13 @@ run started.
 
 The wait counts from the falling ``tck`` edge of step 9. The first ``clk``
 edge that samples the start bit comes at most one ``clk`` period *T* later,
-done rises 5,129 periods after that, and the first rising edge of step 11
+done rises 5,133 periods after that, and the first rising edge of step 11
 must come after it, so that the two-flop status synchronizer on ``tck``
 holds done when step 11 captures at its third edge. With a ``tck`` period
 *P*, the first edge of step 11 comes *P*/2 + *W* *P* after the falling edge
-of step 9, so *W* must exceed (5,130 *T* - *P*/2) / *P*. One cycle more
+of step 9, so *W* must exceed (5,134 *T* - *P*/2) / *P*. One cycle more
 covers a done that changes at that edge. At 118 MHz and 25 MHz the bound is
-1,086.3 cycles, so *W* must be at least 1,087, and 1,088 with that cycle.
+1,087.1 cycles, so *W* must be at least 1,088, and 1,089 with that cycle.
 
 To leave MBIST, load another instruction (10 cycles, as steps 3 to 6) or reset
 the TAP (step 1). The hold falls at the next rising ``tck`` edge, and the
