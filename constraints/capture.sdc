@@ -10,8 +10,6 @@ source constraints/clocks.tcl
 set_case_analysis 1 [get_pins {u_core.u_tap.test_mode$*/Q}]
 # scan test: the SCAN instruction is not MBIST, so mbist_hold is low
 set_case_analysis 0 [get_pins {u_core.u_tap.mbist_hold$*/Q}]
-# capture: host_we_n low drops scan_en (test_mode and host_we_n)
-set_case_analysis 0 [get_ports host_we_n]
 # jtag_trst_n stays high so that the TAP keeps its SCAN instruction
 set_case_analysis 1 [get_ports jtag_trst_n]
 
@@ -31,6 +29,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # host bus, with scan in on host_ad[7:0] and scan out on host_ad[15:8]
+# host_we_n is the scan enable here (scan_en is test_mode and host_we_n) and
+# has no case analysis, so its fall before the capture edge and its rise
+# after it are timed with the tester's input budget, as setup and hold at
+# every scan register. Shift paths are then timed here too, with the clocks
+# of the shift mode.
 set host_inputs [get_ports {host_ad[*] host_a[*] host_be_n[*] host_ce_n host_adv_n host_we_n host_oe_n}]
 set host_outputs [get_ports {host_ad[*] host_wait}]
 set_input_delay -clock hclk -max 18.0 $host_inputs
@@ -59,10 +62,11 @@ set_output_delay -clock rclk -min 0.0 [get_ports ring_out]
 set_input_delay -clock tck -max 18.0 [get_ports {jtag_tms jtag_tdi}]
 set_input_delay -clock tck -min 0.0 [get_ports {jtag_tms jtag_tdi}]
 
-# jtag_tdo changes on the falling edge of tck, and the tester samples it on
-# the next falling edge, so its budget counts from that edge.
-set_output_delay -clock tck -clock_fall -max 16.0 [get_ports jtag_tdo]
-set_output_delay -clock tck -clock_fall -min 0.0 [get_ports jtag_tdo]
+# jtag_tdo changes on the falling edge of tck, and an IEEE 1149.1 receiver
+# samples it on the next rising edge, half a period later, so its budget
+# counts from that rising edge.
+set_output_delay -clock tck -max 16.0 [get_ports jtag_tdo]
+set_output_delay -clock tck -min 0.0 [get_ports jtag_tdo]
 
 # asynchronous inputs
 # In test mode rst_n drives every register's reset directly. The tester

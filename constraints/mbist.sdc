@@ -68,10 +68,11 @@ set_output_delay -clock rclk -min 0.0 [get_ports ring_out]
 set_input_delay -clock tck -max 18.0 [get_ports {jtag_tms jtag_tdi}]
 set_input_delay -clock tck -min 0.0 [get_ports {jtag_tms jtag_tdi}]
 
-# jtag_tdo changes on the falling edge of tck, and the tester samples it on
-# the next falling edge, so its budget counts from that edge.
-set_output_delay -clock tck -clock_fall -max 16.0 [get_ports jtag_tdo]
-set_output_delay -clock tck -clock_fall -min 0.0 [get_ports jtag_tdo]
+# jtag_tdo changes on the falling edge of tck, and an IEEE 1149.1 receiver
+# samples it on the next rising edge, half a period later, so its budget
+# counts from that rising edge.
+set_output_delay -clock tck -max 16.0 [get_ports jtag_tdo]
+set_output_delay -clock tck -min 0.0 [get_ports jtag_tdo]
 
 # asynchronous inputs
 # rst_n reaches only the reset synchronizers here, so its release is bounded

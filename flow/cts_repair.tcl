@@ -217,6 +217,35 @@ set_propagated_clock [all_clocks]
 source flow/rc.tcl
 estimate_parasitics -placement
 source flow/clock_edges.tcl
+
+# clock buffers without load
+# The tree builder also builds a tree for the one macro clock pin that it
+# sees, and the macro clock and falling-edge steps move its sinks elsewhere,
+# which leaves that tree's buffers driving nothing. They are removed, from
+# the leaves up.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![[$inst getMaster] isCore]} continue
+    set output ""
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal]} {
+        set output $pin
+      }
+    }
+    if {$output eq ""} continue
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+    puts "clock buffer without load: [$inst getName] removed"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+
 estimate_parasitics -placement
 
 report_tns

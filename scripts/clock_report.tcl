@@ -2,9 +2,9 @@ set insertion_limit 3.5
 set skew_limit 0.7
 
 # Registers clocked apart on purpose for pin timing, as listed under
-# [[timing.offset]] in the sign-off configuration. They are left out of
-# their domain's skew, and their late arrival must lie within the bound of
-# the median of the rest of the domain.
+# [[timing.offset]] in the sign-off configuration. Their late arrival must
+# lie within the bound of the median of the rest of the domain, and the skew
+# is given both without them and over every sink; the limit binds both.
 set apart_bound 1.0
 set apart {
   u_core.u_clkrst.rise_phase* "nclk phase register, clocked four tree levels early for the read strobe"
@@ -370,6 +370,7 @@ close $listing
 # the difference between the two edges at the pad and the root buffer.
 set spread_notes {}
 set apart_notes {}
+set every_notes {}
 set apart_found [dict create]
 set figures [dict create]
 puts ""
@@ -446,12 +447,29 @@ foreach clock [all_clocks] {
     }
   }
   dict set figures $name [list $earliest {*}$insertion]
+
+  # skew over every sink, the ones clocked apart included
+  set every [lsort -real -index 0 [concat $sorted [lmap item $kept {lrange $item 0 3}]]]
+  lassign [lindex $every 0] every_earliest every_earliest_pin
+  lassign [lindex $every end] every_latest every_latest_pin
+  set every_skew [expr {$every_latest - $every_earliest}]
+  set every_ok [expr {[sta::time_sta_ui $every_skew] <= $skew_limit}]
+  if {!$every_ok} {
+    incr failures
+  }
+  lappend every_notes [format "%s %s: %s ns over %d sinks, earliest %s at %s ns, latest %s at %s ns" \
+    [expr {$every_ok ? "PASS" : "FAIL"}] $name [ns $every_skew] [llength $every] \
+    $every_earliest_pin [ns $every_earliest] $every_latest_pin [ns $every_latest]]
   puts [format "%-8s %6d %6d %8s %8s %8s %8s %8s  %-7s %s" $name [dict size $pins] $macro_count \
     [ns $earliest] [ns $latest] [ns $skew] $spread(rise) $spread(fall) [expr {$ok ? "PASS" : "FAIL"}] $latest_pin]
 }
 puts "skew: spread of the late arrivals at the sinks of each clock, limit $skew_limit ns\
   (rise and fall: among the sinks of one source edge)"
 foreach note $spread_notes {
+  puts "  $note"
+}
+puts "skew over every sink, the ones clocked apart included, limit $skew_limit ns:"
+foreach note $every_notes {
   puts "  $note"
 }
 puts "clocked apart on purpose, left out of the skew above:"
