@@ -47,23 +47,13 @@ FLOW_PLACED := build/flow/results/ihp-sg13g2/archerfish/base/3_place.odb
 early: place
 	$(SIGNOFF) run $(CONFIG) -j 8 --early $(FLOW_PLACED) --out $(BUILD)/signoff/early
 
-# full sign-off: the flow to the chip GDS, the command, and the project's own checks
+# Full sign-off of release 1.2, laid out in its patched copy (eco/release12.mk).
 # The run compares its figures with runs/signoff.csv and does not rewrite it,
 # so that it leaves the checkout as it found it. After a change that moves
-# them, `signoff run signoff/archerfish.toml --record` renews the file.
-# Release 1.1's sign-off runs beside release 1.2's ECO, its sign-off and its
-# own checks (eco/eco1.mk), whose output goes to build/eco1.log.
+# them, `signoff run signoff/archerfish_rel12.toml --record` in the copy
+# renews the file.
 .PHONY: own-checks
-signoff: chip-gds
-	@status=0; \
-	( $(MAKE) --no-print-directory -k eco1-signoff eco1-own-checks > $(BUILD)/eco1.log 2>&1 ) & eco1=$$!; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j 7 --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	wait $$eco1 || status=1; \
-	echo "=== release 1.2 (last lines of $(BUILD)/eco1.log)"; \
-	grep -E "^(SIGNOFF|PASS|FAIL|RDC|SCAN|CHAIN|XCHECK|clock checks|eco1:.*(cells added|round)|make.*Error)" $(BUILD)/eco1.log | tail -60; \
-	exit $$status
+signoff: rel12-signoff
 
 # seal ring and fill on the routed chip
 PYTHON_EXE  ?= python3
@@ -133,5 +123,5 @@ layout-png:
 # hand-off views and the scan chain listing
 -include flow/views.mk
 
-# release 1.2, the functional ECO
--include eco/eco1.mk
+# release 1.2
+-include eco/release12.mk
