@@ -548,7 +548,9 @@ Repairs in release 1.2
 
 Findings 38 to 45 were found in release 1.2's RTL and constraints after the
 change above, each with the failing case given. The repairs go into the same
-layout.
+layout. Findings 46 to 48 are those of a reviewer who had no part in the
+repairs, given the requirements, the plan and the repairs, working cases
+cycle by cycle in unit benches of the changed modules.
 
 .. list-table::
    :header-rows: 1
@@ -632,6 +634,37 @@ layout.
        as an input with the tester's budget, setup to the capture edge and
        hold after the shift edge at every scan register.
      - Sign-off setup and hold of the capture mode.
+   * - 46
+     - After a ``clk`` reset alone the ring keeps taking frames, and a map
+       restored that it takes after the first ``clk`` edge that follows the
+       release, for example 40 ns later and before any map write, is not
+       marked and opens the port over the swept map.
+     - medium
+     - None in the RTL. The rule is that the port opens only on a map
+       restored that the driver sends after the reset, and the driver sends
+       it only once it has restored the map (Archerfish-NFC integration
+       notes, Driver obligations). The interface row now names requests
+       accepted before the domain left reset.
+     - Run ``map_races`` (``hold_restore``) for the marked case.
+   * - 47
+     - At the start of an MBIST run done falls at the edge that starts it and
+       the fail flags clear one edge later, so with a later engine clock a
+       capture in that gap could read done = 1 of the run before with its
+       fail flags already cleared.
+     - low
+     - None. The window lies within two ``clk`` periods of the start, where
+       the test note reads nothing: the status is read only after the wait
+       *W* of at least 1,089 ``tck`` cycles.
+     - Archerfish-NFC test note, Sequence.
+   * - 48
+     - Die 0's chip enable stayed low after its init's closing busy until
+       die 1's select period, against the text that it rises in the first
+       period after the closing busy.
+     - low
+     - The interface text now says so. No strobe reaches die 0 in that
+       time, so the die sees no command.
+     - Run ``nand_init``, whose die model reports every cycle that reaches
+       a die.
 
 Coverage on the routed layout
 =============================

@@ -525,7 +525,9 @@ Every operation starts with a select period, an idle period in which the chip
 enable of the addressed die falls. The chip enable rises at the start of the
 first period after the operation has ended. After the closing D that is the
 second period, since the last kept byte is taken in the first, and after init
-the first period after its closing busy. At most one chip enable is low.
+the first period after its closing busy. Die 0's chip enable stays low from
+its init's closing busy until die 1's select period, and no strobe reaches it
+in between. At most one chip enable is low.
 ``nand_wp_n`` is 0 in reset and 1 from the first ``nclk`` period after it.
 Ready/busy is synchronized by two ``nclk`` flops and is not looked at until
 the tWB count has passed. No data are read from a die in mode 0.
@@ -888,7 +890,8 @@ the window of an edge, F is that edge or the next, and both rows can apply.
      - as in the first table. The request and answer toggles and their
        fields are cleared only by ``rst_n``, so neither side's reset alone
        changes what the other side reads.
-   * - map restored accepted by the ring and not yet answered
+   * - map restored accepted by the ring before the ``clk`` domain left
+       reset, and not yet answered
      - any
      - executed after the sweep and reported done, but status bit 1 and
        ``core_ready`` stay 0 until the driver sends map restored again after

@@ -1179,8 +1179,8 @@ its Liberty times ``A_DOUT`` only from ``A_CLK`` (``rclk``). ``B_CLK`` and
    * - trail cycle, ``bist_en`` dropped after it
      -
      - 1
-   * - collar pipeline (input register, read, byte compare, flag), four
-       periods in which the fail flags reach the TAP ahead of done, and done
+   * - collar pipeline (read, capture, byte compare, flag), four periods
+       in which the fail flags reach the TAP ahead of done, and done
      -
      - 9
    * - total

@@ -218,11 +218,24 @@ source flow/rc.tcl
 estimate_parasitics -placement
 source flow/clock_edges.tcl
 
+estimate_parasitics -placement
+
+report_tns
+report_wns
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+report_tns
+report_wns
+report_worst_slack -min
+
 # clock buffers without load
-# The tree builder also builds a tree for the one macro clock pin that it
-# sees, and the macro clock and falling-edge steps move its sinks elsewhere,
+# The tree builder also builds a tree for the one macro clock sink that it
+# sees on core_clk, and by the end of this stage its sink hangs elsewhere,
 # which leaves that tree's buffers driving nothing. They are removed, from
-# the leaves up.
+# the leaves up, once nothing else moves clock sinks.
 set removed 1
 while {$removed} {
   set removed 0
@@ -245,16 +258,3 @@ while {$removed} {
     incr removed
   }
 }
-
-estimate_parasitics -placement
-
-report_tns
-report_wns
-repair_design_helper
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-
-report_tns
-report_wns
-report_worst_slack -min
