@@ -101,6 +101,17 @@ from = ["u_core.*"]
 to = ["host_ad", "u_core.u_host.host_ad_out", "u_core.u_host.host_wait", "u_core.u_host.push_data", "u_core.u_host.held_word", "u_core.u_host.word_addr", "u_core.u_host_cdc.queue_entry"]
 reason = "in test mode the last register of each chain drives host_ad[15:8], and the pads read that value back into the host registers; one tester pulse captures it"
 
+# The capture mode leaves the scan enable (host_we_n) free, so that its
+# change is timed, and so the shift paths of the chains, scan in on host_ad
+# and the enable itself reach registers of every domain there, beside the
+# functional crossings. Every path of the mode is synchronous to the one
+# tester source.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["*"]
+reason = "in the capture mode the tester drives clk, hclk, rclk and tck from one 25 MHz source and pulses each once, and the constraints time every path between the domains, the scan enable's and the chains' among them, with setup and hold against that source; a synchronizer's first stage there is an ordinary chain register, and nothing is captured across domains that the patterns expect to be settled otherwise"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -109,7 +120,7 @@ reason = "ready/busy levels of the dies, taken by a two-flop synchronizer on ncl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_host_cdc.write_gray", "u_core.u_host_cdc.read_gray", "u_core.u_host_cdc.consumed_gray", "u_core.u_host_cdc.returned_gray", "u_core.u_host_cdc.write_bin[2]", "u_core.u_host_cdc.consumed_bin[2]", "u_core.u_host_cdc.returned_bin[2]", "u_core.u_host_cdc.read_bin[2]", "u_core.u_freelist.write_gray", "u_core.u_freelist.read_gray", "u_core.u_freelist.write_bin[8]"]
+from = ["u_core.u_host_cdc.write_gray", "u_core.u_host_cdc.read_gray", "u_core.u_host_cdc.consumed_gray", "u_core.u_host_cdc.returned_gray", "u_core.u_host_cdc.write_bin[2]", "u_core.u_host_cdc.consumed_bin[2]", "u_core.u_host_cdc.returned_bin[2]", "u_core.u_host_cdc.read_bin[2]", "u_core.u_freelist.write_gray", "u_core.u_freelist.read_gray"]
 reason = "Gray-coded FIFO and credit pointers; the top bit of a binary count equals that of its Gray code, so synthesis keeps one register for both"
 
 [[crossing]]
