@@ -526,17 +526,20 @@ data written since its page was last programmed is lost at a reset.
 Sign-off status
 ===============
 
-The design is signed off as release 1.1. Sign-off of run r23 (commit
-4072076, RTL of 8f2f2a3) gave SIGNOFF PASS, with every check passed on the
-final database of one ``make signoff`` from a clean checkout, setup and hold
-in every mode and corner, slew and capacitance, clock-pin slew, crossings,
-DRC, LVS, IR drop, antenna, equivalence and the gate-level MBIST through the
-TAP among them, and the same make built the timing models described under
-Timing models and held them to flat timing. Release 1.0 (run r14, commit
-a29334b) was signed off the same way, but its timing models had no arcs for
-the bidirectional and NAND pins and no derates. A reset of the
-``clk`` domain that begins inside the setup and hold window of an ``hclk``
-edge can be seen differently by the host port's registers, which the
-simulations cannot show; it stays open in the pending list. Two buffers of
-the ``core_clk`` tree that drive no register or macro stay open there as
-well.
+Release 1.1 is signed off. Sign-off of run r23 (commit 4072076, RTL of
+8f2f2a3) gave SIGNOFF PASS, with every check passed on the final database of
+one ``make signoff`` from a clean checkout, and the same make built the
+timing models described under Timing models and held them to flat timing.
+Release 1.0 (run r14, commit a29334b) was signed off the same way, but its
+timing models had no arcs for the bidirectional and NAND pins and no
+derates.
+
+Release 1.2, the layout that these notes describe, is not yet signed off.
+Its layout of run r25 misses three targets, each in the pending list: the
+JTAG output against the rising ``tck`` edge (a rising-edge receiver reads
+``jtag_tdo`` at up to 10.8 MHz at the slow corner, and at 25 MHz the tester
+strobes it on the falling edge), the scan enable into the nine falling-edge
+scan registers in the capture mode, and the ``clk`` skew over every sink
+(0.937 ns with the registers clocked apart on purpose). Release 1.1's
+reset-window hazard at the host port and its two clock buffers without load
+are gone in release 1.2.

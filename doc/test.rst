@@ -14,9 +14,11 @@ TAP
 
 ``tck`` runs at up to 25 MHz. ``jtag_tms`` and ``jtag_tdi`` are sampled on the
 rising edge of ``tck``. ``jtag_tdo`` changes on the falling edge, is always
-driven, and is 1 outside Shift-IR and Shift-DR. The tester must strobe
-``jtag_tdo`` on the next falling edge, one period after launch, and not on the
-rising edge, and its 40% output budget counts from that falling edge. The TAP
+driven, and is 1 outside Shift-IR and Shift-DR. An IEEE 1149.1 receiver
+samples it on the next rising edge, and the chip meets a 40% output budget
+against that edge at up to 10.8 MHz at the slow corner and 17.5 MHz at
+typical (run r25). At 25 MHz the tester must strobe ``jtag_tdo`` on the next
+falling edge, one period after launch, where the budget is met. The TAP
 is reset by ``jtag_trst_n`` low for at least 40 ns, with ``jtag_tms`` = 1
 while it rises, or by five ``tck`` edges with ``jtag_tms`` = 1. ``rst_n``
 never resets the TAP.
@@ -407,20 +409,11 @@ than the register before it, when the scan enable has more than one source,
 or when the order differs from the flow's stitch report. The listing of the
 handed-over build is the chain order of the hand-off and goes with this note.
 
-Release 1.2's ECO stitches its nine new registers into the chains of
-release 1.1's database: each goes next to the nearest register of its own
-clock and edge whose successor shares them, so that no lockup latch is
-added, and the lengths stay within one register (959 and 960, with the same
-3 lockup latches, in run r24). The ECO writes its own stitch report, and
-``eco/scan_chains.txt`` is the listing of release 1.2, against which the
-release's ``make signoff`` compares its trace.
-
-The committed listing is now that of release 1.1's flow, traced in the
-routed database of run r17 (flow of commit ef01091, RTL of 8f2f2a3, before
-the ECO): 8 chains of 958 and 959 registers with 3 lockup latches. The
-release's own ``make signoff`` must reproduce it. The tables below summarise
-the listing of run r14 (commit a29334b, RTL of commit 0a9c383), the latest
-full ``make signoff`` run and release 1.0. Registers count from 0 at scan in
+The committed listing is that of release 1.2's flow, traced in the final
+database of run r25 (patched RTL of commit 5c64037, flow of ed2fa01): 8
+chains of 960 and 959 registers with 3 lockup latches, all on the last
+chain. A release's own ``make signoff`` must reproduce it. The tables below summarise
+the listing of run r14 (commit a29334b, RTL of commit 0a9c383), release 1.0. Registers count from 0 at scan in
 and are named as in the netlist.
 
 .. list-table::
@@ -556,6 +549,12 @@ Procedure
    ``host_ad[15:8]``, for as many clocks as the longest chain has flops. The
    TAP stays in Run-Test/Idle (``jtag_tms`` = 0) while ``tck`` runs.
 3. Capture with ``host_we_n`` = 0 for one clock, then shift again.
+   ``host_we_n`` changes while the clocks are stopped, after the falling
+   edge of the last shift cycle and at least one period before the capture
+   pulse, because the chains hold falling-edge registers (the ``nclk``
+   phase register and the NAND read capture registers) that shift at the
+   falling edge. Sign-off times it with the host input budget in the
+   capture mode, and those nine registers miss that timing (run r25).
 4. To leave, set ``rst_n`` low, load the next instruction, and release
    ``rst_n`` after at least 80 ns with ``clk``, ``hclk`` and ``rclk``
    running.
