@@ -63,8 +63,8 @@ set_output_delay -clock rclk -min 0.0 [get_ports ring_out]
 # JTAG
 set_input_delay -clock tck -max 18.0 [get_ports {jtag_tms jtag_tdi}]
 set_input_delay -clock tck -min 0.0 [get_ports {jtag_tms jtag_tdi}]
-set_output_delay -clock tck -clock_fall -max 16.0 [get_ports jtag_tdo]
-set_output_delay -clock tck -clock_fall -min 0.0 [get_ports jtag_tdo]
+set_output_delay -clock tck -max 16.0 [get_ports jtag_tdo]
+set_output_delay -clock tck -min 0.0 [get_ports jtag_tdo]
 
 # asynchronous inputs
 set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_n]
