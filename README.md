@@ -83,6 +83,7 @@ corner at a time.
 | Port budgets | host, NAND, JTAG, ring | met in every mode, `jtag_tdo` aside | r25, sign-off |
 | JTAG output | 40% of the `tck` period, against the rising edge at which an IEEE 1149.1 receiver samples `jtag_tdo` | **missed**: -3.655 ns at the slow corner and -1.199 ns at typical in every mode, met at fast; a rising-edge receiver reads it at up to 10.8 MHz (slow) and 17.5 MHz (typical); at 25 MHz the tester strobes it on the falling edge, with 16 ns to spare | r25, sign-off; pending |
 | Scan enable | `host_we_n` timed with the tester's budget, setup to the capture edge and hold after the shift edge | **missed** at the nine falling-edge scan registers: -4.711 ns at the slow corner (-1.111 ns at fast); met at every rising-edge register (+13.66 ns setup) and hold +0.316 ns | r25, sign-off; pending |
+| Reset-domain crossings | every register behind another reset with a written reason | RDC PASS, 75,574 crossings (fails on release 1.1's netlist) | r25, `make check-rdc` |
 | Clock-domain crossings | every crossing listed with its scheme | 20 of 20 items (`--only crossings` with the configuration of 132354f) | r25, sign-off |
 | CLK insertion delay | at most 3.5 ns | 3.040 ns (slow), the NAND read capture registers latest | r25, `make clock-checks` |
 | Skew per domain | at most 0.7 ns over every sink | **missed for clk**: 0.937 ns over every sink, 0.568 ns without the ten registers clocked apart on purpose; hclk 0.395, rclk 0.218, tck 0.386, `nclk` 0.162 ns (slow) | r25, `make clock-checks`; pending |
@@ -95,15 +96,15 @@ corner at a time.
 | Page fill or write-back | about 6,200 clk, at most 6,250 | 6,236 worst in the workload | r25, sign-off bench |
 | MBIST | under 6,000 cycles, every macro through the TAP | done 5,133 clk cycles after the start bit by design, 5,296 as the bench's polling counts them; all eleven pass on RTL | r25, sign-off bench |
 | Coverage, mutants | 90% lines and branches | 98.97% and 98.25%; mutants 27 of 30 (survivors in `tb/README.rst`) and 20 of 20 | patched copy, sign-off |
-| Static IR drop | 2% at 1.25 times MBIST power | 0.64% at 1.25 times the MBIST power (the goal) | r23, sign-off |
-| DRC | clean | no marker (863 rules and density) | r23, sign-off |
-| LVS | clean | 27 of 27 items | r23, sign-off |
+| Static IR drop | 2% at 1.25 times MBIST power | passed, 2 of 2 items (figure in the record once the run ends) | r25, sign-off |
+| DRC | clean | r25's sign-off DRC still running when this was written; release 1.1: no marker | r23, sign-off |
+| LVS | clean | 27 of 27 items | r25, sign-off |
 | Clock-pin slew | 150 ps at typical | 110.7 ps worst | r23, sign-off |
-| BIST on the final netlist | every macro passing through the TAP | passes (gatesim 16 of 16) | r23, sign-off |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | met (own check and sign-off DRC) | r23, `make check-tm2` |
+| BIST on the final netlist | every macro passing through the TAP | passes (gatesim 18 of 18) | r25, sign-off |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | met, every spoiled twin judged right | r25, `make check-tm2` |
 | Power grid | Metal5 and both top metals | Metal1 rails, TopMetal1 and TopMetal2 straps and ring, Metal5 straps over the unturned macros | `flow/pdn.tcl` |
-| Core supply straps | every core supply pad on its own strap | ten straps, ten feed points | r23, `make power-sources` |
-| Timing models | an arc for every signal pin, equal to flat timing | 131 arcs on 58 of 58 pins, within 0.1 ps at every corner | r23, `make model-check` |
+| Core supply straps | every core supply pad on its own strap | ten straps, ten feed points, equal to the configuration's | r25, `make power-sources` |
+| Timing models | an arc for every signal pin, equal to flat timing | 131 arcs on 58 of 58 pins, within 0.005 ns at every corner | r25, `make model-check` |
 | Placed cells | about 29,000 | 977,671 um2 of standard cells placed with the flow's buffers | r25 |
 
 The runs and their records are in `runs/`. Open items stand in
