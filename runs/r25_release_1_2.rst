@@ -139,6 +139,15 @@ and ``nclk`` 0.162 ns over every sink. Insertion delay 3.040 ns, hold
 buffers 3.38% of the standard-cell area. The scan shift passed on every
 chain (2,432 shift clocks) and its spoiled twin failed.
 
+The sign-off ended with::
+
+    PASS  drc          3 of 3 items passed, 6694 s
+    SIGNOFF FAIL archerfish_rel12 (not signed off): 26 passed; failed: crossings, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+with IR drop 0.51% (6.11 mV), 0.64% at 1.25 times the MBIST power, clock-pin
+slew 81.4 ps at typical and clock latency 3.42 ns among its figures. Its
+``--record`` wrote ``runs/signoff.csv``, which now holds r25's figures.
+
 Not done in this run: a ``make signoff`` from a clean checkout, so release
 1.2 is not signed off; this record's sign-off ran before the capture-mode
 crossing entry was committed, so its crossings result is the one above.

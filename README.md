@@ -69,8 +69,9 @@ square (7,909,144 um2).
 
 ## Targets and results
 
-Figures are from run r25 (release 1.2's layout, not yet signed off), where
-the source names it, and otherwise from run r23 (release 1.1, signed off).
+Figures are from run r25 (release 1.2's layout of the patched RTL of 5c64037
+with the flow of ed2fa01, not yet signed off), where the source names it, and
+otherwise from run r23 (release 1.1, commit 4072076, signed off).
 Timing is sign-off's, with parasitics extracted from the routed wires, one
 corner at a time.
 
@@ -95,11 +96,11 @@ corner at a time.
 | Read hit | at most 8 hclk | 7 hclk worst in the workload | r25, sign-off bench |
 | Page fill or write-back | about 6,200 clk, at most 6,250 | 6,236 worst in the workload | r25, sign-off bench |
 | MBIST | under 6,000 cycles, every macro through the TAP | done 5,133 clk cycles after the start bit by design, 5,296 as the bench's polling counts them; all eleven pass on RTL | r25, sign-off bench |
-| Coverage, mutants | 90% lines and branches | 98.97% and 98.25%; mutants 27 of 30 (survivors in `tb/README.rst`) and 20 of 20 | patched copy, sign-off |
-| Static IR drop | 2% at 1.25 times MBIST power | passed, 2 of 2 items (figure in the record once the run ends) | r25, sign-off |
-| DRC | clean | r25's sign-off DRC still running when this was written; release 1.1: no marker | r23, sign-off |
+| Coverage, mutants | 90% lines and branches | 98.97% and 98.25%; mutants 27 of 30 (survivors in `tb/README.rst`) and 20 of 20 | patched copy of 132354f, sign-off in CI |
+| Static IR drop | 2% at 1.25 times MBIST power | 0.51% (6.11 mV) at the MBIST power, 0.64% at 1.25 times it (the goal), ten feed points | r25, sign-off |
+| DRC | clean | 0 violations (3 of 3 items, 6,694 s) | r25, sign-off |
 | LVS | clean | 27 of 27 items | r25, sign-off |
-| Clock-pin slew | 150 ps at typical | 110.7 ps worst | r23, sign-off |
+| Clock-pin slew | 150 ps at typical | 81.4 ps worst | r25, sign-off |
 | BIST on the final netlist | every macro passing through the TAP | passes (gatesim 18 of 18) | r25, sign-off |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | met, every spoiled twin judged right | r25, `make check-tm2` |
 | Power grid | Metal5 and both top metals | Metal1 rails, TopMetal1 and TopMetal2 straps and ring, Metal5 straps over the unturned macros | `flow/pdn.tcl` |
