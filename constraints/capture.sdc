@@ -41,6 +41,26 @@ set_input_delay -clock hclk -min 0.0 $host_inputs
 set_output_delay -clock hclk -max 16.0 $host_outputs
 set_output_delay -clock hclk -min 0.0 $host_outputs
 
+# scan enable
+# The tester changes host_we_n only in a tester period in which no clock
+# pulses: the one after the last shift pulse, before the capture pulse, and
+# the one after the capture pulse, before shifting resumes (Archerfish-NFC
+# test note, Scan test, Procedure). A change at most 18 ns into such a period
+# reaches a rising-edge scan register before the next rising edge, one period
+# later, as timed by default. A falling-edge scan register (the nclk phase
+# register and the NAND read capture registers, clocked by clk inverted in
+# test mode) first samples it at the falling edge of the next pulse, one and
+# a half periods after the start of the stopped period, and not at the
+# falling edge half a period in, which the stopped clocks do not give; the
+# last falling edge before the change is that of the pulse one period
+# earlier. Setup to those registers is therefore checked one period later
+# and hold stays at the falling edge before the change. The scan shift
+# simulation asserts the protocol (scripts/scan_shift_tb.sv), and fails a
+# run that changes the scan enable with the clocks running.
+set scan_fall_enables [get_pins -of_objects [all_registers -edge_triggered -fall_clock clk] -filter "lib_pin_name == SCE"]
+set_multicycle_path -setup 2 -end -from [get_ports host_we_n] -to $scan_fall_enables
+set_multicycle_path -hold 1 -end -from [get_ports host_we_n] -to $scan_fall_enables
+
 # NAND bus, strobed by the tester like the other outputs
 set nand_outputs [get_ports {nand_dq[*] nand_cle nand_ale nand_wp_n nand_ce_n[*]}]
 set_output_delay -clock nclk_we -max 16.0 $nand_outputs

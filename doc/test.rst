@@ -549,12 +549,18 @@ Procedure
    ``host_ad[15:8]``, for as many clocks as the longest chain has flops. The
    TAP stays in Run-Test/Idle (``jtag_tms`` = 0) while ``tck`` runs.
 3. Capture with ``host_we_n`` = 0 for one clock, then shift again.
-   ``host_we_n`` changes while the clocks are stopped, after the falling
-   edge of the last shift cycle and at least one period before the capture
-   pulse, because the chains hold falling-edge registers (the ``nclk``
-   phase register and the NAND read capture registers) that shift at the
-   falling edge. Sign-off times it with the host input budget in the
-   capture mode, and those nine registers miss that timing (run r25).
+   ``host_we_n`` changes only in a tester period in which no clock pulses:
+   one such period after the last shift pulse, in which it falls, then the
+   capture pulse, then another such period, in which it rises, then the
+   next shift pulse. It changes within the host input budget (at most
+   18 ns into the period). The stopped periods are needed because the
+   chains hold falling-edge registers (the ``nclk`` phase register and the
+   NAND read capture registers) that shift and capture at the falling edge
+   of each pulse, half a period after the rising-edge registers. The capture
+   mode's constraints state this protocol: setup from ``host_we_n`` to those
+   nine registers is checked at the falling edge of the capture pulse, one
+   and a half periods after the start of the stopped period, and hold at the
+   falling edge of the pulse before it.
 4. To leave, set ``rst_n`` low, load the next instruction, and release
    ``rst_n`` after at least 80 ns with ``clk``, ``hclk`` and ``rclk``
    running.
@@ -584,6 +590,19 @@ falling-edge registers. The netlist must also hold every chain of the report,
 register for register, and ``nand_ce_n`` must read ``11`` and ``nand_wp_n``
 ``0`` in every shift cycle.
 
+The testbench raises the scan enable before the shift, and after it gives one
+capture pulse and four more shift clocks, changing ``host_we_n`` each time as
+step 3 of the procedure says: it stops the clocks after the falling edge of
+a pulse, changes the enable 5 ns into the next period and lets the clocks
+run again from the period after. An assertion checks every change of the
+enable against the clock pads: the clocks must be low, their last edge at
+least 20 ns before the change, and their next edge a rising one at least
+22 ns after it (a period less the 18 ns input budget), as the capture mode's
+multicycle path from ``host_we_n`` to the falling-edge registers assumes. The
+check fails on any breach, or unless exactly one pulse comes with the enable
+low. The captured values are not compared, since no pattern generator
+predicts them.
+
 The kit's models have no delays, so a bit launched by one register would reach
 the next within the same clock edge wherever the clock tree puts the two a
 buffer apart. The simulation copy of the netlist therefore delays every
@@ -591,7 +610,10 @@ register output by 100 ps.
 
 ``make scan-shift-bad`` feeds register 460 of chain 3 (counted from 0 at scan
 in) from register 458 in a copy of the netlist, so that register 459 drops
-out, and the check must then fail on chain 3 alone.
+out, and the check must then fail on chain 3 alone. It then runs the intact
+netlist with ``+enable_with_clocks``, which changes the enable 5 ns after a
+rising edge with the clocks running, and the check must then fail on the
+scan enable protocol alone.
 
 .. list-table::
    :header-rows: 1

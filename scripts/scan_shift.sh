@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # scan shift through every chain of a gate-level netlist (Icarus)
-# usage: scripts/scan_shift.sh [NETLIST [OUT_DIR [CHAIN_REPORT]]]
+# usage: [SCAN_PLUSARGS=...] scripts/scan_shift.sh [NETLIST [OUT_DIR [CHAIN_REPORT]]]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -240,7 +240,8 @@ if ! iverilog -g2012 -o "$out/sim.vvp" -s scan_shift_tb \
 fi
 
 # shift
-timeout "$limit" vvp -n "$out/sim.vvp" $(cat "$out/shifts.txt") > "$out/run.log" 2>&1
+# SCAN_PLUSARGS adds testbench options (scripts/scan_shift_bad.sh)
+timeout "$limit" vvp -n "$out/sim.vvp" $(cat "$out/shifts.txt") ${SCAN_PLUSARGS:-} > "$out/run.log" 2>&1
 sim=$?
 grep '^SCAN' "$out/run.log"
 if [ $sim -eq 124 ]; then

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# the scan shift check must fail a netlist with one chain broken
+# the scan shift check must fail a netlist with one chain broken, and a run
+# that changes the scan enable with the clocks running
 # usage: scripts/scan_shift_bad.sh [NETLIST [OUT_DIR [CHAIN_REPORT]]]
 set -uo pipefail
 
@@ -66,5 +67,19 @@ if [ $status -ne 0 ] && [ "$failed" = "$chain " ] && [ "$passed" -eq 7 ]; then
   echo "SCAN BAD PASS: the check failed chain $chain of the broken netlist and passed the other seven"
 else
   echo "SCAN BAD FAIL: status $status, failed chains: ${failed:-none}, passed: $passed"
+  exit 1
+fi
+
+# The intact netlist with the scan enable changed 5 ns after a rising edge,
+# the clocks running: the protocol assertion must fail, and only it.
+SCAN_PLUSARGS=+enable_with_clocks "$root/scripts/scan_shift.sh" "$netlist" "$out/enable" "$report" > "$out/scan_enable.log" 2>&1
+status=$?
+grep -E '^SCAN' "$out/scan_enable.log" | grep -v '^SCAN ENABLE:' 
+grep -m 2 '^SCAN ENABLE:' "$out/scan_enable.log"
+passed=$(grep -cE '^SCAN chain [0-9]+ PASS' "$out/scan_enable.log")
+if [ $status -ne 0 ] && grep -q '^SCAN ENABLE FAIL' "$out/scan_enable.log" && [ "$passed" -eq 8 ]; then
+  echo "SCAN BAD PASS: the check failed the scan enable changed with the clocks running"
+else
+  echo "SCAN BAD FAIL: status $status with the scan enable changed with the clocks running, chains passed: $passed"
   exit 1
 fi

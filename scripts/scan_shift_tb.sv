@@ -30,12 +30,17 @@ module scan_shift_tb;
 
   always #(PERIOD / 2) tester_clock = ~tester_clock;
 
+  // The tester stops every clock for whole periods around a change of the
+  // scan enable; clocks_on changes only while tester_clock is low.
+  reg  clocks_on = 1'b1;
+  wire pad_clock = tester_clock & clocks_on;
+
   // every clock pad from one tester source
   archerfish_chip u_chip (
-    .clk         (tester_clock),
-    .hclk        (tester_clock),
-    .rclk        (tester_clock),
-    .tck         (tester_clock),
+    .clk         (pad_clock),
+    .hclk        (pad_clock),
+    .rclk        (pad_clock),
+    .tck         (pad_clock),
     .rst_n       (rst_n),
     .jtag_tms    (tms),
     .jtag_tdi    (tdi),
@@ -112,6 +117,70 @@ module scan_shift_tb;
     repeat (4) tap_step(1'b0, 1'b0);
   endtask
 
+  // The scan enable changes in a tester period in which no clock pulses, at
+  // the host inputs' time of 5 ns into it (Archerfish-NFC test note, Scan
+  // test, Procedure). With +enable_with_clocks it changes with the clocks
+  // running instead, and the protocol assertion below must fail.
+  bit enable_with_clocks = 1'b0;
+
+  task automatic change_enable(input bit value);
+    if (!enable_with_clocks) begin
+      @(negedge tester_clock);
+      #1;
+      clocks_on = 1'b0;
+    end
+    @(posedge tester_clock);
+    #5;
+    scan_enable = value;
+    if (!enable_with_clocks) begin
+      @(negedge tester_clock);
+      #1;
+      clocks_on = 1'b1;
+    end
+  endtask
+
+  // Protocol of the scan enable, as capture mode's timing assumes it (its
+  // multicycle path from host_we_n to the falling-edge scan registers): the
+  // enable changes with the clocks low, at least 20 ns after the last clock
+  // edge (the falling edge of the last pulse), and the next edge is a rising
+  // one at least 22 ns after the change (a period less the 18 ns input
+  // budget), so the falling edge after it comes at least 42 ns after.
+  realtime last_clock_edge = -1.0e9;
+  realtime last_enable_change = -1.0e9;
+  int protocol_errors = 0;
+
+  always @(pad_clock) begin
+    if ($realtime - last_enable_change < PERIOD - 18.0) begin
+      protocol_errors++;
+      $display("SCAN ENABLE: clock edge at %0.1f ns, %0.1f ns after the scan enable changed",
+               $realtime, $realtime - last_enable_change);
+    end
+    last_clock_edge = $realtime;
+  end
+
+  always @(scan_enable) begin
+    if (pad_clock !== 1'b0 || $realtime - last_clock_edge < PERIOD / 2) begin
+      protocol_errors++;
+      $display("SCAN ENABLE: scan enable changed at %0.1f ns with the clocks at %b, %0.1f ns after their last edge",
+               $realtime, pad_clock, $realtime - last_clock_edge);
+    end
+    last_enable_change = $realtime;
+  end
+
+  // one capture pulse with the scan enable low, then four shift clocks
+  bit scanning = 1'b0;
+  int capture_pulses = 0;
+  always @(posedge pad_clock)
+    if (scanning && scan_enable === 1'b0)
+      capture_pulses++;
+
+  task automatic capture_cycle();
+    change_enable(1'b0);
+    @(posedge tester_clock);
+    change_enable(1'b1);
+    repeat (4) @(posedge tester_clock);
+  endtask
+
   // Inputs change 5 ns after the rising edge and outputs are strobed at 30 ns,
   // so the bit driven in cycle t of a chain N shift clocks long comes out in
   // cycle t + N. The NAND chip enables and write protect must hold their
@@ -119,9 +188,10 @@ module scan_shift_tb;
   int unsafe_cycles = 0;
 
   task automatic shift();
+    change_enable(1'b1);
+    scanning = 1'b1;
     @(posedge tester_clock);
     #5;
-    scan_enable = 1'b1;
     for (int t = 0; t < cycles; t++) begin
       scan_in = pattern[t];
       #25;
@@ -183,8 +253,10 @@ module scan_shift_tb;
 
     #100 trst_n = 1'b1;
     #100 rst_n = 1'b1;
+    enable_with_clocks = $test$plusargs("enable_with_clocks");
     load_scan();
     shift();
+    capture_cycle();
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       errors = mismatches(chain, length[chain]);
@@ -208,10 +280,17 @@ module scan_shift_tb;
       failures++;
       $display("SCAN NAND FAIL: nand_ce_n or nand_wp_n left their forced values in %0d shift cycles", unsafe_cycles);
     end
+    if (protocol_errors == 0 && capture_pulses == 1) begin
+      $display("SCAN ENABLE PASS: the scan enable changed in stopped tester periods around one capture pulse");
+    end else begin
+      failures++;
+      $display("SCAN ENABLE FAIL: %0d protocol errors, %0d capture pulses", protocol_errors, capture_pulses);
+    end
     if (failures == 0)
-      $display("SCAN PASS: %0d chains and the NAND outputs, %0d shift clocks at %0.0f MHz", CHAINS, cycles, 1000.0 / PERIOD);
+      $display("SCAN PASS: %0d chains, the NAND outputs and the scan enable protocol, %0d shift clocks at %0.0f MHz",
+               CHAINS, cycles, 1000.0 / PERIOD);
     else
-      $display("SCAN FAIL: %0d of %0d checks", failures, CHAINS + 1);
+      $display("SCAN FAIL: %0d of %0d checks", failures, CHAINS + 2);
     $finish;
   end
 
