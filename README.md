@@ -33,13 +33,13 @@ release 1.1 sources, which `make` applies to a copy of the checkout in
 
 Run r25 (`runs/r25_release_1_2.rst`) is that flow on the patched RTL of
 commit 5c64037 with the flow of ed2fa01, and its sign-off and own checks.
-Three targets are missed and stand in `signoff/pending`: `jtag_tdo`
+Two targets are missed and stand in `signoff/pending`: `jtag_tdo`
 against the rising edge (-3.655 ns at the slow corner; a rising-edge
 receiver reads it at up to 10.8 MHz, and at 25 MHz the tester strobes it on
-the falling edge), the scan enable into the nine falling-edge scan registers
-(-4.711 ns in capture at the slow corner), and the `clk` skew over every
-sink (0.937 ns, 0.568 ns without the ten registers clocked apart on
-purpose). Release 1.2 is signed off only by one `make signoff` from a clean
+the falling edge), and the `clk` skew over every sink (0.937 ns, 0.568 ns
+without the ten registers clocked apart on purpose). The scan enable is met
+in the capture mode with the tester's stopped-clock protocol (sign-off's
+timing of r25's database with the constraints of 06c956e). Release 1.2 is signed off only by one `make signoff` from a clean
 checkout, which has not been run yet.
 
 **Release 1.1 is commit 4072076**, signed off by run r23
@@ -80,10 +80,10 @@ corner at a time.
 | clk setup | 118 MHz (8.474 ns), 3% uncertainty, 5% OCV | +0.079 ns in func and mbist at the slow corner (bank 0 read capture) | r25, sign-off |
 | hclk, rclk, tck, nclk setup | 50, 25, 25 MHz, clk/3 | met at every corner, `jtag_tdo` aside (JTAG row) | r25, sign-off |
 | Hold | 50 ps, every corner | met in every mode and corner, +0.058 ns worst (fast) | r25, sign-off |
-| Shift and capture | 25 MHz tester clocks | shift met; capture met but for the scan enable (row below); hold +0.058 ns | r25, sign-off |
+| Shift and capture | 25 MHz tester clocks | met in shift and capture at every corner, `jtag_tdo` aside; capture setup +1.539 ns worst (slow, `nand_dq` into the read capture byte); hold +0.058 ns | r25, sign-off timing of 06c956e |
 | Port budgets | host, NAND, JTAG, ring | met in every mode, `jtag_tdo` aside | r25, sign-off |
 | JTAG output | 40% of the `tck` period, against the rising edge at which an IEEE 1149.1 receiver samples `jtag_tdo` | **missed**: -3.655 ns at the slow corner and -1.199 ns at typical in every mode, met at fast; a rising-edge receiver reads it at up to 10.8 MHz (slow) and 17.5 MHz (typical); at 25 MHz the tester strobes it on the falling edge, with 16 ns to spare | r25, sign-off; pending |
-| Scan enable | `host_we_n` timed with the tester's budget, setup to the capture edge and hold after the shift edge | **missed** at the nine falling-edge scan registers: -4.711 ns at the slow corner (-1.111 ns at fast); met at every rising-edge register (+13.66 ns setup) and hold +0.316 ns | r25, sign-off; pending |
+| Scan enable | `host_we_n` timed with the tester's budget, setup to the capture edge and hold after the shift edge | met in the capture mode at every corner, with the stopped-clock protocol of the test note: setup to the nine falling-edge scan registers at the capture pulse's falling edge and hold at the pulse before (a multicycle path, asserted by the scan shift simulation, which fails a run that changes the enable with the clocks running) | r25, sign-off timing of 06c956e; `make scan-shift` |
 | Reset-domain crossings | every register behind another reset with a written reason | RDC PASS, 75,574 crossings (fails on release 1.1's netlist) | r25, `make check-rdc` |
 | Clock-domain crossings | every crossing listed with its scheme | 20 of 20 items (`--only crossings` with the configuration of 132354f) | r25, sign-off |
 | CLK insertion delay | at most 3.5 ns | 3.040 ns (slow), the NAND read capture registers latest | r25, `make clock-checks` |
@@ -92,7 +92,7 @@ corner at a time.
 | Global route | no overflow | 0 | r25 |
 | Detailed route | no violation | 0, also after each ECO reroute | r25 |
 | Slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 items, every mode and corner | r25, sign-off |
-| Scan | eight chains within one flop, shifting on the final netlist | 960 or 959 registers each, 3 lockup latches; all chains shift at 25 MHz on the final netlist (2,432 shift clocks) | r25, `make scan-shift` |
+| Scan | eight chains within one flop, shifting on the final netlist | 960 or 959 registers each, 3 lockup latches; all chains shift at 25 MHz on the final netlist (2,432 shift clocks), and one capture pulse follows the scan enable protocol | r25, `make scan-shift` of c30b4f2 |
 | Read hit | at most 8 hclk | 7 hclk worst in the workload | r25, sign-off bench |
 | Page fill or write-back | about 6,200 clk, at most 6,250 | 6,236 worst in the workload | r25, sign-off bench |
 | MBIST | under 6,000 cycles, every macro through the TAP | done 5,133 clk cycles after the start bit by design, 5,296 as the bench's polling counts them; all eleven pass on RTL | r25, sign-off bench |
