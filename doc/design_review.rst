@@ -632,8 +632,13 @@ cycle by cycle in unit benches of the changed modules.
      - medium
      - The capture mode has no case analysis on ``host_we_n``, which is timed
        as an input with the tester's budget, setup to the capture edge and
-       hold after the shift edge at every scan register.
-     - Sign-off setup and hold of the capture mode.
+       hold after the shift edge at every scan register. The tester changes
+       it only in a period with the clocks stopped, so at the nine
+       falling-edge scan registers setup is checked at the capture pulse's
+       falling edge (a multicycle path), and the scan shift simulation
+       asserts that protocol.
+     - Sign-off setup and hold of the capture mode; ``make scan-shift`` and
+       ``make scan-shift-bad``.
    * - 46
      - After a ``clk`` reset alone the ring keeps taking frames, and a map
        restored that it takes after the first ``clk`` edge that follows the
