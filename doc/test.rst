@@ -619,16 +619,21 @@ scan enable protocol alone.
    :header-rows: 1
    :widths: 40 60
 
-   * - Check on the final netlist of run r14
+   * - Check on the final netlist of run r26 (release 1.2)
      - Result
    * - chains 0 to 7
-     - pass, each at the shift clocks in the table above, with 1,450 or
-       1,451 bits compared per chain in 2,388 shift clocks
+     - pass, each at the shift clocks in the chain listing, with 1,472 or
+       1,473 bits compared per chain in 2,432 shift clocks
    * - ``nand_ce_n`` and ``nand_wp_n``
      - pass
+   * - scan enable protocol
+     - pass: the enable changed in stopped periods around one capture pulse
    * - chain 3 broken at register 460
-     - fails, its scan out repeating scan in after 937 shift clocks, while the
+     - fails, its scan out repeating scan in after 959 shift clocks, while the
        other seven chains pass
+   * - scan enable changed with the clocks running
+     - fails on the protocol alone (6 breaches, 2 pulses with the enable
+       low), while all eight chains pass
 
 Final netlist
 =============

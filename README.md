@@ -10,9 +10,10 @@ IHP SG13G2 with 74 pads and eleven SRAM macros, runs its core at 118 MHz, and ha
 full scan in eight chains, March C- memory BIST on every macro and an IEEE 1149.1
 TAP.
 
-![routed layout, run r25](runs/route_r25.png)
+![routed layout, runs r25 and r26](runs/route_r25.png)
 
-**Release 1.2 is laid out and not yet signed off.** It is release 1.1's RTL
+**Release 1.2 is laid out and not signed off: SIGNOFF OPEN, with two
+targets missed.** It is release 1.1's RTL
 with two sets of changes, each with its failing case in
 `doc/design_review.rst`: the live and ready synchronizers of the host port
 and the free list take the other domain's reset in their first stage only,
@@ -31,16 +32,19 @@ release 1.1 sources, which `make` applies to a copy of the checkout in
 (`eco/release12.mk`); its sign-off configuration is
 `signoff/archerfish_rel12.toml`, with the same locked limits.
 
-Run r25 (`runs/r25_release_1_2.rst`) is that flow on the patched RTL of
-commit 5c64037 with the flow of ed2fa01, and its sign-off and own checks.
-Two targets are missed and stand in `signoff/pending`: `jtag_tdo`
-against the rising edge (-3.655 ns at the slow corner; a rising-edge
-receiver reads it at up to 10.8 MHz, and at 25 MHz the tester strobes it on
-the falling edge), and the `clk` skew over every sink (0.937 ns, 0.568 ns
-without the ten registers clocked apart on purpose). The scan enable is met
-in the capture mode with the tester's stopped-clock protocol (sign-off's
-timing of r25's database with the constraints of 06c956e). Release 1.2 is signed off only by one `make signoff` from a clean
-checkout, which has not been run yet.
+Run r26 (`runs/r26_release_1_2.rst`) is `make signoff` of commit 06c956e
+from a clean clone, started at 04:26:17 UTC on 2026-12-29. Its layout is
+byte for byte that of development run r25 (`runs/r25_release_1_2.rst`).
+The sign-off ended SIGNOFF OPEN with 28 checks passed and only slack open,
+and the project's own checks passed but for the clock report. Two targets
+are missed and stand in `signoff/pending`: `jtag_tdo` against the rising
+edge (-3.655 ns at the slow corner; a rising-edge receiver reads it at up to
+10.8 MHz, and at 25 MHz the tester strobes it on the falling edge), and the
+`clk` skew over every sink (0.937 ns, 0.568 ns without the ten registers
+clocked apart on purpose), which fails `make clock-checks`. The scan
+enable is met in the capture mode with the tester's stopped-clock protocol.
+Only SIGNOFF PASS signs a design off, so release 1.1 stays the signed-off
+design.
 
 **Release 1.1 is commit 4072076**, signed off by run r23
 (`runs/r23_release_1_1.rst`, SIGNOFF PASS with 29 checks and every own
@@ -69,44 +73,44 @@ square (7,909,144 um2).
 
 ## Targets and results
 
-Figures are from run r25 (release 1.2's layout of the patched RTL of 5c64037
-with the flow of ed2fa01, not yet signed off), where the source names it, and
-otherwise from run r23 (release 1.1, commit 4072076, signed off).
+Figures are from run r26 (`make signoff` of release 1.2 at 06c956e from a
+clean clone, SIGNOFF OPEN; its layout equals r25's) where the source names
+it, and otherwise from run r23 (release 1.1, commit 4072076, signed off).
 Timing is sign-off's, with parasitics extracted from the routed wires, one
 corner at a time.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| clk setup | 118 MHz (8.474 ns), 3% uncertainty, 5% OCV | +0.079 ns in func and mbist at the slow corner (bank 0 read capture) | r25, sign-off |
-| hclk, rclk, tck, nclk setup | 50, 25, 25 MHz, clk/3 | met at every corner, `jtag_tdo` aside (JTAG row) | r25, sign-off |
-| Hold | 50 ps, every corner | met in every mode and corner, +0.058 ns worst (fast) | r25, sign-off |
-| Shift and capture | 25 MHz tester clocks | met in shift and capture at every corner, `jtag_tdo` aside; capture setup +1.539 ns worst (slow, `nand_dq` into the read capture byte); hold +0.058 ns | r25, sign-off timing of 06c956e |
-| Port budgets | host, NAND, JTAG, ring | met in every mode, `jtag_tdo` aside | r25, sign-off |
-| JTAG output | 40% of the `tck` period, against the rising edge at which an IEEE 1149.1 receiver samples `jtag_tdo` | **missed**: -3.655 ns at the slow corner and -1.199 ns at typical in every mode, met at fast; a rising-edge receiver reads it at up to 10.8 MHz (slow) and 17.5 MHz (typical); at 25 MHz the tester strobes it on the falling edge, with 16 ns to spare | r25, sign-off; pending |
-| Scan enable | `host_we_n` timed with the tester's budget, setup to the capture edge and hold after the shift edge | met in the capture mode at every corner, with the stopped-clock protocol of the test note: setup to the nine falling-edge scan registers at the capture pulse's falling edge and hold at the pulse before (a multicycle path, asserted by the scan shift simulation, which fails a run that changes the enable with the clocks running) | r25, sign-off timing of 06c956e; `make scan-shift` |
-| Reset-domain crossings | every register behind another reset with a written reason | RDC PASS, 75,574 crossings (fails on release 1.1's netlist) | r25, `make check-rdc` |
-| Clock-domain crossings | every crossing listed with its scheme | 20 of 20 items (`--only crossings` with the configuration of 132354f) | r25, sign-off |
-| CLK insertion delay | at most 3.5 ns | 3.040 ns (slow), the NAND read capture registers latest | r25, `make clock-checks` |
-| Skew per domain | at most 0.7 ns over every sink | **missed for clk**: 0.937 ns over every sink, 0.568 ns without the ten registers clocked apart on purpose; hclk 0.395, rclk 0.218, tck 0.386, `nclk` 0.162 ns (slow) | r25, `make clock-checks`; pending |
-| Hold buffers | under 8% of cell area | 3.38% (2,033 cells) | r25, `make clock-checks` |
-| Global route | no overflow | 0 | r25 |
-| Detailed route | no violation | 0, also after each ECO reroute | r25 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 items, every mode and corner | r25, sign-off |
-| Scan | eight chains within one flop, shifting on the final netlist | 960 or 959 registers each, 3 lockup latches; all chains shift at 25 MHz on the final netlist (2,432 shift clocks), and one capture pulse follows the scan enable protocol | r25, `make scan-shift` of c30b4f2 |
-| Read hit | at most 8 hclk | 7 hclk worst in the workload | r25, sign-off bench |
-| Page fill or write-back | about 6,200 clk, at most 6,250 | 6,236 worst in the workload | r25, sign-off bench |
-| MBIST | under 6,000 cycles, every macro through the TAP | done 5,133 clk cycles after the start bit by design, 5,296 as the bench's polling counts them; all eleven pass on RTL | r25, sign-off bench |
-| Coverage, mutants | 90% lines and branches | 98.97% and 98.25%; mutants 27 of 30 (survivors in `tb/README.rst`) and 20 of 20 | patched copy of 132354f, sign-off in CI |
-| Static IR drop | 2% at 1.25 times MBIST power | 0.51% (6.11 mV) at the MBIST power, 0.64% at 1.25 times it (the goal), ten feed points | r25, sign-off |
-| DRC | clean | 0 violations (3 of 3 items, 6,694 s) | r25, sign-off |
-| LVS | clean | 27 of 27 items | r25, sign-off |
-| Clock-pin slew | 150 ps at typical | 81.4 ps worst | r25, sign-off |
-| BIST on the final netlist | every macro passing through the TAP | passes (gatesim 18 of 18) | r25, sign-off |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | met, every spoiled twin judged right | r25, `make check-tm2` |
+| clk setup | 118 MHz (8.474 ns), 3% uncertainty, 5% OCV | +0.079 ns in func and mbist at the slow corner (bank 0 read capture) | r26, sign-off |
+| hclk, rclk, tck, nclk setup | 50, 25, 25 MHz, clk/3 | met at every corner, `jtag_tdo` aside (JTAG row) | r26, sign-off |
+| Hold | 50 ps, every corner | met in every mode and corner, +0.058 ns worst (fast) | r26, sign-off |
+| Shift and capture | 25 MHz tester clocks | met in shift and capture at every corner, `jtag_tdo` aside; capture setup +1.539 ns worst (slow, `nand_dq` into the read capture byte); hold +0.058 ns | r26, sign-off |
+| Port budgets | host, NAND, JTAG, ring | met in every mode, `jtag_tdo` aside | r26, sign-off |
+| JTAG output | 40% of the `tck` period, against the rising edge at which an IEEE 1149.1 receiver samples `jtag_tdo` | **missed**: -3.655 ns at the slow corner and -1.199 ns at typical in every mode, met at fast; a rising-edge receiver reads it at up to 10.8 MHz (slow) and 17.5 MHz (typical); at 25 MHz the tester strobes it on the falling edge, with 16 ns to spare | r26, sign-off; pending |
+| Scan enable | `host_we_n` timed with the tester's budget, setup to the capture edge and hold after the shift edge | met in the capture mode at every corner, with the stopped-clock protocol of the test note: setup to the nine falling-edge scan registers at the capture pulse's falling edge and hold at the pulse before (a multicycle path, asserted by the scan shift simulation, which fails a run that changes the enable with the clocks running) | r26, sign-off; `make scan-shift` |
+| Reset-domain crossings | every register behind another reset with a written reason | RDC PASS, 75,574 crossings (fails on release 1.1's netlist) | r26, `make check-rdc` |
+| Clock-domain crossings | every crossing listed with its scheme | 20 of 20 items | r26, sign-off |
+| CLK insertion delay | at most 3.5 ns | 3.040 ns (slow), the NAND read capture registers latest | r26, `make clock-checks` |
+| Skew per domain | at most 0.7 ns over every sink | **missed for clk**: 0.937 ns over every sink, 0.568 ns without the ten registers clocked apart on purpose; hclk 0.395, rclk 0.218, tck 0.386, `nclk` 0.162 ns (slow) | r26, `make clock-checks`; pending |
+| Hold buffers | under 8% of cell area | 3.38% (2,033 cells) | r26, `make clock-checks` |
+| Global route | no overflow | 0 | r26 |
+| Detailed route | no violation | 0, also after each ECO reroute | r26 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 items, every mode and corner | r26, sign-off |
+| Scan | eight chains within one flop, shifting on the final netlist | 960 or 959 registers each, 3 lockup latches; all chains shift at 25 MHz on the final netlist (2,432 shift clocks), and one capture pulse follows the scan enable protocol | r26, `make scan-shift` |
+| Read hit | at most 8 hclk | 7 hclk worst in the workload | r26, sign-off bench |
+| Page fill or write-back | about 6,200 clk, at most 6,250 | 6,236 worst in the workload | r26, sign-off bench |
+| MBIST | under 6,000 cycles, every macro through the TAP | done 5,133 clk cycles after the start bit by design, 5,296 as the bench's polling counts them; all eleven pass on RTL | r26, sign-off bench |
+| Coverage, mutants | 90% lines and branches | 98.97% and 98.25%; mutants 27 of 30 (survivors in `tb/README.rst`) and 20 of 20 | r26, sign-off |
+| Static IR drop | 2% at 1.25 times MBIST power | 0.51% (6.11 mV) at the MBIST power, 0.64% at 1.25 times it (the goal), ten feed points | r26, sign-off |
+| DRC | clean | 0 violations (3 of 3 items, 6,718 s) | r26, sign-off |
+| LVS | clean | 27 of 27 items | r26, sign-off |
+| Clock-pin slew | 150 ps at typical | 81.4 ps worst | r26, sign-off |
+| BIST on the final netlist | every macro passing through the TAP | passes (gatesim 22 of 22) | r26, sign-off |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | met, every spoiled twin judged right | r26, `make check-tm2` |
 | Power grid | Metal5 and both top metals | Metal1 rails, TopMetal1 and TopMetal2 straps and ring, Metal5 straps over the unturned macros | `flow/pdn.tcl` |
-| Core supply straps | every core supply pad on its own strap | ten straps, ten feed points, equal to the configuration's | r25, `make power-sources` |
-| Timing models | an arc for every signal pin, equal to flat timing | 131 arcs on 58 of 58 pins, within 0.005 ns at every corner | r25, `make model-check` |
-| Placed cells | about 29,000 | 977,671 um2 of standard cells placed with the flow's buffers | r25 |
+| Core supply straps | every core supply pad on its own strap | ten straps, ten feed points, equal to the configuration's | r26, `make power-sources` |
+| Timing models | an arc for every signal pin, equal to flat timing | 131 arcs on 58 of 58 pins, within 0.005 ns at every corner | r26, `make model-check` |
+| Placed cells | about 29,000 | 977,671 um2 of standard cells placed with the flow's buffers | r26 |
 
 The runs and their records are in `runs/`. Open items stand in
 `signoff/pending`, and the bench's findings in `tb/README.rst`.
