@@ -45,7 +45,7 @@ set_output_delay -clock hclk -min 0.0 $host_outputs
 # The tester changes host_we_n only in a tester period in which no clock
 # pulses: the one after the last shift pulse, before the capture pulse, and
 # the one after the capture pulse, before shifting resumes (Archerfish-NFC
-# test note, Scan test, Procedure). A change at most 18 ns into such a period
+# test note, Scan, Procedure). A change at most 18 ns into such a period
 # reaches a rising-edge scan register before the next rising edge, one period
 # later, as timed by default. A falling-edge scan register (the nclk phase
 # register and the NAND read capture registers, clocked by clk inverted in
@@ -58,6 +58,10 @@ set_output_delay -clock hclk -min 0.0 $host_outputs
 # simulation asserts the protocol (scripts/scan_shift_tb.sv), and fails a
 # run that changes the scan enable with the clocks running.
 set scan_fall_enables [get_pins -of_objects [all_registers -edge_triggered -fall_clock clk] -filter "lib_pin_name == SCE"]
+# An empty list would leave the multicycle paths without an end point.
+if {[llength $scan_fall_enables] == 0} {
+  error "capture.sdc: no falling-edge scan register of clk found"
+}
 set_multicycle_path -setup 2 -end -from [get_ports host_we_n] -to $scan_fall_enables
 set_multicycle_path -hold 1 -end -from [get_ports host_we_n] -to $scan_fall_enables
 

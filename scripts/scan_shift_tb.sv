@@ -118,8 +118,8 @@ module scan_shift_tb;
   endtask
 
   // The scan enable changes in a tester period in which no clock pulses, at
-  // the host inputs' time of 5 ns into it (Archerfish-NFC test note, Scan
-  // test, Procedure). With +enable_with_clocks it changes with the clocks
+  // the host inputs' time of 5 ns into it (Archerfish-NFC test note, Scan,
+  // Procedure). With +enable_with_clocks it changes with the clocks
   // running instead, and the protocol assertion below must fail.
   bit enable_with_clocks = 1'b0;
 
