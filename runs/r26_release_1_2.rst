@@ -20,6 +20,30 @@ the same SHA-1 as r25's (``6_final.odb`` d404441c..., ``6_final.v``
 on this run's final GDS gave a picture byte for byte equal to
 ``route_r25.png``, which therefore stands for both runs.
 
+Before the run: the scan-enable constraint on r25's database
+-------------------------------------------------------------
+
+The multicycle path of c30b4f2 was first timed on r25's final database
+(identical to this run's) with ``signoff run signoff/archerfish_rel12.toml
+--only timing``, then again with ``--record``, which wrote the eight timing
+figures into ``runs/signoff.csv`` (commit 06c956e)::
+
+    FAIL  slack        67 of 75 items passed, 350 s
+            fail output_setup/func/slow_1p08V_125C: -3.6549 ns (at least 0), u_core.u_tap.tdo$_DFF_NN1_/Q to jtag_tdo; 1 of 32 endpoints miss, by 3.655 ns in all
+    PASS  exceptions   3 of 3 items passed, 524 s
+    figures: period_ns=8.474 setup_slack_ns=-3.6549 hold_slack_ns=0.058316 timed_endpoints=86841 exceptions=46 excepted_endpoints=8238 max_delays_ns=93.896 multicycles=9
+
+Before the constraint the capture mode failed setup at those nine registers
+by -4.711 ns (slow), -2.356 ns (typical) and -1.111 ns (fast); with it,
+every capture-mode setup item passed (worst +1.539 ns at the slow corner, on
+``nand_dq[4]`` into ``read_byte[4]``, not a scan-enable path).
+
+After the run, commit 407e516 added a guard to the constraint that stops
+reading the SDC when it finds no falling-edge scan register, so that the
+multicycle paths cannot be left without end points. On this database the
+guard finds the same nine registers. It stops with the filter spoiled. The
+run itself used the constraint of 06c956e without the guard.
+
 Flow stages
 -----------
 
