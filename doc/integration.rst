@@ -535,11 +535,12 @@ timing models had no arcs for the bidirectional and NAND pins and no
 derates.
 
 Release 1.2, the layout that these notes describe, is not yet signed off.
-Its layout of run r25 misses three targets, each in the pending list: the
-JTAG output against the rising ``tck`` edge (a rising-edge receiver reads
-``jtag_tdo`` at up to 10.8 MHz at the slow corner, and at 25 MHz the tester
-strobes it on the falling edge), the scan enable into the nine falling-edge
-scan registers in the capture mode, and the ``clk`` skew over every sink
-(0.937 ns with the registers clocked apart on purpose). Release 1.1's
-reset-window hazard at the host port and its two clock buffers without load
-are gone in release 1.2.
+Sign-off of its layout (run r26) misses two targets, both in the pending
+list. The first is the JTAG output against the rising ``tck`` edge, -3.655 ns
+at the slow corner: a rising-edge receiver reads ``jtag_tdo`` at up to
+10.8 MHz at the slow corner, and at 25 MHz the tester strobes it on the
+falling edge. The second is the ``clk`` skew over every sink, 0.937 ns with
+the registers clocked apart on purpose and 0.568 ns without them. The scan
+enable is met in the capture mode under the test note's stopped-clock
+protocol. Release 1.1's reset-window hazard at the host port and its two
+clock buffers without load are gone in release 1.2.

@@ -8,7 +8,7 @@ started at 2026-12-29T04:26:17Z. ``make`` applied ``eco/rtl.patch`` and
 the flow there from synthesis to the chip GDS, wrote the views, ran
 ``signoff run signoff/archerfish_rel12.toml`` and the project's own checks in
 that copy, and then the reset-domain crossing check on release 1.1's
-synthesized netlist. Commit 06c956e holds the repairs of issue 28, the
+synthesized netlist. Commit 06c956e holds the release 1.2 repairs, the
 capture mode's constraint for the scan enable (a multicycle path to the
 nine falling-edge scan registers with the tester's stopped-clock protocol,
 commit c30b4f2) and ``runs/signoff.csv`` with r25's figures and the timing
