@@ -17,7 +17,7 @@
 
 set block [ord::get_db_block]
 set moved 0
-set read_capture_offset 0.15e-9
+set read_capture_offset 0.5e-9
 set medians [dict create]
 foreach clock_name {clk hclk rclk tck} {
   sta::worst_slack_cmd max

@@ -88,7 +88,7 @@ foreach pad {u_pad_nand_we_n u_pad_nand_re_n} {
 # clk edge: eleven tree levels to the nclk phase registers, a slow phase
 # register, OR gate and mux, and the strobe gate beside the mux, 650 um from
 # its pad, driving the wire on its own. The phase registers now take the
-# clock four and five levels above their leaf, that path is sized up, and the read
+# clock four levels above their leaf, that path is sized up, and the read
 # strobe's gate and inverter stand beside its pad, so the tree drives the long
 # wire. The write strobe stays where it was, because the NAND outputs are
 # timed to it and a faster write strobe leaves them less time.
@@ -113,15 +113,8 @@ set tap [[lindex $phase_clocks 0] getNet]
 for {set level 0} {$level < 4} {incr level} {
   set tap [[[clock_source $tap] findITerm A] getNet]
 }
-buffer_clock_pins $block [[ord::get_db] findMaster sg13g2_buf_16] $tap [lindex $phase_clocks 0] clkbuf_nclk_rise clk_nclk_rise
-puts "read strobe: rise_phase clocked from [$tap getName]"
-
-# The falling edge leaves the clk pad later than the rising one and passes an
-# inverter more, so fall_phase on the same net as rise_phase arrived 0.75 ns
-# after it in run r26, over the domain's skew. It takes the net one level up.
-set fall_tap [[[clock_source $tap] findITerm A] getNet]
-buffer_clock_pins $block [[ord::get_db] findMaster sg13g2_buf_16] $fall_tap [lindex $phase_clocks 1] clkbuf_nclk_fall clk_nclk_fall
-puts "read strobe: fall_phase clocked from [$fall_tap getName]"
+buffer_clock_pins $block [[ord::get_db] findMaster sg13g2_buf_16] $tap $phase_clocks clkbuf_nclk_phase clk_nclk_phase
+puts "read strobe: nclk phase registers clocked from [$tap getName]"
 foreach {name master} {u_core.u_clkrst.u_nclk_gate.u_cell sg13g2_or2_2 u_core.u_clkrst.u_nclk_mux.u_cell sg13g2_mux2_2} {
   [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
 }

@@ -292,12 +292,7 @@ switch $eco_step {
       upsize_limit_violators $block eco
       reload_parasitics $design $corner
       repair_design -slew_margin 10 -cap_margin 10 -verbose
-
-      # Buffer removal needs the global routes of the nets around the
-      # buffer, which the routed database no longer has: in run r27 it
-      # stopped the session with a segmentation fault (in
-      # GlobalRouter::getPinGridPositions) in the second setup round.
-      repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+      repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
     } elseif {$eco_step eq "electrical"} {
       upsize_limit_violators $block eco
       reload_parasitics $design $corner

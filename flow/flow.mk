@@ -31,7 +31,7 @@ endef
 SYNTH_FILES     = $(sort $(wildcard rtl/*.sv)) flow/flow.sdc constraints/func.sdc constraints/clocks.tcl
 FLOORPLAN_FILES = flow/core_side.mk flow/scan_replace.tcl flow/pad_ring.tcl flow/make_tracks.tcl \
                   flow/fastroute.tcl flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl flow/pad_straps.tcl
-PLACE_FILES     = flow/scan_stitch.tcl flow/read_capture_place.tcl flow/place_repair.tcl flow/clock_procs.tcl flow/rc.tcl
+PLACE_FILES     = flow/scan_stitch.tcl flow/place_repair.tcl flow/clock_procs.tcl flow/rc.tcl
 GROUTE_FILES    = flow/groute.tcl flow/fastroute.tcl flow/pad_ring_keepout.tcl
 CTS_FILES       = flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_procs.tcl flow/clock_edges.tcl flow/rc.tcl flow/flow.sdc constraints/func.sdc constraints/clocks.tcl
 GRT_FILES       = flow/fastroute.tcl flow/global_route_setup.tcl flow/global_route_repair.tcl flow/pad_ring_keepout.tcl flow/rc.tcl flow/clock_layers.tcl flow/tm2_keepout.tcl \

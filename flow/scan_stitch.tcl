@@ -7,8 +7,6 @@
 # half a cycle. Falling-edge registers lead the list, since a falling-edge
 # launch already gives the next rising edge half a cycle.
 
-source flow/read_capture_place.tcl
-
 set chains 8
 set band 60.0
 set block [ord::get_db_block]
