@@ -444,6 +444,21 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - 977,671 (standard cells)
      - final database and netlist equal to r25's (same SHA-1); layout
        picture ``route_r25.png``, equal to this run's
+   * - r27
+     - ``make signoff`` of 68ce207 from a clean clone (release 1.2, read
+       capture registers beside their pads, ``fall_phase`` one tree level
+       up), then of 738473f in the same clone
+     - ECO: the second setup round stopped with a segmentation fault in
+       OpenROAD's repair, twice; no final database
+       (``runs/r27_release_1_2.rst``)
+     - -4.175 at global route (``jtag_tdo``)
+     - not read
+     - -0.281 at global route, before the ECO
+     - 0
+     - 0 (detailed route)
+     - not read
+     - flow taken back to r26's at 62c93d5; skew over every sink 0.648 ns at
+       global route
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
@@ -451,6 +466,6 @@ and r5 under "Clock tree and routing" and "First full sign-off, run r5", r6
 and r6b under "Correlated repair and ECO, run r6", r7a, r7, r7b and r7c under
 "Closure run r7 and the runs around it", r7d, r8, r9 and r10 under "Closure run r8", r11 to r14 under "Closure runs r11 to r14", r14 again, r15 to r17 in
 ``runs/r15_flow_closure.rst``, r18a to r18c in ``runs/r18_read_capture.rst``, r19 and r20 in
-``runs/r19_release_1_1.rst``, r21, r22a and r22b in ``runs/r21_release_1_1.rst``, r23 in ``runs/r23_release_1_1.rst``, r24 in ``runs/r24_release_1_2_trial.rst``, r25 in ``runs/r25_release_1_2.rst``, and r26 in ``runs/r26_release_1_2.rst``. The r5 row's +0.57 ns came
+``runs/r19_release_1_1.rst``, r21, r22a and r22b in ``runs/r21_release_1_1.rst``, r23 in ``runs/r23_release_1_1.rst``, r24 in ``runs/r24_release_1_2_trial.rst``, r25 in ``runs/r25_release_1_2.rst``, r26 in ``runs/r26_release_1_2.rst``, and r27 in ``runs/r27_release_1_2.rst``. The r5 row's +0.57 ns came
 from placement estimates: that script extracted the wires but never read the
 SPEF back.
