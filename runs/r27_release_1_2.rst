@@ -110,8 +110,14 @@ the same place with another move::
     6# rsz::SizeUpMove::doMove(sta::Path const*, float)
 
 Both crashes are in the global router's bookkeeping of a routed database
-during the repair. Their cause has not been read, and r26's ECO, with the
-same script, did not reach them.
+during the repair, and r26's ECO, with the same script, did not reach them.
+One difference was read in the logs and not confirmed as the cause: the
+first reroute of r27's ECO left eight pins over their antenna ratio, and the
+antenna fallback gave each a buffer beside it on a new net (the pins
+included ``_52234_/A1``, the capture gate of ``read_byte[7]``, whose enable
+now crosses the core to the pad). Those nets are detail-routed but have no
+global routes, and the second setup round is the first repair to run after
+them. r26's first reroute left no antenna pin.
 
 Outcome
 -------
