@@ -15,10 +15,12 @@ passes the falling edge later, and the register sees an inverter more).
 Trials
 ------
 
-Each trial ran the flow from placement (or from the tree) on a copy of
-r26's inputs with 8 threads (6 for the third), and was judged on the global
-routes with the clock report and a timing report of the read capture at the
-slow and fast corners (parasitics estimated from the global routes).
+Trials A and B were uncommitted changes over commit a8f64be. Each ran the
+flow on a copy of r26's build with 8 threads, A from the tree (its
+placement is r26's) and B from placement. Like r27 itself, each was judged
+on the global routes with the clock report and a timing report of the read
+capture at the slow and fast corners (parasitics estimated from the global
+routes).
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,7 @@ slow and fast corners (parasitics estimated from the global routes).
      - Change
      - Skew over every sink
      - Read capture setup, slow
-   * - r26 at global route
+   * - r26 at global route (06c956e)
      - none (capture 0.5 ns after the median)
      - not read
      - -0.196 to +0.583 ns
@@ -40,7 +42,7 @@ slow and fast corners (parasitics estimated from the global routes).
        their pads after global placement; capture 0.15 ns after the median
      - 0.739 ns (``rise_phase`` to ``fall_phase``)
      - +0.049 to +0.471 ns
-   * - r27
+   * - r27 (68ce207)
      - B, and ``fall_phase`` clocked one tree level above ``rise_phase``
      - 0.648 ns (``rise_phase`` to ``read_byte[4]``)
      - +0.236 to +0.609 ns
@@ -118,6 +120,11 @@ included ``_52234_/A1``, the capture gate of ``read_byte[7]``, whose enable
 now crosses the core to the pad). Those nets are detail-routed but have no
 global routes, and the second setup round is the first repair to run after
 them. r26's first reroute left no antenna pin.
+
+The detailed route of r27 (``5_route.odb`` of 68ce207, before the ECO)
+is shown in ``route_r27.png``. It was drawn from a DEF of that database with
+``scripts/layout_png_def.py``, because the run wrote no GDS. The capture
+registers stand at the east edge beside the ``nand_dq`` pads.
 
 Outcome
 -------
