@@ -44,9 +44,9 @@ edge (-3.655 ns at the slow corner; a rising-edge receiver reads it at up to
 clocked apart on purpose), which fails `make clock-checks`. The scan
 enable is met in the capture mode with the tester's stopped-clock protocol.
 Only SIGNOFF PASS signs a design off, so release 1.1 stays the signed-off
-design. Run r27 (`runs/r27_release_1_2.rst`, commit 68ce207) tried a layout with the NAND
-read capture registers beside their pads and `fall_phase` clocked one tree
-level up. It met the skew over every sink at global route (0.648 ns), but
+design. Run r27 (`runs/r27_release_1_2.rst`, commit 68ce207) tried a
+layout with the NAND read capture registers beside their pads and
+`fall_phase` clocked one tree level up. It met the skew over every sink at global route (0.648 ns), but
 the flow's ECO stopped twice in OpenROAD's setup repair with a segmentation
 fault, so the flow stays r26's and that layout has no sign-off.
 
