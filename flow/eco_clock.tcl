@@ -118,3 +118,57 @@ dict for {leaf_name latency} $leaves {
   incr raised
 }
 puts "clock balance: $raised leaves moved up the tree, $delayed behind a new buffer"
+
+# read capture registers
+# Beside their pads (flow/eco_read_capture.tcl) the registers need their
+# clock earlier than in the tree stage's place, and their buffer hangs on a
+# 1.5 mm wire. The buffer takes its input from the net, up to four levels
+# above its own, whose arrival brings the latest register nearest
+# read_capture_offset after the median. With 0.15 ns the registers stay
+# 0.23 ns inside the skew limit from rise_phase, the earliest sink.
+set read_capture_offset 0.15e-9
+set target [expr {$median + $read_capture_offset}]
+set latest ""
+set group ""
+foreach pin [get_pins -quiet u_core.u_nand.read_byte*/CLK] {
+  set latency [source_latency $pin $clock_name fall]
+  if {$latency eq ""} {
+    error "no falling edge of $clock_name at [get_full_name $pin]"
+  }
+  if {$latest eq "" || $latency > $latest} {
+    set latest $latency
+  }
+  set inverter [[driver_of [[sta::sta_to_db_pin $pin] getNet]] getInst]
+  set buffer [[driver_of [[$inverter findITerm A] getNet]] getInst]
+  if {$group ne "" && $buffer ne $group} {
+    error "read capture: the registers have more than one clock buffer"
+  }
+  set group $buffer
+}
+if {$group eq ""} {
+  error "read capture: no register found"
+}
+set input [$group findITerm A]
+set parent [driver_of [$input getNet]]
+set parent_out [source_latency [sta_pin $parent] $clock_name fall]
+set best [list [expr {abs($latest - $target)}] [$input getNet] $latest]
+set driver $parent
+for {set level 1} {$level <= 4} {incr level} {
+  if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+  set net [[[$driver getInst] findITerm A] getNet]
+  set driver [driver_of $net]
+  if {$driver eq ""} break
+  if {[llength [$net getITerms]] >= 8} continue
+  set estimate [expr {$latest - $parent_out + [source_latency [sta_pin $driver] $clock_name fall]}]
+  if {abs($estimate - $target) < [lindex $best 0]} {
+    set best [list [expr {abs($estimate - $target)}] $net $estimate]
+  }
+}
+lassign $best distance net estimate
+puts "read capture: latest register at [format %.3f [sta::time_sta_ui $latest]] ns, target\
+  [format %.3f [sta::time_sta_ui $target]] ns, [$group getName] driven from [$net getName],\
+  about [format %.3f [sta::time_sta_ui $estimate]] ns"
+if {$net ne [$input getNet]} {
+  $input disconnect
+  $input connect $net
+}
