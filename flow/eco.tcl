@@ -187,15 +187,6 @@ switch $eco_step {
       }
     }
 
-    # The read capture registers go beside their pads first, and the moved
-    # cells are routed before the clock passes time the tree.
-    eco_session capture capture slow $eco_script
-    set ::env(ECO_ROUTE_INPUT) 5_4_eco_capture
-    eco_session route_capture route slow $eco_script
-    unset ::env(ECO_ROUTE_INPUT)
-    file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/5_4_eco_capture_routed.odb
-    set ::env(ECO_INPUT) 5_4_eco_capture_routed
-
     # The clk leaves are balanced first on the extracted routed tree, and the
     # moved leaves are routed again before the repair rounds time the result.
     # Balanced inside the setup session, the moves left the resizer's
@@ -204,8 +195,11 @@ switch $eco_step {
     # one pass took the rising-edge spread from 1.15 to 0.87 ns).
     set passes [expr {[info exists ::env(ECO_CLOCK_PASSES)] ? $::env(ECO_CLOCK_PASSES) : 2}]
     for {set pass 1} {$pass <= $passes} {incr pass} {
+      # the first pass works on the input's extraction, made above
       set ::env(ECO_TIMING_ODB) $::env(ECO_INPUT).odb
-      eco_session timing_clock${pass}_input_slow timing slow $timing
+      if {$pass > 1} {
+        eco_session timing_clock${pass}_input_slow timing slow $timing
+      }
       eco_session clock$pass clock slow $eco_script
       set ::env(ECO_ROUTE_INPUT) 5_4_eco_clock
       eco_session route_clock$pass route slow $eco_script
@@ -246,26 +240,6 @@ switch $eco_step {
     eco_session timing_electrical_fast timing fast $timing
   }
 
-  capture {
-    load_design $::env(ECO_INPUT).odb ../base/5_route.sdc
-    set block [ord::get_db_block]
-    remove_fillers
-    set cells [dict create]
-    foreach inst [$block getInsts] {
-      dict set cells [$inst getName] [cell_record $inst]
-    }
-    set pins [routed_net_pins $block]
-    source flow/eco_read_capture.tcl
-    set rebuilt [clear_changed_wires $block $cells $pins]
-    source $::env(FASTROUTE_TCL)
-    source flow/pad_ring_keepout.tcl
-    foreach net $rebuilt {
-      grt::add_net_to_route $net
-    }
-    global_route -congestion_iterations 30 -verbose
-    write_db $::env(RESULTS_DIR)/5_4_eco_capture.odb
-  }
-
   clock -
   setup -
   electrical -
@@ -273,13 +247,6 @@ switch $eco_step {
     set design [expr {$eco_step in {clock setup electrical} ? $::env(ECO_INPUT) : "5_4_eco_setup"}]
     load_design $design.odb ../base/5_route.sdc
     set block [ord::get_db_block]
-
-    # On a routed database the resizer's incremental parasitics hand every
-    # changed cell to the global router, which has not read the nets: in
-    # run r27's second setup round the first resized cell stopped the
-    # session (segmentation fault in GlobalRouter::addDirtyNet, traced in gdb).
-    # Asking for the routes first makes the router read every net's guides.
-    grt::have_routes
     set_dont_use $::env(DONT_USE_CELLS)
     read_sdc $::env(PROJECT_SDC)
     set_propagated_clock [all_clocks]
@@ -380,7 +347,6 @@ switch $eco_step {
       set ::all_args $route_args
       source flow/detail_route_antenna.tcl
     }
-    source flow/clock_antenna.tcl
     check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
     if {![design_is_routed]} {
       error "eco: unrouted nets remain"

@@ -38,7 +38,7 @@ GRT_FILES       = flow/fastroute.tcl flow/global_route_setup.tcl flow/global_rou
                   flow/clock_procs.tcl flow/repair_procs.tcl
 ROUTE_FILES     = flow/detail_route_setup.tcl flow/detail_route_antenna.tcl flow/clock_procs.tcl flow/fastroute.tcl \
                   flow/pad_ring_keepout.tcl
-ECO_FILES       = flow/eco.tcl flow/eco_timing_modes.tcl flow/detail_route_setup.tcl flow/detail_route_antenna.tcl flow/clock_antenna.tcl flow/eco_read_capture.tcl flow/pad_ring_keepout.tcl flow/eco_timing.tcl flow/eco_clock.tcl flow/clock_procs.tcl flow/repair_procs.tcl flow/rc.tcl flow/fastroute.tcl flow/flow.sdc constraints/func.sdc \
+ECO_FILES       = flow/eco.tcl flow/eco_timing_modes.tcl flow/detail_route_setup.tcl flow/detail_route_antenna.tcl flow/pad_ring_keepout.tcl flow/eco_timing.tcl flow/eco_clock.tcl flow/clock_procs.tcl flow/repair_procs.tcl flow/rc.tcl flow/fastroute.tcl flow/flow.sdc constraints/func.sdc \
                   constraints/clocks.tcl
 ECO_RESULTS     = $(FLOW_WORK)/results/ihp-sg13g2/archerfish/eco
 
