@@ -137,8 +137,13 @@ change is kept in the history at 68ce207 and 738473f.
 Not done
 --------
 
-- The ECO crash has not been reduced to a cause; the next attempt needs
-  the ECO's setup rounds to finish on this layout, then a full sign-off.
+- The ECO crash was traced later, in trial r29
+  (``runs/r29_release_1_2_eco_trial.rst``): the resizer handed a swapped
+  cell to a global router that had not read the nets. This layout's ECO
+  was not run again. Read on its first round's output, its ``clk`` tree
+  spread 1.168 ns without the ten registers (2.123 to 3.291 ns), and
+  ``read_byte[5]`` to ``read_byte[7]`` stood 0.19 ns before the median
+  with setup down to -0.204 ns, so it was not taken further.
 - The figures above rest on the global routes and the flow's extraction,
   not on sign-off.
 - Trials A and B ran no further than global route.

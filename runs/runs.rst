@@ -459,6 +459,33 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - not read
      - flow taken back to r26's at 62c93d5; skew over every sink 0.648 ns at
        global route
+   * - r28
+     - ``make signoff`` of 37f57f5 from a clean clone (release 1.2, r26's
+       flow)
+     - full sign-off and own checks: SIGNOFF OPEN with 28 checks passed,
+       slack open on ``jtag_tdo`` alone; own checks passed but for the clock
+       report's every-sink skew (``runs/r28_release_1_2.rst``)
+     - +0.079 at sign-off (``jtag_tdo`` -3.655, pending)
+     - -3.655 (``jtag_tdo`` alone)
+     - +0.058 (fast, every mode)
+     - 0
+     - 0 (detailed route and the ECO's reroutes); sign-off DRC 0
+     - 977,671 (standard cells)
+     - final database and netlist equal to r25's and r26's (same SHA-1)
+   * - r29
+     - ECO script of 1a7300f by hand on r26's routed database, 6 threads
+       (read capture registers moved beside their pads, their clock
+       buffer taken up the tree)
+     - second ECO clock pass, then stopped (``runs/r29_release_1_2_eco_trial.rst``)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (each ECO reroute read)
+     - not read
+     - skew over every sink 0.865 ns after the first clock pass, 0.895 ns
+       after the second; read capture setup -5.28 ns before the repair
+       rounds; flow taken back to r26's at 7894ca8
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4
@@ -466,6 +493,6 @@ and r5 under "Clock tree and routing" and "First full sign-off, run r5", r6
 and r6b under "Correlated repair and ECO, run r6", r7a, r7, r7b and r7c under
 "Closure run r7 and the runs around it", r7d, r8, r9 and r10 under "Closure run r8", r11 to r14 under "Closure runs r11 to r14", r14 again, r15 to r17 in
 ``runs/r15_flow_closure.rst``, r18a to r18c in ``runs/r18_read_capture.rst``, r19 and r20 in
-``runs/r19_release_1_1.rst``, r21, r22a and r22b in ``runs/r21_release_1_1.rst``, r23 in ``runs/r23_release_1_1.rst``, r24 in ``runs/r24_release_1_2_trial.rst``, r25 in ``runs/r25_release_1_2.rst``, r26 in ``runs/r26_release_1_2.rst``, and r27 in ``runs/r27_release_1_2.rst``. The r5 row's +0.57 ns came
+``runs/r19_release_1_1.rst``, r21, r22a and r22b in ``runs/r21_release_1_1.rst``, r23 in ``runs/r23_release_1_1.rst``, r24 in ``runs/r24_release_1_2_trial.rst``, r25 in ``runs/r25_release_1_2.rst``, r26 in ``runs/r26_release_1_2.rst``, r27 in ``runs/r27_release_1_2.rst``, r28 in ``runs/r28_release_1_2.rst``, and r29 in ``runs/r29_release_1_2_eco_trial.rst``. The r5 row's +0.57 ns came
 from placement estimates: that script extracted the wires but never read the
 SPEF back.
