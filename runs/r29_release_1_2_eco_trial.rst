@@ -83,6 +83,11 @@ corner was -5.28 ns before the repair rounds, which were not run to their
 end. The route of the moved nets needed three antenna buffer rounds and
 took 1,461 s.
 
+The routed database after the second clock pass
+(``5_4_eco_clock2_routed.odb``) is shown in ``route_r29.png``. It was drawn
+from a DEF of that database with ``scripts/layout_png_def.py``, since the
+trial wrote no GDS.
+
 Result
 ------
 

@@ -485,7 +485,8 @@ otherwise. Cells count every placed instance without pads, fill and tap cells.
      - not read
      - skew over every sink 0.865 ns after the first clock pass, 0.895 ns
        after the second; read capture setup -5.28 ns before the repair
-       rounds; flow taken back to r26's at 7894ca8
+       rounds; flow taken back to r26's at 7894ca8; layout picture
+       ``route_r29.png``
 
 Runs r1 and r2 are recorded under "Floorplan at global route", r2b under
 "Setup repair at placement", r3 under "Lookup pipeline at placement", and r4

@@ -50,7 +50,7 @@ SHA-1 of the final database and netlist) and the same verdict and figures:
 SIGNOFF OPEN with 28 checks passed and only slack open on `jtag_tdo`, and
 the own checks passed but for the clock report's every-sink skew.
 
-Two attempts at the skew over every sink have no sign-off. Run r27
+Two layouts tried for the skew over every sink have no sign-off. Run r27
 (`runs/r27_release_1_2.rst`, commit 68ce207) placed the NAND read capture
 registers beside their pads and clocked `fall_phase` one tree level up. It
 met the skew at global route (0.648 ns), but the flow's ECO stopped twice
@@ -58,7 +58,8 @@ in OpenROAD's setup repair with a segmentation fault. Trial r29
 (`runs/r29_release_1_2_eco_trial.rst`, commit 1a7300f) moved the
 registers by ECO on r26's routed database and found the cause of that
 crash. The skew over every sink was 0.865 ns after its first clock pass,
-because the clock branch to the pads slowed the tree above it. The flow is
+because the clock branch to the pads slowed the part of the tree below
+the nets that it hung on. The flow is
 r26's again at 7894ca8.
 
 **Release 1.1 is commit 4072076**, signed off by run r23
@@ -91,7 +92,6 @@ square (7,909,144 um2).
 Figures are from run r26 (`make signoff` of release 1.2 at 06c956e from a
 clean clone, SIGNOFF OPEN; its layout equals r25's) where the source names
 it, and otherwise from run r23 (release 1.1, commit 4072076, signed off).
-Run r28 (37f57f5, the same flow) gave the same layout and the same figures.
 Timing is sign-off's, with parasitics extracted from the routed wires, one
 corner at a time.
 
